@@ -1,0 +1,100 @@
+========================
+cbp_packer design review
+========================
+
+The specification was reviewed against concrete failing cases before design work started (F1 to F9),
+and again after the changes to pacing, stream state and the egress buffer (F10 to F14). Each row gives
+the case, its severity, the fix or the reason for none, and the run of the testbench that covers it.
+
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
+| id  | failing case                         | severity | fix                              | covered by               |
++=====+======================================+==========+==================================+==========================+
+| F1  | Two streams hold 447 bytes and       | high     | Ingress paced on owed egress     | the latency run case     |
+|     | one-beat blocks complete both within |          | beats, so a completing beat is   | (c), and                 |
+|     | a few cycles. The second sector's    |          | accepted only while e <= 10.     | guard_latency_cycles in  |
+|     | guard leaves 31 to 39 cycles after   |          |                                  | every run without        |
+|     | its completing beat.                 |          |                                  | backpressure             |
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
+| F2  | One stream of 447-byte blocks needs  | high     | A write path for every aligned   | the workload run         |
+|     | 28 cycles of a shared merge path per |          | beat and a separate readout      |                          |
+|     | sector against 18 allowed            |          | lane, in different banks in each |                          |
+|     | (throughput 64%).                    |          | cycle.                           |                          |
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
+| F3  | Two short blocks back to back on one | high     | Stream state in flops and        | the one_stream run, the  |
+|     | stream. The second reads the fill,   |          | updated at decode. The merge and | random run               |
+|     | slot count and partial guard before  |          | the trailer builder forward      |                          |
+|     | the first has written them.          |          | their last write.                |                          |
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
+| F4  | A flushed sector, or one closed on   | high     | The readout lane zeroes bytes    | the flush and            |
+|     | slot 3, carries stale slots and      |          | beyond the fill, and slots at or | small_blocks runs, with  |
+|     | stale padding from an older sector   |          | above n are forced to zero.      | every run starting from  |
+|     | or from unknown memory.              |          |                                  | random memory contents   |
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
+| F5  | After backpressure the egress writer | high     | Buffer written and read as beat  | the backpressure run     |
+|     | and reader hit the same buffer macro |          | pairs across both macros, with a |                          |
+|     | in every cycle and lose ten cycles   |          | four-beat read-ahead and a       |                          |
+|     | or ten beats.                        |          | bypass.                          |                          |
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
+| F6  | Small blocks close every sector on   | medium   | The figure takes the larger of   | the workload run, the    |
+|     | slot 3, and the first throughput     |          | 16/14 B + 2 A and E.             | small_blocks run         |
+|     | figure failed a design whose egress  |          |                                  |                          |
+|     | is busy in every cycle.              |          |                                  |                          |
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
+| F7  | A write's address is accepted and a  | medium   | The missing channel is accepted  | the reset_core run       |
+|     | core reset starts before its data,   |          | and the write answered SLVERR    |                          |
+|     | so the fabric waits out the reset    |          | without effect. A read in flight |                          |
+|     | and the write lands on a fresh core. |          | gets SLVERR, and CORE_RESET      |                          |
+|     |                                      |          | tells software.                  |                          |
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
+| F8  | A flush after a close on slot 3      | medium   | A flush of a stream with n = 0   | the flush run            |
+|     | sends an empty padding sector and    |          | sends nothing. There is no       |                          |
+|     | shifts every later LBA of the        |          | in-band flush.                   |                          |
+|     | stream.                              |          |                                  |                          |
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
+| F9  | The latency table rotated the beat a | low      | Table recomputed. With the fill  | the latency run          |
+|     | cycle before the fill was known.     |          | in flops the rotation is known   |                          |
+|     |                                      |          | in the cycle after acceptance.   |                          |
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
+| F10 | Flush commands served during long    | high     | A flush starts only while e <=   | the backpressure run     |
+|     | egress backpressure push more        |          | 10, and flushes wait as          |                          |
+|     | sectors into the egress buffer than  |          | per-stream pending bits.         |                          |
+|     | it can hold.                         |          |                                  |                          |
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
+| F11 | A sector closed by its fourth slot   | high     | The merged row is forwarded from | the latency run case (b) |
+|     | in row 0 must merge that row first.  |          | the merge register to the        |                          |
+|     | Reading it back from the store and   |          | readout lane, and the egress     |                          |
+|     | through the buffer SRAMs puts beat 0 |          | bypasses its SRAMs when they are |                          |
+|     | past cycle 11, and beat 15 misses 26 |          | empty.                           |                          |
+|     | when 10 beats are owed.              |          |                                  |                          |
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
+| F12 | With tready in a flop and the fill   | high     | Fill and slots in flops, and the | the latency run cases    |
+|     | in memory, pacing could not tell     |          | offered descriptor classified    | (c) and (d)              |
+|     | whether an offered beat completes a  |          | from a descriptor register, at   |                          |
+|     | sector before accepting it.          |          | the cost of at most two idle     |                          |
+|     |                                      |          | cycles.                          |                          |
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
+| F13 | A block ends before its descriptor   | medium   | The block is zero-filled to L    | the errors run           |
+|     | length, so its trailer and guard     |          | and placed, and the length error |                          |
+|     | would describe bytes that never      |          | is counted.                      |                          |
+|     | arrived.                             |          |                                  |                          |
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
+| F14 | The ready rule lowers wready and     | medium   | The missing channel is exempt    | the reset_core run       |
+|     | awready in a core reset, which       |          | from the ready rule.             |                          |
+|     | blocks the missing channel of a      |          |                                  |                          |
+|     | half-accepted write.                 |          |                                  |                          |
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
+
+Changes to earlier fixes
+========================
+
+- F5 is now fixed by the paired beat FIFO. Every buffer access uses both macros, so writes and reads
+  can no longer clash on one macro, and the read-ahead and bypass keep the latency low.
+- F3 and F12 moved the fill, slot count, enabled flag and flush-pending bit into flops beside the
+  partial guard. The context macros keep only the next LBA and the application tag.
+- F1 now rests on an input register with a flop tready at the ingress, and F9's table on the bypass at
+  the egress, which give X = 7 and X = 9 in the specification's latency tables.
+
+The checks of the first review that found no fault still hold: field widths, memory sizes and bank
+addressing at 32, 48 and 64 streams, the CRC combination rule, the outline (51.7% of 285 x 143 um), the
+fit of the macros and channels in each zone, pin counts against edge tracks, the port budgets and the
+SRAM read stage. IR drop and the SLVT share could not be judged before layout and are left to sign-off.
