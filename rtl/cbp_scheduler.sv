@@ -1,0 +1,969 @@
+// Stream scheduler: pacing, block planning, store tokens and commands.
+module cbp_scheduler #(
+  parameter int NUM_STREAMS = 48
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_enable,
+
+  // INGRESS QUEUE
+  input  logic         head_valid,
+  input  logic [255:0] head_data,
+  input  logic [31:0]  head_keep,
+  input  logic         head_last,
+  input  logic [127:0] head_user,
+  input  logic         head_first,
+  input  logic         head_maybe,
+  input  logic         head_expect_last,
+  input  logic [1:0]   queue_count,
+  input  logic [1:0]   queue_first_count,
+  input  logic [1:0]   queue_maybe_count,
+  input  logic         pushed,
+  input  logic         tready,
+  input  logic         descriptor_valid,
+  input  logic [127:0] descriptor,
+  output logic         pop,
+  output logic         pace_ok,
+  output logic         port_first,
+  output logic         port_maybe,
+  output logic         port_last,
+  output logic         descriptor_enable,
+  output logic         fix_first,
+  output logic         fix_maybe,
+  output logic         fix_last,
+
+  // STORE TOKEN, HELD FOR THE ALIGNER
+  output logic         token_valid,
+  output logic         token_read,
+  output logic [1:0]   token_bank,
+  output logic [7:0]   token_address,
+  output logic [5:0]   token_stream,
+  output logic         token_parity,
+  output logic [3:0]   token_row,
+  output logic [4:0]   token_rotation,
+  output logic [1:0]   token_base,
+  output logic         token_keep_left,
+  output logic [255:0] token_data,
+  output logic         token_check,
+  output logic         token_block_first,
+  output logic         token_block_last,
+  output logic [15:0]  token_guard,
+  output logic [4:0]   token_pad,
+
+  // LEFTOVER ROW NOT YET IN THE STORE
+  output logic         left_pending,
+  output logic [5:0]   left_stream,
+  output logic         left_parity,
+  output logic [3:0]   left_row,
+
+  // READOUT LANE
+  output logic         lane_push,
+  output logic         lane_hold,
+  output logic         lane_release,
+  output logic [5:0]   lane_stream,
+  output logic         lane_parity,
+  output logic [3:0]   lane_rows,
+  output logic [3:0]   lane_hold_row,
+  output logic [4:0]   lane_tail,
+  input  logic         lane_space,
+  input  logic [1:0]   lane_busy,
+  input  logic [11:0]  lane_busy_stream,
+  input  logic [1:0]   lane_busy_parity,
+  input  logic [7:0]   lane_busy_rows,
+  input  logic [7:0]   lane_done_rows,
+
+  // TRAILER EVENTS
+  output logic         event_valid,
+  output logic [1:0]   event_kind,
+  output logic [5:0]   event_stream,
+  output logic [31:0]  event_tag,
+  output logic [63:0]  event_tuple,
+  output logic [2:0]   event_slots,
+  output logic         event_close_piece,
+  output logic [15:0]  event_close_offset,
+  output logic [15:0]  event_close_length,
+  output logic         event_write,
+  output logic [1:0]   event_write_slot,
+  output logic [15:0]  event_write_offset,
+  output logic [15:0]  event_write_length,
+  input  logic         event_space,
+
+  // OWED BEATS
+  input  logic         beat_sent,
+
+  // COMMANDS AND STATUS
+  input  logic         cmd_valid,
+  input  logic [1:0]   cmd_op,
+  input  logic [5:0]   cmd_stream,
+  input  logic [31:0]  cmd_lba,
+  input  logic [15:0]  cmd_apptag,
+  output logic         cmd_taken,
+  output logic         err_desc_inc,
+  output logic         err_length_inc,
+  input  logic [5:0]   stream_sel,
+  output logic [17:0]  stream_state
+);
+
+  localparam int BANKS = NUM_STREAMS / 16;
+
+  localparam logic [1:0] BASE_NONE = 2'd0;
+  localparam logic [1:0] BASE_LEFT = 2'd1;
+  localparam logic [1:0] BASE_READ = 2'd2;
+
+  localparam logic [1:0] EVENT_SLOT = 2'd0;
+  localparam logic [1:0] EVENT_CLOSE = 2'd1;
+  localparam logic [1:0] EVENT_SETUP = 2'd2;
+
+  localparam logic [2:0] STATE_IDLE = 3'd0;
+  localparam logic [2:0] STATE_GAP = 3'd1;
+  localparam logic [2:0] STATE_BLOCK = 3'd2;
+  localparam logic [2:0] STATE_FILL = 3'd3;
+  localparam logic [2:0] STATE_DROP = 3'd4;
+  localparam logic [2:0] STATE_DRAIN = 3'd5;
+
+  localparam logic [1:0] MODE_FIRST = 2'd0;
+  localparam logic [1:0] MODE_BODY = 2'd1;
+  localparam logic [1:0] MODE_LOST = 2'd2;
+
+  typedef struct packed {
+    logic        error;
+    logic        slot_close;
+    logic [3:0]  first_complete;
+    logic [4:0]  complete_byte;
+    logic [12:0] length;
+    logic [6:0]  last;
+  } plan_t;
+
+  // HELPERS
+  function automatic plan_t classify(input logic [127:0] user, input logic [8:0] fill, input logic [1:0] slots, input logic enabled);
+    plan_t       plan;
+    logic [12:0] length;
+    logic [5:0]  stream;
+    logic [13:0] total;
+    length = user[108:96];
+    stream = user[114:109];
+    total = 14'(fill) + 14'(length);
+    plan.error = (length == 13'd0) | (length > 13'd4096) | (32'(stream) >= NUM_STREAMS) | (|user[127:115]) | ~enabled;
+    plan.slot_close = (slots == 2'd3) & (total < 14'd448);
+    plan.first_complete = 4'd13 - fill[8:5];
+    plan.complete_byte = 5'd31 - fill[4:0];
+    plan.length = length;
+    plan.last = 7'((length - 13'd1) >> 5);
+    classify = plan;
+  endfunction
+
+  function automatic logic completes(input plan_t plan, input logic [6:0] index);
+    logic [6:0]  distance;
+    logic [12:0] complete_at;
+    distance = index - 7'(plan.first_complete);
+    complete_at = {1'b0, index, 5'd0} + 13'(plan.complete_byte);
+    completes = ((index >= 7'(plan.first_complete)) & (distance % 7'd14 == 7'd0) & (complete_at < plan.length)) | (plan.slot_close & (index == plan.last));
+  endfunction
+
+  function automatic logic [7:0] store_address(input logic [5:0] stream, input logic [3:0] row);
+    store_address = 8'(stream) * 8'(cbp_pkg::rows_per_bank(BANKS)) + 8'(row / 4'(BANKS));
+  endfunction
+
+  // STREAM STATE
+  logic [NUM_STREAMS-1:0] stream_enabled;
+  logic [NUM_STREAMS-1:0] stream_flush;
+  logic [NUM_STREAMS-1:0] stream_parity;
+  logic [8:0]             stream_fill [NUM_STREAMS];
+  logic [1:0]             stream_slots [NUM_STREAMS];
+
+  logic [5:0] selected;
+
+  assign selected = (32'(stream_sel) < NUM_STREAMS) ? stream_sel : 6'd0;
+  assign stream_state = {stream_slots[selected], 3'b000, stream_fill[selected], 2'b00, stream_flush[selected], stream_enabled[selected]};
+
+  // ISSUE STATE
+  logic [2:0]  state;
+  logic [5:0]  block_stream;
+  logic [12:0] block_length;
+  logic [31:0] block_tag;
+  logic [63:0] block_tuple;
+  logic [4:0]  block_rotation;
+  logic [6:0]  block_index;
+  logic [8:0]  block_position;
+  logic        block_parity;
+  logic [1:0]  block_slot;
+  logic [12:0] block_piece_start;
+  logic [1:0]  block_first_base;
+
+  logic        left_valid;
+  logic        left_dirty;
+  logic        left_urgent;
+  logic [4:0]  left_rotation;
+
+  logic [6:0]  owed;
+
+  // PORT CLASSIFICATION
+  logic [1:0]  port_mode;
+  logic [6:0]  port_index;
+  plan_t       port_plan;
+  logic        port_first_known;
+  logic [1:0]  mode_now;
+  logic [6:0]  index_now;
+  plan_t       plan_now;
+  logic        first_known_now;
+  plan_t       descriptor_plan;
+  logic        stream_flops_current;
+  logic [5:0]  descriptor_stream;
+  logic        descriptor_stream_ok;
+
+  assign descriptor_stream = descriptor[114:109];
+  assign descriptor_stream_ok = 32'(descriptor_stream) < NUM_STREAMS;
+
+  always_comb begin
+    logic [5:0] safe_stream;
+    safe_stream = descriptor_stream_ok ? descriptor_stream : 6'd0;
+    descriptor_plan = classify(descriptor, stream_fill[safe_stream], stream_slots[safe_stream], stream_enabled[safe_stream] & descriptor_stream_ok);
+  end
+
+  // Classifying from the descriptor register needs every earlier block to
+  // have updated the stream flops, so no other block may wait unstarted in
+  // the queue and nothing else may change the flops in this cycle.
+  logic       command_now;
+  logic       start_block;
+  logic       head_started;
+  logic [1:0] unstarted_first;
+
+  assign unstarted_first = queue_first_count - {1'b0, head_started & head_first};
+
+  always_comb begin
+    mode_now = port_mode;
+    index_now = port_index;
+    plan_now = port_plan;
+    first_known_now = 1'b0;
+    stream_flops_current = 1'b0;
+    if (pushed) begin
+      case (port_mode)
+        MODE_FIRST: begin
+          stream_flops_current = (unstarted_first == 2'd1) & ~command_now & ~(start_block & (queue_count == 2'd2));
+          if (port_first_known) begin
+            mode_now = (port_plan.last == 7'd0) ? MODE_FIRST : MODE_BODY;
+            index_now = 7'd1;
+          end else if (stream_flops_current & descriptor_valid) begin
+            plan_now = descriptor_plan;
+            mode_now = descriptor_plan.error ? MODE_LOST : ((descriptor_plan.last == 7'd0) ? MODE_FIRST : MODE_BODY);
+            index_now = 7'd1;
+          end else begin
+            mode_now = MODE_LOST;
+          end
+        end
+        MODE_BODY: begin
+          index_now = port_index + 7'd1;
+          if (port_index == port_plan.last) begin
+            mode_now = MODE_FIRST;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end else if (port_mode == MODE_FIRST) begin
+      stream_flops_current = (unstarted_first == 2'd0) & ~command_now & ~start_block;
+      if (descriptor_valid & stream_flops_current) begin
+        first_known_now = ~descriptor_plan.error;
+        plan_now = descriptor_plan;
+      end
+    end
+  end
+
+  // A first beat taken unseen is counted as completing until it is
+  // classified in the next cycle.
+  logic clear_maybe;
+
+  assign fix_first = pushed & (port_mode == MODE_FIRST) & ~port_first_known & (mode_now != MODE_LOST);
+  assign fix_maybe = completes(plan_now, 7'd0);
+  assign fix_last = plan_now.last == 7'd0;
+  assign clear_maybe = fix_first & ~fix_maybe;
+
+  // Kind of the beat offered now and of the one after it.
+  logic maybe_next;
+  logic first_next;
+
+  always_comb begin
+    descriptor_enable = 1'b0;
+    port_first = 1'b0;
+    port_maybe = 1'b1;
+    port_last = 1'b0;
+    maybe_next = 1'b1;
+    first_next = 1'b1;
+    case (mode_now)
+      MODE_FIRST: begin
+        descriptor_enable = 1'b1;
+        port_first = 1'b1;
+        if (first_known_now) begin
+          port_maybe = completes(plan_now, 7'd0);
+          port_last = plan_now.last == 7'd0;
+          first_next = port_last;
+          maybe_next = port_last | completes(plan_now, 7'd1);
+        end
+      end
+      MODE_BODY: begin
+        port_maybe = completes(plan_now, index_now);
+        port_last = index_now == plan_now.last;
+        first_next = port_last;
+        maybe_next = port_last | completes(plan_now, index_now + 7'd1);
+      end
+      default: begin
+        port_first = 1'b1;
+      end
+    endcase
+  end
+
+  // OWED BEATS AND PACING
+  // The beat offered in the next cycle is the one after the current beat if
+  // the current one is taken now, and the current one otherwise. Both cases
+  // must keep the owed count within the pacing rule.
+  logic       count_sector;
+  logic [6:0] owed_next;
+  logic [2:0] maybe_kept;
+  logic [8:0] owed_bound_taken;
+  logic [8:0] owed_bound_held;
+  logic [8:0] owed_bound_now;
+  logic       internal_ready;
+  logic       internal_wait;
+  logic       first_gate;
+  logic       lost_resync;
+  logic       taken_ok;
+  logic       held_ok;
+
+  assign owed_next = owed - 7'(beat_sent) + (count_sector ? 7'd16 : 7'd0);
+  assign maybe_kept = 3'(queue_maybe_count) - 3'(pop & head_maybe) - 3'(clear_maybe);
+  assign owed_bound_held = 9'(owed_next) + {2'b00, maybe_kept, 4'd0};
+  assign owed_bound_taken = owed_bound_held + (port_maybe ? 9'd16 : 9'd0);
+  assign owed_bound_now = 9'(owed) + {3'b000, queue_maybe_count, 4'd0};
+
+  // A sector closed from inside (zero fill or flush) is counted only in a
+  // cycle without tready, so no accepted beat can be counted with it.
+  assign internal_ready = (owed_bound_now <= 9'd10) & ~tready;
+
+  assign first_gate = ~cmd_valid & ~(|stream_flush) & ~internal_wait;
+  assign lost_resync = (mode_now == MODE_LOST) & (state == STATE_IDLE) & (queue_count == 2'd0) & ~pushed;
+  // A beat that may complete a sector also waits until no other block's
+  // first beat is queued, so that its sector starts within the latency
+  // budget. The port's own first beat is not counted for its body beats.
+  logic       own_first_queued;
+  logic [1:0] other_firsts;
+  logic [1:0] other_firsts_next;
+
+  assign other_firsts = (mode_now == MODE_BODY) ? (queue_first_count - {1'b0, own_first_queued}) : queue_first_count;
+  assign other_firsts_next = first_next ? (queue_first_count + {1'b0, port_first}) : (port_first ? queue_first_count : other_firsts);
+
+  assign held_ok = (~port_maybe | ((owed_bound_held <= 9'd10) & ~internal_wait & (other_firsts == 2'd0))) & (~port_first | first_gate);
+  assign taken_ok = (~maybe_next | ((owed_bound_taken <= 9'd10) & ~internal_wait & (other_firsts_next == 2'd0))) & (~first_next | first_gate);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      own_first_queued <= 1'b0;
+    end else if (pushed & (port_mode == MODE_FIRST)) begin
+      own_first_queued <= 1'b1;
+    end else if (pop & head_first & (queue_first_count == 2'd1)) begin
+      own_first_queued <= 1'b0;
+    end
+  end
+
+  assign pace_ok = held_ok & (~tready | taken_ok) & ~lost_resync;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_mode <= MODE_FIRST;
+      port_index <= '0;
+      port_first_known <= 1'b0;
+      port_plan <= '0;
+    end else begin
+      port_mode <= mode_now;
+      port_index <= index_now;
+      port_plan <= plan_now;
+      port_first_known <= first_known_now;
+      if (lost_resync & ~tready) begin
+        port_mode <= MODE_FIRST;
+      end
+      if (pop & (head_last != head_expect_last)) begin
+        port_mode <= MODE_LOST;
+      end
+    end
+  end
+
+  // BLOCK DECODE
+  logic [5:0]  decode_stream;
+  logic [5:0]  decode_safe;
+  logic [12:0] decode_length;
+  logic        decode_error;
+  logic [8:0]  decode_fill;
+  logic [1:0]  decode_slots;
+  logic        decode_parity;
+  logic        decode_continue;
+  logic        decode_read;
+  logic        decode_flush;
+  logic [13:0] decode_total;
+  logic [3:0]  decode_sectors;
+  logic [8:0]  decode_rest;
+  logic        decode_slot_close;
+  logic [8:0]  decode_new_fill;
+  logic [1:0]  decode_new_slots;
+  logic        decode_new_parity;
+  logic [9:0]  decode_first_reach;
+  logic [13:0] decode_end;
+  logic        decode_first_full;
+  logic        decode_first_close;
+
+  always_comb begin
+    decode_stream = head_user[114:109];
+    decode_length = head_user[108:96];
+    decode_safe = (32'(decode_stream) < NUM_STREAMS) ? decode_stream : 6'd0;
+    decode_fill = stream_fill[decode_safe];
+    decode_slots = stream_slots[decode_safe];
+    decode_parity = stream_parity[decode_safe];
+    decode_error = (decode_length == 13'd0) | (decode_length > 13'd4096) | (32'(decode_stream) >= NUM_STREAMS) | (|head_user[127:115]) | ~stream_enabled[decode_safe];
+    decode_continue = left_valid & (left_stream == decode_stream) & (left_parity == decode_parity) & (left_row == decode_fill[8:5]) & (decode_fill[4:0] != 5'd0);
+    decode_read = (decode_fill[4:0] != 5'd0) & ~decode_continue;
+    decode_flush = left_dirty & ~decode_continue;
+    decode_total = 14'(decode_fill) + 14'(decode_length);
+    decode_sectors = '0;
+    for (int sector = 1; sector <= 10; sector++) begin
+      if (decode_total >= 14'(448 * sector)) begin
+        decode_sectors = 4'(sector);
+      end
+    end
+    decode_rest = 9'(decode_total - 14'(decode_sectors) * 14'd448);
+    decode_slot_close = (decode_sectors == 4'd0) & (decode_slots == 2'd3);
+    decode_new_fill = decode_slot_close ? 9'd0 : decode_rest;
+    if (decode_slot_close) begin
+      decode_new_slots = 2'd0;
+    end else if (decode_sectors == 4'd0) begin
+      decode_new_slots = decode_slots + 2'd1;
+    end else begin
+      decode_new_slots = (decode_rest != 9'd0) ? 2'd1 : 2'd0;
+    end
+    decode_new_parity = decode_parity ^ decode_sectors[0] ^ decode_slot_close;
+    decode_first_reach = 10'(decode_fill) + ((decode_length > 13'd32) ? 10'd32 : 10'(decode_length));
+    decode_end = 14'(decode_fill) + 14'(decode_length);
+    decode_first_full = decode_first_reach >= 10'd448;
+    decode_first_close = decode_first_full | (decode_slot_close & (decode_length <= 13'd32));
+  end
+
+  // BEAT OF THE BLOCK
+  logic [5:0]   beat_bytes;
+  logic [5:0]   keep_bytes;
+  logic [12:0]  beat_start;
+  logic         beat_is_last;
+  logic [255:0] beat_data;
+  logic [9:0]   beat_reach;
+  logic         beat_complete;
+  logic [5:0]   beat_remain;
+  logic [8:0]   beat_next_position;
+  logic [3:0]   beat_row;
+  logic         beat_spill;
+  logic [9:0]   beat_fill_end;
+  logic         beat_slot_close;
+
+  always_comb begin
+    beat_start = 13'({block_index, 5'd0});
+    beat_is_last = (13'(beat_start) + 13'd32) >= block_length;
+    beat_bytes = beat_is_last ? 6'(block_length - beat_start) : 6'd32;
+    keep_bytes = '0;
+    for (int lane = 0; lane < 32; lane++) begin
+      keep_bytes = keep_bytes + 6'(head_keep[lane]);
+    end
+    for (int lane = 0; lane < 32; lane++) begin
+      logic byte_on;
+      byte_on = (6'(lane) < beat_bytes) & ((state == STATE_BLOCK) & (~head_last | (6'(lane) < keep_bytes)));
+      beat_data[8*lane +: 8] = byte_on ? head_data[8*lane +: 8] : 8'h00;
+    end
+    beat_reach = 10'(block_position) + 10'(beat_bytes);
+    beat_complete = beat_reach >= 10'd448;
+    beat_remain = 6'(10'd448 - 10'(block_position));
+    beat_next_position = (block_position >= 9'd416) ? (block_position - 9'd416) : (block_position + 9'd32);
+    beat_row = block_position[8:5];
+    beat_spill = (6'(block_rotation) + beat_bytes) > 6'd32;
+    beat_fill_end = beat_reach;
+    beat_slot_close = beat_is_last & ~beat_complete & (block_slot == 2'd3);
+  end
+
+  // LANE HAZARD
+  // A row of a stream's next sector may be written only after the readout
+  // lane has read the same row of the sector before it.
+  function automatic logic row_blocked(input logic [5:0] stream, input logic parity, input logic [3:0] row, input logic [1:0] busy, input logic [11:0] busy_stream, input logic [1:0] busy_parity, input logic [7:0] busy_rows, input logic [7:0] done_rows);
+    logic blocked;
+    blocked = 1'b0;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (busy[entry] & (busy_stream[6*entry +: 6] == stream) & (busy_parity[entry] != parity) & (row < busy_rows[4*entry +: 4]) & (row >= done_rows[4*entry +: 4])) begin
+        blocked = 1'b1;
+      end
+    end
+    row_blocked = blocked;
+  endfunction
+
+  // FLUSH SERVICE
+  logic [5:0] flush_stream;
+  logic       flush_any;
+
+  always_comb begin
+    flush_stream = '0;
+    flush_any = 1'b0;
+    for (int stream = NUM_STREAMS - 1; stream >= 0; stream--) begin
+      if (stream_flush[stream]) begin
+        flush_stream = 6'(stream);
+        flush_any = 1'b1;
+      end
+    end
+  end
+
+  // ISSUE
+  typedef struct packed {
+    logic         valid;
+    logic         read;
+    logic [5:0]   stream;
+    logic         parity;
+    logic [3:0]   row;
+    logic [4:0]   rotation;
+    logic [1:0]   base;
+    logic         keep_left;
+    logic         check;
+    logic         block_first;
+    logic         block_last;
+  } token_t;
+
+  token_t       issue;
+  logic [255:0] issue_data;
+  logic [2:0]   state_next;
+  logic         advance;
+  logic         flush_left;
+  logic         close_flush;
+  logic         clear_flush;
+  logic         run_command;
+  logic         desc_error_pulse;
+  logic         length_error_pulse;
+  logic         beat_hold;
+  logic         lane_early;
+  logic         block_lane_early;
+
+  assign command_now = run_command | close_flush | clear_flush;
+
+  always_comb begin
+    issue = '0;
+    issue_data = '0;
+    state_next = state;
+    pop = 1'b0;
+    start_block = 1'b0;
+    advance = 1'b0;
+    flush_left = 1'b0;
+    close_flush = 1'b0;
+    clear_flush = 1'b0;
+    run_command = 1'b0;
+    count_sector = 1'b0;
+    desc_error_pulse = 1'b0;
+    length_error_pulse = 1'b0;
+    lane_push = 1'b0;
+    lane_hold = 1'b0;
+    lane_hold_row = decode_fill[8:5];
+    lane_release = 1'b0;
+    lane_early = 1'b0;
+    lane_stream = block_stream;
+    lane_parity = block_parity;
+    lane_rows = 4'd14;
+    lane_tail = 5'd0;
+    event_valid = 1'b0;
+    event_kind = EVENT_SLOT;
+    event_stream = block_stream;
+    event_tag = block_tag;
+    event_tuple = block_tuple;
+    event_slots = 3'(block_slot) + 3'd1;
+    event_close_piece = 1'b0;
+    event_close_offset = 16'(block_piece_start);
+    event_close_length = '0;
+    event_write = 1'b0;
+    event_write_slot = block_slot;
+    event_write_offset = 16'(block_piece_start);
+    event_write_length = '0;
+    internal_wait = 1'b0;
+    beat_hold = 1'b0;
+
+    case (state)
+      STATE_IDLE: begin
+        if (head_valid) begin
+          // Block start: decode, then read the partial row or flush the
+          // leftover of the previous block before the first beat.
+          if (decode_error) begin
+            pop = 1'b1;
+            if (head_last) begin
+              desc_error_pulse = 1'b1;
+            end else begin
+              state_next = STATE_DROP;
+            end
+          end else if (decode_read) begin
+            // The partial-row read takes the store in the token's own stage,
+            // beside the write of the token before it, so the two must use
+            // different banks.
+            if (!(token_valid & ~token_read & (token_bank == 2'(decode_fill[8:5] % 4'(BANKS))))) begin
+              start_block = 1'b1;
+              issue.valid = 1'b1;
+              issue.read = 1'b1;
+              issue.stream = decode_stream;
+              issue.parity = decode_parity;
+              issue.row = decode_fill[8:5];
+              state_next = decode_flush ? STATE_GAP : STATE_BLOCK;
+            end
+          end else if (!(decode_flush & row_blocked(left_stream, left_parity, left_row, lane_busy, lane_busy_stream, lane_busy_parity, lane_busy_rows, lane_done_rows))) begin
+            start_block = 1'b1;
+            flush_left = decode_flush;
+            state_next = STATE_BLOCK;
+          end
+        end else if (left_urgent) begin
+          if (!row_blocked(left_stream, left_parity, left_row, lane_busy, lane_busy_stream, lane_busy_parity, lane_busy_rows, lane_done_rows)) begin
+            flush_left = 1'b1;
+          end
+        end else if (flush_any) begin
+          if (stream_slots[flush_stream] == 2'd0) begin
+            clear_flush = 1'b1;
+          end else if (left_dirty & (left_stream == flush_stream)) begin
+            if (!row_blocked(left_stream, left_parity, left_row, lane_busy, lane_busy_stream, lane_busy_parity, lane_busy_rows, lane_done_rows)) begin
+              flush_left = 1'b1;
+            end
+          end else begin
+            internal_wait = 1'b1;
+            if (internal_ready & lane_space & event_space) begin
+              close_flush = 1'b1;
+              count_sector = 1'b1;
+              lane_push = 1'b1;
+              lane_stream = flush_stream;
+              lane_parity = stream_parity[flush_stream];
+              lane_rows = 4'((stream_fill[flush_stream] + 9'd31) >> 5);
+              lane_tail = stream_fill[flush_stream][4:0];
+              event_valid = 1'b1;
+              event_kind = EVENT_CLOSE;
+              event_stream = flush_stream;
+              event_slots = 3'(stream_slots[flush_stream]);
+            end
+          end
+        end else if (cmd_valid & ~cmd_taken & (cmd_op != 2'd2)) begin
+          if ((cmd_op != 2'd0) | event_space) begin
+            run_command = 1'b1;
+            if ((cmd_op == 2'd0) & (32'(cmd_stream) < NUM_STREAMS)) begin
+              event_valid = 1'b1;
+              event_kind = EVENT_SETUP;
+              event_stream = cmd_stream;
+              event_tag = cmd_lba;
+              event_tuple = {48'd0, cmd_apptag};
+            end
+          end
+        end
+      end
+
+      STATE_GAP: begin
+        // The leftover of the previous block is written between the partial
+        // row read and the first beat, while the aligner still holds it.
+        if (!row_blocked(left_stream, left_parity, left_row, lane_busy, lane_busy_stream, lane_busy_parity, lane_busy_rows, lane_done_rows)) begin
+          flush_left = 1'b1;
+          state_next = STATE_BLOCK;
+        end
+      end
+
+      STATE_BLOCK, STATE_FILL: begin
+        beat_hold = row_blocked(block_stream, block_parity, beat_row, lane_busy, lane_busy_stream, lane_busy_parity, lane_busy_rows, lane_done_rows);
+        if ((beat_complete | beat_slot_close) & ~lane_space & ~(block_lane_early & (block_index == 7'd0))) begin
+          beat_hold = 1'b1;
+        end
+        if ((beat_complete | beat_is_last) & ~event_space) begin
+          beat_hold = 1'b1;
+        end
+        if (state == STATE_FILL & (beat_complete | beat_slot_close)) begin
+          internal_wait = 1'b1;
+          if (!internal_ready) begin
+            beat_hold = 1'b1;
+          end
+        end
+        if (state == STATE_BLOCK & ~head_valid) begin
+          beat_hold = 1'b1;
+        end
+        if (!beat_hold) begin
+          advance = 1'b1;
+          pop = state == STATE_BLOCK;
+          issue.valid = 1'b1;
+          issue.stream = block_stream;
+          issue.parity = block_parity;
+          issue.row = beat_row;
+          issue.rotation = block_rotation;
+          issue.base = (block_index == 7'd0) ? block_first_base : BASE_LEFT;
+          issue.keep_left = 1'b1;
+          issue.check = 1'b1;
+          issue.block_first = block_index == 7'd0;
+          issue.block_last = beat_is_last;
+          issue_data = beat_data;
+          count_sector = beat_complete | beat_slot_close;
+
+          // Trailer slot and close of this beat's pieces.
+          if (beat_complete) begin
+            event_valid = 1'b1;
+            event_kind = EVENT_CLOSE;
+            event_close_piece = 1'b1;
+            event_close_length = 16'(beat_start + 13'(beat_remain) - block_piece_start);
+            lane_push = 1'b1;
+            if (block_lane_early & (block_index == 7'd0)) begin
+              lane_push = 1'b0;
+              lane_release = 1'b1;
+            end
+            if (beat_is_last & (beat_bytes > beat_remain)) begin
+              event_write = 1'b1;
+              event_write_slot = 2'd0;
+              event_write_offset = 16'(beat_start + 13'(beat_remain));
+              event_write_length = 16'(6'(beat_bytes - beat_remain));
+            end
+          end else if (beat_is_last) begin
+            event_valid = 1'b1;
+            if (block_slot == 2'd3) begin
+              event_kind = EVENT_CLOSE;
+              event_slots = 3'd4;
+              event_close_piece = 1'b1;
+              event_close_length = 16'(block_length - block_piece_start);
+              lane_push = 1'b1;
+              lane_rows = 4'((beat_fill_end + 10'd31) >> 5);
+              lane_tail = beat_fill_end[4:0];
+              if (block_lane_early & (block_index == 7'd0)) begin
+                lane_push = 1'b0;
+                lane_release = 1'b1;
+              end
+            end else begin
+              event_write = 1'b1;
+              event_close_length = '0;
+              event_write_length = 16'(block_length - block_piece_start);
+            end
+          end
+
+          if (state == STATE_BLOCK) begin
+            if (beat_is_last) begin
+              if (!head_last) begin
+                state_next = STATE_DRAIN;
+              end else begin
+                state_next = STATE_IDLE;
+                length_error_pulse = keep_bytes != beat_bytes;
+              end
+            end else if (head_last) begin
+              state_next = STATE_FILL;
+            end
+          end else if (beat_is_last) begin
+            state_next = STATE_IDLE;
+            length_error_pulse = 1'b1;
+          end
+        end
+      end
+
+      STATE_DROP, STATE_DRAIN: begin
+        if (head_valid) begin
+          pop = 1'b1;
+          if (head_last) begin
+            state_next = STATE_IDLE;
+            desc_error_pulse = state == STATE_DROP;
+            length_error_pulse = state == STATE_DRAIN;
+          end
+        end
+      end
+
+      default: begin
+        state_next = STATE_IDLE;
+      end
+    endcase
+
+    // A block whose first beat closes a sector starts the readout lane at
+    // its decode. The lane holds back the rows from the block's first row on
+    // until that beat is issued.
+    lane_early = start_block & decode_first_close & lane_space;
+    if (lane_early) begin
+      lane_push = 1'b1;
+      lane_hold = 1'b1;
+      lane_stream = decode_stream;
+      lane_parity = decode_parity;
+      lane_rows = decode_first_full ? 4'd14 : 4'((decode_end + 14'd31) >> 5);
+      lane_tail = decode_first_full ? 5'd0 : decode_end[4:0];
+    end
+
+    if (flush_left) begin
+      issue.valid = 1'b1;
+      issue.stream = left_stream;
+      issue.parity = left_parity;
+      issue.row = left_row;
+      issue.rotation = left_rotation;
+      issue.base = BASE_LEFT;
+    end
+  end
+
+  // STATE UPDATE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= STATE_IDLE;
+      stream_enabled <= '0;
+      stream_flush <= '0;
+      stream_parity <= '0;
+      for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+        stream_fill[stream] <= '0;
+        stream_slots[stream] <= '0;
+      end
+      left_valid <= 1'b0;
+      left_dirty <= 1'b0;
+      left_urgent <= 1'b0;
+      owed <= '0;
+      cmd_taken <= 1'b0;
+      err_desc_inc <= 1'b0;
+      err_length_inc <= 1'b0;
+      block_index <= '0;
+      head_started <= 1'b0;
+    end else begin
+      state <= state_next;
+      owed <= owed_next;
+      err_desc_inc <= desc_error_pulse;
+      err_length_inc <= length_error_pulse;
+      cmd_taken <= 1'b0;
+
+      if (start_block) begin
+        stream_fill[decode_stream] <= decode_new_fill;
+        stream_slots[decode_stream] <= decode_new_slots;
+        stream_parity[decode_stream] <= decode_new_parity;
+        block_index <= '0;
+        head_started <= 1'b1;
+      end
+      if (pop) begin
+        head_started <= 1'b0;
+      end
+      if (advance) begin
+        block_index <= block_index + 7'd1;
+      end
+
+      // Leftover tracking
+      if (advance) begin
+        left_valid <= block_rotation != 5'd0;
+        left_stream <= block_stream;
+        left_parity <= (beat_row == 4'd13) ? ~block_parity : block_parity;
+        left_row <= (beat_row == 4'd13) ? 4'd0 : beat_row + 4'd1;
+        left_rotation <= block_rotation;
+        left_dirty <= beat_spill;
+        left_urgent <= beat_spill & beat_slot_close;
+      end
+      if (flush_left) begin
+        left_dirty <= 1'b0;
+        left_urgent <= 1'b0;
+      end
+
+      // Flush service
+      if (clear_flush) begin
+        stream_flush[flush_stream] <= 1'b0;
+      end
+      if (close_flush) begin
+        stream_flush[flush_stream] <= 1'b0;
+        stream_fill[flush_stream] <= '0;
+        stream_slots[flush_stream] <= '0;
+        stream_parity[flush_stream] <= ~stream_parity[flush_stream];
+        if (left_stream == flush_stream) begin
+          left_valid <= 1'b0;
+        end
+      end
+
+      // Commands
+      if (run_command) begin
+        cmd_taken <= 1'b1;
+        if ((cmd_op != 2'd3) & (32'(cmd_stream) < NUM_STREAMS)) begin
+          stream_enabled[cmd_stream] <= cmd_op == 2'd0;
+          stream_flush[cmd_stream] <= 1'b0;
+          stream_fill[cmd_stream] <= '0;
+          stream_slots[cmd_stream] <= '0;
+          if (left_stream == cmd_stream) begin
+            left_valid <= 1'b0;
+            left_dirty <= 1'b0;
+            left_urgent <= 1'b0;
+          end
+        end
+      end
+      if (cmd_valid & (cmd_op == 2'd2) & ~cmd_taken) begin
+        cmd_taken <= 1'b1;
+        if (32'(cmd_stream) < NUM_STREAMS) begin
+          stream_flush[cmd_stream] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  logic block_clk;
+
+  cbp_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (start_block),
+    .test_enable (test_enable),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block_stream <= decode_stream;
+    block_length <= decode_length;
+    block_tag <= head_user[95:64];
+    block_tuple <= head_user[63:0];
+    block_rotation <= decode_fill[4:0];
+    block_first_base <= decode_continue ? BASE_LEFT : (decode_read ? BASE_READ : BASE_NONE);
+    token_guard <= head_user[15:0];
+    token_pad <= 5'(6'd32 - 6'(decode_length[4:0]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_block) begin
+      block_lane_early <= lane_early;
+      block_position <= decode_fill;
+      block_parity <= decode_parity;
+      block_slot <= decode_slots;
+      block_piece_start <= '0;
+    end
+    if (advance) begin
+      block_position <= beat_next_position;
+      if (beat_complete) begin
+        block_parity <= ~block_parity;
+        block_slot <= 2'd0;
+        block_piece_start <= beat_start + 13'(beat_remain);
+      end
+    end
+  end
+
+  // TOKEN REGISTER
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      token_valid <= 1'b0;
+    end else begin
+      token_valid <= issue.valid;
+    end
+  end
+
+  logic token_clk;
+
+  cbp_clock_gate u_token_gate (
+    .clk         (clk),
+    .enable      (issue.valid),
+    .test_enable (test_enable),
+    .gated_clk   (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
+    token_read <= issue.read;
+    token_bank <= 2'(issue.row % 4'(BANKS));
+    token_address <= store_address(issue.stream, issue.row);
+    token_stream <= issue.stream;
+    token_parity <= issue.parity;
+    token_row <= issue.row;
+    token_rotation <= issue.rotation;
+    token_base <= issue.base;
+    token_keep_left <= issue.keep_left;
+    token_check <= issue.check;
+    token_block_first <= issue.block_first;
+    token_block_last <= issue.block_last;
+    token_data <= issue_data;
+  end
+
+  assign left_pending = left_dirty;
+
+  // INVARIANTS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (owed <= 7'd42);
+      assert (!(lane_push & ~lane_space));
+      assert (!(event_valid & ~event_space));
+    end
+  end
+
+endmodule
