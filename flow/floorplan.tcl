@@ -1,0 +1,274 @@
+source [file join [file dirname [info script]] config.tcl]
+
+# LIBRARIES
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $liberty_files {
+  read_liberty $lib
+}
+
+# NETLIST AND CONSTRAINTS
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN)
+read_sdc $::env(SDC)
+set_dont_use $dont_use_cells
+
+# CONSTRAINT CHECK
+file mkdir $::env(BUILD)
+set setup_report $::env(BUILD)/floorplan_check_setup.rpt
+check_setup -verbose > $setup_report
+if {![check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops]} {
+  error "constraints leave endpoints or registers untimed, see $setup_report"
+}
+
+# OUTLINE
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set cell_count 0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+  }
+}
+
+set row_height 0.27
+set x_grid 0.432                      ;# common step of the sites and the M5 tracks
+set pin_grid 0.048                    ;# M4 pitch, which the macro pins follow from the origin
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set height_step [expr {4 * $row_height}]  ;# twice this height is a whole number of x steps
+set core_height [expr {$height_step * round(sqrt($core_area / $core_aspect) / $height_step)}]
+set core_width [expr {$x_grid * round($core_height * $core_aspect / $x_grid)}]
+puts [format "Netlist: %d cells, %.1f um2 of cells, %d macros, %.1f um2 of macros" \
+  $cell_count $cell_area [llength $macros] $macro_area]
+puts [format "Computed core at %.0f%%: %.3f x %.3f um" \
+  [expr {100 * $core_utilization}] $core_width $core_height]
+if {[llength $frozen_core_size] == 2} {
+  lassign $frozen_core_size core_width core_height
+  puts [format "Frozen core: %.3f x %.3f um" $core_width $core_height]
+}
+puts [format "Starting utilization: %.1f%%" \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+lassign $core_margin margin_x margin_y
+set core_lx $margin_x
+set core_ly $margin_y
+set core_ux [expr {$margin_x + $core_width}]
+set core_uy [expr {$margin_y + $core_height}]
+set die_ux [expr {$core_ux + $margin_x}]
+set die_uy [expr {$core_uy + $margin_y}]
+initialize_floorplan -site $site -die_area [list 0 0 $die_ux $die_uy] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+puts [format "Die: %.3f x %.3f um" $die_ux $die_uy]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# MACRO QUERIES
+proc natural_key {name} {
+  set key {}
+  foreach number [regexp -all -inline {[0-9]+} $name] {
+    lappend key [format %06d $number]
+  }
+  return "[join $key .] $name"
+}
+
+proc macros_of {master {pattern *}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found [list [natural_key [$inst getName]] $inst]
+    }
+  }
+  set sorted {}
+  foreach entry [lsort -index 0 $found] {
+    lappend sorted [lindex $entry 1]
+  }
+  return $sorted
+}
+
+set store_macros [macros_of $store_master]
+set trailer_macros [macros_of $buffer_master $trailer_pattern]
+set egress_macros [macros_of $buffer_master $egress_pattern]
+set context_macros [macros_of $context_master]
+# Banks are told apart by the number after "bank" in the instance path, or else by
+# the order of the paths.
+set banks {}
+foreach inst $store_macros {
+  if {[regexp -nocase {bank[^0-9/.]*([0-9]+)} [$inst getName] -> bank]} {
+    dict lappend banks $bank $inst
+  } else {
+    set banks {}
+    break
+  }
+}
+if {[dict size $banks] == 0} {
+  for {set index 0} {$index < [llength $store_macros]} {incr index 4} {
+    dict set banks [expr {$index / 4}] [lrange $store_macros $index [expr {$index + 3}]]
+  }
+}
+set bank_count [dict size $banks]
+dict for {bank members} $banks {
+  if {[llength $members] != 4} {
+    error "bank $bank has [llength $members] $store_master macros, not four"
+  }
+}
+if {$bank_count < 2} {
+  error "expected at least two banks of $store_master, found $bank_count"
+}
+foreach {group count} [list trailer $trailer_macros egress $egress_macros context $context_macros] {
+  if {[llength $count] != 2} {
+    error "expected two $group macros, found [llength $count]"
+  }
+}
+if {[llength $macros] != [llength $store_macros] + 6} {
+  error "[llength $macros] macros in the netlist, [expr {[llength $store_macros] + 6}] placed by this script"
+}
+
+proc snap_down {value step} {
+  return [expr {$step * floor($value / $step + 1e-6)}]
+}
+
+proc snap_up {value step} {
+  return [expr {$step * ceil($value / $step - 1e-6)}]
+}
+
+proc place_at {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+proc master_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# EAST ZONE
+# Trailer pair on the north edge and egress buffer pair on the south edge, each mirrored
+# so that both pin edges face the channel between them. The gap to the east edge holds
+# the egress skid.
+lassign [master_size [lindex $trailer_macros 0]] buffer_width buffer_height
+set buffer_east_x [snap_down [expr {$core_ux - $east_gap - $buffer_width}] $x_grid]
+set buffer_west_x [snap_down [expr {$buffer_east_x - $buffer_channel - $buffer_width}] $x_grid]
+set north_buffer_y [snap_down [expr {$core_uy - $buffer_height}] $pin_grid]
+set south_y [snap_up $core_ly $pin_grid]
+place_at [lindex $trailer_macros 0] $buffer_west_x $north_buffer_y MY
+place_at [lindex $trailer_macros 1] $buffer_east_x $north_buffer_y R0
+place_at [lindex $egress_macros 0] $buffer_west_x $south_y MY
+place_at [lindex $egress_macros 1] $buffer_east_x $south_y R0
+
+# STORE FIELD
+# Each bank is two columns with the same arrangement as the east pairs, one macro of
+# a column on the north core edge and one on the south.
+lassign [master_size [lindex $store_macros 0]] store_width store_height
+set north_store_y [snap_down [expr {$core_uy - $store_height}] $pin_grid]
+set bank_width [expr {2 * $store_width + $store_channel}]
+set field_width [expr {$bank_count * $bank_width + ($bank_count - 1) * $store_bank_gap}]
+lassign [master_size [lindex $context_macros 0]] context_width context_height
+if {$context_zone eq "east"} {
+  set context_x [snap_down [expr {$buffer_west_x - $field_gap - $context_width}] $x_grid]
+  set field_ux [expr {$context_x - $context_channel}]
+} else {
+  set field_ux [expr {$buffer_west_x - $field_gap}]
+}
+set field_lx [snap_down [expr {$field_ux - $field_width}] $x_grid]
+if {$field_lx - $core_lx < $west_zone_min} {
+  error [format "store field starts at x %.2f um, leaving less than %.1f um for the west zone" \
+    $field_lx $west_zone_min]
+}
+for {set bank 0} {$bank < $bank_count} {incr bank} {
+  set west_x [snap_down [expr {$field_lx + $bank * ($bank_width + $store_bank_gap)}] $x_grid]
+  set east_x [snap_up [expr {$west_x + $store_width + $store_channel}] $x_grid]
+  lassign [dict get $banks [lindex [lsort -integer [dict keys $banks]] $bank]] \
+    north_west north_east south_west south_east
+  place_at $north_west $west_x $north_store_y MY
+  place_at $north_east $east_x $north_store_y R0
+  place_at $south_west $west_x $south_y MY
+  place_at $south_east $east_x $south_y R0
+}
+puts [format "Store field: x %.2f to %.2f um, %d banks; east macros from x %.2f um" \
+  $field_lx [expr {$east_x + $store_width}] $bank_count $buffer_west_x]
+
+# CONTEXT MACROS
+# The two context macros are stacked on the north edge, pins west. They sit next to
+# their users: in the east zone between the store field and the trailers when the
+# trailer builder owns them, else in the west zone beside the scheduler.
+if {$context_zone ne "east"} {
+  set context_x [snap_down [expr {$field_lx - $context_gap - $context_width}] $x_grid]
+}
+set context_y [snap_down [expr {$core_uy - $context_height}] $pin_grid]
+place_at [lindex $context_macros 0] $context_x $context_y R0
+place_at [lindex $context_macros 1] $context_x [snap_down [expr {$context_y - $context_height}] $pin_grid] R0
+
+# MACRO CHECKS
+set placed {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {![$inst isPlaced]} {
+    error "macro $name is not placed"
+  }
+  if {[$box xMin] < round($core_lx * $dbu) || [$box yMin] < round($core_ly * $dbu)
+      || [$box xMax] > round($core_ux * $dbu) || [$box yMax] > round($core_uy * $dbu)} {
+    error "macro $name lies outside the core"
+  }
+  foreach other $placed {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "macro $name overlaps [$other getName]"
+    }
+  }
+  lappend placed $inst
+  puts [format "  %-48s %-16s %8.3f %8.3f %s" $name [[$inst getMaster] getName] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getOrient]]
+}
+
+# HALOS
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst $macros {
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+# PINS
+set ingress_pins {}
+set egress_pins {}
+set south_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match $ingress_ports $name]} {
+    lappend ingress_pins $name
+  } elseif {[string match $egress_ports $name]} {
+    lappend egress_pins $name
+  } else {
+    lappend south_pins $name
+  }
+}
+set south_ux [expr {$field_lx - $macro_halo}]
+set_io_pin_constraint -pin_names $ingress_pins -region left:*
+# Egress pins stay between the trailer and egress buffer macros, so that their wires
+# do not have to cross the macros to reach the skid.
+set egress_ly [expr {$south_y + $buffer_height + $macro_halo}]
+set egress_uy [expr {$north_buffer_y - $macro_halo}]
+set_io_pin_constraint -pin_names $egress_pins -region right:$egress_ly-$egress_uy
+set_io_pin_constraint -pin_names $south_pins \
+  -region bottom:[expr {$core_lx + $south_pin_inset}]-$south_ux
+place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers \
+  -exclude top:* -exclude bottom:$south_ux-$die_ux
+puts [format "Pins: %d west, %d east, %d south (x up to %.2f um)" \
+  [llength $ingress_pins] [llength $egress_pins] [llength $south_pins] $south_ux]
+
+set_routing_layers -signal $signal_layers
+
+# OUTPUT
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)
