@@ -1,0 +1,29 @@
+# TOOLS
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# SYNTHESIS
+# $(1) RTL files, $(2) SDC, $(3) output folder, $(4) log
+synth_run = SYNTH_RTL="$(1)" SYNTH_SDC=$(2) SYNTH_OUT=$(3) SYNTH_LIBS="$(LIBS_SS)" SYNTH_THREADS=$(THREADS) \
+  $(SYNTH_TOOL) tools/synth.tcl > $(4) 2>&1 || { tail -20 $(4); false; }
+
+# PLACE AND ROUTE
+# $(1) script, $(2) log; the stage's settings come in the environment
+pnr_run = $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 \
+  || { tail -30 $(2); false; }; tools/pnr_log_check $(2)
+
+# SIMULATION
+# $(1) cell models, $(2) sources, $(3) top, $(4) plusargs
+sim_run = $(SIM_TOOL) sim --threads $(THREADS) --top $(3) $(addprefix -v ,$(1)) $(2) $(4)
+
+# EQUIVALENCE
+# $(1) work folder, $(2) netlist, $(3) synthesis folder with its word-level reference and hints
+equiv_run = EQUIV_LIBS="$(LIBS_SS)" EQUIV_THREADS=$(THREADS) tools/equiv $(1) $(2) $(3)
+
+tool-versions:
+	@$(SYNTH_TOOL) --version
+	@$(PNR_TOOL) --version
+	@$(SIM_TOOL) --version
+	@$(EQUIV_TOOL) --version
