@@ -2,9 +2,6 @@
   "top": "cbp_packer",
   "files": [
     "rtl/cbp_pkg.sv",
-    "rtl/models/fakeram_256x64.sv",
-    "rtl/models/fakeram7_64x256.sv",
-    "rtl/models/fakeram7_64x28.sv",
     "rtl/cbp_sram_256x64.sv",
     "rtl/cbp_sram_64x256.sv",
     "rtl/cbp_sram_64x28.sv",

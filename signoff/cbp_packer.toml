@@ -1,0 +1,50 @@
+include = "signoff/cbp_packer.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/cbp_packer.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = "rtl/models/fakeram_256x64.sv"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = "rtl/models/fakeram7_64x256.sv"
+
+[[macro]]
+name = "fakeram7_64x28"
+model = "rtl/models/fakeram7_64x28.sv"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The specification budgets no port in scan shift, so these are the shift constraints' own values.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after placement"
