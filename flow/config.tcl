@@ -49,19 +49,26 @@ set core_aspect 2.0                   ;# width over height, long side west to ea
 set core_margin {4.32 2.16}           ;# die edge to core in x and y, 2:1 like the core
 set frozen_core_size {}               ;# {width height} in um, fixed at RTL freeze
 
-set east_gap 6.48                     ;# east macros to the east core edge
+set east_gap 2.16                     ;# east macros to the east core edge, halo only
 set buffer_channel 16.416             ;# pin channel between trailer or egress macros
 set field_gap 4.32                    ;# store field to the east macros
 set store_channel 10.368              ;# pin channel between the two macros of a bank
 set store_bank_gap 2.592              ;# back-to-back gap between neighbouring banks
 set west_zone_min 30.0                ;# least width left west of the store field
-set context_zone east                 ;# east: beside the trailers, west: beside the scheduler
-set context_channel 8.64              ;# pin channel west of the context macros
-set context_gap 10.8                  ;# context macros to the store field, west zone only
+set context_gap 4.32                  ;# trailer macro to the context macros below it
 set macro_halo 2.16                   ;# rows kept clear around every macro
 
 set trailer_pattern {*trailer*}
 set egress_pattern {*egress*}
+
+# Bus stations sit at these fractions of the store field, west to east, in regions of
+# this width and height centred on the central channel. The second one stands at the
+# east edge of the field, because its stage out feeds the sector guard's CRC tree and
+# is the only stage of the bus with logic in it.
+set station_registers {out_valid out_tag out_data}  ;# the bus station module's registers
+set station_fractions {0.667 1.0}
+set station_region {8.64 43.2}
+set bus_layers {M6 M5 M7}             ;# the bus crosses the store field on M6
 
 set ingress_ports {s_axis_*}
 set egress_ports {m_axis_*}

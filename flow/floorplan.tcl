@@ -141,6 +141,15 @@ proc snap_up {value step} {
   return [expr {$step * ceil($value / $step - 1e-6)}]
 }
 
+# Soft blockages keep the global placer's logic out of a pin channel but leave its rows
+# to the legalizer, since the macro inputs need room for hold buffers later.
+proc keep_channel_clear {lx ly ux uy} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {round($lx * $dbu)}] \
+    [expr {round($ly * $dbu)}] [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]]
+  $blockage setSoft
+}
+
 proc place_at {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
@@ -154,8 +163,8 @@ proc master_size {inst} {
 
 # EAST ZONE
 # Trailer pair on the north edge and egress buffer pair on the south edge, each mirrored
-# so that both pin edges face the channel between them. The gap to the east edge holds
-# the egress skid.
+# so that both pin edges face the channel between them. The egress skid sits between
+# the pairs, next to its pins.
 lassign [master_size [lindex $trailer_macros 0]] buffer_width buffer_height
 set buffer_east_x [snap_down [expr {$core_ux - $east_gap - $buffer_width}] $x_grid]
 set buffer_west_x [snap_down [expr {$buffer_east_x - $buffer_channel - $buffer_width}] $x_grid]
@@ -165,21 +174,32 @@ place_at [lindex $trailer_macros 0] $buffer_west_x $north_buffer_y MY
 place_at [lindex $trailer_macros 1] $buffer_east_x $north_buffer_y R0
 place_at [lindex $egress_macros 0] $buffer_west_x $south_y MY
 place_at [lindex $egress_macros 1] $buffer_east_x $south_y R0
+set channel_lx [expr {$buffer_west_x + $buffer_width}]
+keep_channel_clear $channel_lx $north_buffer_y $buffer_east_x $core_uy
+keep_channel_clear $channel_lx $core_ly $buffer_east_x [expr {$south_y + $buffer_height}]
+
+# CONTEXT MACROS
+# The context macros belong to the trailer builder, so they are stacked under the west
+# trailer macro rather than in the store field's width. Their pins face west onto the
+# open end of the central channel.
+# The lower halo edge is put in the middle of a row. Just beside a row boundary the
+# power grid leaves the rail there without a via up.
+set context_height [lindex [master_size [lindex $context_macros 0]] 1]
+set halo_edge [expr {$north_buffer_y - $context_gap - 2 * $context_height - $macro_halo - $core_ly}]
+set halo_edge [expr {$row_height * (floor($halo_edge / $row_height - 0.5) + 0.5)}]
+set context_y [snap_down [expr {$core_ly + $halo_edge + $macro_halo}] $pin_grid]
+place_at [lindex $context_macros 0] $buffer_west_x [expr {$context_y + $context_height}] R0
+place_at [lindex $context_macros 1] $buffer_west_x $context_y R0
 
 # STORE FIELD
 # Each bank is two columns with the same arrangement as the east pairs, one macro of
-# a column on the north core edge and one on the south.
+# a column on the north core edge and one on the south. The payload bus and the store
+# write data run along the central channel between the two rows.
 lassign [master_size [lindex $store_macros 0]] store_width store_height
 set north_store_y [snap_down [expr {$core_uy - $store_height}] $pin_grid]
 set bank_width [expr {2 * $store_width + $store_channel}]
 set field_width [expr {$bank_count * $bank_width + ($bank_count - 1) * $store_bank_gap}]
-lassign [master_size [lindex $context_macros 0]] context_width context_height
-if {$context_zone eq "east"} {
-  set context_x [snap_down [expr {$buffer_west_x - $field_gap - $context_width}] $x_grid]
-  set field_ux [expr {$context_x - $context_channel}]
-} else {
-  set field_ux [expr {$buffer_west_x - $field_gap}]
-}
+set field_ux [expr {$buffer_west_x - $field_gap}]
 set field_lx [snap_down [expr {$field_ux - $field_width}] $x_grid]
 if {$field_lx - $core_lx < $west_zone_min} {
   error [format "store field starts at x %.2f um, leaving less than %.1f um for the west zone" \
@@ -194,20 +214,14 @@ for {set bank 0} {$bank < $bank_count} {incr bank} {
   place_at $north_east $east_x $north_store_y R0
   place_at $south_west $west_x $south_y MY
   place_at $south_east $east_x $south_y R0
+  keep_channel_clear [expr {$west_x + $store_width}] $north_store_y $east_x $core_uy
+  keep_channel_clear [expr {$west_x + $store_width}] $core_ly $east_x [expr {$south_y + $store_height}]
 }
-puts [format "Store field: x %.2f to %.2f um, %d banks; east macros from x %.2f um" \
-  $field_lx [expr {$east_x + $store_width}] $bank_count $buffer_west_x]
-
-# CONTEXT MACROS
-# The two context macros are stacked on the north edge, pins west. They sit next to
-# their users: in the east zone between the store field and the trailers when the
-# trailer builder owns them, else in the west zone beside the scheduler.
-if {$context_zone ne "east"} {
-  set context_x [snap_down [expr {$field_lx - $context_gap - $context_width}] $x_grid]
-}
-set context_y [snap_down [expr {$core_uy - $context_height}] $pin_grid]
-place_at [lindex $context_macros 0] $context_x $context_y R0
-place_at [lindex $context_macros 1] $context_x [snap_down [expr {$context_y - $context_height}] $pin_grid] R0
+set field_ux [expr {$east_x + $store_width}]
+set channel_ly [expr {$south_y + $store_height}]
+set channel_uy $north_store_y
+puts [format "Store field: x %.2f to %.2f um, %d banks, central channel y %.2f to %.2f um;\
+  east macros from x %.2f um" $field_lx $field_ux $bank_count $channel_ly $channel_uy $buffer_west_x]
 
 # MACRO CHECKS
 set placed {}
@@ -237,6 +251,114 @@ foreach inst $macros {
 set halo [expr {round($macro_halo * $dbu)}]
 foreach inst $macros {
   odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+# BUS STATIONS
+# A station is a hierarchy whose registers are exactly those of the bus station module
+# and which has its own clock gate. Stations are put in order by following the data
+# from one station's registers into the next one's.
+proc register_name {inst} {
+  regsub {\$_[A-Z0-9_]+_$} [string map {\\ {}} [$inst getName]] {} name
+  return $name
+}
+
+set prefixes [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} {
+    continue
+  }
+  if {[string match ICG* [$master getName]]} {
+    continue
+  }
+  if {[regexp {^(.*)\.([^.\[]+)(\[[0-9]+\])?$} [register_name $inst] -> prefix register]} {
+    dict lappend prefixes $prefix [list $register $inst]
+  }
+}
+set stations [dict create]
+dict for {prefix registers} $prefixes {
+  if {[lsort -unique [lmap entry $registers {lindex $entry 0}]] ne [lsort $station_registers]} {
+    continue
+  }
+  set members [lmap entry $registers {lindex $entry 1}]
+  set data [lindex $members [lsearch -index 0 $registers [lindex $station_registers end]]]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]
+        && [string first $prefix. [register_name $inst]] == 0} {
+      lappend members $inst
+    }
+  }
+  dict set stations $prefix [list $data $members]
+}
+
+proc upstream {inst candidates} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    dict for {prefix entry} $candidates {
+      if {$driver in [lindex $entry 1]} {
+        return $prefix
+      }
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set station_order {}
+set next ""
+dict for {prefix entry} $stations {
+  if {[upstream [lindex $entry 0] $stations] eq ""} {
+    set next $prefix
+  }
+}
+while {$next ne "" && [llength $station_order] < [dict size $stations]} {
+  lappend station_order $next
+  set follower ""
+  dict for {prefix entry} $stations {
+    if {[upstream [lindex $entry 0] $stations] eq $next} {
+      set follower $prefix
+    }
+  }
+  set next $follower
+}
+if {[llength $station_order] != [llength $station_fractions]
+    || [llength $station_order] != [dict size $stations]} {
+  error "found bus stations {$station_order} of [dict size $stations], expected\
+    [llength $station_fractions] in one chain"
+}
+
+# The region keeps the station's registers and clock gate in a column across the central
+# channel, inside the store field. It does not keep other cells out.
+lassign $station_region region_width region_height
+set region_ly [snap_down [expr {($channel_ly + $channel_uy - $region_height) / 2}] $row_height]
+set region_uy [expr {$region_ly + $region_height}]
+foreach prefix $station_order fraction $station_fractions index [lsearch -all $station_order *] {
+  set centre [expr {$field_lx + $fraction * ($field_ux - $field_lx)}]
+  set region_lx [snap_down [expr {min($centre + $region_width / 2, $field_ux) - $region_width}] $x_grid]
+  set region_ux [expr {$region_lx + $region_width}]
+  set name bus_station_$index
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($region_lx * $dbu)}] [expr {round($region_ly * $dbu)}] \
+    [expr {round($region_ux * $dbu)}] [expr {round($region_uy * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [lindex [dict get $stations $prefix] 1] {
+    $group addInst $inst
+  }
+  puts [format "Bus station %s: %s, %d cells, region x %.2f to %.2f, y %.2f to %.2f um" $name $prefix \
+    [llength [lindex [dict get $stations $prefix] 1]] $region_lx $region_ux $region_ly $region_uy]
 }
 
 # PINS

@@ -116,6 +116,30 @@ proc remove_dead_drivers {net} {
   }
 }
 
+proc reaches_port {net} {
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set tie [$block findInst scan_tie]
 set tie_net [$block findNet scan_tie_net]
 if {$tie_net ne "NULL"} {
@@ -136,6 +160,19 @@ foreach chain $chains {
     set in_net [odb::dbNet_create $block scan_in_$index]
     $in_port connect $in_net
   }
+
+  # A chain must not end on a flop that already drives an output port, such as the
+  # egress skid, or scan_out would share that port's signal. The nearest flop without
+  # a port moves to the end instead.
+  for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
+    if {![reaches_port [[[lindex $chain $last] findITerm QN] getNet]]} {
+      break
+    }
+  }
+  if {$last < 0} {
+    error "every flop of scan chain $index drives an output port"
+  }
+  set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
 
   set previous $in_net
   foreach inst $chain {
@@ -184,6 +221,40 @@ check_placement -verbose
 estimate_parasitics -placement
 report_wns
 report_tns
+
+# BUS PLAN
+# Routing layers are the plan until the route stage. Slack is the worst setup slack of
+# the stage into the station's data inputs, which leaves out scan_en, and of the stage
+# out of its registers.
+proc worst_slack {direction objects} {
+  set paths [find_timing_paths -$direction $objects -path_delay max -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return "-"
+  }
+  return [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set plan [open $::env(BUILD)/bus_plan.txt w]
+puts $plan "# station hierarchy registers x_um y_um x_min x_max y_min y_max layers slack_in_ps slack_out_ps"
+for {set index 0} {[set group [$block findGroup bus_station_$index]] ne "NULL"} {incr index} {
+  set registers [lmap inst [$group getInsts] {
+    expr {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+  }]
+  regsub {\.[^.]*$} [string map {\\ {}} [[lindex $registers 0] getName]] {} hierarchy
+  set xs [lmap inst $registers {expr {double([lindex [$inst getLocation] 0]) / $dbu}}]
+  set ys [lmap inst $registers {expr {double([lindex [$inst getLocation] 1]) / $dbu}}]
+  set cells [get_cells [lmap inst $registers {$inst getName}]]
+  puts $plan [format "%s %s %d %.2f %.2f %.2f %.2f %.2f %.2f %s %s %s" [$group getName] $hierarchy \
+    [llength $registers] [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+    [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] [join $bus_layers ,] \
+    [worst_slack to [get_pins -of_objects $cells -filter "name == D"]] [worst_slack from $cells]]
+}
+if {$index == 0} {
+  error "the database has no bus station regions"
+}
+close $plan
 
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)

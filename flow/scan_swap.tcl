@@ -82,6 +82,10 @@ foreach inst [$block getInsts] {
     }
     [$scan_inst findITerm SE] connect $enable_net
     [$scan_inst findITerm SI] connect $tie_net
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+      $group addInst $scan_inst
+    }
     odb::dbInst_destroy $inst
     $scan_inst rename $name
     incr swapped
