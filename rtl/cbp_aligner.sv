@@ -11,6 +11,7 @@ module cbp_aligner #(
   input  logic                     token_read,
   input  logic [1:0]               token_bank,
   input  logic [7:0]               token_address,
+  input  logic [NUM_STREAMS/16-1:0] token_read_banks,
   input  logic [5:0]               token_stream,
   input  logic                     token_parity,
   input  logic [3:0]               token_row,
@@ -23,13 +24,13 @@ module cbp_aligner #(
   input  logic [256*(NUM_STREAMS/16)-1:0] bank_read_data,
 
   // PARTIAL ROW READ, IN THE TOKEN STAGE
-  output logic                     read_access,
-  output logic [1:0]               read_bank,
+  output logic [NUM_STREAMS/16-1:0] read_banks,
   output logic [7:0]               read_address,
 
   // MERGE REGISTER
   output logic                     store_write,
-  output logic [1:0]               store_bank,
+  output logic [NUM_STREAMS/16-1:0] store_banks,    // bank of the write, one bit a bank
+  output logic [NUM_STREAMS/16-1:0] lane_store_banks,   // copy for the readout lane
   output logic [7:0]               store_address,
   output logic [255:0]             store_data,
   output logic [5:0]               store_stream,
@@ -55,9 +56,10 @@ module cbp_aligner #(
   logic [255:0] read_now;
   logic [255:0] partial_row;
   logic         partial_clk;
+  logic         read_access;
 
   assign read_access = token_valid & token_read;
-  assign read_bank = token_bank;
+  assign read_banks = token_read_banks;
   assign read_address = token_address;
 
   always_ff @(posedge clk) begin
@@ -129,8 +131,14 @@ module cbp_aligner #(
   always_ff @(posedge clk) begin
     if (rst) begin
       store_write <= 1'b0;
+      store_banks <= '0;
+      lane_store_banks <= '0;
     end else begin
       store_write <= merge_write;
+      for (int bank = 0; bank < NUM_STREAMS / 16; bank++) begin
+        store_banks[bank] <= merge_write & (token_bank == 2'(bank));
+        lane_store_banks[bank] <= merge_write & (token_bank == 2'(bank));
+      end
     end
   end
 
@@ -142,7 +150,6 @@ module cbp_aligner #(
   );
 
   always_ff @(posedge merge_clk) begin
-    store_bank <= token_bank;
     store_address <= token_address;
     store_stream <= token_stream;
     store_parity <= token_parity;

@@ -40,13 +40,12 @@ module cbp_core #(
 
   // INGRESS PORT
   logic         pace_ok;
+  logic         pace_roomy;
   logic         port_first;
   logic         port_maybe;
-  logic         port_last;
   logic         descriptor_enable;
   logic         fix_first;
   logic         fix_maybe;
-  logic         fix_last;
   logic         pop;
   logic         head_valid;
   logic [255:0] head_data;
@@ -55,11 +54,13 @@ module cbp_core #(
   logic [127:0] head_user;
   logic         head_first;
   logic         head_maybe;
-  logic         head_expect_last;
-  logic [1:0]   queue_count;
   logic [1:0]   queue_first_count;
+  logic [2:0]   queued_first;
+  logic [17:0]  queued_stream;
+  logic [1:0]   queue_recent;
   logic [1:0]   queue_maybe_count;
   logic         pushed;
+  logic         pushed_last;
   logic         descriptor_valid;
   logic [127:0] descriptor;
 
@@ -75,13 +76,12 @@ module cbp_core #(
     .s_axis_tlast      (s_axis_tlast),
     .s_axis_tuser      (s_axis_tuser),
     .pace_ok           (pace_ok),
+    .pace_roomy        (pace_roomy),
     .port_first        (port_first),
     .port_maybe        (port_maybe),
-    .port_last         (port_last),
     .descriptor_enable (descriptor_enable),
     .fix_first         (fix_first),
     .fix_maybe         (fix_maybe),
-    .fix_last          (fix_last),
     .pop               (pop),
     .head_valid        (head_valid),
     .head_data         (head_data),
@@ -90,11 +90,13 @@ module cbp_core #(
     .head_user         (head_user),
     .head_first        (head_first),
     .head_maybe        (head_maybe),
-    .head_expect_last  (head_expect_last),
-    .count             (queue_count),
     .first_count       (queue_first_count),
+    .queued_first      (queued_first),
+    .queued_stream     (queued_stream),
+    .recent            (queue_recent),
     .maybe_count       (queue_maybe_count),
     .pushed            (pushed),
+    .pushed_last       (pushed_last),
     .descriptor_valid  (descriptor_valid),
     .descriptor        (descriptor)
   );
@@ -115,6 +117,9 @@ module cbp_core #(
   logic         token_block_first;
   logic         token_block_last;
   logic [15:0]  token_guard;
+  logic [BANKS-1:0] token_read_banks;
+  logic [BANKS-1:0] lane_read_banks;
+  logic [BANKS-1:0] lane_store_banks;
   logic [4:0]   token_pad;
   logic         left_pending;
   logic [5:0]   left_stream;
@@ -125,6 +130,7 @@ module cbp_core #(
   logic         lane_release;
   logic [3:0]   lane_hold_row;
   logic [5:0]   lane_stream;
+  logic [7:0]   lane_base;
   logic         lane_parity;
   logic [3:0]   lane_rows;
   logic [4:0]   lane_tail;
@@ -134,6 +140,10 @@ module cbp_core #(
   logic [1:0]   lane_busy_parity;
   logic [7:0]   lane_busy_rows;
   logic [7:0]   lane_done_rows;
+  logic         lane_window_valid;
+  logic         lane_window_entry;
+  logic [3:0]   lane_window_row;
+  logic [3:0]   lane_window_space;
   logic         event_valid;
   logic [1:0]   event_kind;
   logic [5:0]   event_stream;
@@ -165,27 +175,32 @@ module cbp_core #(
     .head_user          (head_user),
     .head_first         (head_first),
     .head_maybe         (head_maybe),
-    .head_expect_last   (head_expect_last),
-    .queue_count        (queue_count),
     .queue_first_count  (queue_first_count),
+    .queued_first       (queued_first),
+    .queued_stream      (queued_stream),
+    .queue_recent       (queue_recent),
     .queue_maybe_count  (queue_maybe_count),
     .pushed             (pushed),
+    .pushed_last        (pushed_last),
+    .offer_valid        (s_axis_tvalid),
+    .offer_last         (s_axis_tlast),
     .tready             (s_axis_tready_copy),
     .descriptor_valid   (descriptor_valid),
     .descriptor         (descriptor),
     .pop                (pop),
     .pace_ok            (pace_ok),
+    .pace_roomy         (pace_roomy),
     .port_first         (port_first),
     .port_maybe         (port_maybe),
-    .port_last          (port_last),
     .descriptor_enable  (descriptor_enable),
     .fix_first          (fix_first),
     .fix_maybe          (fix_maybe),
-    .fix_last           (fix_last),
     .token_valid        (token_valid),
     .token_read         (token_read),
     .token_bank         (token_bank),
     .token_address      (token_address),
+    .token_read_banks   (token_read_banks),
+    .lane_read_banks    (lane_read_banks),
     .token_stream       (token_stream),
     .token_parity       (token_parity),
     .token_row          (token_row),
@@ -207,6 +222,7 @@ module cbp_core #(
     .lane_release       (lane_release),
     .lane_hold_row      (lane_hold_row),
     .lane_stream        (lane_stream),
+    .lane_base          (lane_base),
     .lane_parity        (lane_parity),
     .lane_rows          (lane_rows),
     .lane_tail          (lane_tail),
@@ -216,6 +232,10 @@ module cbp_core #(
     .lane_busy_parity   (lane_busy_parity),
     .lane_busy_rows     (lane_busy_rows),
     .lane_done_rows     (lane_done_rows),
+    .lane_window_valid  (lane_window_valid),
+    .lane_window_entry  (lane_window_entry),
+    .lane_window_row    (lane_window_row),
+    .lane_window_space  (lane_window_space),
     .event_valid        (event_valid),
     .event_kind         (event_kind),
     .event_stream       (event_stream),
@@ -259,11 +279,10 @@ module cbp_core #(
   );
 
   // ALIGNER AND MERGE
-  logic                   read_access;
-  logic [1:0]             read_bank;
+  logic [BANKS-1:0]       read_banks;
   logic [7:0]             read_address;
   logic                   store_write;
-  logic [1:0]             store_bank;
+  logic [BANKS-1:0]       store_banks;
   logic [7:0]             store_address;
   logic [255:0]           store_data;
   logic [5:0]             store_stream;
@@ -274,52 +293,49 @@ module cbp_core #(
   cbp_aligner #(
     .NUM_STREAMS (NUM_STREAMS)
   ) u_aligner (
-    .clk             (clk),
-    .rst             (rst),
-    .test_enable     (test_enable),
-    .token_valid     (token_valid),
-    .token_read      (token_read),
-    .token_bank      (token_bank),
-    .token_address   (token_address),
-    .token_stream    (token_stream),
-    .token_parity    (token_parity),
-    .token_row       (token_row),
-    .token_rotation  (token_rotation),
-    .token_base      (token_base),
-    .token_keep_left (token_keep_left),
-    .token_data      (token_data),
-    .bank_read_data  (bank_read_data),
-    .read_access     (read_access),
-    .read_bank       (read_bank),
-    .read_address    (read_address),
-    .store_write     (store_write),
-    .store_bank      (store_bank),
-    .store_address   (store_address),
-    .store_data      (store_data),
-    .store_stream    (store_stream),
-    .store_parity    (store_parity),
-    .store_row       (store_row)
+    .clk              (clk),
+    .rst              (rst),
+    .test_enable      (test_enable),
+    .token_valid      (token_valid),
+    .token_read       (token_read),
+    .token_bank       (token_bank),
+    .token_address    (token_address),
+    .token_read_banks (token_read_banks),
+    .token_stream     (token_stream),
+    .token_parity     (token_parity),
+    .token_row        (token_row),
+    .token_rotation   (token_rotation),
+    .token_base       (token_base),
+    .token_keep_left  (token_keep_left),
+    .token_data       (token_data),
+    .bank_read_data   (bank_read_data),
+    .read_banks       (read_banks),
+    .read_address     (read_address),
+    .store_write      (store_write),
+    .store_banks      (store_banks),
+    .lane_store_banks (lane_store_banks),
+    .store_address    (store_address),
+    .store_data       (store_data),
+    .store_stream     (store_stream),
+    .store_parity     (store_parity),
+    .store_row        (store_row)
   );
 
   // OPEN-SECTOR STORE
-  logic [1:0]  lane_read;
-  logic [3:0]  lane_bank;
-  logic [15:0] lane_address;
+  logic [BANKS-1:0]   lane_access;
+  logic [8*BANKS-1:0] lane_address;
 
   cbp_open_store #(
     .NUM_STREAMS (NUM_STREAMS)
   ) u_store (
     .clk            (clk),
     .rst            (rst),
-    .read_access    (read_access),
-    .read_bank      (read_bank),
+    .read_banks     (read_banks),
     .read_address   (read_address),
-    .store_write    (store_write),
-    .store_bank     (store_bank),
+    .store_banks    (store_banks),
     .store_address  (store_address),
     .store_data     (store_data),
-    .lane_read      (lane_read),
-    .lane_bank      (lane_bank),
+    .lane_access    (lane_access),
     .lane_address   (lane_address),
     .bank_read_data (bank_read_data)
   );
@@ -340,6 +356,7 @@ module cbp_core #(
     .release_hold   (lane_release),
     .push_hold_row  (lane_hold_row),
     .push_stream    (lane_stream),
+    .push_base      (lane_base),
     .push_parity    (lane_parity),
     .push_rows      (lane_rows),
     .push_tail      (lane_tail),
@@ -349,6 +366,10 @@ module cbp_core #(
     .busy_parity    (lane_busy_parity),
     .busy_rows      (lane_busy_rows),
     .done_rows      (lane_done_rows),
+    .window_valid   (lane_window_valid),
+    .window_entry   (lane_window_entry),
+    .window_row     (lane_window_row),
+    .window_space   (lane_window_space),
     .token_write    (token_valid & ~token_read),
     .token_stream   (token_stream),
     .token_parity   (token_parity),
@@ -357,16 +378,14 @@ module cbp_core #(
     .left_stream    (left_stream),
     .left_parity    (left_parity),
     .left_row       (left_row),
-    .read_access    (read_access),
-    .read_bank      (read_bank),
+    .read_banks     (lane_read_banks),
     .store_write    (store_write),
-    .store_bank     (store_bank),
+    .store_banks    (lane_store_banks),
     .store_data     (store_data),
     .store_stream   (store_stream),
     .store_parity   (store_parity),
     .store_row      (store_row),
-    .lane_read      (lane_read),
-    .lane_bank      (lane_bank),
+    .lane_access    (lane_access),
     .lane_address   (lane_address),
     .bank_read_data (bank_read_data),
     .out_valid      (lane_valid),

@@ -35,6 +35,7 @@ module cbp_ctrl_lite #(
   output logic [13:0] req_data,
   output logic [31:0] setup_lba,
   output logic [15:0] setup_apptag,
+  output logic [5:0]  stream_sel,
   input  logic        ack,
   input  logic [31:0] ack_data,
   input  logic        cmd_busy
@@ -112,12 +113,12 @@ module cbp_ctrl_lite #(
   logic       write_lba;
   logic       write_apptag;
   logic       write_status;
+  logic       write_select;
   logic [5:0] cmd_stream;
 
   assign cmd_stream = write_data[13:8];
 
-  assign read_remote = (read_word == WORD_STREAM_SEL)
-                     | (read_word == WORD_STREAM_STATE)
+  assign read_remote = (read_word == WORD_STREAM_STATE)
                      | (read_word == WORD_ERR_GUARD)
                      | (read_word == WORD_ERR_DESC)
                      | (read_word == WORD_ERR_LENGTH);
@@ -126,13 +127,13 @@ module cbp_ctrl_lite #(
   // last are answered OKAY here and never reach the core.
   assign write_remote = ((write_word == WORD_CMD) & (&write_strobe[1:0])
                          & (write_data[1:0] != 2'd3) & (8'(cmd_stream) < STREAM_COUNT))
-                      | ((write_word == WORD_STREAM_SEL) & write_strobe[0])
                       | (((write_word == WORD_ERR_GUARD) | (write_word == WORD_ERR_DESC)
                           | (write_word == WORD_ERR_LENGTH)) & (|write_strobe));
 
   assign write_lba = write_word == WORD_SETUP_LBA;
   assign write_apptag = write_word == WORD_SETUP_APPTAG;
   assign write_status = write_word == WORD_STATUS;
+  assign write_select = write_word == WORD_STREAM_SEL;
 
   // TRANSACTION CONTROL
   // One transaction runs at a time. A read waiting beside a complete write
@@ -158,8 +159,14 @@ module cbp_ctrl_lite #(
 
   assign read_start = read_address_held & ~remote_busy & ~s_axil_rvalid
                     & (read_dead | ~read_remote | ~ack);
+  // A CMD write that finds an earlier command waiting stays here, so that
+  // reads can still use the request channel meanwhile.
+  logic cmd_wait;
+
+  assign cmd_wait = ~write_dead & write_remote & (write_word == WORD_CMD) & cmd_busy;
+
   assign write_start = write_address_held & write_data_held & ~read_address_held & ~remote_busy
-                     & ~s_axil_bvalid & (write_dead | ~write_remote | ~ack);
+                     & ~s_axil_bvalid & ~cmd_wait & (write_dead | ~write_remote | ~ack);
 
   assign read_local = read_start & (read_dead | ~read_remote);
   assign write_local = write_start & (write_dead | ~write_remote);
@@ -310,6 +317,14 @@ module cbp_ctrl_lite #(
     end
   end
 
+  always_ff @(posedge lite_clk) begin
+    if (lite_rst) begin
+      stream_sel <= '0;
+    end else if (apply_write && write_select && write_strobe[0]) begin
+      stream_sel <= write_data[5:0];
+    end
+  end
+
   // LOCAL READ DATA
   logic [31:0] local_value;
   logic        cmd_pending;
@@ -322,6 +337,7 @@ module cbp_ctrl_lite #(
       WORD_STATUS:       local_value = {29'd0, ~core_live, cmd_pending, core_reset_seen};
       WORD_SETUP_LBA:    local_value = setup_lba;
       WORD_SETUP_APPTAG: local_value = {16'd0, setup_apptag};
+      WORD_STREAM_SEL:   local_value = {26'd0, stream_sel};
       default:           local_value = '0;
     endcase
   end
@@ -329,8 +345,10 @@ module cbp_ctrl_lite #(
   // RESPONSES
   logic read_data_clk;
 
+  // The responses clear at the first edge that samples the lite reset pin,
+  // and the response code returns to OKAY once it has been taken.
   always_ff @(posedge lite_clk) begin
-    if (lite_rst) begin
+    if (lite_rst || !lite_rst_n_pin) begin
       s_axil_rvalid <= 1'b0;
       s_axil_rresp <= RESP_OKAY;
     end else if (read_finish) begin
@@ -338,11 +356,12 @@ module cbp_ctrl_lite #(
       s_axil_rresp <= (read_local ? read_dead : remote_abort) ? RESP_SLVERR : RESP_OKAY;
     end else if (s_axil_rready) begin
       s_axil_rvalid <= 1'b0;
+      s_axil_rresp <= RESP_OKAY;
     end
   end
 
   always_ff @(posedge lite_clk) begin
-    if (lite_rst) begin
+    if (lite_rst || !lite_rst_n_pin) begin
       s_axil_bvalid <= 1'b0;
       s_axil_bresp <= RESP_OKAY;
     end else if (write_finish) begin
@@ -350,6 +369,7 @@ module cbp_ctrl_lite #(
       s_axil_bresp <= (write_local ? write_dead : remote_abort) ? RESP_SLVERR : RESP_OKAY;
     end else if (s_axil_bready) begin
       s_axil_bvalid <= 1'b0;
+      s_axil_bresp <= RESP_OKAY;
     end
   end
 

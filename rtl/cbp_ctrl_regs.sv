@@ -27,12 +27,10 @@ module cbp_ctrl_regs (
   input  logic        err_guard_inc,
   input  logic        err_desc_inc,
   input  logic        err_length_inc,
-  output logic [5:0]  stream_sel,
   input  logic [17:0] stream_state
 );
 
   localparam logic [3:0] WORD_CMD          = 4'h2;
-  localparam logic [3:0] WORD_STREAM_SEL   = 4'h5;
   localparam logic [3:0] WORD_STREAM_STATE = 4'h6;
   localparam logic [3:0] WORD_ERR_GUARD    = 4'h8;
   localparam logic [3:0] WORD_ERR_DESC     = 4'h9;
@@ -86,15 +84,6 @@ module cbp_ctrl_regs (
 
   assign cmd_busy = cmd_valid;
 
-  // STREAM SELECT
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      stream_sel <= '0;
-    end else if (execute && req_write && req_address == WORD_STREAM_SEL) begin
-      stream_sel <= req_data[5:0];
-    end
-  end
-
   // ERROR COUNTERS
   // A clear and an increment in the same cycle leave the counter at 1, so no
   // event is lost.
@@ -137,7 +126,6 @@ module cbp_ctrl_regs (
 
   always_comb begin
     case (req_address)
-      WORD_STREAM_SEL:   read_value = {26'd0, stream_sel};
       WORD_STREAM_STATE: read_value = {14'd0, stream_state};
       WORD_ERR_GUARD:    read_value = error_count[0];
       WORD_ERR_DESC:     read_value = error_count[1];

@@ -2,6 +2,7 @@
 module cbp_egress (
   input  logic         clk,
   input  logic         core_rst,
+  input  logic         core_rst_n_pin,
   input  logic         test_enable,
 
   // Sector beats from the core
@@ -288,8 +289,9 @@ module cbp_egress (
   assign output_load = output_free & (skid_valid | ahead_pop);
   assign skid_load = ~output_free & ahead_pop;
 
+  // tvalid and tlast fall at the first edge that samples the reset pin.
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (core_rst || !core_rst_n_pin) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tlast <= 1'b0;
       skid_valid <= 1'b0;
@@ -336,18 +338,18 @@ module cbp_egress (
   // CHECKS
   // The core paces its sectors so that fewer than 64 beats are ever in flight,
   // far below the 128 beats the buffer holds.
-  assert property (@(posedge clk) disable iff (core_rst) !(pair_write && buffer_pairs == 7'd64));
-  assert property (@(posedge clk) disable iff (core_rst) !(pi_push && !pi_pop && pi_count == 4'(PI_DEPTH)));
-  assert property (@(posedge clk) disable iff (core_rst) !(beat_valid && beat_last && !input_odd));
-  assert property (@(posedge clk) disable iff (core_rst) !(bypass_write && read_pending));
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !(pair_write && buffer_pairs == 7'd64));
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !(pi_push && !pi_pop && pi_count == 4'(PI_DEPTH)));
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !(beat_valid && beat_last && !input_odd));
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !(bypass_write && read_pending));
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
                    !ahead_pop || ahead_valid[ahead_head_bank][ahead_read_slot[ahead_head_bank]]);
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
                    ahead_count == 3'(ahead_valid[0][0]) + 3'(ahead_valid[0][1])
                                   + 3'(ahead_valid[1][0]) + 3'(ahead_valid[1][1]));
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
                    !(bank_write[0] && ahead_valid[0][ahead_write_slot[0]]));
-  assert property (@(posedge clk) disable iff (core_rst)
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
                    !(bank_write[1] && ahead_valid[1][ahead_write_slot[1]]));
 
 endmodule

@@ -1,4 +1,4 @@
-// Ingress port: two-entry beat queue with tready from a flop.
+// Ingress port: three-entry beat queue with tready from a flop.
 module cbp_ingress_port (
   input  logic         clk,
   input  logic         rst,
@@ -13,13 +13,12 @@ module cbp_ingress_port (
   input  logic [127:0] s_axis_tuser,
 
   input  logic         pace_ok,
+  input  logic         pace_roomy,        // the next beat taken may use the third entry
   input  logic         port_first,        // kind of the beat offered now
   input  logic         port_maybe,        // beat offered now may complete a sector
-  input  logic         port_last,         // beat offered now is the last of its block by length
   input  logic         descriptor_enable,
   input  logic         fix_first,         // classification of the first beat taken last cycle
   input  logic         fix_maybe,
-  input  logic         fix_last,
   input  logic         pop,
 
   output logic         head_valid,
@@ -29,29 +28,49 @@ module cbp_ingress_port (
   output logic [127:0] head_user,
   output logic         head_first,
   output logic         head_maybe,
-  output logic         head_expect_last,
-  output logic [1:0]   count,
   output logic [1:0]   first_count,
+  output logic [2:0]   queued_first,      // first beats in entries 0 to 2
+  output logic [17:0]  queued_stream,     // their stream numbers
+  output logic [1:0]   recent,            // entry that took the last push
   output logic [1:0]   maybe_count,
   output logic         pushed,
+  output logic         pushed_last,
 
   output logic         descriptor_valid,
   output logic [127:0] descriptor
 );
 
+  localparam int DEPTH = 3;
+
   // QUEUE CONTROL
-  logic       push;
-  logic       write_slot;
-  logic       read_slot;
-  logic [1:0] entry_valid;
-  logic [1:0] entry_first;
-  logic [1:0] entry_maybe;
-  logic [1:0] entry_expect_last;
-  logic [1:0] entry_last;
-  logic [1:0] count_after;
+  // Entry 0 is the head, so the scheduler reads it straight from flops. A
+  // pop moves every entry forward, and a push fills the lowest free entry.
+  // The third entry lets a block's first beat wait through its decode cycle
+  // while the port goes on taking beats.
+  logic [1:0]       count;
+  logic [2:0]       count_after;
+  logic [1:0]       count_next;
+  logic [1:0]       push_entry;
+  logic             push;
+  logic [DEPTH-1:0] entry_valid;
+  logic [DEPTH-1:0] entry_first;
+  logic [DEPTH-1:0] entry_maybe;
+  logic [DEPTH-1:0] entry_last;
+  logic [DEPTH-1:0] shift;
+  logic [DEPTH-1:0] take;
 
   assign push = s_axis_tvalid & s_axis_tready;
-  assign count_after = count + {1'b0, s_axis_tready} - {1'b0, pop};
+  assign count = 2'(entry_valid[0]) + 2'(entry_valid[1]) + 2'(entry_valid[2]);
+  assign count_after = 3'(count) + 3'(s_axis_tready) - 3'(pop);
+  assign count_next = count + {1'b0, push} - {1'b0, pop};
+  assign push_entry = count - {1'b0, pop};
+
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      shift[entry] = pop & (entry < DEPTH - 1) & (2'(entry + 1) < count);
+      take[entry] = push & (push_entry == 2'(entry));
+    end
+  end
 
   // tready falls at the first edge that samples the reset pin, before the
   // reset has passed its pipeline.
@@ -59,88 +78,110 @@ module cbp_ingress_port (
     if (rst | ~rst_n_pin) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= pace_ok & (count_after <= 2'd1);
+      s_axis_tready <= pace_ok & (count_after <= (pace_roomy ? 3'(DEPTH - 1) : 3'(DEPTH - 2)));
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
       entry_valid <= '0;
+      recent <= '0;
       pushed <= 1'b0;
+      pushed_last <= 1'b0;
     end else begin
       pushed <= push;
-      if (push) begin
-        write_slot <= ~write_slot;
-        entry_valid[write_slot] <= 1'b1;
+      pushed_last <= s_axis_tlast;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        entry_valid[entry] <= 2'(entry) < count_next;
       end
-      if (pop) begin
-        read_slot <= ~read_slot;
-        entry_valid[read_slot] <= 1'b0;
+      if (push) begin
+        recent <= push_entry;
+      end else if (pop & (recent != 2'd0)) begin
+        recent <= recent - 2'd1;
       end
     end
   end
 
   always_comb begin
-    count = 2'(entry_valid[0]) + 2'(entry_valid[1]);
-    first_count = 2'(entry_valid[0] & entry_first[0]) + 2'(entry_valid[1] & entry_first[1]);
-    maybe_count = 2'(entry_valid[0] & entry_maybe[0]) + 2'(entry_valid[1] & entry_maybe[1]);
+    first_count = '0;
+    maybe_count = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      first_count = first_count + 2'(entry_valid[entry] & entry_first[entry]);
+      maybe_count = maybe_count + 2'(entry_valid[entry] & entry_maybe[entry]);
+    end
   end
 
   // ENTRIES
-  logic [255:0] entry_data [2];
-  logic [31:0]  entry_keep [2];
-  logic [127:0] entry_user [2];
+  // The classification of a first beat taken unseen lands in the entry that
+  // holds it after this cycle's move.
+  logic [255:0] entry_data [DEPTH];
+  logic [31:0]  entry_keep [DEPTH];
+  logic [127:0] entry_user [DEPTH];
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_entry
-    logic load;
-    logic entry_clk;
-
-    assign load = push & (write_slot == 1'(slot));
-
-    cbp_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (load),
-      .test_enable (test_enable),
-      .gated_clk   (entry_clk)
-    );
-
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic         fix_here;
+    logic         fix_next;
+    logic         entry_clk;
     logic [255:0] data;
     logic [31:0]  keep;
     logic [127:0] user;
 
-    always_ff @(posedge entry_clk) begin
-      data <= s_axis_tdata;
-      keep <= s_axis_tkeep;
-      user <= s_axis_tuser;
+    assign fix_here = fix_first & (recent == 2'(entry));
+    if (entry < DEPTH - 1) begin : g_follow
+      assign fix_next = fix_first & (recent == 2'(entry + 1));
+    end else begin : g_last
+      assign fix_next = 1'b0;
     end
-
-    assign entry_data[slot] = data;
-    assign entry_keep[slot] = keep;
-    assign entry_user[slot] = user;
 
     always_ff @(posedge clk) begin
-      if (load) begin
-        entry_last[slot] <= s_axis_tlast;
-        entry_first[slot] <= port_first;
-        entry_maybe[slot] <= port_maybe;
-        entry_expect_last[slot] <= port_last;
-      end else if (fix_first & (write_slot != 1'(slot))) begin
-        entry_maybe[slot] <= fix_maybe;
-        entry_expect_last[slot] <= fix_last;
+      if (shift[entry]) begin
+        entry_last[entry] <= entry_last[(entry + 1) % DEPTH];
+        entry_first[entry] <= entry_first[(entry + 1) % DEPTH];
+        entry_maybe[entry] <= fix_next ? fix_maybe : entry_maybe[(entry + 1) % DEPTH];
+      end else if (take[entry]) begin
+        entry_last[entry] <= s_axis_tlast;
+        entry_first[entry] <= port_first;
+        entry_maybe[entry] <= port_maybe;
+      end else if (fix_here) begin
+        entry_maybe[entry] <= fix_maybe;
       end
     end
+
+    cbp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (shift[entry] | take[entry]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= shift[entry] ? entry_data[(entry + 1) % DEPTH] : s_axis_tdata;
+      keep <= shift[entry] ? entry_keep[(entry + 1) % DEPTH] : s_axis_tkeep;
+      user <= shift[entry] ? entry_user[(entry + 1) % DEPTH] : s_axis_tuser;
+    end
+
+    assign entry_data[entry] = data;
+    assign entry_keep[entry] = keep;
+    assign entry_user[entry] = user;
+    assign queued_stream[6*entry +: 6] = user[114:109];
   end
 
-  assign head_valid = entry_valid[read_slot];
-  assign head_data = entry_data[read_slot];
-  assign head_keep = entry_keep[read_slot];
-  assign head_last = entry_last[read_slot];
-  assign head_user = entry_user[read_slot];
-  assign head_first = entry_first[read_slot];
-  assign head_maybe = entry_maybe[read_slot];
-  assign head_expect_last = entry_expect_last[read_slot];
+  assign queued_first = entry_valid & entry_first;
+  assign head_valid = entry_valid[0];
+  assign head_data = entry_data[0];
+  assign head_keep = entry_keep[0];
+  assign head_user = entry_user[0];
+  assign head_last = entry_last[0];
+  assign head_first = entry_first[0];
+  assign head_maybe = entry_maybe[0];
+
+  // INVARIANTS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(push & (count == 2'(DEPTH)) & ~pop));
+      assert (!(pop & ~entry_valid[0]));
+    end
+  end
 
   // DESCRIPTOR REGISTER
   logic descriptor_load;

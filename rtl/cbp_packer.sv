@@ -117,6 +117,7 @@ module cbp_packer #(
     .req_data       (req_data),
     .setup_lba      (setup_lba),
     .setup_apptag   (setup_apptag),
+    .stream_sel     (stream_sel),
     .ack            (ack),
     .ack_data       (ack_data),
     .cmd_busy       (cmd_busy)
@@ -144,7 +145,6 @@ module cbp_packer #(
     .err_guard_inc  (err_guard_inc),
     .err_desc_inc   (err_desc_inc),
     .err_length_inc (err_length_inc),
-    .stream_sel     (stream_sel),
     .stream_state   (stream_state)
   );
 
@@ -188,19 +188,20 @@ module cbp_packer #(
 
   // EGRESS
   cbp_egress u_egress (
-    .clk           (clk),
-    .core_rst      (core_rst),
-    .test_enable   (scan_en),
-    .beat_valid    (beat_valid),
-    .beat_data     (beat_data),
-    .beat_last     (beat_last),
-    .beat_pi       (beat_pi),
-    .beat_sent     (beat_sent),
-    .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tready (m_axis_tready),
-    .m_axis_tdata  (m_axis_tdata),
-    .m_axis_tlast  (m_axis_tlast),
-    .m_axis_tuser  (m_axis_tuser)
+    .clk            (clk),
+    .core_rst       (core_rst),
+    .core_rst_n_pin (rst_n),
+    .test_enable    (scan_en),
+    .beat_valid     (beat_valid),
+    .beat_data      (beat_data),
+    .beat_last      (beat_last),
+    .beat_pi        (beat_pi),
+    .beat_sent      (beat_sent),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tuser   (m_axis_tuser)
   );
 
   // SCAN

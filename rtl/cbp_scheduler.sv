@@ -14,29 +14,34 @@ module cbp_scheduler #(
   input  logic [127:0] head_user,
   input  logic         head_first,
   input  logic         head_maybe,
-  input  logic         head_expect_last,
-  input  logic [1:0]   queue_count,
   input  logic [1:0]   queue_first_count,
+  input  logic [2:0]   queued_first,
+  input  logic [17:0]  queued_stream,
+  input  logic [1:0]   queue_recent,
   input  logic [1:0]   queue_maybe_count,
   input  logic         pushed,
+  input  logic         pushed_last,
+  input  logic         offer_valid,
+  input  logic         offer_last,
   input  logic         tready,
   input  logic         descriptor_valid,
   input  logic [127:0] descriptor,
   output logic         pop,
   output logic         pace_ok,
+  output logic         pace_roomy,
   output logic         port_first,
   output logic         port_maybe,
-  output logic         port_last,
   output logic         descriptor_enable,
   output logic         fix_first,
   output logic         fix_maybe,
-  output logic         fix_last,
 
   // STORE TOKEN, HELD FOR THE ALIGNER
   output logic         token_valid,
   output logic         token_read,
   output logic [1:0]   token_bank,
   output logic [7:0]   token_address,
+  output logic [NUM_STREAMS/16-1:0] token_read_banks,   // bank of a partial-row read, one bit a bank
+  output logic [NUM_STREAMS/16-1:0] lane_read_banks,    // copy for the readout lane
   output logic [5:0]   token_stream,
   output logic         token_parity,
   output logic [3:0]   token_row,
@@ -61,6 +66,7 @@ module cbp_scheduler #(
   output logic         lane_hold,
   output logic         lane_release,
   output logic [5:0]   lane_stream,
+  output logic [7:0]   lane_base,
   output logic         lane_parity,
   output logic [3:0]   lane_rows,
   output logic [3:0]   lane_hold_row,
@@ -71,6 +77,10 @@ module cbp_scheduler #(
   input  logic [1:0]   lane_busy_parity,
   input  logic [7:0]   lane_busy_rows,
   input  logic [7:0]   lane_done_rows,
+  input  logic         lane_window_valid,
+  input  logic         lane_window_entry,
+  input  logic [3:0]   lane_window_row,
+  input  logic [3:0]   lane_window_space,
 
   // TRAILER EVENTS
   output logic         event_valid,
@@ -124,6 +134,7 @@ module cbp_scheduler #(
   localparam logic [1:0] MODE_FIRST = 2'd0;
   localparam logic [1:0] MODE_BODY = 2'd1;
   localparam logic [1:0] MODE_LOST = 2'd2;
+  localparam logic [1:0] MODE_EXCESS = 2'd3;   // beats beyond L, or of a dropped block
 
   typedef struct packed {
     logic        error;
@@ -153,11 +164,25 @@ module cbp_scheduler #(
   endfunction
 
   function automatic logic completes(input plan_t plan, input logic [6:0] index);
-    logic [6:0]  distance;
-    logic [12:0] complete_at;
+    logic [6:0] distance;
+    logic       on_boundary;
     distance = index - 7'(plan.first_complete);
-    complete_at = {1'b0, index, 5'd0} + 13'(plan.complete_byte);
-    completes = ((index >= 7'(plan.first_complete)) & (distance % 7'd14 == 7'd0) & (complete_at < plan.length)) | (plan.slot_close & (index == plan.last));
+    on_boundary = 1'b0;
+    for (int sector = 0; sector < 10; sector++) begin
+      if (distance == 7'(14 * sector)) begin
+        on_boundary = 1'b1;
+      end
+    end
+    completes = ~plan.error & (((index >= 7'(plan.first_complete)) & on_boundary & ({1'b0, index, plan.complete_byte} < plan.length))
+                               | (plan.slot_close & (index == plan.last)));
+  endfunction
+
+  // The same for the first four beats of a block, where at most the first
+  // completion can fall, so no distance or remainder is needed.
+  function automatic logic completes_early(input plan_t plan, input logic [1:0] index);
+    logic reached;
+    reached = (plan.length > 13'd127) | ({index, plan.complete_byte} < 7'(plan.length));
+    completes_early = ~plan.error & (((plan.first_complete == 4'(index)) & reached) | (plan.slot_close & (plan.last == 7'(index))));
   endfunction
 
   function automatic logic [7:0] store_address(input logic [5:0] stream, input logic [3:0] row);
@@ -173,18 +198,22 @@ module cbp_scheduler #(
 
   logic [5:0] selected;
 
-  assign selected = (32'(stream_sel) < NUM_STREAMS) ? stream_sel : 6'd0;
-  assign stream_state = {stream_slots[selected], 3'b000, stream_fill[selected], 2'b00, stream_flush[selected], stream_enabled[selected]};
+  logic       selected_ok;
+
+  assign selected_ok = 32'(stream_sel) < NUM_STREAMS;
+  assign selected = selected_ok ? stream_sel : 6'd0;
+  assign stream_state = selected_ok ? {stream_slots[selected], 3'b000, stream_fill[selected], 2'b00, stream_flush[selected], stream_enabled[selected]} : '0;
 
   // ISSUE STATE
   logic [2:0]  state;
   logic [5:0]  block_stream;
+  logic [7:0]  block_base;
   logic [12:0] block_length;
   logic [31:0] block_tag;
   logic [63:0] block_tuple;
   logic [4:0]  block_rotation;
   logic [6:0]  block_index;
-  logic [8:0]  block_position;
+  logic [3:0]  block_row;          // row of the beat to issue
   logic        block_parity;
   logic [1:0]  block_slot;
   logic [12:0] block_piece_start;
@@ -220,15 +249,37 @@ module cbp_scheduler #(
     descriptor_plan = classify(descriptor, stream_fill[safe_stream], stream_slots[safe_stream], stream_enabled[safe_stream] & descriptor_stream_ok);
   end
 
-  // Classifying from the descriptor register needs every earlier block to
-  // have updated the stream flops, so no other block may wait unstarted in
-  // the queue and nothing else may change the flops in this cycle.
-  logic       command_now;
+  // Classifying from the descriptor register needs every earlier block on
+  // the same stream to have updated the stream flops, and nothing else may
+  // change them in this cycle. A block start is excluded because the block
+  // is still counted as waiting. Commands are excluded in every cycle that
+  // could run one, to keep their decode off the ready path.
+  logic       command_possible;
   logic       start_block;
   logic       head_started;
   logic [1:0] unstarted_first;
+  logic       flush_any;           // a flush was pending in the cycle before
+
+  assign command_possible = (state == STATE_IDLE) & ~head_valid & ~left_urgent & (flush_any | (cmd_valid & ~cmd_taken & (cmd_op != 2'd2)));
 
   assign unstarted_first = queue_first_count - {1'b0, head_started & head_first};
+
+  // A block waiting unstarted in the queue will change only its own
+  // stream's flops, so a descriptor on another stream may be classified.
+  logic [2:0] same_stream_waiting;
+
+  always_comb begin
+    for (int entry = 0; entry < 3; entry++) begin
+      same_stream_waiting[entry] = queued_first[entry] & (queued_stream[6*entry +: 6] == descriptor_stream)
+                                 & ~((entry == 0) & head_started)
+                                 & ~(pushed & (queue_recent == 2'(entry)));
+    end
+  end
+
+  // The port mode describes the beat offered now. A beat taken last cycle
+  // moves it on, and the taken beat's own tlast marks the block boundary, so
+  // short and long blocks and dropped blocks never lose it.
+  logic classified;
 
   always_comb begin
     mode_now = port_mode;
@@ -236,36 +287,40 @@ module cbp_scheduler #(
     plan_now = port_plan;
     first_known_now = 1'b0;
     stream_flops_current = 1'b0;
-    if (pushed) begin
-      case (port_mode)
-        MODE_FIRST: begin
-          stream_flops_current = (unstarted_first == 2'd1) & ~command_now & ~(start_block & (queue_count == 2'd2));
-          if (port_first_known) begin
-            mode_now = (port_plan.last == 7'd0) ? MODE_FIRST : MODE_BODY;
-            index_now = 7'd1;
-          end else if (stream_flops_current & descriptor_valid) begin
-            plan_now = descriptor_plan;
-            mode_now = descriptor_plan.error ? MODE_LOST : ((descriptor_plan.last == 7'd0) ? MODE_FIRST : MODE_BODY);
-            index_now = 7'd1;
-          end else begin
-            mode_now = MODE_LOST;
-          end
-        end
-        MODE_BODY: begin
-          index_now = port_index + 7'd1;
-          if (port_index == port_plan.last) begin
-            mode_now = MODE_FIRST;
-          end
-        end
-        default: begin
-        end
-      endcase
-    end else if (port_mode == MODE_FIRST) begin
-      stream_flops_current = (unstarted_first == 2'd0) & ~command_now & ~start_block;
-      if (descriptor_valid & stream_flops_current) begin
-        first_known_now = ~descriptor_plan.error;
+    classified = 1'b0;
+    if (port_mode == MODE_FIRST) begin
+      stream_flops_current = ~(|same_stream_waiting) & ~command_possible;
+      classified = pushed & ~port_first_known & stream_flops_current & descriptor_valid;
+      first_known_now = ~pushed & stream_flops_current & descriptor_valid;
+      if (classified | first_known_now) begin
         plan_now = descriptor_plan;
       end
+    end
+    if (pushed) begin
+      index_now = port_index + 7'd1;
+      if (pushed_last) begin
+        mode_now = MODE_FIRST;
+      end else begin
+        case (port_mode)
+          MODE_FIRST: begin
+            if (port_first_known | classified) begin
+              mode_now = (plan_now.error | (plan_now.last == 7'd0)) ? MODE_EXCESS : MODE_BODY;
+            end else begin
+              mode_now = MODE_LOST;
+            end
+          end
+          MODE_BODY: begin
+            if (port_index == port_plan.last) begin
+              mode_now = MODE_EXCESS;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+    if (mode_now == MODE_FIRST) begin
+      index_now = '0;
     end
   end
 
@@ -273,41 +328,73 @@ module cbp_scheduler #(
   // classified in the next cycle.
   logic clear_maybe;
 
-  assign fix_first = pushed & (port_mode == MODE_FIRST) & ~port_first_known & (mode_now != MODE_LOST);
-  assign fix_maybe = completes(plan_now, 7'd0);
-  assign fix_last = plan_now.last == 7'd0;
+  logic close_risk;
+
+  // The beats of a newly classified descriptor and of the port plan are
+  // judged side by side, and the classification picks one at the end. The
+  // port plan's beats are judged a cycle ahead, when the plan is stored.
+  logic [2:0] descriptor_completes;   // beats 0 to 2 of the descriptor's block
+  logic [2:0] port_steps;              // beats 0 to 2 from port_index complete a sector
+  logic [3:0] port_ahead;              // the same for beats 0 to 3, made from the plan in flops
+  logic       port_completes_now;
+  logic       port_completes_next;
+
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
+      descriptor_completes[index] = completes_early(descriptor_plan, 2'(index));
+    end
+    for (int step = 0; step < 4; step++) begin
+      port_ahead[step] = completes(port_plan, port_index + 7'(step));
+    end
+    port_completes_now = pushed ? port_steps[1] : port_steps[0];
+    port_completes_next = (index_now != port_plan.last) & (pushed ? port_steps[2] : port_steps[1]);
+  end
+
+  assign fix_first = classified;
+  assign fix_maybe = descriptor_completes[0];
   assign clear_maybe = fix_first & ~fix_maybe;
 
-  // Kind of the beat offered now and of the one after it.
+  // Kind of the beat offered now, and of the beat after it when the one
+  // offered now is taken without tlast. A tlast before the planned last beat
+  // starts a zero fill, which must come before any later block's sector.
   logic maybe_next;
-  logic first_next;
+  logic short_end;                  // a tlast now would end a short block
 
   always_comb begin
     descriptor_enable = 1'b0;
     port_first = 1'b0;
     port_maybe = 1'b1;
-    port_last = 1'b0;
     maybe_next = 1'b1;
-    first_next = 1'b1;
+    short_end = 1'b1;
     case (mode_now)
       MODE_FIRST: begin
         descriptor_enable = 1'b1;
         port_first = 1'b1;
         if (first_known_now) begin
-          port_maybe = completes(plan_now, 7'd0);
-          port_last = plan_now.last == 7'd0;
-          first_next = port_last;
-          maybe_next = port_last | completes(plan_now, 7'd1);
+          port_maybe = descriptor_completes[0];
+          maybe_next = ~descriptor_plan.error & (descriptor_plan.last != 7'd0) & descriptor_completes[1];
+          short_end = ~descriptor_plan.error & (descriptor_plan.last != 7'd0);
+        end else begin
+          port_maybe = close_risk;
         end
       end
       MODE_BODY: begin
-        port_maybe = completes(plan_now, index_now);
-        port_last = index_now == plan_now.last;
-        first_next = port_last;
-        maybe_next = port_last | completes(plan_now, index_now + 7'd1);
+        if (classified) begin
+          port_maybe = descriptor_completes[1];
+          maybe_next = (descriptor_plan.last != 7'd1) & descriptor_completes[2];
+          short_end = descriptor_plan.last != 7'd1;
+        end else begin
+          port_maybe = port_completes_now;
+          maybe_next = port_completes_next;
+          short_end = index_now != port_plan.last;
+        end
+      end
+      MODE_EXCESS: begin
+        port_maybe = 1'b0;
+        maybe_next = 1'b0;
+        short_end = 1'b0;
       end
       default: begin
-        port_first = 1'b1;
       end
     endcase
   end
@@ -315,44 +402,78 @@ module cbp_scheduler #(
   // OWED BEATS AND PACING
   // The beat offered in the next cycle is the one after the current beat if
   // the current one is taken now, and the current one otherwise. Both cases
-  // must keep the owed count within the pacing rule.
+  // must keep the owed count within the pacing rule. The offered tlast picks
+  // between the two kinds of following beat at the end of the path.
+  // A beat that may complete a sector is counted as 16 owed beats from its
+  // acceptance, so the bound of 10 can hold only while nothing else that may
+  // complete is queued or counted in this cycle. The bound then reduces to
+  // flags and one compare of the owed count, which is never negative.
   logic       count_sector;
   logic [6:0] owed_next;
-  logic [2:0] maybe_kept;
-  logic [8:0] owed_bound_taken;
-  logic [8:0] owed_bound_held;
-  logic [8:0] owed_bound_now;
+  logic       owed_low;
+  logic       pop_maybe;
+  logic       none_kept;
+  logic       owed_held_ok;
+  logic       owed_taken_ok;
   logic       internal_ready;
   logic       internal_wait;
   logic       first_gate;
-  logic       lost_resync;
-  logic       taken_ok;
+  logic       taken_body_ok;
+  logic       taken_last_ok;
   logic       held_ok;
 
   assign owed_next = owed - 7'(beat_sent) + (count_sector ? 7'd16 : 7'd0);
-  assign maybe_kept = 3'(queue_maybe_count) - 3'(pop & head_maybe) - 3'(clear_maybe);
-  assign owed_bound_held = 9'(owed_next) + {2'b00, maybe_kept, 4'd0};
-  assign owed_bound_taken = owed_bound_held + (port_maybe ? 9'd16 : 9'd0);
-  assign owed_bound_now = 9'(owed) + {3'b000, queue_maybe_count, 4'd0};
+  assign owed_low = (owed <= 7'd10) | ((owed == 7'd11) & beat_sent);
+  assign pop_maybe = pop & head_maybe;
+
+  always_comb begin
+    case (queue_maybe_count)
+      2'd0: none_kept = 1'b1;
+      2'd1: none_kept = pop_maybe ^ clear_maybe;
+      2'd2: none_kept = pop_maybe & clear_maybe;
+      default: none_kept = 1'b0;
+    endcase
+  end
+
+  assign owed_held_ok = owed_low & none_kept & ~count_sector & ~internal_wait;
+  assign owed_taken_ok = owed_held_ok & ~port_maybe;
 
   // A sector closed from inside (zero fill or flush) is counted only in a
-  // cycle without tready, so no accepted beat can be counted with it.
-  assign internal_ready = (owed_bound_now <= 9'd10) & ~tready;
+  // cycle without tready, so no accepted beat can be counted with it. The
+  // beats waiting in the queue come after it, so they are not counted here.
+  assign internal_ready = (owed <= 7'd10) & ~tready;
 
-  assign first_gate = ~cmd_valid & ~(|stream_flush) & ~internal_wait;
-  assign lost_resync = (mode_now == MODE_LOST) & (state == STATE_IDLE) & (queue_count == 2'd0) & ~pushed;
+  // After a tlast that may end a short block, no first beat is taken until
+  // the scheduler has caught up, so the zero fill is counted ahead of it.
+  logic fill_coming;
+
+  assign first_gate = ~cmd_valid & ~flush_any & ~internal_wait & ~fill_coming;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_coming <= 1'b0;
+    end else if (tready & offer_valid & offer_last & short_end) begin
+      fill_coming <= 1'b1;
+    end else if ((state == STATE_IDLE) & ~head_valid & ~pushed) begin
+      fill_coming <= 1'b0;
+    end else if (classified & pushed_last & (descriptor_plan.error | (descriptor_plan.last == 7'd0))) begin
+      fill_coming <= 1'b0;
+    end
+  end
+
   // A beat that may complete a sector also waits until no other block's
   // first beat is queued, so that its sector starts within the latency
   // budget. The port's own first beat is not counted for its body beats.
   logic       own_first_queued;
   logic [1:0] other_firsts;
-  logic [1:0] other_firsts_next;
+  logic [1:0] other_firsts_body;
 
-  assign other_firsts = (mode_now == MODE_BODY) ? (queue_first_count - {1'b0, own_first_queued}) : queue_first_count;
-  assign other_firsts_next = first_next ? (queue_first_count + {1'b0, port_first}) : (port_first ? queue_first_count : other_firsts);
+  assign other_firsts = (mode_now == MODE_FIRST) ? queue_first_count : (queue_first_count - {1'b0, own_first_queued});
+  assign other_firsts_body = port_first ? queue_first_count : other_firsts;
 
-  assign held_ok = (~port_maybe | ((owed_bound_held <= 9'd10) & ~internal_wait & (other_firsts == 2'd0))) & (~port_first | first_gate);
-  assign taken_ok = (~maybe_next | ((owed_bound_taken <= 9'd10) & ~internal_wait & (other_firsts_next == 2'd0))) & (~first_next | first_gate);
+  assign held_ok = (~port_maybe | (owed_held_ok & (other_firsts == 2'd0))) & (~port_first | first_gate);
+  assign taken_body_ok = ~maybe_next | (owed_taken_ok & (other_firsts_body == 2'd0));
+  assign taken_last_ok = owed_taken_ok & (queue_first_count == 2'd0) & ~port_first & first_gate & ~short_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -364,7 +485,11 @@ module cbp_scheduler #(
     end
   end
 
-  assign pace_ok = held_ok & (~tready | taken_ok) & ~lost_resync;
+  assign pace_ok = held_ok & (~(tready & offer_valid) | (offer_last ? taken_last_ok : taken_body_ok));
+
+  // Only a beat that cannot complete a sector may wait behind two others,
+  // so a completing beat is still decoded within the latency budget.
+  assign pace_roomy = (tready & offer_valid) ? ~(offer_last ? close_risk : maybe_next) : ~port_maybe;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -372,16 +497,18 @@ module cbp_scheduler #(
       port_index <= '0;
       port_first_known <= 1'b0;
       port_plan <= '0;
+      port_steps <= '0;
     end else begin
       port_mode <= mode_now;
       port_index <= index_now;
       port_plan <= plan_now;
       port_first_known <= first_known_now;
-      if (lost_resync & ~tready) begin
-        port_mode <= MODE_FIRST;
-      end
-      if (pop & (head_last != head_expect_last)) begin
-        port_mode <= MODE_LOST;
+      for (int step = 0; step < 3; step++) begin
+        if (classified | first_known_now) begin
+          port_steps[step] <= completes_early(descriptor_plan, 2'(index_now) + 2'(step));
+        end else begin
+          port_steps[step] <= port_ahead[step + 32'(pushed)];
+        end
       end
     end
   end
@@ -438,10 +565,10 @@ module cbp_scheduler #(
       decode_new_slots = (decode_rest != 9'd0) ? 2'd1 : 2'd0;
     end
     decode_new_parity = decode_parity ^ decode_sectors[0] ^ decode_slot_close;
-    decode_first_reach = 10'(decode_fill) + ((decode_length > 13'd32) ? 10'd32 : 10'(decode_length));
+    decode_first_reach = 10'(decode_fill) + ((decode_length > 13'd64) ? 10'd64 : 10'(decode_length));
     decode_end = 14'(decode_fill) + 14'(decode_length);
     decode_first_full = decode_first_reach >= 10'd448;
-    decode_first_close = decode_first_full | (decode_slot_close & (decode_length <= 13'd32));
+    decode_first_close = decode_first_full | (decode_slot_close & (decode_length <= 13'd64));
   end
 
   // BEAT OF THE BLOCK
@@ -450,19 +577,47 @@ module cbp_scheduler #(
   logic [12:0]  beat_start;
   logic         beat_is_last;
   logic [255:0] beat_data;
-  logic [9:0]   beat_reach;
   logic         beat_complete;
   logic [5:0]   beat_remain;
-  logic [8:0]   beat_next_position;
   logic [3:0]   beat_row;
   logic         beat_spill;
   logic [9:0]   beat_fill_end;
   logic         beat_slot_close;
 
+  // The sums of the beat to issue are made when the block starts or the
+  // beat before it is issued, and kept in a register.
+  typedef struct packed {
+    logic        is_last;
+    logic [5:0]  bytes;
+    logic        complete;
+    logic        spill;
+    logic        slot_close;
+    logic [5:0]  remain;
+    logic [9:0]  reach;
+    logic [12:0] start;
+    logic [8:0]  next_position;
+  } beat_t;
+
+  function automatic beat_t plan_beat(input logic [6:0] index, input logic [8:0] position, input logic [12:0] length, input logic [4:0] rotation, input logic [1:0] slot);
+    beat_t beat;
+    beat.start = 13'({index, 5'd0});
+    beat.is_last = (beat.start + 13'd32) >= length;
+    beat.bytes = beat.is_last ? 6'(length - beat.start) : 6'd32;
+    beat.reach = 10'(position) + 10'(beat.bytes);
+    beat.complete = beat.reach >= 10'd448;
+    beat.remain = 6'(10'd448 - 10'(position));
+    beat.next_position = (position >= 9'd416) ? (position - 9'd416) : (position + 9'd32);
+    beat.spill = (6'(rotation) + beat.bytes) > 6'd32;
+    beat.slot_close = beat.is_last & ~beat.complete & (slot == 2'd3);
+    plan_beat = beat;
+  endfunction
+
+  beat_t beat;
+
   always_comb begin
-    beat_start = 13'({block_index, 5'd0});
-    beat_is_last = (13'(beat_start) + 13'd32) >= block_length;
-    beat_bytes = beat_is_last ? 6'(block_length - beat_start) : 6'd32;
+    beat_start = beat.start;
+    beat_is_last = beat.is_last;
+    beat_bytes = beat.bytes;
     keep_bytes = '0;
     for (int lane = 0; lane < 32; lane++) begin
       keep_bytes = keep_bytes + 6'(head_keep[lane]);
@@ -472,24 +627,28 @@ module cbp_scheduler #(
       byte_on = (6'(lane) < beat_bytes) & ((state == STATE_BLOCK) & (~head_last | (6'(lane) < keep_bytes)));
       beat_data[8*lane +: 8] = byte_on ? head_data[8*lane +: 8] : 8'h00;
     end
-    beat_reach = 10'(block_position) + 10'(beat_bytes);
-    beat_complete = beat_reach >= 10'd448;
-    beat_remain = 6'(10'd448 - 10'(block_position));
-    beat_next_position = (block_position >= 9'd416) ? (block_position - 9'd416) : (block_position + 9'd32);
-    beat_row = block_position[8:5];
-    beat_spill = (6'(block_rotation) + beat_bytes) > 6'd32;
-    beat_fill_end = beat_reach;
-    beat_slot_close = beat_is_last & ~beat_complete & (block_slot == 2'd3);
+    beat_complete = beat.complete;
+    beat_remain = beat.remain;
+    beat_row = block_row;
+    beat_spill = beat.spill;
+    beat_fill_end = beat.reach;
+    beat_slot_close = beat.slot_close;
   end
 
   // LANE HAZARD
   // A row of a stream's next sector may be written only after the readout
-  // lane has read the same row of the sector before it.
+  // lane has read the same row of the sector before it, or while that row is
+  // among the next four the lane reads and has a buffer slot. The write lands
+  // two cycles later, and the lane then takes the old word that the write
+  // returns. The lane's read window only moves on, so the row stays in it.
   function automatic logic row_blocked(input logic [5:0] stream, input logic parity, input logic [3:0] row, input logic [1:0] busy, input logic [11:0] busy_stream, input logic [1:0] busy_parity, input logic [7:0] busy_rows, input logic [7:0] done_rows);
-    logic blocked;
+    logic       blocked;
+    logic [3:0] offset;
     blocked = 1'b0;
+    offset = row - lane_window_row;
     for (int entry = 0; entry < 2; entry++) begin
-      if (busy[entry] & (busy_stream[6*entry +: 6] == stream) & (busy_parity[entry] != parity) & (row < busy_rows[4*entry +: 4]) & (row >= done_rows[4*entry +: 4])) begin
+      if (busy[entry] & (busy_stream[6*entry +: 6] == stream) & (busy_parity[entry] != parity) & (row < busy_rows[4*entry +: 4]) & (row >= done_rows[4*entry +: 4])
+          & ~(lane_window_valid & (lane_window_entry == 1'(entry)) & (offset < 4'd4) & lane_window_space[2'(offset)])) begin
         blocked = 1'b1;
       end
     end
@@ -497,18 +656,38 @@ module cbp_scheduler #(
   endfunction
 
   // FLUSH SERVICE
+  // The lowest pending stream is picked into a register. A cycle in which
+  // the flush bits have just changed is left out, so the pick served is
+  // always current, and its flush bit is still set whenever any was.
+  logic [5:0] flush_lowest;
   logic [5:0] flush_stream;
-  logic       flush_any;
+  logic       flush_stale;
+  logic       flush_ready;
+
+  assign flush_ready = ~flush_stale & flush_any;
 
   always_comb begin
-    flush_stream = '0;
-    flush_any = 1'b0;
+    flush_lowest = '0;
     for (int stream = NUM_STREAMS - 1; stream >= 0; stream--) begin
       if (stream_flush[stream]) begin
-        flush_stream = 6'(stream);
-        flush_any = 1'b1;
+        flush_lowest = 6'(stream);
       end
     end
+  end
+
+  // The picked stream's state is registered with it. A block start also
+  // counts as a change, so the copy is never older than the flops.
+  logic [8:0] flush_fill;
+  logic [1:0] flush_slots;
+  logic       flush_parity;
+  logic [7:0] flush_base;
+
+  always_ff @(posedge clk) begin
+    flush_stream <= flush_lowest;
+    flush_fill <= stream_fill[flush_lowest];
+    flush_slots <= stream_slots[flush_lowest];
+    flush_parity <= stream_parity[flush_lowest];
+    flush_base <= store_address(flush_lowest, 4'd0);
   end
 
   // ISSUE
@@ -536,11 +715,10 @@ module cbp_scheduler #(
   logic         run_command;
   logic         desc_error_pulse;
   logic         length_error_pulse;
+  logic         drain_extra;       // bytes beyond L were delivered
   logic         beat_hold;
   logic         lane_early;
   logic         block_lane_early;
-
-  assign command_now = run_command | close_flush | clear_flush;
 
   always_comb begin
     issue = '0;
@@ -562,6 +740,7 @@ module cbp_scheduler #(
     lane_release = 1'b0;
     lane_early = 1'b0;
     lane_stream = block_stream;
+    lane_base = block_base;
     lane_parity = block_parity;
     lane_rows = 4'd14;
     lane_tail = 5'd0;
@@ -616,26 +795,29 @@ module cbp_scheduler #(
             flush_left = 1'b1;
           end
         end else if (flush_any) begin
-          if (stream_slots[flush_stream] == 2'd0) begin
-            clear_flush = 1'b1;
-          end else if (left_dirty & (left_stream == flush_stream)) begin
-            if (!row_blocked(left_stream, left_parity, left_row, lane_busy, lane_busy_stream, lane_busy_parity, lane_busy_rows, lane_done_rows)) begin
-              flush_left = 1'b1;
-            end
-          end else begin
-            internal_wait = 1'b1;
-            if (internal_ready & lane_space & event_space) begin
-              close_flush = 1'b1;
-              count_sector = 1'b1;
-              lane_push = 1'b1;
-              lane_stream = flush_stream;
-              lane_parity = stream_parity[flush_stream];
-              lane_rows = 4'((stream_fill[flush_stream] + 9'd31) >> 5);
-              lane_tail = stream_fill[flush_stream][4:0];
-              event_valid = 1'b1;
-              event_kind = EVENT_CLOSE;
-              event_stream = flush_stream;
-              event_slots = 3'(stream_slots[flush_stream]);
+          if (flush_ready) begin
+            if (flush_slots == 2'd0) begin
+              clear_flush = 1'b1;
+            end else if (left_dirty & (left_stream == flush_stream)) begin
+              if (!row_blocked(left_stream, left_parity, left_row, lane_busy, lane_busy_stream, lane_busy_parity, lane_busy_rows, lane_done_rows)) begin
+                flush_left = 1'b1;
+              end
+            end else begin
+              internal_wait = 1'b1;
+              if (internal_ready & lane_space & event_space) begin
+                close_flush = 1'b1;
+                count_sector = 1'b1;
+                lane_push = 1'b1;
+                lane_stream = flush_stream;
+                lane_base = flush_base;
+                lane_parity = flush_parity;
+                lane_rows = 4'((flush_fill + 9'd31) >> 5);
+                lane_tail = flush_fill[4:0];
+                event_valid = 1'b1;
+                event_kind = EVENT_CLOSE;
+                event_stream = flush_stream;
+                event_slots = 3'(flush_slots);
+              end
             end
           end
         end else if (cmd_valid & ~cmd_taken & (cmd_op != 2'd2)) begin
@@ -663,7 +845,7 @@ module cbp_scheduler #(
 
       STATE_BLOCK, STATE_FILL: begin
         beat_hold = row_blocked(block_stream, block_parity, beat_row, lane_busy, lane_busy_stream, lane_busy_parity, lane_busy_rows, lane_done_rows);
-        if ((beat_complete | beat_slot_close) & ~lane_space & ~(block_lane_early & (block_index == 7'd0))) begin
+        if ((beat_complete | beat_slot_close) & ~lane_space & ~(block_lane_early & (block_index <= 7'd1))) begin
           beat_hold = 1'b1;
         end
         if ((beat_complete | beat_is_last) & ~event_space) begin
@@ -701,7 +883,7 @@ module cbp_scheduler #(
             event_close_piece = 1'b1;
             event_close_length = 16'(beat_start + 13'(beat_remain) - block_piece_start);
             lane_push = 1'b1;
-            if (block_lane_early & (block_index == 7'd0)) begin
+            if (block_lane_early & (block_index <= 7'd1)) begin
               lane_push = 1'b0;
               lane_release = 1'b1;
             end
@@ -721,7 +903,7 @@ module cbp_scheduler #(
               lane_push = 1'b1;
               lane_rows = 4'((beat_fill_end + 10'd31) >> 5);
               lane_tail = beat_fill_end[4:0];
-              if (block_lane_early & (block_index == 7'd0)) begin
+              if (block_lane_early & (block_index <= 7'd1)) begin
                 lane_push = 1'b0;
                 lane_release = 1'b1;
               end
@@ -756,7 +938,7 @@ module cbp_scheduler #(
           if (head_last) begin
             state_next = STATE_IDLE;
             desc_error_pulse = state == STATE_DROP;
-            length_error_pulse = state == STATE_DRAIN;
+            length_error_pulse = (state == STATE_DRAIN) & (drain_extra | (keep_bytes != 6'd0));
           end
         end
       end
@@ -766,14 +948,15 @@ module cbp_scheduler #(
       end
     endcase
 
-    // A block whose first beat closes a sector starts the readout lane at
-    // its decode. The lane holds back the rows from the block's first row on
-    // until that beat is issued.
+    // A block that closes a sector with its first or second beat starts the
+    // readout lane at its decode. The lane holds back the rows from the
+    // block's first row on until the closing beat is issued.
     lane_early = start_block & decode_first_close & lane_space;
     if (lane_early) begin
       lane_push = 1'b1;
       lane_hold = 1'b1;
       lane_stream = decode_stream;
+      lane_base = store_address(decode_stream, 4'd0);
       lane_parity = decode_parity;
       lane_rows = decode_first_full ? 4'd14 : 4'((decode_end + 14'd31) >> 5);
       lane_tail = decode_first_full ? 5'd0 : decode_end[4:0];
@@ -789,37 +972,60 @@ module cbp_scheduler #(
     end
   end
 
+  // CLOSE RISK
+  // A first beat can complete a sector only on a stream with 416 bytes or
+  // more, or with three slots taken. While no stream is in that state, a
+  // first beat is known not to complete before its descriptor is read. The
+  // flag is registered, so a cycle after any change of the stream flops, and
+  // every cycle with a block that has not started yet, counts as risky.
+  logic close_risk_flops;
+  logic stream_flops_changed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_risk_flops <= 1'b0;
+      stream_flops_changed <= 1'b0;
+    end else begin
+      close_risk_flops <= 1'b0;
+      for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+        if (stream_enabled[stream] & ((stream_fill[stream] >= 9'd416) | (stream_slots[stream] == 2'd3))) begin
+          close_risk_flops <= 1'b1;
+        end
+      end
+      stream_flops_changed <= start_block | close_flush | run_command;
+    end
+  end
+
+  assign close_risk = close_risk_flops | stream_flops_changed | (unstarted_first != 2'd0);
+
   // STATE UPDATE
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= STATE_IDLE;
       stream_enabled <= '0;
       stream_flush <= '0;
-      stream_parity <= '0;
-      for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-        stream_fill[stream] <= '0;
-        stream_slots[stream] <= '0;
-      end
       left_valid <= 1'b0;
       left_dirty <= 1'b0;
       left_urgent <= 1'b0;
+      flush_stale <= 1'b0;
+      flush_any <= 1'b0;
       owed <= '0;
       cmd_taken <= 1'b0;
       err_desc_inc <= 1'b0;
       err_length_inc <= 1'b0;
       block_index <= '0;
       head_started <= 1'b0;
+      drain_extra <= 1'b0;
     end else begin
       state <= state_next;
       owed <= owed_next;
       err_desc_inc <= desc_error_pulse;
       err_length_inc <= length_error_pulse;
       cmd_taken <= 1'b0;
+      flush_stale <= clear_flush | close_flush | run_command | start_block | (cmd_valid & (cmd_op == 2'd2) & ~cmd_taken);
+      flush_any <= |stream_flush;
 
       if (start_block) begin
-        stream_fill[decode_stream] <= decode_new_fill;
-        stream_slots[decode_stream] <= decode_new_slots;
-        stream_parity[decode_stream] <= decode_new_parity;
         block_index <= '0;
         head_started <= 1'b1;
       end
@@ -828,6 +1034,11 @@ module cbp_scheduler #(
       end
       if (advance) begin
         block_index <= block_index + 7'd1;
+      end
+      if (advance & beat_is_last) begin
+        drain_extra <= beat_bytes != 6'd32;
+      end else if ((state == STATE_DRAIN) & pop) begin
+        drain_extra <= 1'b1;
       end
 
       // Leftover tracking
@@ -851,9 +1062,6 @@ module cbp_scheduler #(
       end
       if (close_flush) begin
         stream_flush[flush_stream] <= 1'b0;
-        stream_fill[flush_stream] <= '0;
-        stream_slots[flush_stream] <= '0;
-        stream_parity[flush_stream] <= ~stream_parity[flush_stream];
         if (left_stream == flush_stream) begin
           left_valid <= 1'b0;
         end
@@ -865,8 +1073,6 @@ module cbp_scheduler #(
         if ((cmd_op != 2'd3) & (32'(cmd_stream) < NUM_STREAMS)) begin
           stream_enabled[cmd_stream] <= cmd_op == 2'd0;
           stream_flush[cmd_stream] <= 1'b0;
-          stream_fill[cmd_stream] <= '0;
-          stream_slots[cmd_stream] <= '0;
           if (left_stream == cmd_stream) begin
             left_valid <= 1'b0;
             left_dirty <= 1'b0;
@@ -883,6 +1089,53 @@ module cbp_scheduler #(
     end
   end
 
+  // STREAM FLOPS
+  // Fill, slots and parity of each stream sit behind the stream's own clock
+  // gate, which opens for a block start, a flush close or a command.
+  for (genvar stream = 0; stream < NUM_STREAMS; stream++) begin : g_stream
+    logic       start_here;
+    logic       close_here;
+    logic       command_here;
+    logic       stream_clk;
+    logic [8:0] fill;
+    logic [1:0] slots;
+    logic       parity;
+
+    assign start_here = start_block & (decode_stream == 6'(stream));
+    assign close_here = close_flush & (flush_stream == 6'(stream));
+    assign command_here = run_command & (cmd_op != 2'd3) & (cmd_stream == 6'(stream));
+
+    cbp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | start_here | close_here | command_here),
+      .test_enable (test_enable),
+      .gated_clk   (stream_clk)
+    );
+
+    always_ff @(posedge stream_clk) begin
+      if (rst) begin
+        fill <= '0;
+        slots <= '0;
+        parity <= 1'b0;
+      end else if (start_here) begin
+        fill <= decode_new_fill;
+        slots <= decode_new_slots;
+        parity <= decode_new_parity;
+      end else if (close_here) begin
+        fill <= '0;
+        slots <= '0;
+        parity <= ~parity;
+      end else begin
+        fill <= '0;
+        slots <= '0;
+      end
+    end
+
+    assign stream_fill[stream] = fill;
+    assign stream_slots[stream] = slots;
+    assign stream_parity[stream] = parity;
+  end
+
   logic block_clk;
 
   cbp_clock_gate u_block_gate (
@@ -894,6 +1147,7 @@ module cbp_scheduler #(
 
   always_ff @(posedge block_clk) begin
     block_stream <= decode_stream;
+    block_base <= store_address(decode_stream, 4'd0);
     block_length <= decode_length;
     block_tag <= head_user[95:64];
     block_tuple <= head_user[63:0];
@@ -903,16 +1157,33 @@ module cbp_scheduler #(
     token_pad <= 5'(6'd32 - 6'(decode_length[4:0]));
   end
 
-  always_ff @(posedge clk) begin
+  logic beat_clk;
+
+  cbp_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (start_block | advance),
+    .test_enable (test_enable),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (start_block) begin
+      beat <= plan_beat(7'd0, decode_fill, decode_length, decode_fill[4:0], decode_slots);
+    end else begin
+      beat <= plan_beat(block_index + 7'd1, beat.next_position, block_length, block_rotation, beat.complete ? 2'd0 : block_slot);
+    end
+  end
+
+  always_ff @(posedge beat_clk) begin
     if (start_block) begin
       block_lane_early <= lane_early;
-      block_position <= decode_fill;
+      block_row <= decode_fill[8:5];
       block_parity <= decode_parity;
       block_slot <= decode_slots;
       block_piece_start <= '0;
     end
     if (advance) begin
-      block_position <= beat_next_position;
+      block_row <= beat.next_position[8:5];
       if (beat_complete) begin
         block_parity <= ~block_parity;
         block_slot <= 2'd0;
@@ -925,8 +1196,14 @@ module cbp_scheduler #(
   always_ff @(posedge clk) begin
     if (rst) begin
       token_valid <= 1'b0;
+      token_read_banks <= '0;
+      lane_read_banks <= '0;
     end else begin
       token_valid <= issue.valid;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        token_read_banks[bank] <= issue.valid & issue.read & (issue.row % 4'(BANKS) == 4'(bank));
+        lane_read_banks[bank] <= issue.valid & issue.read & (issue.row % 4'(BANKS) == 4'(bank));
+      end
     end
   end
 
@@ -941,8 +1218,6 @@ module cbp_scheduler #(
 
   always_ff @(posedge token_clk) begin
     token_read <= issue.read;
-    token_bank <= 2'(issue.row % 4'(BANKS));
-    token_address <= store_address(issue.stream, issue.row);
     token_stream <= issue.stream;
     token_parity <= issue.parity;
     token_row <= issue.row;
@@ -955,12 +1230,18 @@ module cbp_scheduler #(
     token_data <= issue_data;
   end
 
+  // The bank and address follow from the token's stream and row, after the
+  // register, to keep the multiply off the issue path.
+  assign token_bank = 2'(token_row % 4'(BANKS));
+  assign token_address = store_address(token_stream, token_row);
+
   assign left_pending = left_dirty;
 
   // INVARIANTS
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (owed <= 7'd42);
+      assert (!((owed == 7'd0) & beat_sent));
       assert (!(lane_push & ~lane_space));
       assert (!(event_valid & ~event_space));
     end

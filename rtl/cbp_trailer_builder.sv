@@ -51,55 +51,64 @@ module cbp_trailer_builder (
   } event_t;
 
   // EVENT QUEUE
+  // Entry 0 is the head, so the macro controls start from flops. A pop moves
+  // every entry forward, and a new event fills the first free entry.
   event_t     queue [EVENT_DEPTH];
-  logic [1:0] queue_write;
-  logic [1:0] queue_read;
+  event_t     incoming;
   logic [2:0] queue_count;
+  logic [2:0] queue_fill;
   logic       queue_pop;
   event_t     head;
 
   assign event_space = queue_count < 3'(EVENT_DEPTH);
-  assign head = queue[queue_read];
+  assign head = queue[0];
+  assign queue_fill = queue_count - 3'(queue_pop);
+
+  assign incoming = '{
+    kind:         event_kind,
+    stream:       event_stream,
+    tag:          event_tag,
+    tuple:        event_tuple,
+    slots:        event_slots,
+    close_piece:  event_close_piece,
+    close_offset: event_close_offset,
+    close_length: event_close_length,
+    write:        event_write,
+    write_slot:   event_write_slot,
+    write_offset: event_write_offset,
+    write_length: event_write_length
+  };
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_write <= '0;
-      queue_read <= '0;
       queue_count <= '0;
     end else begin
-      queue_write <= queue_write + 2'(event_valid);
-      queue_read <= queue_read + 2'(queue_pop);
-      queue_count <= queue_count + 3'(event_valid) - 3'(queue_pop);
+      queue_count <= queue_fill + 3'(event_valid);
     end
   end
 
   for (genvar slot = 0; slot < EVENT_DEPTH; slot++) begin : g_queue
-    logic slot_clk;
+    logic   shift;
+    logic   load;
+    logic   slot_clk;
+    event_t stored;
+
+    if (slot < EVENT_DEPTH - 1) begin : g_shift
+      assign shift = queue_pop & (3'(slot + 1) < queue_count);
+    end else begin : g_last
+      assign shift = 1'b0;
+    end
+    assign load = shift | (event_valid & (queue_fill == 3'(slot)));
 
     cbp_clock_gate u_gate (
       .clk         (clk),
-      .enable      (event_valid & (queue_write == 2'(slot))),
+      .enable      (load),
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
     );
 
-    event_t stored;
-
     always_ff @(posedge slot_clk) begin
-      stored <= '{
-        kind:         event_kind,
-        stream:       event_stream,
-        tag:          event_tag,
-        tuple:        event_tuple,
-        slots:        event_slots,
-        close_piece:  event_close_piece,
-        close_offset: event_close_offset,
-        close_length: event_close_length,
-        write:        event_write,
-        write_slot:   event_write_slot,
-        write_offset: event_write_offset,
-        write_length: event_write_length
-      };
+      stored <= shift ? queue[(slot + 1) % EVENT_DEPTH] : incoming;
     end
 
     assign queue[slot] = stored;
