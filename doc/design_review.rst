@@ -2,9 +2,10 @@
 cbp_packer design review
 ========================
 
-The specification was reviewed against concrete failing cases before design work started (F1 to F9),
-and again after the changes to pacing, stream state and the egress buffer (F10 to F14). Each row gives
-the case, its severity, the fix or the reason for none, and the run of the testbench that covers it.
+Each row is a failing case found against the specification, with its severity, the fix or the reason
+for none, and the run that covers it. F1 to F9 were found before design work started, and F10 to F14
+after the changes to pacing, stream state and the egress buffer. F15 to F18 are architecture changes
+made while the RTL and the floorplan were built that change a fix or a budget.
 
 +-----+--------------------------------------+----------+----------------------------------+--------------------------+
 | id  | failing case                         | severity | fix                              | covered by               |
@@ -83,18 +84,66 @@ the case, its severity, the fix or the reason for none, and the run of the testb
 |     | blocks the missing channel of a      |          |                                  |                          |
 |     | half-accepted write.                 |          |                                  |                          |
 +-----+--------------------------------------+----------+----------------------------------+--------------------------+
+| F15 | The sector guard built from fragment | medium   | The sector guard is computed on  | every run, through the   |
+|     | CRCs on both sides of each split     |          | the readout stream. The sector   | guard check of every     |
+|     | needs a partial guard per stream (16 |          | combiner folds the CRC of each   | sector and block, and    |
+|     | flops a stream, forwarded between    |          | payload row from the last bus    | the flush and            |
+|     | back-to-back blocks) and a fold with |          | station, then the two trailer    | small_blocks runs for    |
+|     | a variable shift on the decode path. |          | beats. The block guard is a      | padded sectors           |
+|     |                                      |          | running CRC of the placed beats, |                          |
+|     |                                      |          | compared with the descriptor's   |                          |
+|     |                                      |          | guard scaled by the padding. The |                          |
+|     |                                      |          | requirements' unit list names    |                          |
+|     |                                      |          | fragment CRC engines on both     |                          |
+|     |                                      |          | sides of a split. Ours compute   |                          |
+|     |                                      |          | the CRC of whole 32-byte beats   |                          |
+|     |                                      |          | only, and no beat is split for a |                          |
+|     |                                      |          | CRC. No guard is kept per        |                          |
+|     |                                      |          | stream.                          |                          |
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
+| F16 | With two queue entries the port      | medium   | A queue of three entries with    | the workload run, the    |
+|     | cannot take a beat while a block's   |          | its head in flops. Only a beat   | latency run              |
+|     | first beat waits through its decode  |          | that cannot complete a sector    |                          |
+|     | cycle, which costs a cycle for every |          | may use the third entry, so a    |                          |
+|     | block.                               |          | completing beat has at most one  |                          |
+|     |                                      |          | beat ahead of it and the latency |                          |
+|     |                                      |          | table holds.                     |                          |
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
+| F17 | At 64 streams the store field takes  | medium   | The context macros are stacked   | the floorplan stage's    |
+|     | 183 um of the core's width, and      |          | under the west trailer macro in  | zone and macro checks    |
+|     | context macros in the west zone      |          | the east, with their pins facing |                          |
+|     | would take width that the west logic |          | west onto the central channel.   |                          |
+|     | needs.                               |          | The west zone is 32 um wide plus |                          |
+|     |                                      |          | the west end of the central      |                          |
+|     |                                      |          | channel, and the floorplan stops |                          |
+|     |                                      |          | below 30 um.                     |                          |
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
+| F18 | The outline, the store margin and    | medium   | NUM_STREAMS = 64, with 22        | the sizing synthesis,    |
+|     | the macro count assume 48 streams,   |          | macros. The outline is derived   | the floorplan stage      |
+|     | but the first synthesis puts 64      |          | again from the measured areas    |                          |
+|     | streams nearest the planned cell     |          | (304.56 x 152.28 um core at      |                          |
+|     | count.                               |          | 52.0%), the store has 32 spare   |                          |
+|     |                                      |          | accesses a sector, and every     |                          |
+|     |                                      |          | stream number in a descriptor or |                          |
+|     |                                      |          | command is in range.             |                          |
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
 
 Changes to earlier fixes
 ========================
 
 - F5 is now fixed by the paired beat FIFO. Every buffer access uses both macros, so writes and reads
   can no longer clash on one macro, and the read-ahead and bypass keep the latency low.
-- F3 and F12 moved the fill, slot count, enabled flag and flush-pending bit into flops beside the
-  partial guard. The context macros keep only the next LBA and the application tag.
-- F1 now rests on an input register with a flop tready at the ingress, and F9's table on the bypass at
-  the egress, which give X = 7 and X = 9 in the specification's latency tables.
+- F3 and F12 moved the fill, slot count, enabled flag and flush-pending bit into flops, with a sector
+  parity bit a stream for the row hazard. After F15 no partial guard is kept. The context macros keep
+  only the next LBA and the application tag.
+- F1 now rests on the three-entry queue of F16 with a flop tready, and on pacing flags in place of an
+  adder on the ready path. F9's table rests on the readout lane starting at the decode of a block whose
+  first or second beat closes a sector, and on the bypass at the egress.
+- F6's figure is not reached by back-to-back one-beat blocks offered while more than 10 beats are
+  owed and a stream is close to a sector end, because each first beat then waits two cycles for its
+  classification (the specification, section Throughput budget). The small_blocks run shows it.
 
 The checks of the first review that found no fault still hold: field widths, memory sizes and bank
-addressing at 32, 48 and 64 streams, the CRC combination rule, the outline (51.7% of 285 x 143 um), the
+addressing at 32, 48 and 64 streams, the CRC combination rule, the outline (now 52.0% of 304.56 x 152.28 um), the
 fit of the macros and channels in each zone, pin counts against edge tracks, the port budgets and the
 SRAM read stage. IR drop and the SLVT share could not be judged before layout and are left to sign-off.

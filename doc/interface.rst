@@ -4,8 +4,9 @@ cbp_packer interface description
 
 The packer has an AXI4-Stream ingress on its west edge, an AXI4-Stream egress on its east edge and an
 AXI4-Lite control port on its south edge. The streams and the core run on clk, and the control port on
-lite_clk, which is clk divided by two. The parameter NUM_STREAMS sets the number of streams (32, 48 or
-64, default 48). Function, pacing and budgets are given in the specification.
+lite_clk, which is clk divided by two. The parameter NUM_STREAMS sets the number of streams. It is 64
+in this design, and 32 and 48 are also legal. Function, pacing and budgets are given in the
+specification.
 
 Ports
 =====
@@ -144,9 +145,12 @@ The control port is an AXI4-Lite slave on lite_clk.
 - A lane whose write strobe is 0 keeps its old value.
 - Every response is OKAY, except the SLVERR answers of a core reset.
 - An address that decodes to no register reads as 0 and ignores writes, with OKAY.
-- The address and data channels of a write may arrive in either order or together. One write is
-  handled at a time, and a new write is accepted after the previous response has been taken. Reads
-  are handled one at a time, independently of writes.
+- The address and data channels of a write may arrive in either order or together.
+- One transaction, read or write, is carried out at a time. A read address is accepted whenever no
+  read is held. The first channel of a write is accepted only while no read is held, and its second
+  channel at any time. A new write is accepted after the previous response has been taken, and a new
+  read after the previous read response has been taken.
+- When a read and a complete write wait together, the read goes first.
 - A read is answered within 8 lite_clk cycles of its address handshake. A write is answered within
   8 lite_clk cycles of its later channel handshake, except a CMD write that waits for an earlier
   command.
@@ -181,19 +185,28 @@ address  register      bits   field          access            reset        desc
 0x028    ERR_LENGTH    31:0   count          RO, write clears  0            blocks shorter or longer than their length
 =======  ============  =====  =============  ================  ===========  ====================================================
 
-The reset column gives the value after both resets together. ID reads 0xCB010030 at 48 streams.
+The reset column gives the value after both resets together. ID reads 0xCB010040 at 64 streams.
 
-- CMD reads as 0. A write to CMD starts a command only when wstrb[1:0] are both 1. SETUP takes
-  SETUP_LBA and SETUP_APPTAG as they stand when the CMD write is accepted.
+Write strobes apply as follows. A write that meets none of these conditions, and every write to ID or
+STREAM_STATE, is answered OKAY without effect.
+
+- CMD starts a command only when wstrb[1:0] are both 1. SETUP takes SETUP_LBA and SETUP_APPTAG as they
+  stand when the CMD write is carried out.
+- SETUP_LBA takes each byte lane whose strobe is 1, and SETUP_APPTAG lanes 0 and 1 only.
+- STREAM_SEL is written when wstrb[0] is 1.
 - STATUS bit 0 is cleared by a write with wstrb[0] and wdata[0] both 1. A core reset sets it with
   priority over a clear in the same cycle.
+- A counter is cleared by a write with at least one strobe set, whatever its data.
+
+Other rules:
+
+- CMD reads as 0.
 - SETUP_LBA, SETUP_APPTAG, STREAM_SEL and STATUS bit 0 live in the lite domain. They keep their values
   through a core reset alone and are cleared by a lite reset.
-- STREAM_STATE reads flops in the clk domain for the stream in STREAM_SEL, and reads 0 when
-  STREAM_SEL is NUM_STREAMS or more.
-- The counters saturate at 0xFFFFFFFF. A write with at least one strobe set clears a counter, whatever
-  its data. A core reset clears them.
-- Writes to ID and STREAM_STATE are ignored with OKAY.
+- STREAM_STATE reads flops in the clk domain for the stream in STREAM_SEL. It reads 0 when STREAM_SEL
+  is NUM_STREAMS or more, which cannot happen at 64 streams, since STREAM_SEL has 6 bits.
+- The counters saturate at 0xFFFFFFFF, and a core reset clears them. When a block's error is counted
+  is given in the specification, section Beats, length and errors.
 
 Requests that meet
 ==================
@@ -234,9 +247,11 @@ two FLUSH commands to one stream before the first is served         one flush
 SETUP of a stream with a flush pending                              the flush is served first, with the old LBA, then
                                                                     the SETUP
 block on a stream whose DISABLE came before it                      descriptor error, the block is dropped
-command with a stream number of NUM_STREAMS or more, or op 3        ignored and answered OKAY at once, even while
-                                                                    CMD_BUSY is 1. CMD_BUSY is not set.
-descriptor with a stream number of NUM_STREAMS or more              descriptor error, the block is dropped
+command with op 3, or a stream number of NUM_STREAMS or more        ignored and answered OKAY at once, even while
+                                                                    CMD_BUSY is 1. CMD_BUSY is not set. No stream
+                                                                    number is out of range at 64 streams.
+descriptor with a stream number of NUM_STREAMS or more              descriptor error, the block is dropped. The 6-bit
+                                                                    field is always in range at 64 streams.
 CMD write while CMD_BUSY is 1                                       both channels are accepted and the response waits
                                                                     until the earlier command is taken and this one is
                                                                     handed over. No other write is accepted meanwhile,
@@ -273,6 +288,8 @@ Resets at the ports
 The rules for the reset lengths, the ready outputs and the effect of each reset on the design are given
 in the specification, section Resets. This section gives what the ports show. A reset starts at the
 first edge of its own clock that samples its pin low and ends at the first edge that samples it high.
+The first edge in the table is the first edge of the port's own clock that samples the pin low, so
+the AXI4-Lite ports react to rst_n at a lite_clk edge.
 
 =====================  =========================  =========================  =====================  ========================
 port                   in a core reset            after a core reset         in a lite reset        after a lite reset
@@ -281,7 +298,7 @@ s_axis_tready          0 from the first edge      rises within 8 clk cycles  unc
 m_axis_tvalid          0 from the first edge      0 until a new sector       unchanged              unchanged
 m_axis_tlast           0 from the first edge      0 until a new sector       unchanged              unchanged
 s_axil readies         0 from the first edge (1)  rise within 8 clk cycles   0 from the first edge  rise within 8 clk cycles
-s_axil_bvalid, rvalid  SLVERR answers only (2)    0 until a new transfer     0                      0 until a new transfer
+s_axil_bvalid, rvalid  SLVERR answers only (2)    0 until a new transfer     0 from the first edge  0 until a new transfer
 s_axil_bresp, rresp    2 with an answer           0 until a new transfer     0                      0 until a new transfer
 scan_out               0                          0                          0                      0
 =====================  =========================  =========================  =====================  ========================
@@ -290,11 +307,12 @@ Notes:
 
 (1) The missing channel of a half-accepted write stays acceptable.
 
-(2) Only transfers in flight whose response was not yet presented are answered, with SLVERR.
+(2) Only transfers in flight whose response was not yet presented, and writes completed by their
+missing channel, are answered, with SLVERR.
 
 A ready rises only when neither reset that it depends on is active (see the specification, section
-Ready rule), and the times in the table count from the end of the later of the two. The outputs in the table have known values from the first edge at which their own reset is
-sampled. m_axis_tdata, m_axis_tuser and s_axil_rdata carry no meaning while their valid is low.
+Ready rule), and the times in the table count from the end of the later of the two. The outputs in
+the table have known values from the first edge at which their own reset is sampled. m_axis_tdata, m_axis_tuser and s_axil_rdata carry no meaning while their valid is low.
 
 After a core reset alone every stream is disabled with f = n = 0, no flush is pending, the counters are
 0, CMD_BUSY is 0 and CORE_RESET is 1. SETUP_LBA, SETUP_APPTAG and STREAM_SEL keep their values. After a
