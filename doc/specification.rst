@@ -447,8 +447,9 @@ bound.
 
 The two tables leave 3 and 2 cycles of margin when nothing is owed ahead. A block whose third or later
 beat closes the sector starts the lane when that beat is issued, with the earlier rows already in the
-store, and follows the steps of case (a) from the issue. A completing beat has at most one beat ahead
+store, and follows the steps of case (a) from that cycle on. A completing beat has at most one beat ahead
 of it in the ingress queue.
+
 Throughput budget
 =================
 
