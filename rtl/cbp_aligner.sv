@@ -1,6 +1,6 @@
 // Ingress aligner: rotates a beat onto the row grid and merges it with the row's earlier bytes.
 module cbp_aligner #(
-  parameter int NUM_STREAMS = 48
+  parameter int NUM_STREAMS = 64
 ) (
   input  logic                     clk,
   input  logic                     rst,

@@ -1,6 +1,6 @@
 // Packer core from the ingress port to the beats offered to the egress.
 module cbp_core #(
-  parameter int NUM_STREAMS = 48
+  parameter int NUM_STREAMS = 64
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -41,6 +41,8 @@ module cbp_core #(
   // INGRESS PORT
   logic         pace_ok;
   logic         pace_roomy;
+  logic         port_safe_ok;
+  logic [NUM_STREAMS-1:0] stream_unsafe;
   logic         port_first;
   logic         port_maybe;
   logic         descriptor_enable;
@@ -52,6 +54,8 @@ module cbp_core #(
   logic [31:0]  head_keep;
   logic         head_last;
   logic [127:0] head_user;
+  logic [NUM_STREAMS-1:0] head_stream_hot;
+  logic [NUM_STREAMS-1:0] descriptor_stream_hot;
   logic         head_first;
   logic         head_maybe;
   logic [1:0]   queue_first_count;
@@ -64,7 +68,9 @@ module cbp_core #(
   logic         descriptor_valid;
   logic [127:0] descriptor;
 
-  cbp_ingress_port u_ingress (
+  cbp_ingress_port #(
+    .NUM_STREAMS (NUM_STREAMS)
+  ) u_ingress (
     .clk               (clk),
     .rst               (rst),
     .rst_n_pin         (rst_n_pin),
@@ -77,6 +83,8 @@ module cbp_core #(
     .s_axis_tuser      (s_axis_tuser),
     .pace_ok           (pace_ok),
     .pace_roomy        (pace_roomy),
+    .port_safe_ok      (port_safe_ok),
+    .stream_unsafe     (stream_unsafe),
     .port_first        (port_first),
     .port_maybe        (port_maybe),
     .descriptor_enable (descriptor_enable),
@@ -88,6 +96,7 @@ module cbp_core #(
     .head_keep         (head_keep),
     .head_last         (head_last),
     .head_user         (head_user),
+    .head_stream_hot   (head_stream_hot),
     .head_first        (head_first),
     .head_maybe        (head_maybe),
     .first_count       (queue_first_count),
@@ -98,7 +107,8 @@ module cbp_core #(
     .pushed            (pushed),
     .pushed_last       (pushed_last),
     .descriptor_valid  (descriptor_valid),
-    .descriptor        (descriptor)
+    .descriptor        (descriptor),
+    .descriptor_stream_hot (descriptor_stream_hot)
   );
 
   // SCHEDULER
@@ -109,6 +119,7 @@ module cbp_core #(
   logic [5:0]   token_stream;
   logic         token_parity;
   logic [3:0]   token_row;
+  logic [13:0]  token_row_hot;
   logic [4:0]   token_rotation;
   logic [1:0]   token_base;
   logic         token_keep_left;
@@ -124,7 +135,10 @@ module cbp_core #(
   logic         left_pending;
   logic [5:0]   left_stream;
   logic         left_parity;
-  logic [3:0]   left_row;
+  logic [13:0]  left_row_hot;
+  logic         left_move;
+  logic [5:0]   left_new_stream;
+  logic         left_new_parity;
   logic         lane_push;
   logic         lane_hold;
   logic         lane_release;
@@ -173,6 +187,7 @@ module cbp_core #(
     .head_keep          (head_keep),
     .head_last          (head_last),
     .head_user          (head_user),
+    .head_stream_hot    (head_stream_hot),
     .head_first         (head_first),
     .head_maybe         (head_maybe),
     .queue_first_count  (queue_first_count),
@@ -187,9 +202,12 @@ module cbp_core #(
     .tready             (s_axis_tready_copy),
     .descriptor_valid   (descriptor_valid),
     .descriptor         (descriptor),
+    .descriptor_stream_hot (descriptor_stream_hot),
     .pop                (pop),
     .pace_ok            (pace_ok),
     .pace_roomy         (pace_roomy),
+    .port_safe_ok       (port_safe_ok),
+    .stream_unsafe      (stream_unsafe),
     .port_first         (port_first),
     .port_maybe         (port_maybe),
     .descriptor_enable  (descriptor_enable),
@@ -204,6 +222,7 @@ module cbp_core #(
     .token_stream       (token_stream),
     .token_parity       (token_parity),
     .token_row          (token_row),
+    .token_row_hot      (token_row_hot),
     .token_rotation     (token_rotation),
     .token_base         (token_base),
     .token_keep_left    (token_keep_left),
@@ -216,7 +235,10 @@ module cbp_core #(
     .left_pending       (left_pending),
     .left_stream        (left_stream),
     .left_parity        (left_parity),
-    .left_row           (left_row),
+    .left_row_hot       (left_row_hot),
+    .left_move          (left_move),
+    .left_new_stream    (left_new_stream),
+    .left_new_parity    (left_new_parity),
     .lane_push          (lane_push),
     .lane_hold          (lane_hold),
     .lane_release       (lane_release),
@@ -373,11 +395,14 @@ module cbp_core #(
     .token_write    (token_valid & ~token_read),
     .token_stream   (token_stream),
     .token_parity   (token_parity),
-    .token_row      (token_row),
+    .token_row_hot  (token_row_hot),
     .left_pending   (left_pending),
     .left_stream    (left_stream),
     .left_parity    (left_parity),
-    .left_row       (left_row),
+    .left_row_hot   (left_row_hot),
+    .left_move      (left_move),
+    .left_new_stream (left_new_stream),
+    .left_new_parity (left_new_parity),
     .read_banks     (lane_read_banks),
     .store_write    (store_write),
     .store_banks    (lane_store_banks),

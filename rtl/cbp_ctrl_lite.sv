@@ -1,6 +1,6 @@
 // AXI4-Lite slave of the control registers, on lite_clk.
 module cbp_ctrl_lite #(
-  parameter int NUM_STREAMS = 48
+  parameter int NUM_STREAMS = 64
 ) (
   input  logic        lite_clk,
   input  logic        lite_rst,
@@ -380,12 +380,16 @@ module cbp_ctrl_lite #(
     .gated_clk   (read_data_clk)
   );
 
+  // Every answer is 0 while the core is in reset, so the reset pin enters
+  // the read data only at its last gate.
+  logic        read_local_live;
+  logic [31:0] live_value;
+
+  assign read_local_live = read_address_held & ~remote_busy & ~s_axil_rvalid & (read_spoiled | ~read_remote);
+  assign live_value = read_local_live ? (read_spoiled ? 32'd0 : local_value) : ack_data;
+
   always_ff @(posedge read_data_clk) begin
-    if (read_local) begin
-      s_axil_rdata <= read_dead ? 32'd0 : local_value;
-    end else begin
-      s_axil_rdata <= remote_abort ? 32'd0 : ack_data;
-    end
+    s_axil_rdata <= core_live ? live_value : 32'd0;
   end
 
 endmodule

@@ -96,8 +96,17 @@ module cbp_ctrl_regs (
   for (genvar index = 0; index < 3; index++) begin : g_counter
     logic        counter_clk;
     logic [31:0] count;
+    logic [15:0] low_increment;
+    logic [15:0] high_increment;
+    logic [31:0] count_increment;
 
     assign error_clear[index] = execute & req_write & (req_address == WORD_ERR_GUARD + 4'(index));
+
+    // The increment is made in two halves with a selected carry, to keep it
+    // short enough for one cycle.
+    assign low_increment = count[15:0] + 16'd1;
+    assign high_increment = count[31:16] + 16'd1;
+    assign count_increment = {(&count[15:0]) ? high_increment : count[31:16], low_increment};
 
     cbp_clock_gate u_gate (
       .clk         (clk),
@@ -112,7 +121,7 @@ module cbp_ctrl_regs (
       end else if (error_clear[index]) begin
         count <= {31'd0, error_event[index]};
       end else if (count != 32'hFFFF_FFFF) begin
-        count <= count + 32'd1;
+        count <= count_increment;
       end
     end
 

@@ -1,5 +1,7 @@
 // Ingress port: three-entry beat queue with tready from a flop.
-module cbp_ingress_port (
+module cbp_ingress_port #(
+  parameter int NUM_STREAMS = 64
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_n_pin,
@@ -14,6 +16,8 @@ module cbp_ingress_port (
 
   input  logic         pace_ok,
   input  logic         pace_roomy,        // the next beat taken may use the third entry
+  input  logic         port_safe_ok,      // a waiting first beat may be taken if its stream is not risky
+  input  logic [NUM_STREAMS-1:0] stream_unsafe,
   input  logic         port_first,        // kind of the beat offered now
   input  logic         port_maybe,        // beat offered now may complete a sector
   input  logic         descriptor_enable,
@@ -26,6 +30,7 @@ module cbp_ingress_port (
   output logic [31:0]  head_keep,
   output logic         head_last,
   output logic [127:0] head_user,
+  output logic [NUM_STREAMS-1:0] head_stream_hot,   // stream of the head, one bit a stream
   output logic         head_first,
   output logic         head_maybe,
   output logic [1:0]   first_count,
@@ -37,10 +42,23 @@ module cbp_ingress_port (
   output logic         pushed_last,
 
   output logic         descriptor_valid,
-  output logic [127:0] descriptor
+  output logic [127:0] descriptor,
+  output logic [NUM_STREAMS-1:0] descriptor_stream_hot
 );
 
   localparam int DEPTH = 3;
+
+  // STREAM DECODE
+  // Each entry keeps its stream number in one-hot form, so the scheduler
+  // selects the stream flops with an AND-OR instead of a wide multiplexer.
+  logic [NUM_STREAMS-1:0] port_stream_hot;
+  logic                   port_risky;
+
+  always_comb begin
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      port_stream_hot[stream] = s_axis_tuser[114:109] == 6'(stream);
+    end
+  end
 
   // QUEUE CONTROL
   // Entry 0 is the head, so the scheduler reads it straight from flops. A
@@ -78,7 +96,8 @@ module cbp_ingress_port (
     if (rst | ~rst_n_pin) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= pace_ok & (count_after <= (pace_roomy ? 3'(DEPTH - 1) : 3'(DEPTH - 2)));
+      s_axis_tready <= (pace_ok & (count_after <= (pace_roomy ? 3'(DEPTH - 1) : 3'(DEPTH - 2))))
+                     | (port_safe_ok & ~port_risky & ~entry_valid[DEPTH-1]);
     end
   end
 
@@ -117,6 +136,7 @@ module cbp_ingress_port (
   logic [255:0] entry_data [DEPTH];
   logic [31:0]  entry_keep [DEPTH];
   logic [127:0] entry_user [DEPTH];
+  logic [NUM_STREAMS-1:0] entry_hot [DEPTH];
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic         fix_here;
@@ -125,6 +145,7 @@ module cbp_ingress_port (
     logic [255:0] data;
     logic [31:0]  keep;
     logic [127:0] user;
+    logic [NUM_STREAMS-1:0] hot;
 
     assign fix_here = fix_first & (recent == 2'(entry));
     if (entry < DEPTH - 1) begin : g_follow
@@ -158,11 +179,13 @@ module cbp_ingress_port (
       data <= shift[entry] ? entry_data[(entry + 1) % DEPTH] : s_axis_tdata;
       keep <= shift[entry] ? entry_keep[(entry + 1) % DEPTH] : s_axis_tkeep;
       user <= shift[entry] ? entry_user[(entry + 1) % DEPTH] : s_axis_tuser;
+      hot <= shift[entry] ? entry_hot[(entry + 1) % DEPTH] : port_stream_hot;
     end
 
     assign entry_data[entry] = data;
     assign entry_keep[entry] = keep;
     assign entry_user[entry] = user;
+    assign entry_hot[entry] = hot;
     assign queued_stream[6*entry +: 6] = user[114:109];
   end
 
@@ -171,9 +194,18 @@ module cbp_ingress_port (
   assign head_data = entry_data[0];
   assign head_keep = entry_keep[0];
   assign head_user = entry_user[0];
+  assign head_stream_hot = entry_hot[0];
   assign head_last = entry_last[0];
   assign head_first = entry_first[0];
   assign head_maybe = entry_maybe[0];
+
+  // PORT CLASSIFICATION
+  // A waiting first beat is safe when its stream cannot complete a sector on
+  // a first beat.
+  logic [63:0] unsafe_by_number;
+
+  assign unsafe_by_number = 64'(stream_unsafe);
+  assign port_risky = unsafe_by_number[s_axis_tuser[114:109]];
 
   // INVARIANTS
   always_ff @(posedge clk) begin
@@ -206,6 +238,7 @@ module cbp_ingress_port (
 
   always_ff @(posedge descriptor_clk) begin
     descriptor <= s_axis_tuser;
+    descriptor_stream_hot <= port_stream_hot;
   end
 
 endmodule

@@ -1,6 +1,6 @@
 // Open-sector store: banks of four 64-bit macros shared by the write path and the readout lane.
 module cbp_open_store #(
-  parameter int NUM_STREAMS = 48
+  parameter int NUM_STREAMS = 64
 ) (
   input  logic                            clk,
   input  logic                            rst,

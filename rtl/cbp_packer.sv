@@ -1,6 +1,6 @@
 // Compressed-block sector packer, top level.
 module cbp_packer #(
-  parameter int NUM_STREAMS = 48
+  parameter int NUM_STREAMS = 64
 ) (
   input  logic         clk,
   input  logic         lite_clk,

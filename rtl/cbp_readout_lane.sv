@@ -1,6 +1,6 @@
 // Readout lane: reads closing sectors from the store in row order and pads them.
 module cbp_readout_lane #(
-  parameter int NUM_STREAMS = 48
+  parameter int NUM_STREAMS = 64
 ) (
   input  logic                            clk,
   input  logic                            rst,
@@ -33,11 +33,14 @@ module cbp_readout_lane #(
   input  logic                            token_write,
   input  logic [5:0]                      token_stream,
   input  logic                            token_parity,
-  input  logic [3:0]                      token_row,
+  input  logic [13:0]                     token_row_hot,
   input  logic                            left_pending,
   input  logic [5:0]                      left_stream,
   input  logic                            left_parity,
-  input  logic [3:0]                      left_row,
+  input  logic [13:0]                     left_row_hot,
+  input  logic                            left_move,
+  input  logic [5:0]                      left_new_stream,
+  input  logic                            left_new_parity,
   input  logic [NUM_STREAMS/16-1:0]       read_banks,
   input  logic                            store_write,
   input  logic [NUM_STREAMS/16-1:0]       store_banks,
@@ -157,8 +160,6 @@ module cbp_readout_lane #(
         view_same_bank[offset][other] = ((offset - other) % BANKS) == 0;
       end
       view_address[offset] = view_first_address + 8'(step_up);
-      view_in_sector[offset] = 4'(offset) < view_rows_left;
-      view_above_hold[offset] = $signed(view_hold_gap) <= $signed(5'(offset));
     end
   end
 
@@ -173,8 +174,8 @@ module cbp_readout_lane #(
       logic same_left;
       logic same_merge;
       issued = (offset > 0) ? view_ahead[offset - 1] : 1'b0;
-      same_token = (token_stream == view_stream) & (token_parity == view_parity) & (|((16'd1 << token_row) & (view_row_hot << offset)));
-      same_left = (left_stream == view_stream) & (left_parity == view_parity) & (|((16'd1 << left_row) & (view_row_hot << offset)));
+      same_token = (token_stream == view_stream) & (token_parity == view_parity) & (|(16'(token_row_hot) & (view_row_hot << offset)));
+      same_left = left_view_same & (|(16'(left_row_hot) & (view_row_hot << offset)));
       same_merge = (store_stream == view_stream) & (|((16'd1 << store_row) & (view_row_hot << offset)));
       pending = (token_write & same_token) | (left_pending & same_left);
       snoop_hit[offset] = reading & ~issued & view_in_sector[offset] & store_write & same_merge & (store_parity == view_parity) & view_space[offset];
@@ -305,10 +306,22 @@ module cbp_readout_lane #(
   logic [2:0]       return_slot [3];
   logic [1:0]       return_bank [3];
   logic [1:0]       capture_bank;
-  logic [2:0]       snoop_slot;
   logic             buffer_pop;
 
-  assign snoop_slot = 3'(read_sequence + 4'(snoop_offset));
+  // Buffer slot of each offset, from flops, so that a snooped row reaches
+  // its slot and the bypass without the offset encoder. At most one offset
+  // can hit, because the merge register holds one row.
+  logic [3:0] offset_at_slot [DEPTH];
+  logic [3:0] offset_at_head;
+
+  always_comb begin
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        offset_at_slot[slot][offset] = 3'(read_sequence + 4'(offset)) == 3'(slot);
+      end
+      offset_at_head[offset] = 3'(read_sequence + 4'(offset)) == out_sequence[2:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -343,7 +356,7 @@ module cbp_readout_lane #(
     logic [255:0] slot_in;
     logic [255:0] data;
 
-    assign load_snoop = snoop & (snoop_slot == 3'(slot));
+    assign load_snoop = |(snoop_hit & offset_at_slot[slot]);
     assign load_return[0] = return_valid[0] & (return_slot[0] == 3'(slot));
     assign load_return[1] = return_valid[1] & (return_slot[1] == 3'(slot));
     assign load_return[2] = return_valid[2] & (return_slot[2] == 3'(slot));
@@ -415,7 +428,7 @@ module cbp_readout_lane #(
   assign bypass_return[0] = return_valid[0] & (return_slot[0] == out_sequence[2:0]);
   assign bypass_return[1] = return_valid[1] & (return_slot[1] == out_sequence[2:0]);
   assign bypass_return[2] = return_valid[2] & (return_slot[2] == out_sequence[2:0]);
-  assign bypass_snoop = snoop & (snoop_slot == out_sequence[2:0]) & ~buffer_ready[out_sequence[2:0]];
+  assign bypass_snoop = (|(snoop_hit & offset_at_head)) & ~buffer_ready[out_sequence[2:0]];
   assign head_available = buffer_ready[out_sequence[2:0]] | (|bypass_return) | bypass_snoop;
 
   logic [1:0] head_bank;
@@ -586,19 +599,25 @@ module cbp_readout_lane #(
   // one moved on by this cycle's advance, and every possible move is made
   // from flops beforehand. Another sector is always taken up at its row 0,
   // because only the sector being read has rows read, so its view does not
-  // depend on the advance. The buffer check uses this cycle's output
-  // sequence, so it may hold a row back one cycle longer than needed.
+  // depend on the advance. That sector is the waiting entry 1 when both
+  // entries are open, and otherwise the one pushed in this cycle, so the
+  // push enters the view only at its last multiplexer. The buffer check
+  // uses this cycle's output sequence, so it may hold a row back one cycle
+  // longer than needed.
   logic [3:0] step_space [5];
   logic [3:0] moved_space;
   logic [BANKS-1:0] moved_bank;
   logic [7:0] moved_address;
   logic [3:0] moved_rows_left;
   logic [4:0] moved_hold_gap;
+  logic [3:0] moved_in_sector;
+  logic [3:0] moved_above_hold;
   logic [15:0] moved_row_hot;
   logic [1:0] open_next;
-  logic       current_next;          // entry of the sector being read, after this cycle
-  logic       other_low_open;        // entry 0 holds an open sector other than the one being read
-  logic       other_entry;
+  logic [1:0] open_before;           // open entries after this cycle's reads
+  logic [1:0] open_kept;             // open entries after this cycle, leaving out the push
+  logic       push_entry;            // entry that takes a push
+  logic       waiting_open;          // entry 1 is open while entry 0 is read
   logic       stay;
 
   always_comb begin
@@ -607,18 +626,14 @@ module cbp_readout_lane #(
         step_space[step][offset] = 4'(read_sequence + 4'(step) + 4'(offset) - out_sequence) < 4'(DEPTH);
       end
     end
-    current_next = read_entry & ~retire;
-    for (int entry = 0; entry < 2; entry++) begin
-      open_next[entry] = valid_next[entry] & (read_after[entry] < rows_next[entry]);
-    end
-    other_low_open = valid_next[0] & (read_after[0] < rows_next[0]) & ~(reading & ~current_next);
-    other_entry = ~other_low_open;
     stay = 1'b0;
     moved_space = '0;
     moved_bank = '0;
     moved_address = '0;
     moved_rows_left = '0;
     moved_hold_gap = '0;
+    moved_in_sector = '0;
+    moved_above_hold = '0;
     moved_row_hot = '0;
     for (int step = 0; step < 5; step++) begin
       logic [BANKS-1:0] bank_hot;
@@ -636,9 +651,26 @@ module cbp_readout_lane #(
       moved_address = moved_address | ({8{advance_hot[step]}} & (view_first_address + 8'(step_up)));
       moved_rows_left = moved_rows_left | ({4{advance_hot[step]}} & (view_rows_left - 4'(step)));
       moved_hold_gap = moved_hold_gap | ({5{advance_hot[step]}} & (view_hold_gap - 5'(step)));
+      for (int offset = 0; offset < 4; offset++) begin
+        moved_in_sector[offset] = moved_in_sector[offset] | (advance_hot[step] & (5'(offset + step) < 5'(view_rows_left)));
+        moved_above_hold[offset] = moved_above_hold[offset] | (advance_hot[step] & ($signed(view_hold_gap) <= $signed(5'(offset + step))));
+      end
       moved_row_hot = moved_row_hot | ({16{advance_hot[step]}} & (view_row_hot << step));
     end
     stay = stay & reading;
+
+    // Only the sector being read changes its open state, and it stays open
+    // exactly when the view stays with it.
+    for (int entry = 0; entry < 2; entry++) begin
+      open_before[entry] = (reading & (read_entry == 1'(entry))) ? stay : entry_open[entry];
+    end
+    open_kept[0] = retire ? open_before[1] : open_before[0];
+    open_kept[1] = ~retire & open_before[1];
+    push_entry = retire ? sector_valid[1] : sector_valid[0];
+    for (int entry = 0; entry < 2; entry++) begin
+      open_next[entry] = open_kept[entry] | (push & (push_entry == 1'(entry)) & (push_rows != 4'd0));
+    end
+    waiting_open = entry_open == 2'b11;
   end
 
   always_ff @(posedge clk) begin
@@ -646,6 +678,38 @@ module cbp_readout_lane #(
       entry_open <= '0;
     end else begin
       entry_open <= open_next;
+    end
+  end
+
+  // The leftover's stream and parity are matched against the view a cycle
+  // ahead, for each way either can move, to keep the compare out of the
+  // read schedule.
+  logic       left_view_same;
+  logic [5:0] view_next_stream [3];
+  logic       view_next_parity [3];
+  logic [2:0] view_match_kept;
+  logic [2:0] view_match_moved;
+
+  always_comb begin
+    view_next_stream[0] = view_stream;
+    view_next_parity[0] = view_parity;
+    view_next_stream[1] = sector_stream[1];
+    view_next_parity[1] = sector_parity[1];
+    view_next_stream[2] = push_stream;
+    view_next_parity[2] = push_parity;
+    for (int choice = 0; choice < 3; choice++) begin
+      view_match_kept[choice] = (left_stream == view_next_stream[choice]) & (left_parity == view_next_parity[choice]);
+      view_match_moved[choice] = (left_new_stream == view_next_stream[choice]) & (left_new_parity == view_next_parity[choice]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stay) begin
+      left_view_same <= left_move ? view_match_moved[0] : view_match_kept[0];
+    end else if (waiting_open) begin
+      left_view_same <= left_move ? view_match_moved[1] : view_match_kept[1];
+    end else begin
+      left_view_same <= left_move ? view_match_moved[2] : view_match_kept[2];
     end
   end
 
@@ -659,16 +723,22 @@ module cbp_readout_lane #(
       view_first_address <= moved_address;
       view_rows_left <= moved_rows_left;
       view_hold_gap <= moved_hold_gap;
+      view_in_sector <= moved_in_sector;
+      view_above_hold <= moved_above_hold;
     end else begin
-      view_stream <= stream_next[other_entry];
-      view_parity <= parity_next[other_entry];
+      view_stream <= waiting_open ? sector_stream[1] : push_stream;
+      view_parity <= waiting_open ? sector_parity[1] : push_parity;
       view_row <= '0;
       view_row_hot <= 16'd1;
       view_ahead <= '0;
       view_first_bank <= BANKS'(1);
-      view_first_address <= base_next[other_entry];
-      view_rows_left <= rows_next[other_entry];
-      view_hold_gap <= 5'(hold_row_next[other_entry]);
+      view_first_address <= waiting_open ? sector_base[1] : push_base;
+      view_rows_left <= waiting_open ? sector_rows[1] : push_rows;
+      view_hold_gap <= 5'(waiting_open ? sector_hold_row[1] : push_hold_row);
+      for (int offset = 0; offset < 4; offset++) begin
+        view_in_sector[offset] <= 4'(offset) < (waiting_open ? sector_rows[1] : push_rows);
+        view_above_hold[offset] <= (waiting_open ? sector_hold_row[1] : push_hold_row) <= 4'(offset);
+      end
     end
   end
 
@@ -695,7 +765,8 @@ module cbp_readout_lane #(
       assert (row_overwritten == 2'b00);
       assert (!(push & sector_valid[1] & ~retire));
       assert (!(&lane_read & (port_bank[0] == port_bank[1])));
-      assert (!(~stay & open_next[other_entry] & ((read_after[other_entry] != 4'd0) | (ahead_after[other_entry] != 3'd0))));
+      assert (!(~stay & waiting_open & ((sector_read[1] != 4'd0) | (sector_ahead[1] != 3'd0))));
+      assert (!(~stay & ~waiting_open & (open_kept != 2'b00)));
       assert (4'(read_sequence - out_sequence) <= 4'(DEPTH));
     end
   end

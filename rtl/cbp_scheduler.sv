@@ -1,6 +1,6 @@
 // Stream scheduler: pacing, block planning, store tokens and commands.
 module cbp_scheduler #(
-  parameter int NUM_STREAMS = 48
+  parameter int NUM_STREAMS = 64
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -12,6 +12,7 @@ module cbp_scheduler #(
   input  logic [31:0]  head_keep,
   input  logic         head_last,
   input  logic [127:0] head_user,
+  input  logic [NUM_STREAMS-1:0] head_stream_hot,
   input  logic         head_first,
   input  logic         head_maybe,
   input  logic [1:0]   queue_first_count,
@@ -26,9 +27,12 @@ module cbp_scheduler #(
   input  logic         tready,
   input  logic         descriptor_valid,
   input  logic [127:0] descriptor,
+  input  logic [NUM_STREAMS-1:0] descriptor_stream_hot,
   output logic         pop,
   output logic         pace_ok,
   output logic         pace_roomy,
+  output logic         port_safe_ok,
+  output logic [NUM_STREAMS-1:0] stream_unsafe,     // a first beat on the stream may complete a sector
   output logic         port_first,
   output logic         port_maybe,
   output logic         descriptor_enable,
@@ -45,6 +49,7 @@ module cbp_scheduler #(
   output logic [5:0]   token_stream,
   output logic         token_parity,
   output logic [3:0]   token_row,
+  output logic [13:0]  token_row_hot,
   output logic [4:0]   token_rotation,
   output logic [1:0]   token_base,
   output logic         token_keep_left,
@@ -59,7 +64,10 @@ module cbp_scheduler #(
   output logic         left_pending,
   output logic [5:0]   left_stream,
   output logic         left_parity,
-  output logic [3:0]   left_row,
+  output logic [13:0]  left_row_hot,
+  output logic         left_move,          // the leftover moves to the block's stream
+  output logic [5:0]   left_new_stream,
+  output logic         left_new_parity,
 
   // READOUT LANE
   output logic         lane_push,
@@ -163,18 +171,20 @@ module cbp_scheduler #(
     classify = plan;
   endfunction
 
-  function automatic logic completes(input plan_t plan, input logic [6:0] index);
-    logic [6:0] distance;
-    logic       on_boundary;
-    distance = index - 7'(plan.first_complete);
+  // A beat completes a sector when it holds the plan's first completing
+  // byte, or the one 448 bytes after it, within the block's length, or when
+  // it is the last beat of a block that closes on slot 3. For the beat step
+  // places after the port's beat, the distances are kept in flops beside the
+  // port index, so no adder lies on the path.
+  function automatic logic completes_ahead(input plan_t plan, input logic signed [7:0] distance, input logic signed [14:0] headroom, input logic signed [7:0] to_last, input int step);
+    logic on_boundary;
     on_boundary = 1'b0;
     for (int sector = 0; sector < 10; sector++) begin
-      if (distance == 7'(14 * sector)) begin
+      if (distance == 8'(14 * sector - step)) begin
         on_boundary = 1'b1;
       end
     end
-    completes = ~plan.error & (((index >= 7'(plan.first_complete)) & on_boundary & ({1'b0, index, plan.complete_byte} < plan.length))
-                               | (plan.slot_close & (index == plan.last)));
+    completes_ahead = ~plan.error & ((on_boundary & (headroom > 15'(32 * step))) | (plan.slot_close & (to_last == 8'(step))));
   endfunction
 
   // The same for the first four beats of a block, where at most the first
@@ -196,6 +206,25 @@ module cbp_scheduler #(
   logic [8:0]             stream_fill [NUM_STREAMS];
   logic [1:0]             stream_slots [NUM_STREAMS];
 
+  // The stream flops are selected by one-hot stream numbers from the
+  // ingress port, with an AND-OR over the streams.
+  logic [12:0] stream_word [NUM_STREAMS];    // {enabled, parity, slots, fill}
+
+  function automatic logic [12:0] pick_stream(input logic [NUM_STREAMS-1:0] hot);
+    logic [12:0] word;
+    word = '0;
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      word = word | ({13{hot[stream]}} & stream_word[stream]);
+    end
+    pick_stream = word;
+  endfunction
+
+  always_comb begin
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      stream_word[stream] = {stream_enabled[stream], stream_parity[stream], stream_slots[stream], stream_fill[stream]};
+    end
+  end
+
   logic [5:0] selected;
 
   logic       selected_ok;
@@ -214,12 +243,16 @@ module cbp_scheduler #(
   logic [4:0]  block_rotation;
   logic [6:0]  block_index;
   logic [3:0]  block_row;          // row of the beat to issue
+  logic [3:0]  left_row;
   logic        block_parity;
   logic [1:0]  block_slot;
   logic [12:0] block_piece_start;
   logic [1:0]  block_first_base;
 
   logic        left_valid;
+  logic        left_continues;     // the leftover row is where its stream's open sector goes on
+  logic [8:0]  block_new_fill;
+  logic        block_new_parity;
   logic        left_dirty;
   logic        left_urgent;
   logic [4:0]  left_rotation;
@@ -229,6 +262,11 @@ module cbp_scheduler #(
   // PORT CLASSIFICATION
   logic [1:0]  port_mode;
   logic [6:0]  port_index;
+  logic signed [7:0]  port_distance;   // port_index less the plan's first completing beat
+  logic signed [14:0] port_headroom;   // block bytes beyond the port beat's completing byte
+  logic signed [7:0]  port_to_last;    // beats from the port beat to the block's last beat
+  logic signed [14:0] descriptor_headroom;
+  logic signed [14:0] port_first_headroom;
   plan_t       port_plan;
   logic        port_first_known;
   logic [1:0]  mode_now;
@@ -238,15 +276,13 @@ module cbp_scheduler #(
   plan_t       descriptor_plan;
   logic        stream_flops_current;
   logic [5:0]  descriptor_stream;
-  logic        descriptor_stream_ok;
 
   assign descriptor_stream = descriptor[114:109];
-  assign descriptor_stream_ok = 32'(descriptor_stream) < NUM_STREAMS;
 
   always_comb begin
-    logic [5:0] safe_stream;
-    safe_stream = descriptor_stream_ok ? descriptor_stream : 6'd0;
-    descriptor_plan = classify(descriptor, stream_fill[safe_stream], stream_slots[safe_stream], stream_enabled[safe_stream] & descriptor_stream_ok);
+    logic [12:0] word;
+    word = pick_stream(descriptor_stream_hot);
+    descriptor_plan = classify(descriptor, word[8:0], word[10:9], word[12]);
   end
 
   // Classifying from the descriptor register needs every earlier block on
@@ -330,6 +366,11 @@ module cbp_scheduler #(
 
   logic close_risk;
 
+  // The distances for the next cycle are chosen among values made from
+  // flops, because the choice itself comes late.
+  assign descriptor_headroom = 15'(descriptor_plan.length) - 15'(descriptor_plan.complete_byte);
+  assign port_first_headroom = 15'(port_plan.length) - 15'(port_plan.complete_byte);
+
   // The beats of a newly classified descriptor and of the port plan are
   // judged side by side, and the classification picks one at the end. The
   // port plan's beats are judged a cycle ahead, when the plan is stored.
@@ -344,7 +385,7 @@ module cbp_scheduler #(
       descriptor_completes[index] = completes_early(descriptor_plan, 2'(index));
     end
     for (int step = 0; step < 4; step++) begin
-      port_ahead[step] = completes(port_plan, port_index + 7'(step));
+      port_ahead[step] = completes_ahead(port_plan, port_distance, port_headroom, port_to_last, step);
     end
     port_completes_now = pushed ? port_steps[1] : port_steps[0];
     port_completes_next = (index_now != port_plan.last) & (pushed ? port_steps[2] : port_steps[1]);
@@ -495,12 +536,28 @@ module cbp_scheduler #(
     if (rst) begin
       port_mode <= MODE_FIRST;
       port_index <= '0;
+      port_distance <= '0;
+      port_headroom <= '0;
+      port_to_last <= '0;
       port_first_known <= 1'b0;
       port_plan <= '0;
       port_steps <= '0;
     end else begin
       port_mode <= mode_now;
       port_index <= index_now;
+      if (classified | first_known_now) begin
+        port_distance <= (mode_now == MODE_FIRST) ? -8'(descriptor_plan.first_complete) : 8'd1 - 8'(descriptor_plan.first_complete);
+        port_headroom <= (mode_now == MODE_FIRST) ? descriptor_headroom : descriptor_headroom - 15'sd32;
+        port_to_last <= (mode_now == MODE_FIRST) ? 8'(descriptor_plan.last) : 8'(descriptor_plan.last) - 8'd1;
+      end else if (mode_now == MODE_FIRST) begin
+        port_distance <= -8'(port_plan.first_complete);
+        port_headroom <= port_first_headroom;
+        port_to_last <= 8'(port_plan.last);
+      end else if (pushed) begin
+        port_distance <= port_distance + 8'sd1;
+        port_headroom <= port_headroom - 15'sd32;
+        port_to_last <= port_to_last - 8'sd1;
+      end
       port_plan <= plan_now;
       port_first_known <= first_known_now;
       for (int step = 0; step < 3; step++) begin
@@ -515,7 +572,7 @@ module cbp_scheduler #(
 
   // BLOCK DECODE
   logic [5:0]  decode_stream;
-  logic [5:0]  decode_safe;
+  logic [12:0] decode_word;
   logic [12:0] decode_length;
   logic        decode_error;
   logic [8:0]  decode_fill;
@@ -524,49 +581,58 @@ module cbp_scheduler #(
   logic        decode_continue;
   logic        decode_read;
   logic        decode_flush;
-  logic [13:0] decode_total;
-  logic [3:0]  decode_sectors;
+  logic [4:0]  length_sectors;       // L div 448
+  logic [2:0]  length_rows;          // (L mod 448) div 64
+  logic [6:0]  decode_low;
+  logic [3:0]  decode_high;
+  logic        decode_wrap;
+  logic        decode_none;          // the block completes no sector by its length
+  logic        decode_odd;           // it completes an odd number of sectors
   logic [8:0]  decode_rest;
   logic        decode_slot_close;
   logic [8:0]  decode_new_fill;
   logic [1:0]  decode_new_slots;
   logic        decode_new_parity;
   logic [9:0]  decode_first_reach;
-  logic [13:0] decode_end;
   logic        decode_first_full;
   logic        decode_first_close;
 
   always_comb begin
     decode_stream = head_user[114:109];
     decode_length = head_user[108:96];
-    decode_safe = (32'(decode_stream) < NUM_STREAMS) ? decode_stream : 6'd0;
-    decode_fill = stream_fill[decode_safe];
-    decode_slots = stream_slots[decode_safe];
-    decode_parity = stream_parity[decode_safe];
-    decode_error = (decode_length == 13'd0) | (decode_length > 13'd4096) | (32'(decode_stream) >= NUM_STREAMS) | (|head_user[127:115]) | ~stream_enabled[decode_safe];
-    decode_continue = left_valid & (left_stream == decode_stream) & (left_parity == decode_parity) & (left_row == decode_fill[8:5]) & (decode_fill[4:0] != 5'd0);
+    decode_word = pick_stream(head_stream_hot);
+    decode_fill = decode_word[8:0];
+    decode_slots = decode_word[10:9];
+    decode_parity = decode_word[11];
+    decode_error = (decode_length == 13'd0) | (decode_length > 13'd4096) | (|head_user[127:115]) | ~decode_word[12];
+    // The leftover's stream keeps its flops from the leftover's last beat to
+    // the next block start on that stream (a flush or command in between
+    // drops the leftover), so the row and parity match is made at the beat.
+    decode_continue = left_valid & left_continues & (left_stream == decode_stream);
     decode_read = (decode_fill[4:0] != 5'd0) & ~decode_continue;
     decode_flush = left_dirty & ~decode_continue;
-    decode_total = 14'(decode_fill) + 14'(decode_length);
-    decode_sectors = '0;
-    for (int sector = 1; sector <= 10; sector++) begin
-      if (decode_total >= 14'(448 * sector)) begin
-        decode_sectors = 4'(sector);
-      end
-    end
-    decode_rest = 9'(decode_total - 14'(decode_sectors) * 14'd448);
-    decode_slot_close = (decode_sectors == 4'd0) & (decode_slots == 2'd3);
+    // Sector count and rest of f + L, in units of 64 bytes (448 = 7 x 64).
+    // The division of L by 448 depends on the descriptor alone, so it runs
+    // beside the stream selection.
+    length_sectors = 5'(decode_length[12:6] / 7'd7);
+    length_rows = 3'(decode_length[12:6] % 7'd7);
+    decode_low = 7'(decode_fill[5:0]) + 7'(decode_length[5:0]);
+    decode_high = 4'(decode_fill[8:6]) + 4'(length_rows) + 4'(decode_low[6]);
+    decode_wrap = decode_high >= 4'd7;
+    decode_rest = {3'(decode_wrap ? decode_high - 4'd7 : decode_high), decode_low[5:0]};
+    decode_none = (length_sectors == 5'd0) & ~decode_wrap;
+    decode_odd = length_sectors[0] ^ decode_wrap;
+    decode_slot_close = decode_none & (decode_slots == 2'd3);
     decode_new_fill = decode_slot_close ? 9'd0 : decode_rest;
     if (decode_slot_close) begin
       decode_new_slots = 2'd0;
-    end else if (decode_sectors == 4'd0) begin
+    end else if (decode_none) begin
       decode_new_slots = decode_slots + 2'd1;
     end else begin
       decode_new_slots = (decode_rest != 9'd0) ? 2'd1 : 2'd0;
     end
-    decode_new_parity = decode_parity ^ decode_sectors[0] ^ decode_slot_close;
+    decode_new_parity = decode_parity ^ decode_odd ^ decode_slot_close;
     decode_first_reach = 10'(decode_fill) + ((decode_length > 13'd64) ? 10'd64 : 10'(decode_length));
-    decode_end = 14'(decode_fill) + 14'(decode_length);
     decode_first_full = decode_first_reach >= 10'd448;
     decode_first_close = decode_first_full | (decode_slot_close & (decode_length <= 13'd64));
   end
@@ -574,7 +640,6 @@ module cbp_scheduler #(
   // BEAT OF THE BLOCK
   logic [5:0]   beat_bytes;
   logic [5:0]   keep_bytes;
-  logic [12:0]  beat_start;
   logic         beat_is_last;
   logic [255:0] beat_data;
   logic         beat_complete;
@@ -594,18 +659,22 @@ module cbp_scheduler #(
     logic        slot_close;
     logic [5:0]  remain;
     logic [9:0]  reach;
-    logic [12:0] start;
+    logic [12:0] piece_end;
+    logic [12:0] remaining;
     logic [8:0]  next_position;
   } beat_t;
 
-  function automatic beat_t plan_beat(input logic [6:0] index, input logic [8:0] position, input logic [12:0] length, input logic [4:0] rotation, input logic [1:0] slot);
+  // The block bytes left from this beat on are carried in the plan, so the
+  // last-beat test of the next plan is a compare of a flop with a constant.
+  function automatic beat_t plan_beat(input logic [6:0] index, input logic [8:0] position, input logic [12:0] remaining, input logic is_last, input logic [5:0] last_bytes, input logic [4:0] rotation, input logic [1:0] slot);
     beat_t beat;
-    beat.start = 13'({index, 5'd0});
-    beat.is_last = (beat.start + 13'd32) >= length;
-    beat.bytes = beat.is_last ? 6'(length - beat.start) : 6'd32;
+    beat.remaining = remaining;
+    beat.is_last = is_last;
+    beat.bytes = is_last ? last_bytes : 6'd32;
     beat.reach = 10'(position) + 10'(beat.bytes);
     beat.complete = beat.reach >= 10'd448;
     beat.remain = 6'(10'd448 - 10'(position));
+    beat.piece_end = 13'({index, 5'd0}) + 13'(beat.remain);
     beat.next_position = (position >= 9'd416) ? (position - 9'd416) : (position + 9'd32);
     beat.spill = (6'(rotation) + beat.bytes) > 6'd32;
     beat.slot_close = beat.is_last & ~beat.complete & (slot == 2'd3);
@@ -615,7 +684,6 @@ module cbp_scheduler #(
   beat_t beat;
 
   always_comb begin
-    beat_start = beat.start;
     beat_is_last = beat.is_last;
     beat_bytes = beat.bytes;
     keep_bytes = '0;
@@ -655,6 +723,66 @@ module cbp_scheduler #(
     row_blocked = blocked;
   endfunction
 
+  // The check for the leftover row is made a cycle ahead, for the leftover
+  // that the next cycle holds. The lane only moves on, so a row found free
+  // stays free, except against a sector that the lane takes in this cycle,
+  // which counts as blocking.
+  logic left_blocked;
+  logic left_blocked_now;
+  logic left_blocked_new;
+  logic [3:0] new_left_row;
+  logic new_left_parity;
+  logic push_meets_left;
+
+  assign new_left_row = (beat_row == 4'd13) ? 4'd0 : beat_row + 4'd1;
+  assign new_left_parity = (beat_row == 4'd13) ? ~block_parity : block_parity;
+  assign left_move = advance;
+  assign left_new_stream = block_stream;
+  assign left_new_parity = new_left_parity;
+  assign left_blocked_now = row_blocked(left_stream, left_parity, left_row, lane_busy, lane_busy_stream, lane_busy_parity, lane_busy_rows, lane_done_rows);
+  assign left_blocked_new = row_blocked(block_stream, new_left_parity, new_left_row, lane_busy, lane_busy_stream, lane_busy_parity, lane_busy_rows, lane_done_rows);
+  assign push_meets_left = lane_push & (advance ? ((lane_stream == block_stream) & (lane_parity != new_left_parity))
+                                                : ((lane_stream == left_stream) & (lane_parity != left_parity)));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      left_blocked <= 1'b0;
+    end else begin
+      left_blocked <= (advance ? left_blocked_new : left_blocked_now) | push_meets_left;
+    end
+  end
+
+  // The row of the next beat to issue is checked in the same way, for the
+  // three ways the block state can move in this cycle.
+  logic       beat_blocked;
+  logic       beat_blocked_start;
+  logic       beat_blocked_advance;
+  logic       beat_blocked_stay;
+  logic       advance_parity;
+  logic [5:0] next_beat_stream;
+  logic       next_beat_parity;
+  logic       push_meets_beat;
+
+  assign advance_parity = beat_complete ? ~block_parity : block_parity;
+  assign beat_blocked_start = row_blocked(decode_stream, decode_parity, decode_fill[8:5], lane_busy, lane_busy_stream, lane_busy_parity, lane_busy_rows, lane_done_rows);
+  assign beat_blocked_advance = row_blocked(block_stream, advance_parity, beat.next_position[8:5], lane_busy, lane_busy_stream, lane_busy_parity, lane_busy_rows, lane_done_rows);
+  assign beat_blocked_stay = row_blocked(block_stream, block_parity, block_row, lane_busy, lane_busy_stream, lane_busy_parity, lane_busy_rows, lane_done_rows);
+  assign next_beat_stream = start_block ? decode_stream : block_stream;
+  assign next_beat_parity = start_block ? decode_parity : (advance ? advance_parity : block_parity);
+  assign push_meets_beat = lane_push & (lane_stream == next_beat_stream) & (lane_parity != next_beat_parity);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_blocked <= 1'b0;
+    end else if (start_block) begin
+      beat_blocked <= beat_blocked_start | push_meets_beat;
+    end else if (advance) begin
+      beat_blocked <= beat_blocked_advance | push_meets_beat;
+    end else begin
+      beat_blocked <= beat_blocked_stay | push_meets_beat;
+    end
+  end
+
   // FLUSH SERVICE
   // The lowest pending stream is picked into a register. A cycle in which
   // the flush bits have just changed is left out, so the pick served is
@@ -664,29 +792,46 @@ module cbp_scheduler #(
   logic       flush_stale;
   logic       flush_ready;
 
-  assign flush_ready = ~flush_stale & flush_any;
+  logic       flush_stale_more;
+
+  assign flush_ready = ~flush_stale & ~flush_stale_more & flush_any;
+
+  logic [NUM_STREAMS-1:0] flush_below;
+  logic [NUM_STREAMS-1:0] flush_hot;
+  logic [NUM_STREAMS-1:0] flush_pick;    // flush_hot of the cycle before
 
   always_comb begin
+    flush_below = stream_flush << 1;
+    for (int span = 1; span < NUM_STREAMS; span = span * 2) begin
+      flush_below = flush_below | (flush_below << span);
+    end
+    flush_hot = stream_flush & ~flush_below;
     flush_lowest = '0;
-    for (int stream = NUM_STREAMS - 1; stream >= 0; stream--) begin
-      if (stream_flush[stream]) begin
-        flush_lowest = 6'(stream);
-      end
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      flush_lowest = flush_lowest | ({6{flush_pick[stream]}} & 6'(stream));
     end
   end
 
+  always_ff @(posedge clk) begin
+    flush_pick <= flush_hot;
+  end
+
   // The picked stream's state is registered with it. A block start also
-  // counts as a change, so the copy is never older than the flops.
-  logic [8:0] flush_fill;
-  logic [1:0] flush_slots;
-  logic       flush_parity;
-  logic [7:0] flush_base;
+  // counts as a change, so the copy is never older than the flops. The pick
+  // takes two cycles, so two cycles after a change are left out.
+  logic [8:0]  flush_fill;
+  logic [1:0]  flush_slots;
+  logic        flush_parity;
+  logic [7:0]  flush_base;
+  logic [12:0] flush_word;
+
+  assign flush_word = pick_stream(flush_pick);
 
   always_ff @(posedge clk) begin
     flush_stream <= flush_lowest;
-    flush_fill <= stream_fill[flush_lowest];
-    flush_slots <= stream_slots[flush_lowest];
-    flush_parity <= stream_parity[flush_lowest];
+    flush_fill <= flush_word[8:0];
+    flush_slots <= flush_word[10:9];
+    flush_parity <= flush_word[11];
     flush_base <= store_address(flush_lowest, 4'd0);
   end
 
@@ -718,6 +863,9 @@ module cbp_scheduler #(
   logic         drain_extra;       // bytes beyond L were delivered
   logic         beat_hold;
   logic         lane_early;
+  logic         early_push;        // the lane push of a block closing early, a cycle after its decode
+  logic [3:0]   early_rows;
+  logic [4:0]   early_tail;
   logic         block_lane_early;
 
   always_comb begin
@@ -785,13 +933,13 @@ module cbp_scheduler #(
               issue.row = decode_fill[8:5];
               state_next = decode_flush ? STATE_GAP : STATE_BLOCK;
             end
-          end else if (!(decode_flush & row_blocked(left_stream, left_parity, left_row, lane_busy, lane_busy_stream, lane_busy_parity, lane_busy_rows, lane_done_rows))) begin
+          end else if (!(decode_flush & left_blocked)) begin
             start_block = 1'b1;
             flush_left = decode_flush;
             state_next = STATE_BLOCK;
           end
         end else if (left_urgent) begin
-          if (!row_blocked(left_stream, left_parity, left_row, lane_busy, lane_busy_stream, lane_busy_parity, lane_busy_rows, lane_done_rows)) begin
+          if (!left_blocked) begin
             flush_left = 1'b1;
           end
         end else if (flush_any) begin
@@ -799,7 +947,7 @@ module cbp_scheduler #(
             if (flush_slots == 2'd0) begin
               clear_flush = 1'b1;
             end else if (left_dirty & (left_stream == flush_stream)) begin
-              if (!row_blocked(left_stream, left_parity, left_row, lane_busy, lane_busy_stream, lane_busy_parity, lane_busy_rows, lane_done_rows)) begin
+              if (!left_blocked) begin
                 flush_left = 1'b1;
               end
             end else begin
@@ -837,14 +985,14 @@ module cbp_scheduler #(
       STATE_GAP: begin
         // The leftover of the previous block is written between the partial
         // row read and the first beat, while the aligner still holds it.
-        if (!row_blocked(left_stream, left_parity, left_row, lane_busy, lane_busy_stream, lane_busy_parity, lane_busy_rows, lane_done_rows)) begin
+        if (!left_blocked) begin
           flush_left = 1'b1;
           state_next = STATE_BLOCK;
         end
       end
 
       STATE_BLOCK, STATE_FILL: begin
-        beat_hold = row_blocked(block_stream, block_parity, beat_row, lane_busy, lane_busy_stream, lane_busy_parity, lane_busy_rows, lane_done_rows);
+        beat_hold = beat_blocked;
         if ((beat_complete | beat_slot_close) & ~lane_space & ~(block_lane_early & (block_index <= 7'd1))) begin
           beat_hold = 1'b1;
         end
@@ -881,7 +1029,7 @@ module cbp_scheduler #(
             event_valid = 1'b1;
             event_kind = EVENT_CLOSE;
             event_close_piece = 1'b1;
-            event_close_length = 16'(beat_start + 13'(beat_remain) - block_piece_start);
+            event_close_length = 16'(beat.piece_end - block_piece_start);
             lane_push = 1'b1;
             if (block_lane_early & (block_index <= 7'd1)) begin
               lane_push = 1'b0;
@@ -890,7 +1038,7 @@ module cbp_scheduler #(
             if (beat_is_last & (beat_bytes > beat_remain)) begin
               event_write = 1'b1;
               event_write_slot = 2'd0;
-              event_write_offset = 16'(beat_start + 13'(beat_remain));
+              event_write_offset = 16'(beat.piece_end);
               event_write_length = 16'(6'(beat_bytes - beat_remain));
             end
           end else if (beat_is_last) begin
@@ -949,17 +1097,20 @@ module cbp_scheduler #(
     endcase
 
     // A block that closes a sector with its first or second beat starts the
-    // readout lane at its decode. The lane holds back the rows from the
-    // block's first row on until the closing beat is issued.
+    // readout lane in the cycle after its decode, from the block registers,
+    // to keep the decode off the lane's inputs. The lane holds back the rows
+    // from the block's first row on until the closing beat is issued, which
+    // can be in that same cycle.
     lane_early = start_block & decode_first_close & lane_space;
-    if (lane_early) begin
+    if (early_push) begin
       lane_push = 1'b1;
-      lane_hold = 1'b1;
-      lane_stream = decode_stream;
-      lane_base = store_address(decode_stream, 4'd0);
-      lane_parity = decode_parity;
-      lane_rows = decode_first_full ? 4'd14 : 4'((decode_end + 14'd31) >> 5);
-      lane_tail = decode_first_full ? 5'd0 : decode_end[4:0];
+      lane_hold = ~lane_release;
+      lane_hold_row = block_row;
+      lane_stream = block_stream;
+      lane_base = block_base;
+      lane_parity = block_parity;
+      lane_rows = early_rows;
+      lane_tail = early_tail;
     end
 
     if (flush_left) begin
@@ -980,14 +1131,17 @@ module cbp_scheduler #(
   // every cycle with a block that has not started yet, counts as risky.
   logic close_risk_flops;
   logic stream_flops_changed;
+  logic [NUM_STREAMS-1:0] stream_risky;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       close_risk_flops <= 1'b0;
       stream_flops_changed <= 1'b0;
+      stream_risky <= '0;
     end else begin
       close_risk_flops <= 1'b0;
       for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+        stream_risky[stream] <= stream_enabled[stream] & ((stream_fill[stream] >= 9'd416) | (stream_slots[stream] == 2'd3));
         if (stream_enabled[stream] & ((stream_fill[stream] >= 9'd416) | (stream_slots[stream] == 2'd3))) begin
           close_risk_flops <= 1'b1;
         end
@@ -997,6 +1151,20 @@ module cbp_scheduler #(
   end
 
   assign close_risk = close_risk_flops | stream_flops_changed | (unstarted_first != 2'd0);
+
+  // A first beat that waits at the port is also classified by the ingress
+  // port from its stream's flag, so that a beat on a stream that cannot
+  // complete a sector is taken in the next cycle even while e > 10. The
+  // flags are current while no block waits unstarted and the stream flops
+  // did not change in the cycle before, and the unstarted block also keeps
+  // first beats taken this way from piling up in front of a completing beat.
+  // Every term here comes from flops, so the port's lookup enters tready at
+  // its last gate.
+  assign stream_unsafe = stream_risky;
+
+  assign port_safe_ok = (pushed ? pushed_last : (port_mode == MODE_FIRST)) & offer_valid & ~tready
+                      & ~cmd_valid & ~flush_any & ~fill_coming & (state != STATE_FILL)
+                      & (unstarted_first == 2'd0) & ~stream_flops_changed;
 
   // STATE UPDATE
   always_ff @(posedge clk) begin
@@ -1008,6 +1176,7 @@ module cbp_scheduler #(
       left_dirty <= 1'b0;
       left_urgent <= 1'b0;
       flush_stale <= 1'b0;
+      flush_stale_more <= 1'b0;
       flush_any <= 1'b0;
       owed <= '0;
       cmd_taken <= 1'b0;
@@ -1016,13 +1185,16 @@ module cbp_scheduler #(
       block_index <= '0;
       head_started <= 1'b0;
       drain_extra <= 1'b0;
+      early_push <= 1'b0;
     end else begin
+      early_push <= lane_early;
       state <= state_next;
       owed <= owed_next;
       err_desc_inc <= desc_error_pulse;
       err_length_inc <= length_error_pulse;
       cmd_taken <= 1'b0;
       flush_stale <= clear_flush | close_flush | run_command | start_block | (cmd_valid & (cmd_op == 2'd2) & ~cmd_taken);
+      flush_stale_more <= flush_stale;
       flush_any <= |stream_flush;
 
       if (start_block) begin
@@ -1045,8 +1217,10 @@ module cbp_scheduler #(
       if (advance) begin
         left_valid <= block_rotation != 5'd0;
         left_stream <= block_stream;
-        left_parity <= (beat_row == 4'd13) ? ~block_parity : block_parity;
-        left_row <= (beat_row == 4'd13) ? 4'd0 : beat_row + 4'd1;
+        left_parity <= new_left_parity;
+        left_row <= new_left_row;
+        left_row_hot <= 14'd1 << new_left_row;
+        left_continues <= (new_left_row == block_new_fill[8:5]) & (new_left_parity == block_new_parity) & (block_new_fill[4:0] != 5'd0);
         left_rotation <= block_rotation;
         left_dirty <= beat_spill;
         left_urgent <= beat_spill & beat_slot_close;
@@ -1101,7 +1275,7 @@ module cbp_scheduler #(
     logic [1:0] slots;
     logic       parity;
 
-    assign start_here = start_block & (decode_stream == 6'(stream));
+    assign start_here = start_block & head_stream_hot[stream];
     assign close_here = close_flush & (flush_stream == 6'(stream));
     assign command_here = run_command & (cmd_op != 2'd3) & (cmd_stream == 6'(stream));
 
@@ -1155,6 +1329,10 @@ module cbp_scheduler #(
     block_first_base <= decode_continue ? BASE_LEFT : (decode_read ? BASE_READ : BASE_NONE);
     token_guard <= head_user[15:0];
     token_pad <= 5'(6'd32 - 6'(decode_length[4:0]));
+    block_new_fill <= decode_new_fill;
+    early_rows <= decode_first_full ? 4'd14 : 4'((decode_rest + 9'd31) >> 5);
+    early_tail <= decode_first_full ? 5'd0 : decode_rest[4:0];
+    block_new_parity <= decode_new_parity;
   end
 
   logic beat_clk;
@@ -1168,9 +1346,9 @@ module cbp_scheduler #(
 
   always_ff @(posedge beat_clk) begin
     if (start_block) begin
-      beat <= plan_beat(7'd0, decode_fill, decode_length, decode_fill[4:0], decode_slots);
+      beat <= plan_beat(7'd0, decode_fill, decode_length, decode_length <= 13'd32, 6'(decode_length), decode_fill[4:0], decode_slots);
     end else begin
-      beat <= plan_beat(block_index + 7'd1, beat.next_position, block_length, block_rotation, beat.complete ? 2'd0 : block_slot);
+      beat <= plan_beat(block_index + 7'd1, beat.next_position, beat.remaining - 13'd32, beat.remaining <= 13'd64, 6'(beat.remaining[6:0] - 7'd32), block_rotation, beat.complete ? 2'd0 : block_slot);
     end
   end
 
@@ -1187,7 +1365,7 @@ module cbp_scheduler #(
       if (beat_complete) begin
         block_parity <= ~block_parity;
         block_slot <= 2'd0;
-        block_piece_start <= beat_start + 13'(beat_remain);
+        block_piece_start <= beat.piece_end;
       end
     end
   end
@@ -1221,6 +1399,7 @@ module cbp_scheduler #(
     token_stream <= issue.stream;
     token_parity <= issue.parity;
     token_row <= issue.row;
+    token_row_hot <= 14'd1 << issue.row;
     token_rotation <= issue.rotation;
     token_base <= issue.base;
     token_keep_left <= issue.keep_left;

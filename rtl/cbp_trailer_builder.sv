@@ -147,6 +147,16 @@ module cbp_trailer_builder (
   assign close_single = (head.slots == 3'd1) & head.close_piece;
   assign closing_lba = {context_high_read[3:0], context_low_read};
 
+  // LBA + 1 in two halves with a selected carry, to keep the increment
+  // between the context read and the write-back short.
+  logic [31:0] next_lba;
+  logic [15:0] low_increment;
+  logic [15:0] high_increment;
+
+  assign low_increment = closing_lba[15:0] + 16'd1;
+  assign high_increment = closing_lba[31:16] + 16'd1;
+  assign next_lba = {(&closing_lba[15:0]) ? high_increment : closing_lba[31:16], low_increment};
+
   always_comb begin
     queue_pop = 1'b0;
     trailer_select = '0;
@@ -189,8 +199,8 @@ module cbp_trailer_builder (
             trailer_push = 1'b1;
             context_select = 1'b1;
             context_write = 1'b1;
-            context_low_data = 28'(closing_lba + 32'd1);
-            context_high_data = {context_high_read[27:4], 4'((closing_lba + 32'd1) >> 28)};
+            context_low_data = next_lba[27:0];
+            context_high_data = {context_high_read[27:4], next_lba[31:28]};
             if (head.write) begin
               trailer_select[0] = 1'b1;
               trailer_write[0] = 1'b1;
