@@ -1,0 +1,2118 @@
+module cbp_packer_tb;
+  import cbp_model_pkg::*;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int LATENCY_LIMIT = 26;
+  localparam int OWED_LIMIT = 10;
+  localparam int READY_RISE_CYCLES = 8;      // clk cycles after the later reset ends
+  localparam int LITE_ANSWER_CYCLES = 8;     // lite_clk cycles from the last channel handshake
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int LITE_RESET_CYCLES = 4;
+  localparam int MAX_ERRORS = 12;
+  localparam int WAIT_LIMIT = 20000;
+  localparam int ABORTED = -1;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_CMD = 12'h008;
+  localparam logic [11:0] ADDR_SETUP_LBA = 12'h00C;
+  localparam logic [11:0] ADDR_SETUP_APPTAG = 12'h010;
+  localparam logic [11:0] ADDR_STREAM_SEL = 12'h014;
+  localparam logic [11:0] ADDR_STREAM_STATE = 12'h018;
+  localparam logic [11:0] ADDR_ERR_GUARD = 12'h020;
+  localparam logic [11:0] ADDR_ERR_DESC = 12'h024;
+  localparam logic [11:0] ADDR_ERR_LENGTH = 12'h028;
+  localparam logic [15:0] ID_CODE = 16'hCB01;
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+
+  // CLOCKS AND RESETS
+  logic clk = 1'b0;
+  logic lite_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic lite_rst_n = 1'b0;
+  real half_period_ns = 0.4444;
+
+  // INGRESS
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+  logic [255:0] s_axis_tdata = '0;
+  logic [31:0] s_axis_tkeep = '0;
+  logic s_axis_tlast = 1'b0;
+  logic [127:0] s_axis_tuser = '0;
+
+  // EGRESS
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b1;
+  logic [255:0] m_axis_tdata;
+  logic m_axis_tlast;
+  logic [63:0] m_axis_tuser;
+
+  // CONTROL
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [11:0] s_axil_awaddr = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b1;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [11:0] s_axil_araddr = '0;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b1;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+
+  // SCAN
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  cbp_packer dut (
+    .clk            (clk),
+    .lite_clk       (lite_clk),
+    .rst_n          (rst_n),
+    .lite_rst_n     (lite_rst_n),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tuser   (s_axis_tuser),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tuser   (m_axis_tuser),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // BENCH STATE
+  cbp_model model;
+  int num_streams = 0;               // from the ID register, which must give 32, 48 or 64
+  string test_name = "";
+  int errors = 0;
+  longint cycle = 0;                 // clk edges so far
+  longint lite_cycle = 0;            // lite_clk edges so far
+  bit checking = 0;
+  bit latency_checked = 1;           // cleared in the run with egress backpressure
+  int max_latency = 0;
+  int latency_count = 0;
+
+  // EXPECTED EGRESS
+  cbp_sector expected [$];
+  cbp_sector sector_by_id [int];
+  longint count_cycle [int];
+  logic [255:0] received [16];
+  int beat_index = 0;
+  bit sector_reported = 0;
+  longint counted_sectors = 0;
+  longint sent_beats = 0;
+  int flush_group = 1;
+  int sectors_checked = 0;
+
+  // INGRESS BEAT NOTES, DRIVEN WITH EACH BEAT
+  bit offer_first = 0;
+  bit offer_append = 0;
+  bit offer_mark = 0;
+  int offer_count_first = 0;
+  int offer_count_number = 0;
+  bit ingress_abort = 0;
+  bit ingress_busy = 0;
+  bit traffic_stop = 0;
+  bit traffic_running = 0;
+  int pause_beat = -1;               // the next block holds tvalid low before this beat
+  int pause_cycles = 0;
+  bit pause_active = 0;
+
+  // PORT TOTALS AND WINDOWS
+  longint ingress_beats = 0;
+  longint egress_beats = 0;
+  longint appends = 0;
+  bit window_open = 0;
+  longint window_start [4];
+  longint window_result [4];         // cycles, ingress beats, appends, egress beats
+  bit window_done = 0;
+  real throughput_min = 1.0e9;
+
+  // EGRESS READY CONTROL
+  int ready_percent = 100;
+  bit ready_hold = 0;
+  bit hold_request = 0;
+  int hold_phase = 0;
+  int hold_length = 0;
+  int hold_remaining = 0;
+  longint drain_from = -1;           // every edge in this span must move a beat
+  longint drain_until = -1;
+  int drain_phase = 0;
+  int releases_checked = 0;
+  localparam int PIPELINE_CYCLES = 12;       // beat 0 of a sector counted this long ago is ready
+
+  // CORE RESET TRACKING ON CLK
+  bit core_reset_sampled = 0;
+  bit in_core_reset = 0;
+  longint tready_deadline = -1;
+  bit stall_prev = 0;
+  logic [255:0] held_data;
+  logic [63:0] held_user;
+  logic held_last;
+
+  // CONTROL PORT TRACKING ON LITE_CLK
+  bit lite_reset_seen = 0;
+  bit core_reset_seen_lite = 0;
+  bit aw_accepted = 0;
+  bit w_accepted = 0;
+  bit ar_accepted = 0;
+  logic [11:0] accepted_awaddr;
+  bit write_expect_slverr = 0;
+  bit read_expect_slverr = 0;
+  bit b_stall = 0;
+  bit r_stall = 0;
+  bit b_prev = 0;
+  bit r_prev = 0;
+  logic [1:0] held_bresp;
+  logic [1:0] held_rresp;
+  logic [31:0] held_rdata;
+  longint write_deadline = -1;
+  longint read_deadline = -1;
+  longint readies_deadline = -1;
+  bit arready_seen = 0;
+  bit awready_seen = 0;
+  bit wready_seen = 0;
+  bit lite_release_pending = 0;
+  bit bresp_zero = 0;                // from the end of a reset until the next response
+  bit rresp_zero = 0;
+
+  // HANDSHAKES AT THE LAST SAMPLING EDGE, FOR THE DRIVERS
+  bit ingress_taken = 0;
+  bit aw_taken = 0;
+  bit w_taken = 0;
+  bit ar_taken = 0;
+  bit b_taken = 0;
+  bit r_taken = 0;
+  logic [1:0] taken_bresp;
+  logic [1:0] taken_rresp;
+  logic [31:0] taken_rdata;
+  bit lite_reset_edge = 0;
+  bit ready_next = 1;
+
+  // Set by the driver tasks on their own handshakes.
+  bit write_address_done = 0;
+  bit write_data_done = 0;
+  bit read_address_done = 0;
+
+  // REGISTER MODEL OF THE LITE DOMAIN
+  logic [31:0] staged_lba = '0;
+  logic [15:0] staged_tag = '0;
+  logic [5:0] selected_stream = '0;
+  bit core_reset_flag = 1;
+
+  // INGRESS BLOCK
+  class ingress_block;
+    logic [127:0] descriptor;
+    logic [255:0] data [$];
+    logic [31:0] last_keep;
+  endclass
+
+  // REPORTING
+  function automatic void fail(string message);
+    if (errors >= MAX_ERRORS)
+      return;
+    errors++;
+    $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
+    if (errors == MAX_ERRORS) begin
+      $display("stopping after %0d errors", errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic string hex256(logic [255:0] value);
+    return $sformatf("%064h", value);
+  endfunction
+
+  // CLOCK GENERATION
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      half_period_ns = period_ns / 2.0;
+    forever begin
+      #(half_period_ns * 1ns);
+      lite_clk = ~lite_clk;
+      clk = 1'b1;
+      #(half_period_ns * 1ns);
+      clk = 1'b0;
+    end
+  end
+
+  // EXPECTED SECTORS FROM THE MODEL
+  function automatic void take_sectors();
+    while (model.sectors.size() > 0) begin
+      cbp_sector sector;
+      sector = model.sectors.pop_front();
+      expected.push_back(sector);
+      sector_by_id[sector.id] = sector;
+    end
+  endfunction
+
+  function automatic void clear_egress_state();
+    expected.delete();
+    sector_by_id.delete();
+    count_cycle.delete();
+    beat_index = 0;
+    sector_reported = 0;
+    counted_sectors = 0;
+    sent_beats = 0;
+    stall_prev = 0;
+  endfunction
+
+  function automatic void count_sector(int id, longint owed, bit completing);
+    if (count_cycle.exists(id))
+      return;
+    if (completing && owed > longint'(OWED_LIMIT))
+      fail($sformatf("beat completing sector %0d accepted with %0d beats owed (limit %0d)", id, owed, OWED_LIMIT));
+    count_cycle[id] = cycle;
+    counted_sectors++;
+  endfunction
+
+  // WINDOWS
+  function automatic void window_mark();
+    if (!window_open) begin
+      window_start[0] = cycle;
+      window_start[1] = ingress_beats;
+      window_start[2] = appends;
+      window_start[3] = egress_beats;
+      window_open = 1;
+      window_done = 0;
+    end else begin
+      window_result[0] = cycle - window_start[0];
+      window_result[1] = ingress_beats - window_start[1];
+      window_result[2] = appends - window_start[2];
+      window_result[3] = egress_beats - window_start[3];
+      window_open = 0;
+      window_done = 1;
+    end
+  endfunction
+
+  // EGRESS BEAT CHECK
+  function automatic void egress_beat();
+    cbp_sector head;
+    cbp_sector match;
+    int match_index;
+    int group_end;           // first flushed sector of the group not yet counted
+
+    if (expected.size() == 0) begin
+      fail($sformatf("egress beat %0d with no sector owed (tdata %s)", beat_index, hex256(m_axis_tdata)));
+      return;
+    end
+    head = expected[0];
+
+    if (beat_index == 0) begin
+      sector_reported = 0;
+      if (head.flushed) begin
+        group_end = 0;
+        if (head.group != 0)
+          for (int i = expected.size() - 1; i >= 0; i--)
+            if (expected[i].group == head.group && !count_cycle.exists(expected[i].id))
+              group_end = i;
+        count_sector(expected[group_end].id, 0, 0);
+      end
+    end
+
+    if (m_axis_tlast !== (beat_index == 15) && !sector_reported) begin
+      fail($sformatf("sector %0d (stream %0d) beat %0d: tlast %b", head.id, head.stream, beat_index, m_axis_tlast));
+      sector_reported = 1;
+    end
+    if (beat_index < 15 && m_axis_tuser !== 64'h0 && !sector_reported) begin
+      fail($sformatf("sector %0d (stream %0d) beat %0d: tuser %016h, expected 0", head.id, head.stream, beat_index, m_axis_tuser));
+      sector_reported = 1;
+    end
+    received[beat_index] = m_axis_tdata;
+
+    if (head.group == 0 && !sector_reported) begin
+      if (m_axis_tdata !== head.beat[beat_index]) begin
+        fail($sformatf("sector %0d (stream %0d) beat %0d:\n  expected %s\n  actual   %s", head.id, head.stream, beat_index, hex256(head.beat[beat_index]), hex256(m_axis_tdata)));
+        sector_reported = 1;
+      end else if (beat_index == 15 && m_axis_tuser !== head.pi) begin
+        fail($sformatf("sector %0d (stream %0d) PI: expected %016h actual %016h", head.id, head.stream, head.pi, m_axis_tuser));
+        sector_reported = 1;
+      end
+    end
+
+    if (beat_index == 15) begin
+      match_index = 0;
+      if (head.group != 0) begin
+        match_index = -1;
+        for (int i = 0; i < expected.size() && expected[i].group == head.group; i++) begin
+          bit same;
+          same = (expected[i].pi === m_axis_tuser);
+          for (int b = 0; b < 16; b++)
+            if (expected[i].beat[b] !== received[b])
+              same = 0;
+          if (same && match_index < 0)
+            match_index = i;
+        end
+        if (match_index < 0) begin
+          fail($sformatf("flushed sector matches none of the %0d flushes owed; PI %016h, first expected stream %0d PI %016h",
+                         head.group, m_axis_tuser, head.stream, head.pi));
+          match_index = 0;
+        end
+      end
+      match = expected[match_index];
+      expected.delete(match_index);
+      sectors_checked++;
+
+      if (match.count_beat == COUNT_ZERO_FILL)
+        count_sector(match.id, 0, 0);
+      if (match.measured) begin
+        if (!count_cycle.exists(match.id))
+          fail($sformatf("sector %0d left before its completing beat was accepted", match.id));
+        else if (latency_checked) begin
+          int latency;
+          latency = int'(cycle - count_cycle[match.id]);
+          latency_count++;
+          if (latency > max_latency)
+            max_latency = latency;
+          if (latency > LATENCY_LIMIT)
+            fail($sformatf("sector %0d (stream %0d) guard latency %0d cycles, limit %0d", match.id, match.stream, latency, LATENCY_LIMIT));
+        end
+      end
+    end
+
+    beat_index = (beat_index + 1) % 16;
+    sent_beats++;
+    egress_beats++;
+  endfunction
+
+  // CLK EDGE MONITOR
+  function automatic void clk_edge();
+    longint owed;
+    bit reset_now;
+
+    reset_now = (rst_n === 1'b0);
+    owed = 16 * counted_sectors - sent_beats;
+
+    if (scan_out !== 16'h0000)
+      fail($sformatf("scan_out %04h, expected 0", scan_out));
+
+    if (core_reset_sampled) begin
+      if (s_axis_tready !== 1'b0)
+        fail("s_axis_tready not 0 after an edge that sampled rst_n low");
+      if (m_axis_tvalid !== 1'b0)
+        fail("m_axis_tvalid not 0 after an edge that sampled rst_n low");
+      if (m_axis_tlast !== 1'b0)
+        fail("m_axis_tlast not 0 after an edge that sampled rst_n low");
+    end
+    if (reset_now) begin
+      core_reset_sampled = 1;
+      in_core_reset = 1;
+      tready_deadline = -1;
+      stall_prev = 0;
+      return;
+    end
+    core_reset_sampled = 0;
+    if (in_core_reset) begin
+      in_core_reset = 0;
+      clear_egress_state();
+      tready_deadline = cycle + longint'(READY_RISE_CYCLES);
+    end else if (tready_deadline >= 0) begin
+      if (s_axis_tready === 1'b1)
+        tready_deadline = -1;
+      else if (cycle >= tready_deadline) begin
+        fail("s_axis_tready did not rise within 8 cycles of the end of a core reset");
+        tready_deadline = -1;
+      end
+    end
+
+    // INGRESS HANDSHAKE
+    if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+      if (offer_mark)
+        window_mark();
+      ingress_beats++;
+      if (offer_first && offer_append)
+        appends++;
+      for (int id = offer_count_first; id < offer_count_first + offer_count_number; id++)
+        count_sector(id, owed, sector_by_id.exists(id) && sector_by_id[id].measured);
+    end else if (s_axis_tready !== 1'b0 && s_axis_tready !== 1'b1)
+      fail("s_axis_tready unknown");
+
+    if (drain_until >= 0 && cycle >= drain_from) begin
+      if (m_axis_tvalid !== 1'b1 || m_axis_tready !== 1'b1) begin
+        fail($sformatf("egress idle %0d cycles after a release at beat %0d, with %0d beats of older sectors still owed",
+                       cycle - drain_from + 1, drain_phase, drain_until - cycle + 1));
+        drain_until = -1;
+      end else if (cycle == drain_until)
+        drain_until = -1;
+    end
+
+    // EGRESS HANDSHAKE
+    if (m_axis_tvalid === 1'b1) begin
+      if (stall_prev && (m_axis_tdata !== held_data || m_axis_tuser !== held_user || m_axis_tlast !== held_last))
+        fail("m_axis payload changed while m_axis_tvalid waited for m_axis_tready");
+      if (m_axis_tready === 1'b1)
+        egress_beat();
+      else if (expected.size() == 0)
+        fail("m_axis_tvalid high with no sector owed");
+    end else if (m_axis_tvalid !== 1'b0)
+      fail("m_axis_tvalid unknown");
+    else if (stall_prev)
+      fail("m_axis_tvalid fell before its handshake");
+    stall_prev = (m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1);
+    held_data = m_axis_tdata;
+    held_user = m_axis_tuser;
+    held_last = m_axis_tlast;
+  endfunction
+
+  // DRAIN AFTER A HOLD
+  // Sectors counted well before a release have all their beats in the egress
+  // buffer, so those beats must leave back to back once m_axis_tready returns.
+  // The release is planned one edge before m_axis_tready rises.
+  function automatic void plan_drain();
+    longint ready_sectors;
+    longint owed_ready;
+    ready_sectors = 0;
+    foreach (count_cycle[id])
+      if (count_cycle[id] <= cycle - longint'(PIPELINE_CYCLES))
+        ready_sectors++;
+    owed_ready = 16 * ready_sectors - sent_beats;
+    drain_phase = hold_phase;
+    if (owed_ready > 0) begin
+      drain_from = cycle + 2;
+      drain_until = cycle + 1 + owed_ready;
+    end
+    releases_checked++;
+  endfunction
+
+  // EGRESS READY FOR THE NEXT CYCLE
+  function automatic void drive_egress_ready();
+    if (hold_remaining > 0) begin
+      hold_remaining--;
+      ready_next = 1'b0;
+      if (hold_remaining == 0)
+        plan_drain();
+    end else if (hold_request && beat_index == hold_phase && m_axis_tvalid === 1'b1) begin
+      hold_request = 0;
+      hold_remaining = hold_length - 1;
+      ready_next = 1'b0;
+    end else if (ready_hold)
+      ready_next = 1'b0;
+    else if (ready_percent >= 100)
+      ready_next = 1'b1;
+    else
+      ready_next = ($urandom_range(99) < 32'(ready_percent));
+  endfunction
+
+  always @(posedge clk) begin
+    ingress_taken = (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1);
+    if (checking) begin
+      clk_edge();
+      drive_egress_ready();
+    end
+    cycle <= cycle + 1;
+  end
+
+  // Every input changes on the falling edge of clk. A process woken by a rising
+  // edge in Verilator can have its nonblocking writes seen by the design at that
+  // same edge, so the drivers keep half a cycle away from every sampling edge.
+  task automatic clk_tick();
+    @(negedge clk);
+  endtask
+
+  task automatic lite_tick();
+    do
+      @(negedge clk);
+    while (lite_clk !== 1'b1);
+  endtask
+
+  task automatic sync();
+    if (clk !== 1'b0)
+      @(negedge clk);
+  endtask
+
+  always @(negedge clk)
+    m_axis_tready = ready_next;
+
+  // LITE_CLK EDGE MONITOR
+  function automatic void lite_edge();
+    bit lite_reset_now;
+    bit core_reset_now;
+    bit core_only;
+
+    lite_reset_now = (lite_rst_n === 1'b0);
+    core_reset_now = (rst_n === 1'b0);
+    core_only = core_reset_seen_lite && !lite_reset_seen;
+
+    // READIES AND RESPONSES IN RESET
+    if (lite_reset_seen || core_reset_seen_lite) begin
+      if (s_axil_arready !== 1'b0)
+        fail("s_axil_arready not 0 after an edge that sampled a reset");
+      if (s_axil_awready !== 1'b0 && !(core_only && w_accepted && !aw_accepted))
+        fail("s_axil_awready not 0 after an edge that sampled a reset");
+      if (s_axil_wready !== 1'b0 && !(core_only && aw_accepted && !w_accepted))
+        fail("s_axil_wready not 0 after an edge that sampled a reset");
+    end
+    if (lite_reset_seen) begin
+      if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
+        fail("s_axil_bvalid or s_axil_rvalid not 0 in a lite reset");
+      if (s_axil_bresp !== OKAY || s_axil_rresp !== OKAY)
+        fail("s_axil_bresp or s_axil_rresp not 0 in a lite reset");
+    end
+
+    if (lite_reset_now) begin
+      aw_accepted = 0;
+      w_accepted = 0;
+      ar_accepted = 0;
+      write_expect_slverr = 0;
+      read_expect_slverr = 0;
+      b_stall = 0;
+      r_stall = 0;
+      b_prev = 0;
+      r_prev = 0;
+      write_deadline = -1;
+      read_deadline = -1;
+      readies_deadline = -1;
+      lite_reset_seen = 1;
+      core_reset_seen_lite = core_reset_now;
+      lite_release_pending = 1;
+      return;
+    end
+
+    // READIES AFTER THE LATER RESET ENDS
+    if (readies_deadline >= 0) begin
+      if (s_axil_arready === 1'b1)
+        arready_seen = 1;
+      if (s_axil_awready === 1'b1 || aw_accepted || s_axil_bvalid === 1'b1)
+        awready_seen = 1;
+      if (s_axil_wready === 1'b1 || w_accepted || s_axil_bvalid === 1'b1)
+        wready_seen = 1;
+      if (lite_cycle >= readies_deadline) begin
+        if (!arready_seen || !awready_seen || !wready_seen)
+          fail($sformatf("AXI4-Lite readies (ar %0d aw %0d w %0d) did not rise within 8 clk cycles of the end of a reset",
+                         arready_seen, awready_seen, wready_seen));
+        readies_deadline = -1;
+      end
+    end
+
+    // HANDSHAKES
+    if (s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1) begin
+      if (aw_accepted)
+        fail("second write address accepted before the response");
+      aw_accepted = 1;
+      accepted_awaddr = s_axil_awaddr;
+    end
+    if (s_axil_wvalid === 1'b1 && s_axil_wready === 1'b1) begin
+      if (w_accepted)
+        fail("second write data accepted before the response");
+      w_accepted = 1;
+    end
+    if ((s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1) || (s_axil_wvalid === 1'b1 && s_axil_wready === 1'b1)) begin
+      if (aw_accepted && w_accepted && accepted_awaddr[11:2] != ADDR_CMD[11:2] && !core_reset_now && !core_reset_seen_lite)
+        write_deadline = lite_cycle + longint'(LITE_ANSWER_CYCLES);
+      if (core_reset_now || core_reset_seen_lite)
+        write_expect_slverr = 1;
+    end
+    if (s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1) begin
+      if (ar_accepted)
+        fail("second read address accepted before the read data");
+      ar_accepted = 1;
+      if (!core_reset_now && !core_reset_seen_lite)
+        read_deadline = lite_cycle + longint'(LITE_ANSWER_CYCLES);
+    end
+
+    // A core reset cuts every transfer whose response is not yet presented.
+    if (core_reset_now && !core_reset_seen_lite) begin
+      if ((aw_accepted || w_accepted) && s_axil_bvalid !== 1'b1)
+        write_expect_slverr = 1;
+      if (ar_accepted && s_axil_rvalid !== 1'b1)
+        read_expect_slverr = 1;
+      write_deadline = -1;
+      read_deadline = -1;
+    end
+
+    // WRITE RESPONSE
+    if (s_axil_bvalid === 1'b1) begin
+      bresp_zero = 0;
+      if (!(aw_accepted && w_accepted))
+        fail("s_axil_bvalid with no write accepted");
+      if (b_stall && s_axil_bresp !== held_bresp)
+        fail("s_axil_bresp changed while waiting for s_axil_bready");
+      if (!b_prev) begin
+        if (write_expect_slverr && s_axil_bresp !== SLVERR)
+          fail($sformatf("write cut by a core reset answered %0d, expected SLVERR", s_axil_bresp));
+        if (!write_expect_slverr && s_axil_bresp !== OKAY)
+          fail($sformatf("write to %03h answered %0d, expected OKAY", accepted_awaddr, s_axil_bresp));
+      end
+      write_deadline = -1;
+      if (s_axil_bready === 1'b1) begin
+        aw_accepted = 0;
+        w_accepted = 0;
+        write_expect_slverr = 0;
+      end
+    end else begin
+      if (b_stall)
+        fail("s_axil_bvalid fell before s_axil_bready");
+      if (bresp_zero && s_axil_bresp !== OKAY)
+        fail("s_axil_bresp not 0 after a reset and before the next response");
+    end
+    b_prev = (s_axil_bvalid === 1'b1) && !(s_axil_bready === 1'b1);
+    b_stall = b_prev;
+    held_bresp = s_axil_bresp;
+
+    // READ RESPONSE
+    if (s_axil_rvalid === 1'b1) begin
+      rresp_zero = 0;
+      if (!ar_accepted)
+        fail("s_axil_rvalid with no read accepted");
+      if (r_stall && (s_axil_rresp !== held_rresp || s_axil_rdata !== held_rdata))
+        fail("s_axil_rdata or s_axil_rresp changed while waiting for s_axil_rready");
+      if (!r_prev) begin
+        if (read_expect_slverr && (s_axil_rresp !== SLVERR || s_axil_rdata !== 32'h0))
+          fail($sformatf("read cut by a core reset answered %0d with data %08h, expected SLVERR with 0", s_axil_rresp, s_axil_rdata));
+        if (!read_expect_slverr && s_axil_rresp !== OKAY)
+          fail($sformatf("read answered %0d, expected OKAY", s_axil_rresp));
+      end
+      read_deadline = -1;
+      if (s_axil_rready === 1'b1) begin
+        ar_accepted = 0;
+        read_expect_slverr = 0;
+      end
+    end else begin
+      if (r_stall)
+        fail("s_axil_rvalid fell before s_axil_rready");
+      if (rresp_zero && s_axil_rresp !== OKAY)
+        fail("s_axil_rresp not 0 after a reset and before the next response");
+    end
+    r_prev = (s_axil_rvalid === 1'b1) && !(s_axil_rready === 1'b1);
+    r_stall = r_prev;
+    held_rresp = s_axil_rresp;
+    held_rdata = s_axil_rdata;
+
+    // ANSWER TIMES
+    if (write_deadline >= 0 && lite_cycle >= write_deadline) begin
+      fail("write not answered within 8 lite_clk cycles");
+      write_deadline = -1;
+    end
+    if (read_deadline >= 0 && lite_cycle >= read_deadline) begin
+      fail("read not answered within 8 lite_clk cycles");
+      read_deadline = -1;
+    end
+
+    if (!core_reset_now && (lite_release_pending || core_reset_seen_lite)) begin
+      lite_release_pending = 0;
+      bresp_zero = 1;
+      rresp_zero = 1;
+      readies_deadline = lite_cycle + longint'(READY_RISE_CYCLES / 2);
+      arready_seen = 0;
+      awready_seen = 0;
+      wready_seen = 0;
+    end
+    lite_reset_seen = 0;
+    core_reset_seen_lite = core_reset_now;
+  endfunction
+
+  always @(posedge lite_clk) begin
+    lite_reset_edge = (lite_rst_n !== 1'b1);
+    aw_taken = (s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1);
+    w_taken = (s_axil_wvalid === 1'b1 && s_axil_wready === 1'b1);
+    ar_taken = (s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1);
+    b_taken = (s_axil_bvalid === 1'b1 && s_axil_bready === 1'b1);
+    r_taken = (s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1);
+    taken_bresp = s_axil_bresp;
+    taken_rresp = s_axil_rresp;
+    taken_rdata = s_axil_rdata;
+    if (checking)
+      lite_edge();
+    lite_cycle <= lite_cycle + 1;
+  end
+
+  // IDLE INPUTS CARRY NOISE
+  always @(negedge clk) begin
+    if (!ingress_busy) begin
+      s_axis_tdata = {8{$urandom}};
+      s_axis_tuser = {4{$urandom}};
+      s_axis_tkeep = $urandom;
+      s_axis_tlast = 1'($urandom_range(1));
+    end
+    scan_in = 16'($urandom);
+  end
+
+  // WATCHDOG
+  longint cycle_limit = 400000;
+  always @(posedge clk)
+    if (cycle > cycle_limit) begin
+      $display("ERROR %s cycle %0d: watchdog expired", test_name, cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+  // AXI4-LITE DRIVERS
+  task automatic lite_write_split(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                  input int address_delay, input int data_delay, output int response);
+    int waited;
+    sync();
+    write_address_done = 0;
+    write_data_done = 0;
+    response = ABORTED;
+    waited = 0;
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+    s_axil_awvalid = (address_delay == 0);
+    s_axil_wvalid = (data_delay == 0);
+    while (!(write_address_done && write_data_done)) begin
+      lite_tick();
+      if (lite_reset_edge) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        return;
+      end
+      if (aw_taken && s_axil_awvalid) begin
+        write_address_done = 1;
+        s_axil_awvalid = 1'b0;
+      end
+      if (w_taken && s_axil_wvalid) begin
+        write_data_done = 1;
+        s_axil_wvalid = 1'b0;
+      end
+      waited++;
+      if (waited == address_delay && !write_address_done)
+        s_axil_awvalid = 1'b1;
+      if (waited == data_delay && !write_data_done)
+        s_axil_wvalid = 1'b1;
+      if (waited > WAIT_LIMIT) begin
+        fail($sformatf("write to %03h not accepted", address));
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        return;
+      end
+    end
+    waited = 0;
+    do begin
+      lite_tick();
+      if (lite_reset_edge)
+        return;
+      waited++;
+      if (waited > WAIT_LIMIT) begin
+        fail($sformatf("write to %03h never answered", address));
+        return;
+      end
+    end while (!b_taken);
+    response = int'(taken_bresp);
+  endtask
+
+  task automatic lite_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, output int response);
+    lite_write_split(address, data, strobe, 0, 0, response);
+  endtask
+
+  task automatic lite_read(input logic [11:0] address, output logic [31:0] data, output int response);
+    int waited;
+    sync();
+    read_address_done = 0;
+    response = ABORTED;
+    data = '0;
+    waited = 0;
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    while (!read_address_done) begin
+      lite_tick();
+      if (lite_reset_edge) begin
+        s_axil_arvalid = 1'b0;
+        return;
+      end
+      if (ar_taken) begin
+        read_address_done = 1;
+        s_axil_arvalid = 1'b0;
+      end
+      waited++;
+      if (waited > WAIT_LIMIT) begin
+        fail($sformatf("read of %03h not accepted", address));
+        s_axil_arvalid = 1'b0;
+        return;
+      end
+    end
+    waited = 0;
+    do begin
+      lite_tick();
+      if (lite_reset_edge)
+        return;
+      waited++;
+      if (waited > WAIT_LIMIT) begin
+        fail($sformatf("read of %03h never answered", address));
+        return;
+      end
+    end while (!r_taken);
+    data = taken_rdata;
+    response = int'(taken_rresp);
+  endtask
+
+  // REGISTER MODEL
+  function automatic void apply_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    case (address[11:2])
+      ADDR_STATUS[11:2]:
+        if (strobe[0] && data[0])
+          core_reset_flag = 0;
+      ADDR_SETUP_LBA[11:2]:
+        for (int lane = 0; lane < 4; lane++)
+          if (strobe[lane])
+            staged_lba[8 * lane +: 8] = data[8 * lane +: 8];
+      ADDR_SETUP_APPTAG[11:2]:
+        for (int lane = 0; lane < 2; lane++)
+          if (strobe[lane])
+            staged_tag[8 * lane +: 8] = data[8 * lane +: 8];
+      ADDR_STREAM_SEL[11:2]:
+        if (strobe[0])
+          selected_stream = data[5:0];
+      ADDR_ERR_GUARD[11:2]:
+        if (strobe != 0)
+          model.guard_errors = 0;
+      ADDR_ERR_DESC[11:2]:
+        if (strobe != 0)
+          model.descriptor_errors = 0;
+      ADDR_ERR_LENGTH[11:2]:
+        if (strobe != 0)
+          model.length_errors = 0;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] expected_read(logic [11:0] address);
+    case (address[11:2])
+      ADDR_ID[11:2]: return {ID_CODE, 8'h00, 8'(num_streams)};
+      ADDR_STATUS[11:2]: return {31'h0, core_reset_flag};
+      ADDR_SETUP_LBA[11:2]: return staged_lba;
+      ADDR_SETUP_APPTAG[11:2]: return {16'h0, staged_tag};
+      ADDR_STREAM_SEL[11:2]: return {26'h0, selected_stream};
+      ADDR_STREAM_STATE[11:2]: return (int'(selected_stream) < num_streams) ? model.stream_state(int'(selected_stream)) : 32'h0;
+      ADDR_ERR_GUARD[11:2]: return model.guard_errors;
+      ADDR_ERR_DESC[11:2]: return model.descriptor_errors;
+      ADDR_ERR_LENGTH[11:2]: return model.length_errors;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    int response;
+    lite_write(address, data, strobe, response);
+    if (response != int'(OKAY))
+      fail($sformatf("write of %08h to %03h answered %0d", data, address, response));
+    else
+      apply_write(address, data, strobe);
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    int response;
+    lite_read(address, data, response);
+    if (response != int'(OKAY))
+      fail($sformatf("read of %03h answered %0d", address, response));
+  endtask
+
+  task automatic check_register(logic [11:0] address, string what = "");
+    logic [31:0] data;
+    logic [31:0] wanted;
+    read_register(address, data);
+    wanted = expected_read(address);
+    if (data !== wanted)
+      fail($sformatf("read of %03h %s: expected %08h actual %08h", address, what, wanted, data));
+  endtask
+
+  task automatic check_stream(int stream);
+    write_register(ADDR_STREAM_SEL, stream);
+    check_register(ADDR_STREAM_STATE, $sformatf("(stream %0d)", stream));
+  endtask
+
+  task automatic check_counters();
+    check_register(ADDR_ERR_GUARD, "(guard errors)");
+    check_register(ADDR_ERR_DESC, "(descriptor errors)");
+    check_register(ADDR_ERR_LENGTH, "(length errors)");
+  endtask
+
+  // COMMANDS
+  // The model takes a command before its write, so that a flush sector is owed
+  // before the packer can start it.
+  task automatic command(int operation, int stream, logic [3:0] strobe = 4'hF, bit serve = 1);
+    int response;
+    model.flush_group = flush_group;
+    if (strobe[1:0] == 2'b11)
+      model.command(operation, stream, staged_lba, staged_tag);
+    if (serve)
+      void'(model.serve_flushes());
+    take_sectors();
+    lite_write(ADDR_CMD, (32'(stream) << 8) | 32'(operation), strobe, response);
+    if (response != int'(OKAY))
+      fail($sformatf("command %0d for stream %0d answered %0d", operation, stream, response));
+  endtask
+
+  // A command handed over waits for a block boundary while CMD_BUSY is 1.
+  task automatic wait_command_taken();
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      read_register(ADDR_STATUS, data);
+      polls++;
+    end while (data[1] && polls < 1000);
+    if (data[1])
+      fail("CMD_BUSY stayed 1");
+  endtask
+
+  task automatic setup_stream(int stream, logic [31:0] lba, logic [15:0] tag);
+    write_register(ADDR_SETUP_LBA, lba);
+    write_register(ADDR_SETUP_APPTAG, {16'h0, tag});
+    command(OP_SETUP, stream);
+  endtask
+
+  task automatic setup_random(int first, int count);
+    for (int s = first; s < first + count; s++)
+      setup_stream(s, $urandom, 16'($urandom));
+  endtask
+
+  // BLOCKS
+  function automatic logic [255:0] random_beat();
+    return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  // delivered < 0 sends exactly the length. An empty last beat follows a full one
+  // when empty_last is set.
+  function automatic ingress_block make_block(int stream, int length, int delivered = -1, bit bad_guard = 0,
+                                             bit empty_last = 0, logic [12:0] reserved = 0);
+    ingress_block block;
+    byte_queue_t placed;
+    int beats;
+    int last_bytes;
+    logic [15:0] guard;
+
+    block = new();
+    if (delivered < 0)
+      delivered = length;
+    beats = (delivered + 31) / 32;
+    if (beats == 0)
+      beats = 1;
+    last_bytes = delivered - 32 * (beats - 1);
+    if (empty_last && last_bytes == 32) begin
+      beats++;
+      last_bytes = 0;
+    end
+    for (int i = 0; i < beats; i++)
+      block.data.push_back(random_beat());
+    block.last_keep = (last_bytes == 32) ? 32'hFFFF_FFFF : ((32'h1 << last_bytes) - 1);
+    placed = cbp_model::placed_bytes(block.data, block.last_keep, length);
+    guard = cbp_model::crc_bytes(placed);
+    if (bad_guard)
+      guard = guard ^ 16'(1 + $urandom_range(32'hFFFE));
+    block.descriptor = {reserved, 6'(stream), 13'(length), $urandom, $urandom, 16'($urandom), guard};
+    return block;
+  endfunction
+
+  task automatic send_block(ingress_block block, int idle_percent = 0, bit mark = 0);
+    cbp_block_result result;
+    int beats;
+    int count_first [$];
+    int count_number [$];
+    int waited;
+
+    if (ingress_abort)
+      return;
+    beats = block.data.size();
+    result = model.block(block.descriptor, block.data, block.last_keep);
+    take_sectors();
+    flush_group++;
+
+    for (int i = 0; i < beats; i++) begin
+      count_first.push_back(0);
+      count_number.push_back(0);
+    end
+    for (int id = result.first_sector; id < result.first_sector + result.sector_count; id++) begin
+      int beat;
+      beat = sector_by_id[id].count_beat;
+      if (beat >= 0) begin
+        if (count_number[beat] == 0)
+          count_first[beat] = id;
+        count_number[beat]++;
+      end
+    end
+
+    sync();
+    ingress_busy = 1;
+    for (int i = 0; i < beats; i++) begin
+      if (i > 0 && i == pause_beat) begin
+        pause_active = 1;
+        s_axis_tvalid = 1'b0;
+        repeat (pause_cycles) clk_tick();
+        pause_active = 0;
+        pause_beat = -1;
+      end
+      while (idle_percent > 0 && $urandom_range(99) < idle_percent) begin
+        s_axis_tvalid = 1'b0;
+        clk_tick();
+        if (ingress_abort) begin
+          ingress_busy = 0;
+          return;
+        end
+      end
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = block.data[i];
+      s_axis_tlast = (i == beats - 1);
+      s_axis_tkeep = (i == beats - 1) ? block.last_keep : $urandom;
+      s_axis_tuser = (i == 0) ? block.descriptor : {$urandom, $urandom, $urandom, $urandom};
+      offer_first = (i == 0);
+      offer_append = result.append;
+      offer_mark = mark && (i == 0);
+      offer_count_first = count_first[i];
+      offer_count_number = count_number[i];
+      waited = 0;
+      do begin
+        clk_tick();
+        if (ingress_abort) begin
+          s_axis_tvalid = 1'b0;
+          offer_count_number = 0;
+          offer_mark = 1'b0;
+          ingress_busy = 0;
+          return;
+        end
+        waited++;
+        if (waited > WAIT_LIMIT) begin
+          fail($sformatf("ingress beat %0d of a block on stream %0d not accepted", i, block.descriptor[114:109]));
+          s_axis_tvalid = 1'b0;
+          ingress_busy = 0;
+          return;
+        end
+      end while (!ingress_taken);
+    end
+    s_axis_tvalid = 1'b0;
+    offer_count_number = 0;
+    offer_mark = 1'b0;
+    ingress_busy = 0;
+  endtask
+
+  task automatic send(int stream, int length, int idle_percent = 0, bit mark = 0);
+    send_block(make_block(stream, length), idle_percent, mark);
+  endtask
+
+  function automatic int random_length(int max_length);
+    int choice;
+    int length;
+    choice = $urandom_range(99);
+    if (choice < 30)
+      length = $urandom_range(64, 1);
+    else if (choice < 65)
+      length = $urandom_range(512, 65);
+    else if (choice < 90)
+      length = $urandom_range(1536, 513);
+    else
+      length = $urandom_range(4096, 1537);
+    if (length > max_length)
+      length = $urandom_range(max_length, 1);
+    return length;
+  endfunction
+
+  task automatic traffic(int first, int count, int max_length, int idle_percent);
+    traffic_running = 1;
+    while (!traffic_stop && !ingress_abort)
+      send(first + $urandom_range(count - 1), random_length(max_length), idle_percent);
+    traffic_running = 0;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_stop = 1;
+    wait (traffic_running == 0);
+    traffic_stop = 0;
+  endtask
+
+  // WAITING
+  task automatic wait_cycles(int count);
+    repeat (count) clk_tick();
+  endtask
+
+  task automatic wait_quiet(int settle = 200);
+    int waited;
+    waited = 0;
+    while (expected.size() > 0 && waited < WAIT_LIMIT) begin
+      clk_tick();
+      waited++;
+    end
+    if (expected.size() > 0) begin
+      fail($sformatf("%0d sectors still owed after %0d cycles; next is sector %0d of stream %0d at beat %0d",
+                     expected.size(), WAIT_LIMIT, expected[0].id, expected[0].stream, beat_index));
+      clear_egress_state();
+    end
+    wait_cycles(settle);
+  endtask
+
+  // RESETS
+  task automatic core_reset_pulse(int cycles = CORE_RESET_CYCLES);
+    sync();
+    rst_n = 1'b0;
+    ingress_abort = 1;
+    model.reset_core();
+    core_reset_flag = 1;
+    repeat (cycles) clk_tick();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic lite_reset_pulse(int cycles = LITE_RESET_CYCLES);
+    sync();
+    lite_rst_n = 1'b0;
+    staged_lba = '0;
+    staged_tag = '0;
+    selected_stream = '0;
+    core_reset_flag = 0;
+    repeat (cycles) lite_tick();
+    lite_rst_n = 1'b1;
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    lite_rst_n = 1'b0;
+    repeat (3) clk_tick();
+    checking = 1;
+    core_reset_sampled = 1;
+    in_core_reset = 1;
+    lite_reset_seen = 1;
+    lite_release_pending = 1;
+    repeat (12) clk_tick();
+    lite_tick();
+    rst_n = 1'b1;
+    lite_rst_n = 1'b1;
+    lite_tick();
+    ingress_abort = 0;
+  endtask
+
+  task automatic after_reset();
+    repeat (2) clk_tick();
+    ingress_abort = 0;
+  endtask
+
+  // FIGURES
+  function automatic real window_figure(string name, bit egress_bound);
+    real figure;
+    real ingress_bound;
+    longint window_cycles;
+    window_cycles = window_result[0];
+    ingress_bound = 16.0 / 14.0 * real'(window_result[1]) + 2.0 * real'(window_result[2]);
+    figure = ingress_bound > real'(window_result[3]) ? ingress_bound : real'(window_result[3]);
+    figure = 100.0 * figure / real'(window_cycles);
+    $display("window %s: C %0d B %0d A %0d E %0d figure %0.1f", name, window_cycles, window_result[1],
+             window_result[2], window_result[3], figure);
+    if (!window_done || window_cycles <= 0)
+      fail($sformatf("window %s was not measured", name));
+    else if (figure < 100.0)
+      fail($sformatf("window %s: throughput figure %0.1f below 100", name, figure));
+    else if (egress_bound && window_result[3] != window_cycles)
+      fail($sformatf("window %s: egress idle in %0d of %0d cycles", name, window_cycles - window_result[3], window_cycles));
+    window_done = 0;
+    if (figure < throughput_min)
+      throughput_min = figure;
+    return figure;
+  endfunction
+
+  task automatic finish_run();
+    stop_traffic();
+    wait_quiet();
+    check_counters();
+    check_register(ADDR_STATUS, "(status at the end)");
+    if (test_name == "workload")
+      $display("FIGURE throughput_pct %0.1f", throughput_min);
+    if (latency_checked) begin
+      $display("FIGURE guard_latency_cycles %0d", max_latency);
+      if (latency_count == 0)
+        fail("no guard latency was measured");
+    end
+    $display("%s: %0d sectors checked, %0d latencies measured, %0d errors", test_name, sectors_checked, latency_count, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // RUN: WORKLOAD
+  task automatic run_workload();
+    setup_random(0, 7);
+    for (int s = 1; s < 7; s++)
+      send(s, 64 * s);
+    for (int i = 0; i < 49; i++)
+      send(i % 7, 512, 0, i == 7 || i == 48);
+    void'(window_figure("round robin of 512-byte blocks at staggered fills", 0));
+    wait_quiet(50);
+
+    setup_random(10, 1);
+    for (int i = 0; i < 60; i++)
+      send(10, $urandom_range(200, 33), 0, i == 6 || i == 59);
+    void'(window_figure("back-to-back blocks on one stream", 0));
+    wait_quiet(50);
+
+    setup_random(11, 1);
+    for (int i = 0; i < 32; i++)
+      send(11, 447, 0, i == 4 || i == 31);
+    void'(window_figure("447-byte blocks on one stream", 0));
+    wait_quiet(50);
+
+    setup_random(12, 4);
+    for (int i = 0; i < 10; i++)
+      send(12 + i % 4, 4096, 0, i == 2 || i == 9);
+    void'(window_figure("4096-byte blocks on four streams", 0));
+    wait_quiet(50);
+
+    // One-beat blocks are left out, since their classification may idle both ports.
+    setup_random(16, num_streams - 16);
+    for (int i = 0; i < 90; i++)
+      send(16 + $urandom_range(num_streams - 17), 32 + random_length(4064), 0, i == 10 || i == 89);
+    void'(window_figure("mixed blocks of two beats or more on many streams", 0));
+  endtask
+
+  // RUN: SMALL BLOCKS
+  task automatic run_small_blocks();
+    setup_random(3, 1);
+    for (int i = 0; i < 96; i++)
+      send(3, 32, 0, i == 16 || i == 88);
+    void'(window_figure("32-byte blocks on one stream", 1));
+    wait_quiet(50);
+
+    setup_random(4, 4);
+    for (int i = 0; i < 96; i++)
+      send(4, 4, 0, i == 16 || i == 88);
+    void'(window_figure("4-byte blocks on one stream", 1));
+    wait_quiet(50);
+
+    // Four streams of 4-byte blocks leave the egress idle while first beats wait
+    // for classification, so this traffic has no window.
+    for (int i = 0; i < 96; i++)
+      send(4 + i % 4, 4);
+    wait_quiet(50);
+
+    setup_random(8, 2);
+    for (int i = 0; i < 96; i++)
+      send(8, $urandom_range(32, 1), 0, i == 16 || i == 88);
+    void'(window_figure("blocks of 1 to 32 bytes on one stream", 1));
+    wait_quiet(50);
+    for (int i = 0; i < 96; i++)
+      send(8 + $urandom_range(1), $urandom_range(32, 1));
+    wait_quiet(50);
+
+    for (int s = 3; s < 10; s++)
+      check_stream(s);
+  endtask
+
+  // RUN: BACKPRESSURE
+  task automatic run_backpressure();
+    logic [31:0] state;
+    logic [31:0] data;
+
+    latency_checked = 0;
+    setup_random(0, 8);
+    fork
+      traffic(0, 8, 1500, 0);
+    join_none
+    ready_percent = 60;
+    wait_cycles(2000);
+    ready_percent = 100;
+
+    // Long holds released at every beat phase
+    for (int phase = 0; phase < 16; phase++) begin
+      wait_cycles($urandom_range(150, 60));
+      hold_phase = phase;
+      hold_length = $urandom_range(300, 40);
+      hold_request = 1;
+      wait (hold_request == 0);
+      wait (hold_remaining == 0);
+      wait_cycles(40);
+    end
+    if (releases_checked != 16)
+      fail($sformatf("%0d of 16 holds were released", releases_checked));
+    stop_traffic();
+    wait_quiet(50);
+
+    // Seven flushes wait behind an owed sector with the egress stopped.
+    setup_random(20, 8);
+    for (int s = 20; s < 27; s++)
+      send(s, 50 * (s - 19) + 3);
+    send(27, 447);
+    wait_quiet(50);
+    ready_hold = 1;
+    send(27, 1);
+    wait_cycles(30);
+    write_register(ADDR_STREAM_SEL, 26);
+    state = model.stream_state(26) | 32'h2;
+    for (int s = 26; s >= 20; s--)
+      command(OP_FLUSH, s, 4'hF, 0);
+    model.flush_group = 0;
+    void'(model.serve_flushes());
+    take_sectors();
+    read_register(ADDR_STREAM_STATE, data);
+    if (data !== state)
+      fail($sformatf("STREAM_STATE of stream 26 with its flush waiting: expected %08h actual %08h", state, data));
+    wait_cycles(100);
+    ready_hold = 0;
+    wait_quiet(50);
+    for (int s = 20; s < 28; s++)
+      check_stream(s);
+
+    for (int i = 0; i < 40; i++)
+      send(20 + i % 8, 447, 0, i == 8 || i == 39);
+    void'(window_figure("447-byte blocks on eight streams after the holds", 0));
+  endtask
+
+  // RUN: LATENCY
+  task automatic run_latency();
+    setup_random(0, 2);
+    send(0, 447);
+    wait_quiet(20);
+    send(0, 1);
+    wait_quiet(20);
+    send(1, 200);
+    send(1, 147);
+    send(1, 100);
+    wait_quiet(20);
+    send(1, 1);
+    wait_quiet(20);
+
+    setup_random(2, 1);
+    for (int i = 0; i < 3; i++)
+      send(2, 4);
+    wait_quiet(20);
+    send(2, 4);
+    wait_quiet(20);
+    for (int i = 0; i < 8; i++)
+      send(2, 4);
+    wait_quiet(20);
+
+    // 440 bytes, then blocks of 20, 4, 4 and 4 bytes
+    setup_random(5, 1);
+    send(5, 440);
+    wait_cycles(8);
+    check_stream(5);
+    send(5, 20);
+    wait_cycles(8);
+    check_stream(5);
+    for (int i = 0; i < 3; i++) begin
+      send(5, 4);
+      wait_cycles(8);
+      check_stream(5);
+    end
+    wait_quiet(20);
+
+    setup_random(6, 4);
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 6; s < 10; s++)
+        send(s, 447);
+      wait_quiet(20);
+      for (int s = 6; s < 6 + 2 + 2 * (round % 2); s++)
+        send(s, 1);
+      wait_quiet(20);
+    end
+    for (int s = 6; s < 10; s++)
+      send(s, 440);
+    wait_quiet(20);
+    for (int s = 6; s < 10; s++)
+      send(s, 40);
+    wait_quiet(20);
+
+    setup_random(10, 2);
+    for (int i = 0; i < 12; i++)
+      send(10, 448);
+    for (int i = 0; i < 12; i++)
+      send(10 + i % 2, 448);
+    wait_quiet(20);
+
+    setup_random(12, 16);
+    for (int i = 0; i < 48; i++)
+      send(12 + $urandom_range(15), $urandom_range(600, 300));
+  endtask
+
+  // RUN: ONE STREAM
+  task automatic run_one_stream();
+    setup_random(5, 1);
+    for (int i = 0; i < 120; i++)
+      send(5, $urandom_range(64, 1));
+    for (int i = 0; i < 40; i++)
+      send(5, 32 * $urandom_range(2, 1));
+    for (int i = 0; i < 40; i++)
+      send(5, $urandom_range(64, 1), 30);
+    wait_quiet(20);
+    check_stream(5);
+
+    setup_random(6, 1);
+    for (int i = 0; i < 120; i++)
+      send(5 + $urandom_range(1), $urandom_range(700, 1), 20 * $urandom_range(1));
+    wait_quiet(20);
+    check_stream(5);
+    check_stream(6);
+  endtask
+
+  // RUN: FLUSH
+  task automatic run_flush();
+    setup_random(0, 10);
+
+    command(OP_FLUSH, 0);
+    wait_quiet(100);
+    check_stream(0);
+
+    for (int i = 0; i < 4; i++)
+      send(1, 20);
+    command(OP_FLUSH, 1);
+    wait_quiet(100);
+    check_stream(1);
+    send(1, 100);
+    command(OP_FLUSH, 1);
+
+    // One to three slots
+    send(2, 300);
+    command(OP_FLUSH, 2);
+    send(3, 100);
+    send(3, 37);
+    command(OP_FLUSH, 3);
+    send(4, 5);
+    send(4, 200);
+    send(4, 31);
+    wait_cycles(8);
+    check_stream(4);
+    command(OP_FLUSH, 4);
+    send(5, 447);
+    send(5, 100);
+    command(OP_FLUSH, 5);
+    wait_quiet(20);
+    for (int s = 1; s < 6; s++)
+      check_stream(s);
+
+    // Stale bytes and slots of an earlier sector
+    send(6, 448);
+    send(6, 33);
+    command(OP_FLUSH, 6);
+    for (int i = 0; i < 4; i++)
+      send(7, 100);
+    send(7, 10);
+    command(OP_FLUSH, 7);
+    send(8, 1000);
+    send(8, 130);
+    send(8, 1);
+    command(OP_FLUSH, 8);
+    wait_quiet(20);
+
+    // Disabled streams and ignored commands
+    send(9, 50);
+    command(OP_DISABLE, 9);
+    command(OP_FLUSH, 9);
+    command(OP_FLUSH, 40);
+    command(OP_FLUSH, 63);
+    send(2, 77);
+    command(3, 2);
+    wait_quiet(100);
+    check_stream(9);
+    check_stream(2);
+    check_stream(40);
+
+    // Several flushes between two blocks, and a repeated flush
+    send(3, 20);
+    send(4, 30);
+    command(OP_FLUSH, 4);
+    command(OP_FLUSH, 2);
+    command(OP_FLUSH, 3);
+    send(3, 60);
+    command(OP_FLUSH, 3);
+    command(OP_FLUSH, 3);
+
+    // A block right after a flush of its own stream
+    send(4, 90);
+    command(OP_FLUSH, 4);
+    send(4, 500);
+    wait_quiet(20);
+
+    // SETUP and DISABLE discard the open sector
+    send(5, 123);
+    setup_stream(5, $urandom, 16'($urandom));
+    send(5, 10);
+    command(OP_FLUSH, 5);
+    send(6, 77);
+    command(OP_DISABLE, 6);
+    setup_stream(6, $urandom, 16'($urandom));
+    wait_quiet(20);
+    check_stream(5);
+    check_stream(6);
+
+    // Flushes among blocks of other streams
+    for (int i = 0; i < 48; i++) begin
+      if (i % 4 == 3)
+        command(OP_FLUSH, $urandom_range(8));
+      else
+        send($urandom_range(8), random_length(700));
+    end
+
+    // LBA wraps
+    setup_stream(9, 32'hFFFF_FFFF, 16'($urandom));
+    send(9, 448);
+    send(9, 100);
+    command(OP_FLUSH, 9);
+    wait_quiet(20);
+    for (int s = 0; s < 10; s++)
+      check_stream(s);
+  endtask
+
+  // RUN: ERRORS
+  task automatic run_errors();
+    ingress_block block;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    int response;
+    int write_response;
+    int started;
+    bit held_write_done;
+
+    setup_random(0, 4);
+
+    // Guard mismatch
+    send_block(make_block(0, 300, -1, 1));
+    send_block(make_block(1, 1000, -1, 1));
+    send(0, 200);
+
+    // Descriptor errors
+    if (num_streams < 64)
+      send_block(make_block(num_streams, 100));
+    send_block(make_block(63, 40));
+    send_block(make_block(20, 100));
+    send_block(make_block(0, 64, -1, 0, 0, 13'h0001));
+    send_block(make_block(1, 64, -1, 0, 0, 13'h1000));
+    send_block(make_block(1, 64, -1, 0, 0, 13'($urandom_range(8191, 1))));
+    send_block(make_block(0, 0, 40));
+    send_block(make_block(1, 4097, 100));
+    send_block(make_block(2, 8191, 32));
+    send(0, 100);
+    send(1, 100);
+    send(2, 100);
+
+    // Short and long blocks
+    send_block(make_block(2, 500, 300));
+    send_block(make_block(2, 100, 0));
+    send_block(make_block(2, 900, 500, 1));
+    send_block(make_block(3, 200, 260));
+    send_block(make_block(3, 64, 70));
+    send_block(make_block(3, 33, 40));
+    send_block(make_block(3, 448, 1000));
+
+    // Empty last beat and scattered keep
+    send_block(make_block(0, 64, -1, 0, 1));
+    block = make_block(1, 40);
+    block.last_keep = 32'hF000_000F;
+    send_block(block);
+    wait_quiet(100);
+    check_counters();
+    for (int s = 0; s < 4; s++)
+      check_stream(s);
+
+    // Counter clears
+    write_register(ADDR_ERR_GUARD, 32'hFFFF_FFFF, 4'h0);
+    check_counters();
+    write_register(ADDR_ERR_GUARD, 32'h0000_DEAD, 4'h8);
+    write_register(ADDR_ERR_DESC, 32'h0, 4'h1);
+    check_counters();
+    write_register(ADDR_ERR_LENGTH, 32'h1234_5678);
+    check_counters();
+
+    // Read-only, write-only and unmapped addresses
+    check_register(ADDR_ID, "(ID)");
+    write_register(ADDR_ID, 32'h0);
+    check_register(ADDR_ID, "(ID after a write)");
+    check_register(ADDR_CMD, "(CMD)");
+    write_register(ADDR_STREAM_SEL, 1);
+    write_register(ADDR_STREAM_STATE, 32'hFFFF_FFFF);
+    check_register(ADDR_STREAM_STATE, "(after a write)");
+    write_register(ADDR_SETUP_LBA, 32'h1122_3344);
+    write_register(ADDR_SETUP_LBA, 32'hAABB_CCDD, 4'b0101);
+    check_register(ADDR_SETUP_LBA, "(lanes 0 and 2 written)");
+    write_register(ADDR_SETUP_APPTAG, 32'hFFFF_1234);
+    write_register(ADDR_SETUP_APPTAG, 32'h0000_5600, 4'b0010);
+    check_register(ADDR_SETUP_APPTAG, "(lane 1 written)");
+    write_register(ADDR_STREAM_SEL, 32'hFFFF_FFFF);
+    check_register(ADDR_STREAM_SEL, "(all ones written)");
+    check_register(ADDR_STREAM_STATE, "(stream 63)");
+    if (num_streams < 64) begin
+      write_register(ADDR_STREAM_SEL, num_streams);
+      check_register(ADDR_STREAM_STATE, "(stream NUM_STREAMS)");
+    end
+    write_register(ADDR_STREAM_SEL, num_streams - 1);
+    check_register(ADDR_STREAM_STATE, "(last stream)");
+    check_register(12'h003, "(ID, bits 1:0 set)");
+    write_register(12'h00E, 32'h0BAD_F00D);
+    check_register(ADDR_SETUP_LBA, "(written with bits 1:0 set)");
+    for (int i = 0; i < 6; i++) begin
+      logic [11:0] unmapped [6];
+      unmapped = '{12'h01C, 12'h02C, 12'h030, 12'h100, 12'h7FC, 12'hFFC};
+      write_register(unmapped[i], 32'hFFFF_FFFF);
+      check_register(unmapped[i], "(unmapped)");
+    end
+    check_register(ADDR_SETUP_LBA, "(after unmapped writes)");
+    check_register(ADDR_SETUP_APPTAG, "(after unmapped writes)");
+    check_register(ADDR_STREAM_SEL, "(after unmapped writes)");
+    check_register(ADDR_STATUS, "(after unmapped writes)");
+    check_counters();
+
+    // Write and read of one register in the same cycle
+    send_block(make_block(0, 100, -1, 1));
+    wait_quiet(60);
+    for (int i = 0; i < 4; i++) begin
+      logic [11:0] address;
+      logic [31:0] value;
+      logic [31:0] previous;
+      address = (i == 0) ? ADDR_SETUP_LBA : (i == 1) ? ADDR_SETUP_APPTAG : (i == 2) ? ADDR_STREAM_SEL : ADDR_ERR_GUARD;
+      value = $urandom;
+      previous = expected_read(address);
+      lite_tick();
+      fork
+        lite_write(address, value, 4'hF, write_response);
+        lite_read(address, data, response);
+      join
+      if (data !== previous)
+        fail($sformatf("read of %03h alongside a write returned %08h, expected the old value %08h", address, data, previous));
+      if (write_response == int'(OKAY))
+        apply_write(address, value, 4'hF);
+      check_register(address, "(after a write alongside a read)");
+    end
+
+    // CMD strobes
+    command(OP_SETUP, 4, 4'b0001);
+    wait_cycles(20);
+    check_stream(4);
+    command(OP_SETUP, 4, 4'b0011);
+    wait_cycles(20);
+    check_stream(4);
+
+    // CMD_BUSY while a block is in progress
+    pause_beat = 4;
+    pause_cycles = 400;
+    held_write_done = 0;
+    fork
+      send(0, 600);
+      begin
+        wait (pause_active == 1);
+        command(OP_SETUP, 6);
+        read_register(ADDR_STATUS, data);
+        if (data !== {30'h0, 1'b1, core_reset_flag})
+          fail($sformatf("STATUS with a command waiting for a block boundary: %08h, expected CMD_BUSY", data));
+        started = int'(lite_cycle);
+        command(3, 6);
+        if (num_streams < 64)
+          command(OP_FLUSH, num_streams);
+        if (int'(lite_cycle) - started > 2 * LITE_ANSWER_CYCLES)
+          fail("ignored commands were not answered at once while CMD_BUSY was 1");
+        fork
+          begin
+            command(OP_SETUP, 7);
+            held_write_done = 1;
+          end
+        join_none
+        wait_cycles(40);
+        check_register(ADDR_ID, "(read while a command write waits)");
+        if (held_write_done)
+          fail("a second command was answered while the first waited for a block boundary");
+      end
+    join
+    wait (held_write_done == 1);
+    wait_quiet(40);
+    check_register(ADDR_STATUS, "(commands taken)");
+    for (int s = 0; s < 8; s++)
+      check_stream(s);
+
+    // Streams carry on after the errors
+    setup_random(4, 4);
+    for (int i = 0; i < 40; i++)
+      send($urandom_range(7), random_length(1500), 10);
+  endtask
+
+  // RUN: CORE RESET
+  task automatic run_reset_core();
+    int response;
+    int read_response;
+    logic [31:0] data;
+    logic [31:0] old_lba;
+    bit finished;
+
+    setup_random(0, 8);
+    fork
+      traffic(0, 8, 2000, 0);
+    join_none
+    wait_cycles(400);
+
+    // Write address accepted, data offered in the reset
+    finished = 0;
+    fork
+      begin
+        lite_write_split(ADDR_CMD, (32'd20 << 8) | OP_SETUP, 4'hF, 0, 3, response);
+        finished = 1;
+      end
+    join_none
+    wait (write_address_done == 1);
+    core_reset_pulse();
+    lite_read(ADDR_STATUS, data, read_response);
+    if (read_response != int'(OKAY) || data !== 32'h1)
+      fail($sformatf("first read after a core reset: response %0d STATUS %08h, expected OKAY and 1", read_response, data));
+    wait (finished == 1);
+    if (response != int'(SLVERR))
+      fail($sformatf("write with its data offered in a core reset answered %0d, expected SLVERR", response));
+    wait (traffic_running == 0);
+    after_reset();
+    check_stream(20);
+    check_counters();
+
+    // Data accepted, address offered in the reset
+    setup_random(0, 8);
+    fork
+      traffic(0, 8, 2000, 0);
+    join_none
+    wait_cycles(300);
+    old_lba = staged_lba;
+    finished = 0;
+    fork
+      begin
+        lite_write_split(ADDR_SETUP_LBA, ~old_lba, 4'hF, 3, 0, response);
+        finished = 1;
+      end
+    join_none
+    wait (write_data_done == 1);
+    core_reset_pulse();
+    wait (finished == 1);
+    if (response != int'(SLVERR))
+      fail($sformatf("write with its address offered in a core reset answered %0d, expected SLVERR", response));
+    wait (traffic_running == 0);
+    after_reset();
+    check_register(ADDR_SETUP_LBA, "(write cut by a core reset)");
+    check_register(ADDR_STATUS, "(CORE_RESET still set)");
+    write_register(ADDR_STATUS, 32'h1, 4'b1110);
+    check_register(ADDR_STATUS, "(no clear without lane 0)");
+    write_register(ADDR_STATUS, 32'hFFFF_FFFE);
+    check_register(ADDR_STATUS, "(no clear with bit 0 zero)");
+    write_register(ADDR_STATUS, 32'h1, 4'b0001);
+    check_register(ADDR_STATUS, "(cleared)");
+
+    // Reads in flight, with errors counted before
+    setup_random(0, 8);
+    send_block(make_block(0, 300, -1, 1));
+    send_block(make_block(40, 100));
+    send_block(make_block(1, 300, 200));
+    wait_quiet(60);
+    check_counters();
+    for (int round = 0; round < 2; round++) begin
+      fork
+        traffic(0, 8, 2000, 0);
+      join_none
+      wait_cycles(250);
+      if (round == 0)
+        write_register(ADDR_STREAM_SEL, 1);
+      finished = 0;
+      fork
+        begin
+          lite_read(round == 0 ? ADDR_STREAM_STATE : ADDR_ERR_GUARD, data, response);
+          finished = 1;
+        end
+      join_none
+      wait (read_address_done == 1);
+      core_reset_pulse();
+      wait (finished == 1);
+      if (response != int'(SLVERR) || data !== 32'h0)
+        fail($sformatf("read in flight at a core reset answered %0d with %08h, expected SLVERR with 0", response, data));
+      wait (traffic_running == 0);
+      after_reset();
+      check_counters();
+      setup_random(0, 8);
+    end
+
+    // A W1C write to CORE_RESET cut by a core reset leaves the bit set
+    write_register(ADDR_STATUS, 32'h1);
+    finished = 0;
+    fork
+      begin
+        lite_write(ADDR_STATUS, 32'h1, 4'hF, response);
+        finished = 1;
+      end
+    join_none
+    wait (write_address_done == 1 && write_data_done == 1);
+    core_reset_pulse();
+    wait (finished == 1);
+    if (response == int'(OKAY))
+      apply_write(ADDR_STATUS, 32'h1, 4'hF);
+    after_reset();
+    check_register(ADDR_STATUS, "(W1C write meeting a core reset)");
+    write_register(ADDR_STATUS, 32'h1);
+
+    // Reset in the middle of a sector at the egress
+    setup_random(0, 8);
+    fork
+      traffic(0, 8, 2000, 0);
+    join_none
+    wait (beat_index == 7 && m_axis_tvalid === 1'b1);
+    core_reset_pulse();
+    wait (traffic_running == 0);
+    after_reset();
+    check_register(ADDR_STATUS, "(after a reset in mid-sector)");
+    write_register(ADDR_STATUS, 32'h1);
+    for (int s = 0; s < 8; s++)
+      check_stream(s);
+
+    // Traffic after the resets
+    setup_random(0, 8);
+    for (int i = 0; i < 40; i++)
+      send($urandom_range(7), random_length(1500));
+  endtask
+
+  // RUN: LITE RESET
+  task automatic run_reset_lite();
+    int response;
+    logic [31:0] data;
+    longint ingress_before;
+    longint egress_before;
+    logic [31:0] lba [6];
+    logic [15:0] tag [6];
+    int taken;
+    int base;
+
+    core_reset_pulse();
+    after_reset();
+    setup_random(0, 8);
+    write_register(ADDR_SETUP_LBA, 32'h89AB_CDEF);
+    write_register(ADDR_SETUP_APPTAG, 32'h0000_4321);
+    write_register(ADDR_STREAM_SEL, 5);
+    check_register(ADDR_STATUS, "(CORE_RESET set before the lite reset)");
+    fork
+      traffic(0, 8, 1500, 0);
+    join_none
+    wait_cycles(300);
+
+    // Lite reset in mid-traffic
+    ingress_before = ingress_beats;
+    egress_before = egress_beats;
+    lite_reset_pulse();
+    lite_read(ADDR_SETUP_LBA, data, response);
+    if (response != OKAY || data !== 32'h0)
+      fail($sformatf("first read after a lite reset: response %0d SETUP_LBA %08h, expected OKAY and 0", response, data));
+    if (ingress_beats == ingress_before || egress_beats == egress_before)
+      fail("the data path stopped during a lite reset");
+    check_register(ADDR_SETUP_APPTAG, "(after a lite reset)");
+    check_register(ADDR_STREAM_SEL, "(after a lite reset)");
+    check_register(ADDR_STATUS, "(after a lite reset)");
+
+    // Lite reset during a command hand-off
+    taken = 0;
+    base = num_streams - 8;
+    for (int k = 0; k < 6; k++) begin
+      lba[k] = $urandom;
+      tag[k] = 16'($urandom);
+      write_register(ADDR_SETUP_LBA, lba[k]);
+      write_register(ADDR_SETUP_APPTAG, {16'h0, tag[k]});
+      response = ABORTED;
+      fork
+        lite_write(ADDR_CMD, (32'(base + k) << 8) | OP_SETUP, 4'hF, response);
+      join_none
+      wait (write_address_done == 1 && write_data_done == 1);
+      repeat (k) lite_tick();
+      lite_reset_pulse();
+      lite_tick();
+      wait_command_taken();
+      write_register(ADDR_STREAM_SEL, base + k);
+      read_register(ADDR_STREAM_STATE, data);
+      if (data[0]) begin
+        model.command(OP_SETUP, base + k, lba[k], tag[k]);
+        taken++;
+      end else if (response == int'(OKAY))
+        fail($sformatf("SETUP of stream %0d answered OKAY before a lite reset but not taken", base + k));
+      if (data !== model.stream_state(base + k))
+        fail($sformatf("STREAM_STATE of stream %0d after a lite reset in a hand-off: %08h", base + k, data));
+    end
+    $display("%0d of 6 commands cut by a lite reset were taken", taken);
+
+    // Address accepted alone, then a lite reset
+    fork
+      lite_write_split(ADDR_CMD, (32'(base + 6) << 8) | OP_SETUP, 4'hF, 0, 40, response);
+    join_none
+    wait (write_address_done == 1);
+    lite_tick();
+    lite_reset_pulse();
+    lite_tick();
+    check_stream(base + 6);
+
+    // Lite reset with a read of a core register in flight
+    fork
+      lite_read(ADDR_ERR_DESC, data, response);
+    join_none
+    wait (read_address_done == 1);
+    lite_reset_pulse();
+    lite_tick();
+    check_register(ADDR_ID, "(after a lite reset cut a read)");
+
+    stop_traffic();
+    wait_quiet(60);
+    check_counters();
+    for (int k = 0; k < 6; k++) begin
+      send(base + k, 500);
+      command(OP_FLUSH, base + k);
+    end
+    for (int i = 0; i < 30; i++)
+      send($urandom_range(7), random_length(1500));
+  endtask
+
+  // RUN: BOTH RESETS
+  task automatic run_reset_both();
+    int response;
+    logic [31:0] data;
+
+    for (int k = 0; k < 16; k++) begin
+      setup_random(0, 3);
+      fork
+        traffic(0, 3, 600, 10);
+      join_none
+      wait_cycles($urandom_range(60, 10));
+      write_register(ADDR_SETUP_LBA, $urandom);
+      fork
+        lite_write(ADDR_CMD, (32'(num_streams - 1) << 8) | OP_SETUP, 4'hF, response);
+      join_none
+      wait (write_address_done == 1 && write_data_done == 1);
+      repeat (k) clk_tick();
+
+      // Both pins fall together, so one reset is first sampled up to a clk cycle
+      // before the other, depending on the lite_clk phase of this edge.
+      ingress_abort = 1;
+      model.reset_core();
+      fork
+        begin
+          rst_n = 1'b0;
+          repeat (CORE_RESET_CYCLES) clk_tick();
+          rst_n = 1'b1;
+        end
+        lite_reset_pulse();
+      join
+      core_reset_flag = 1;
+      lite_read(ADDR_STATUS, data, response);
+      if (response != int'(OKAY))
+        fail($sformatf("first read after both resets answered %0d", response));
+      else if (data !== 32'h1)
+        fail($sformatf("STATUS after both resets (offset %0d): %08h, expected 1", k, data));
+      wait (traffic_running == 0);
+      after_reset();
+      check_register(ADDR_SETUP_LBA, "(after both resets)");
+      check_register(ADDR_SETUP_APPTAG, "(after both resets)");
+      check_register(ADDR_STREAM_SEL, "(after both resets)");
+      check_register(ADDR_STREAM_STATE, "(stream 0 after both resets)");
+      check_stream(num_streams - 1);
+      check_counters();
+      write_register(ADDR_STATUS, 32'h1);
+    end
+
+    setup_random(0, 8);
+    for (int i = 0; i < 50; i++) begin
+      if (i % 10 == 9)
+        command(OP_FLUSH, $urandom_range(7));
+      else
+        send($urandom_range(7), random_length(2000));
+    end
+  endtask
+
+  // RUN: RANDOM
+  task automatic run_random();
+    int choice;
+    int stream;
+    int length;
+
+    setup_random(0, 12);
+    for (int step = 0; step < 300; step++) begin
+      choice = $urandom_range(99);
+      stream = $urandom_range(11);
+      if (choice < 66)
+        send(stream, random_length(2500), 10 * $urandom_range(2));
+      else if (choice < 69)
+        send_block(make_block(stream, random_length(1500), -1, 1));
+      else if (choice < 72) begin
+        length = random_length(1500);
+        send_block(make_block(stream, length, $urandom_range(length + 64), 1'($urandom_range(1))));
+      end else if (choice < 74)
+        send_block(make_block($urandom_range(63), random_length(500), -1, 0, 0, 13'($urandom_range(1) * $urandom_range(8191))));
+      else if (choice < 75)
+        send_block(make_block(stream, 32 * $urandom_range(6, 1), -1, 0, 1));
+      else if (choice < 82)
+        command(OP_FLUSH, stream);
+      else if (choice < 86)
+        setup_stream(stream, $urandom, 16'($urandom));
+      else if (choice < 88)
+        command(OP_DISABLE, stream);
+      else if (choice < 91) begin
+        command(OP_FLUSH, stream);
+        command(OP_FLUSH, $urandom_range(11));
+        command(OP_FLUSH, $urandom_range(11));
+      end else if (choice < 93) begin
+        wait_quiet(60);
+        check_counters();
+        if ($urandom_range(1) == 1)
+          write_register(ADDR_ERR_GUARD + 12'(4 * $urandom_range(2)), 32'h0);
+      end else if (choice < 95) begin
+        wait_quiet(40);
+        check_stream(stream);
+      end else
+        send(stream, $urandom_range(64, 1));
+    end
+  endtask
+
+  initial begin
+    int seed;
+    logic [31:0] id;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    seed = 1;
+    if ($value$plusargs("seed=%d", seed))
+      $display("seed %0d", seed);
+    void'($urandom(seed));
+
+    if (cbp_model::check_value() !== 16'hD0DB)
+      fail($sformatf("CRC-16/T10-DIF of \"123456789\" is %04h, expected D0DB", cbp_model::check_value()));
+
+    power_up();
+    read_register(ADDR_ID, id);
+    num_streams = int'(id[7:0]);
+    if (id[31:8] !== {ID_CODE, 8'h00} || !(num_streams inside {32, 48, 64})) begin
+      fail($sformatf("ID reads %08h, expected CB0100 and a legal stream count", id));
+      num_streams = 64;
+    end
+    $display("%0d streams", num_streams);
+    model = new(num_streams);
+    check_register(ADDR_STATUS, "(status after power-up)");
+    write_register(ADDR_STATUS, 32'h1);
+    check_register(ADDR_STATUS, "(status after clearing CORE_RESET)");
+
+    case (test_name)
+      "workload": run_workload();
+      "small_blocks": run_small_blocks();
+      "backpressure": run_backpressure();
+      "latency": run_latency();
+      "one_stream": run_one_stream();
+      "flush": run_flush();
+      "errors": run_errors();
+      "reset_core": run_reset_core();
+      "reset_lite": run_reset_lite();
+      "reset_both": run_reset_both();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
