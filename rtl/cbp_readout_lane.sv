@@ -620,13 +620,42 @@ module cbp_readout_lane #(
   logic       waiting_open;          // entry 1 is open while entry 0 is read
   logic       stay;
 
+  assign waiting_open = entry_open == 2'b11;
+
+  // Each step's candidate already holds the choice between moving on and
+  // taking up a fresh sector, so the advance selects only once.
+  logic [4:0] stay_at;
+  logic [5:0] fresh_stream;
+  logic       fresh_parity;
+  logic [7:0] fresh_address;
+  logic [3:0] fresh_rows;
+  logic [3:0] fresh_hold_row;
+  logic [3:0] fresh_in_sector;
+  logic [3:0] fresh_above_hold;
+  logic [5:0] stream_next_view;
+  logic       parity_next_view;
+  logic [3:0] row_next_view;
+  logic [2:0] ahead_next_view;
+
   always_comb begin
+    fresh_stream = waiting_open ? sector_stream[1] : push_stream;
+    fresh_parity = waiting_open ? sector_parity[1] : push_parity;
+    fresh_address = waiting_open ? sector_base[1] : push_base;
+    fresh_rows = waiting_open ? sector_rows[1] : push_rows;
+    fresh_hold_row = waiting_open ? sector_hold_row[1] : push_hold_row;
+    for (int offset = 0; offset < 4; offset++) begin
+      fresh_in_sector[offset] = 4'(offset) < fresh_rows;
+      fresh_above_hold[offset] = fresh_hold_row <= 4'(offset);
+    end
+
     for (int step = 0; step < 5; step++) begin
       for (int offset = 0; offset < 4; offset++) begin
         step_space[step][offset] = 4'(read_sequence + 4'(step) + 4'(offset) - out_sequence) < 4'(DEPTH);
       end
+      stay_at[step] = reading & (4'(step) < view_rows_left);
     end
-    stay = 1'b0;
+
+    stay = |(advance_hot & stay_at);
     moved_space = '0;
     moved_bank = '0;
     moved_address = '0;
@@ -635,9 +664,20 @@ module cbp_readout_lane #(
     moved_in_sector = '0;
     moved_above_hold = '0;
     moved_row_hot = '0;
+    stream_next_view = '0;
+    parity_next_view = '0;
+    row_next_view = '0;
+    ahead_next_view = '0;
     for (int step = 0; step < 5; step++) begin
       logic [BANKS-1:0] bank_hot;
       logic [2:0]       step_up;
+      logic [BANKS-1:0] bank_pick;
+      logic [7:0]       address_pick;
+      logic [3:0]       rows_pick;
+      logic [4:0]       gap_pick;
+      logic [3:0]       in_sector_pick;
+      logic [3:0]       above_hold_pick;
+      logic [15:0]      row_hot_pick;
       step_up = '0;
       for (int bank = 0; bank < BANKS; bank++) begin
         bank_hot[(bank + step) % BANKS] = view_first_bank[bank];
@@ -645,19 +685,37 @@ module cbp_readout_lane #(
           step_up = step_up | 3'((bank + step) / BANKS);
         end
       end
-      stay = stay | (advance_hot[step] & (4'(step) < view_rows_left));
-      moved_space = moved_space | ({4{advance_hot[step]}} & step_space[step]);
-      moved_bank = moved_bank | ({BANKS{advance_hot[step]}} & bank_hot);
-      moved_address = moved_address | ({8{advance_hot[step]}} & (view_first_address + 8'(step_up)));
-      moved_rows_left = moved_rows_left | ({4{advance_hot[step]}} & (view_rows_left - 4'(step)));
-      moved_hold_gap = moved_hold_gap | ({5{advance_hot[step]}} & (view_hold_gap - 5'(step)));
       for (int offset = 0; offset < 4; offset++) begin
-        moved_in_sector[offset] = moved_in_sector[offset] | (advance_hot[step] & (5'(offset + step) < 5'(view_rows_left)));
-        moved_above_hold[offset] = moved_above_hold[offset] | (advance_hot[step] & ($signed(view_hold_gap) <= $signed(5'(offset + step))));
+        in_sector_pick[offset] = 5'(offset + step) < 5'(view_rows_left);
+        above_hold_pick[offset] = $signed(view_hold_gap) <= $signed(5'(offset + step));
       end
-      moved_row_hot = moved_row_hot | ({16{advance_hot[step]}} & (view_row_hot << step));
+      bank_pick = bank_hot;
+      address_pick = view_first_address + 8'(step_up);
+      rows_pick = view_rows_left - 4'(step);
+      gap_pick = view_hold_gap - 5'(step);
+      row_hot_pick = view_row_hot << step;
+      if (!stay_at[step]) begin
+        bank_pick = BANKS'(1);
+        address_pick = fresh_address;
+        rows_pick = fresh_rows;
+        gap_pick = 5'(fresh_hold_row);
+        in_sector_pick = fresh_in_sector;
+        above_hold_pick = fresh_above_hold;
+        row_hot_pick = 16'd1;
+      end
+      moved_space = moved_space | ({4{advance_hot[step]}} & step_space[step]);
+      moved_bank = moved_bank | ({BANKS{advance_hot[step]}} & bank_pick);
+      moved_address = moved_address | ({8{advance_hot[step]}} & address_pick);
+      moved_rows_left = moved_rows_left | ({4{advance_hot[step]}} & rows_pick);
+      moved_hold_gap = moved_hold_gap | ({5{advance_hot[step]}} & gap_pick);
+      moved_in_sector = moved_in_sector | ({4{advance_hot[step]}} & in_sector_pick);
+      moved_above_hold = moved_above_hold | ({4{advance_hot[step]}} & above_hold_pick);
+      moved_row_hot = moved_row_hot | ({16{advance_hot[step]}} & row_hot_pick);
+      stream_next_view = stream_next_view | ({6{advance_hot[step]}} & (stay_at[step] ? view_stream : fresh_stream));
+      parity_next_view = parity_next_view | (advance_hot[step] & (stay_at[step] ? view_parity : fresh_parity));
+      row_next_view = row_next_view | ({4{advance_hot[step] & stay_at[step]}} & (view_row + 4'(step)));
+      ahead_next_view = ahead_next_view | ({3{advance_hot[step] & stay_at[step]}} & 3'(taken >> (step + 1)));
     end
-    stay = stay & reading;
 
     // Only the sector being read changes its open state, and it stays open
     // exactly when the view stays with it.
@@ -670,7 +728,6 @@ module cbp_readout_lane #(
     for (int entry = 0; entry < 2; entry++) begin
       open_next[entry] = open_kept[entry] | (push & (push_entry == 1'(entry)) & (push_rows != 4'd0));
     end
-    waiting_open = entry_open == 2'b11;
   end
 
   always_ff @(posedge clk) begin
@@ -715,31 +772,17 @@ module cbp_readout_lane #(
 
   always_ff @(posedge clk) begin
     view_space <= moved_space;
-    if (stay) begin
-      view_row <= read_next;
-      view_row_hot <= moved_row_hot;
-      view_ahead <= ahead_next;
-      view_first_bank <= moved_bank;
-      view_first_address <= moved_address;
-      view_rows_left <= moved_rows_left;
-      view_hold_gap <= moved_hold_gap;
-      view_in_sector <= moved_in_sector;
-      view_above_hold <= moved_above_hold;
-    end else begin
-      view_stream <= waiting_open ? sector_stream[1] : push_stream;
-      view_parity <= waiting_open ? sector_parity[1] : push_parity;
-      view_row <= '0;
-      view_row_hot <= 16'd1;
-      view_ahead <= '0;
-      view_first_bank <= BANKS'(1);
-      view_first_address <= waiting_open ? sector_base[1] : push_base;
-      view_rows_left <= waiting_open ? sector_rows[1] : push_rows;
-      view_hold_gap <= 5'(waiting_open ? sector_hold_row[1] : push_hold_row);
-      for (int offset = 0; offset < 4; offset++) begin
-        view_in_sector[offset] <= 4'(offset) < (waiting_open ? sector_rows[1] : push_rows);
-        view_above_hold[offset] <= (waiting_open ? sector_hold_row[1] : push_hold_row) <= 4'(offset);
-      end
-    end
+    view_stream <= stream_next_view;
+    view_parity <= parity_next_view;
+    view_row <= row_next_view;
+    view_row_hot <= moved_row_hot;
+    view_ahead <= ahead_next_view;
+    view_first_bank <= moved_bank;
+    view_first_address <= moved_address;
+    view_rows_left <= moved_rows_left;
+    view_hold_gap <= moved_hold_gap;
+    view_in_sector <= moved_in_sector;
+    view_above_hold <= moved_above_hold;
   end
 
   // INVARIANTS

@@ -532,6 +532,35 @@ module cbp_scheduler #(
   // so a completing beat is still decoded within the latency budget.
   assign pace_roomy = (tready & offer_valid) ? ~(offer_last ? close_risk : maybe_next) : ~port_maybe;
 
+  // Both sides of the late classification are made from flops, so the
+  // classification selects only once.
+  logic               descriptor_body;
+  logic signed [7:0]  descriptor_distance;
+  logic signed [14:0] descriptor_headroom_next;
+  logic signed [7:0]  descriptor_to_last;
+  logic signed [7:0]  kept_distance;
+  logic signed [14:0] kept_headroom;
+  logic signed [7:0]  kept_to_last;
+
+  always_comb begin
+    descriptor_body = pushed & ~pushed_last;
+    descriptor_distance = descriptor_body ? 8'd1 - 8'(descriptor_plan.first_complete) : -8'(descriptor_plan.first_complete);
+    descriptor_headroom_next = descriptor_body ? descriptor_headroom - 15'sd32 : descriptor_headroom;
+    descriptor_to_last = descriptor_body ? 8'(descriptor_plan.last) - 8'd1 : 8'(descriptor_plan.last);
+    kept_distance = port_distance;
+    kept_headroom = port_headroom;
+    kept_to_last = port_to_last;
+    if (pushed ? pushed_last : (port_mode == MODE_FIRST)) begin
+      kept_distance = -8'(port_plan.first_complete);
+      kept_headroom = port_first_headroom;
+      kept_to_last = 8'(port_plan.last);
+    end else if (pushed) begin
+      kept_distance = port_distance + 8'sd1;
+      kept_headroom = port_headroom - 15'sd32;
+      kept_to_last = port_to_last - 8'sd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       port_mode <= MODE_FIRST;
@@ -546,17 +575,13 @@ module cbp_scheduler #(
       port_mode <= mode_now;
       port_index <= index_now;
       if (classified | first_known_now) begin
-        port_distance <= (mode_now == MODE_FIRST) ? -8'(descriptor_plan.first_complete) : 8'd1 - 8'(descriptor_plan.first_complete);
-        port_headroom <= (mode_now == MODE_FIRST) ? descriptor_headroom : descriptor_headroom - 15'sd32;
-        port_to_last <= (mode_now == MODE_FIRST) ? 8'(descriptor_plan.last) : 8'(descriptor_plan.last) - 8'd1;
-      end else if (mode_now == MODE_FIRST) begin
-        port_distance <= -8'(port_plan.first_complete);
-        port_headroom <= port_first_headroom;
-        port_to_last <= 8'(port_plan.last);
-      end else if (pushed) begin
-        port_distance <= port_distance + 8'sd1;
-        port_headroom <= port_headroom - 15'sd32;
-        port_to_last <= port_to_last - 8'sd1;
+        port_distance <= descriptor_distance;
+        port_headroom <= descriptor_headroom_next;
+        port_to_last <= descriptor_to_last;
+      end else begin
+        port_distance <= kept_distance;
+        port_headroom <= kept_headroom;
+        port_to_last <= kept_to_last;
       end
       port_plan <= plan_now;
       port_first_known <= first_known_now;
