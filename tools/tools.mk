@@ -18,6 +18,12 @@ pnr_run = $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit -log $(2) $(
 # $(1) cell models, $(2) sources, $(3) top, $(4) plusargs
 sim_run = $(SIM_TOOL) sim --threads $(THREADS) --top $(3) $(addprefix -v ,$(1)) $(2) $(4)
 
+# NETLIST SIMULATION
+# $(1) top, $(2) cell and macro models, $(3) sources, $(4) plusargs
+# Cells run without their delays, in four states from X.
+netlist_sim_run = $(SIM_TOOL) sim --threads $(THREADS) --timescale 1ns/1ps -nospecify --top $(1) \
+  $(addprefix -v ,$(2)) $(3) $(4)
+
 # EQUIVALENCE
 # $(1) work folder, $(2) netlist, $(3) synthesis folder with its word-level reference and hints
 equiv_run = EQUIV_LIBS="$(LIBS_SS)" EQUIV_THREADS=$(THREADS) tools/equiv $(1) $(2) $(3)
