@@ -38,9 +38,10 @@ RTL := $(shell scripts/design_files $(DESIGN_JSON) rtl)
 MODELS := $(wildcard rtl/models/*.sv)
 BENCH := $(shell scripts/design_files $(DESIGN_JSON) bench)
 FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 
-.PHONY: all sim bench bench-ci synth check-cells floorplan place cts route final equiv early check-floorplan check-floorplan-case ci signoff \
-  validate clean FORCE
+.PHONY: all sim bench bench-ci synth check-cells floorplan place cts route final image clock-report equiv early check-floorplan \
+  check-floorplan-case ci signoff validate clean FORCE
 all: place
 
 # SIMULATION
@@ -76,24 +77,22 @@ check-cells: $(SYNTH)/$(DESIGN).v
 	scripts/cell_report --check $<
 
 # LAYOUT
-# The layout is built against the functional constraints with scan_en left free, so the shift paths
-# get their hold repair too. The sign-off modes hold scan_en by case analysis.
-$(FLOW)/flow.sdc: $(FUNC_SDC)
-	mkdir -p $(FLOW)
-	grep -v '^set_case_analysis .* scan_en' $< > $@
+# Placement and repair time the functional mode, in which scan_en is held low. From the clock
+# tree on, the stages time the shift mode beside it, so that the scan paths get their hold repair.
+FLOW_ENV = DESIGN=$(DESIGN) NETLIST=$(SYNTH)/$(DESIGN).v SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) BUILD=$(FLOW)
+FLOW_FILES := $(FLOW_DIR)/config.tcl $(FUNC_SDC) $(SHIFT_SDC)
+TIMED_FILES := $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/timing_summary.tcl
 
-FLOW_ENV = DESIGN=$(DESIGN) NETLIST=$(SYNTH)/$(DESIGN).v SDC=$(FLOW)/flow.sdc BUILD=$(FLOW)
-
-# $(1) stage, $(2) script, $(3) stage read, $(4) more settings
+# $(1) stage, $(2) script, $(3) stage read, $(4) other files the script reads, $(5) more settings
 # The stamp waits for the stage before it, so it hashes that stage's new database.
 define flow_stage
-$(STAMPS)/$(1): FORCE $(if $(3),$(FLOW)/$(3).odb,$(SYNTH)/$(DESIGN).v $(FLOW)/flow.sdc)
-	@scripts/stamp $$@ $(FLOW_DIR)/$(2).tcl $(FLOW_DIR)/config.tcl $$(filter-out FORCE,$$^)
+$(STAMPS)/$(1): FORCE $(if $(3),$(FLOW)/$(3).odb,$(SYNTH)/$(DESIGN).v)
+	@scripts/stamp $$@ $(FLOW_DIR)/$(2).tcl $(FLOW_FILES) $(4) $$(filter-out FORCE,$$^)
 
 $(FLOW)/$(1).odb: $(STAMPS)/$(1)
 	mkdir -p $(FLOW)/logs
 	rm -f $(FLOW)/$(1).odb $(FLOW)/$(1).def
-	$(FLOW_ENV) IN_DB=$(if $(3),$(FLOW)/$(3).odb) OUT_DB=$(FLOW)/$(1).odb OUT_DEF=$(FLOW)/$(1).def $(4) \
+	$(FLOW_ENV) IN_DB=$(if $(3),$(FLOW)/$(3).odb) OUT_DB=$(FLOW)/$(1).odb OUT_DEF=$(FLOW)/$(1).def $(5) \
 	  $$(call pnr_run,$(FLOW_DIR)/$(2).tcl,$(FLOW)/logs/$(1).log)
 endef
 
@@ -110,19 +109,44 @@ PLACED := $(if $(wildcard $(FLOW_DIR)/scan_stitch.tcl),3_scan_stitch,3_place)
 # The timing repair on the routed design runs once its script exists.
 ROUTED := $(if $(wildcard $(FLOW_DIR)/eco.tcl),5_eco,5_route)
 
-$(eval $(call flow_stage,4_cts,cts,$(PLACED)))
-$(eval $(call flow_stage,5_route,route,4_cts))
-$(eval $(call flow_stage,5_eco,eco,5_route))
-$(eval $(call flow_stage,6_final,finish,$(ROUTED),OUT_GDS=$(FLOW)/6_final.gds))
+$(eval $(call flow_stage,4_cts,cts,$(PLACED),$(TIMED_FILES)))
+$(eval $(call flow_stage,5_route,route,4_cts,$(TIMED_FILES)))
+$(eval $(call flow_stage,5_eco,eco,5_route,$(TIMED_FILES)))
+$(eval $(call flow_stage,6_final,finish,$(ROUTED),$(FLOW_DIR)/stream_gds.py,OUT_GDS=$(FLOW)/6_final.gds))
+
+# Station locations, layers and slack on the final wires.
+$(FLOW)/bus_plan.txt: $(FLOW)/6_final.odb $(FLOW_DIR)/bus_plan.tcl $(FLOW_DIR)/config.tcl
+	$(FLOW_ENV) IN_DB=$< $(call pnr_run,$(FLOW_DIR)/bus_plan.tcl,$(FLOW)/logs/bus_plan.log)
 
 floorplan: $(FLOW)/1_floorplan.odb
 place: $(FLOW)/$(PLACED).odb
 cts: $(FLOW)/4_cts.odb
 route: $(FLOW)/$(ROUTED).odb
-final: $(FLOW)/6_final.odb
+final: $(FLOW)/6_final.odb $(FLOW)/bus_plan.txt
 
 $(FLOW)/$(PLACED).v: $(FLOW)/$(PLACED).odb
 	IN_DB=$< OUT_VERILOG=$@ $(call pnr_run,scripts/write_netlist.tcl,$(FLOW)/logs/$(PLACED)_netlist.log)
+
+# PICTURES
+# OpenROAD cannot read the router's database, so the pictures are drawn from the DEF.
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_DIR)/image.tcl
+
+$(FLOW)/place.png: $(FLOW)/$(PLACED).odb $(FLOW_DIR)/image.tcl
+	IN_DEF=$(FLOW)/$(PLACED).def IMAGE=$@ $(IMAGE_RUN) > $(FLOW)/logs/place_image.log 2>&1 \
+	  || { tail -20 $(FLOW)/logs/place_image.log; false; }
+
+$(FLOW)/final.png: $(FLOW)/6_final.odb $(FLOW_DIR)/image.tcl
+	IN_DEF=$(FLOW)/6_final.def IMAGE=$@ $(IMAGE_RUN) > $(FLOW)/logs/final_image.log 2>&1 \
+	  || { tail -20 $(FLOW)/logs/final_image.log; false; }
+
+image: $(FLOW)/place.png $(FLOW)/final.png
+
+# CLOCK TREES
+clock-report: $(FLOW)/6_final.odb
+	DEF=$(FLOW)/6_final.def REPORT_DIR=$(FLOW)/clock_report \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl > $(FLOW)/logs/clock_report.log 2>&1 \
+	  || { tail -30 $(FLOW)/logs/clock_report.log; false; }
+	cat $(FLOW)/clock_report/clock_report.txt
 
 # CHECKS
 equiv: $(FLOW)/$(PLACED).v
@@ -171,3 +195,86 @@ clean:
 	rm -rf $(BUILD)/stamps $(SYNTH) $(FLOW) $(BUILD)/equiv $(BUILD)/sim
 
 FORCE:
+
+# NETLIST CHECKS
+# The checks read the final layout and its chain list where the flow leaves them, and never ask
+# make to rebuild them, so that a check cannot start the flow. FINAL_DB and SCAN_CHAINS may name
+# another layout.
+CHECK_DIR := $(BUILD)/own
+FINAL_DB ?= $(FLOW)/6_final.odb
+SCAN_CHAINS ?= $(FLOW)/scan_chains.txt
+FINAL_NETLIST := $(CHECK_DIR)/final/$(DESIGN).v
+CELL_MODELS := $(CHECK_DIR)/cells/asap7_cells.v
+NETLIST_MODELS := $(CELL_MODELS) tb/cells/ICGx1_ASAP7_75t_L.sv $(MODELS)
+
+# The testbench's runs without egress backpressure, with spaces as commas.
+LATENCY_RUNS ?= $(shell python3 -c 'import json; \
+  print(" ".join(run.replace(" ", ",") for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] \
+  if "backpressure" not in run))')
+
+.PHONY: final-netlist check-scan check-scan-case check-xprop check-xprop-case gate-latency gate-latency-case
+
+$(CHECK_DIR)/stamps/final_netlist: FORCE
+	@scripts/stamp $@ $(FINAL_DB) scripts/write_netlist.tcl
+
+$(FINAL_NETLIST): $(CHECK_DIR)/stamps/final_netlist
+	mkdir -p $(@D)
+	IN_DB=$(FINAL_DB) OUT_VERILOG=$@ $(call pnr_run,scripts/write_netlist.tcl,$(@D)/write_netlist.log)
+
+final-netlist: $(FINAL_NETLIST)
+
+# The kit ships RVT models only. The clock gate that the RTL instantiates keeps its own model.
+$(CELL_MODELS): scripts/netlist_cells
+	mkdir -p $(@D)
+	scripts/netlist_cells --suffix L --suffix SL --skip ICGx1_ASAP7_75t_L \
+	  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v > $@
+
+# $(1) netlist, $(2) chain list, $(3) work folder
+scan_shift = mkdir -p $(3) && scripts/scan_bench $(1) $(2) --models $(CELL_MODELS) --out $(3)/scan_shift_tb.sv \
+  && { status=0; $(call netlist_sim_run,scan_shift_tb,$(NETLIST_MODELS),$(1) $(3)/scan_shift_tb.sv,) \
+  > $(3)/shift.log 2>&1 || status=$$?; grep -E '^(chain|FAIL|SCAN)' $(3)/shift.log; \
+  [ $$status -eq 0 ] && grep -qx 'SCAN PASS' $(3)/shift.log; }
+
+check-scan: $(FINAL_NETLIST) $(CELL_MODELS)
+	$(call scan_shift,$(FINAL_NETLIST),$(SCAN_CHAINS),$(CHECK_DIR)/scan)
+
+# A chain that skips a flop, one with an inverter in it and one behind a clock gate whose test
+# enable is tied low must fail, and the good chain must pass.
+check-scan-case: $(CELL_MODELS)
+	if $(call scan_shift,tests/cases/scan_bad/netlist.v,tests/cases/scan_bad/scan_chains.txt,$(CHECK_DIR)/scan_case); \
+	then echo "the bad chains passed"; false; fi
+	diff <(grep '^FAIL ' $(CHECK_DIR)/scan_case/shift.log) tests/cases/scan_bad/expected.txt
+
+# $(1) netlist, $(2) work folder
+xprop_check = mkdir -p $(2) && { status=0; $(call netlist_sim_run,xprop_tb,$(NETLIST_MODELS),$(1) scripts/xprop_tb.sv,) \
+  > $(2)/xprop.log 2>&1 || status=$$?; cat $(2)/xprop.log; [ $$status -eq 0 ] && grep -qx 'XPROP PASS' $(2)/xprop.log; }
+
+check-xprop: $(FINAL_NETLIST) $(CELL_MODELS)
+	$(call xprop_check,$(FINAL_NETLIST),$(CHECK_DIR)/xprop)
+
+check-xprop-case: $(CELL_MODELS)
+	if $(call xprop_check,tests/cases/xprop_bad/netlist.v,$(CHECK_DIR)/xprop_case); \
+	then echo "the bad netlist passed"; false; fi
+	diff <(grep '^FAIL ' $(CHECK_DIR)/xprop_case/xprop.log) tests/cases/xprop_bad/expected.txt
+
+comma := ,
+
+# $(1) netlist, $(2) work folder
+gate_bench = mkdir -p $(2) && sed 's/^module $(DESIGN) (/module $(DESIGN)_routed (/' $(1) > $(2)/$(DESIGN)_routed.v \
+  && for run in $(LATENCY_RUNS); do \
+    log=$(2)/$$(tr -d + <<< $${run//[=$(comma)]/_}).log; start=$$SECONDS; status=0; \
+    $(call netlist_sim_run,$(BENCH_TOP),$(NETLIST_MODELS),$(2)/$(DESIGN)_routed.v scripts/routed_top.sv $(BENCH),$${run//$(comma)/ }) \
+      > $$log 2>&1 || status=$$?; \
+    echo "exit $$status seconds $$((SECONDS - start))" >> $$log; \
+  done && scripts/bench_summary --figure guard_latency_cycles $(2)/test_*.log
+
+gate-latency: $(FINAL_NETLIST) $(CELL_MODELS)
+	rm -rf $(CHECK_DIR)/gate
+	$(call gate_bench,$(FINAL_NETLIST),$(CHECK_DIR)/gate)
+
+# The latency run alone, on a netlist whose ports are tied off.
+gate-latency-case: LATENCY_RUNS := +test=latency
+gate-latency-case: $(CELL_MODELS)
+	rm -rf $(CHECK_DIR)/gate_case
+	if $(call gate_bench,tests/cases/latency_bad/netlist.v,$(CHECK_DIR)/gate_case); \
+	then echo "the bad netlist passed"; false; fi

@@ -56,6 +56,7 @@ set store_channel 10.368              ;# pin channel between the two macros of a
 set store_bank_gap 2.592              ;# back-to-back gap between neighbouring banks
 set west_zone_min 30.0                ;# least width left west of the store field
 set context_gap 4.32                  ;# trailer macro to the context macros below it
+set context_stack_tracks 4            ;# M4 tracks between the two context macros
 set macro_halo 2.16                   ;# rows kept clear around every macro
 
 set trailer_pattern {*trailer*}
@@ -100,6 +101,7 @@ set scan_chain_count 16
 set place_density 0.62
 set routability_driven 1
 set wire_rc_layer_clock M5
+set port_buffer BUFx2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # CLOCK TREE, ROUTING AND FINISHING

@@ -1,15 +1,11 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] timing_summary.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 
 # LIBRARIES AND DESIGN
-define_corners ss ff
-foreach lib $liberty_files {
-  read_liberty -corner ss $lib
-}
-foreach lib $fast_liberty_files {
-  read_liberty -corner ff $lib
-}
+read_corners
 read_db $::env(IN_DB)
+set_mode func
 read_sdc $::env(SDC)
 set_dont_use $dont_use_cells
 
@@ -71,8 +67,8 @@ foreach buffer $chain {
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival, which the SDC reads off the tree.
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_functional_constraints
+add_shift_mode
 estimate_parasitics -placement
 report_clock_latency > $reports/cts_latency_before_repair.rpt
 timing_summary tree
@@ -88,10 +84,10 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_latency > $reports/cts_latency.rpt
 report_clock_skew > $reports/cts_skew.rpt
-foreach corner {ss ff} {
-  report_checks -path_delay max -corner $corner -group_path_count 10 \
-    -fields {slew capacitance fanout} > $reports/cts_setup_$corner.rpt
-  report_checks -path_delay min -corner $corner -group_path_count 10 > $reports/cts_hold_$corner.rpt
+foreach scene $timing_scenes {
+  report_checks -path_delay max -scenes $scene -group_path_count 10 \
+    -fields {slew capacitance fanout} > $reports/cts_setup_$scene.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 10 > $reports/cts_hold_$scene.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.rpt
 set summary [timing_summary cts]

@@ -1,18 +1,13 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] timing_summary.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 
 # LIBRARIES AND DESIGN
-define_corners ss ff
-foreach lib $liberty_files {
-  read_liberty -corner ss $lib
-}
-foreach lib $fast_liberty_files {
-  read_liberty -corner ff $lib
-}
+read_corners
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_functional_constraints
+add_shift_mode
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
 
@@ -27,19 +22,17 @@ foreach {layer share} $layer_adjustments {
 proc extracted_timing {stage spef} {
   extract_parasitics -ext_model_file $::rc_rules
   write_spef $spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
+  read_spef $spef
   return [timing_summary $stage]
 }
 
-# Worst setup and hold slack over both corners, in ps.
+# Worst setup and hold slack over every scene, in ps.
 proc worst_slacks {} {
   set worst {}
   foreach side {max min} {
     set slack inf
-    foreach corner {ss ff} {
-      foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] {
+    foreach scene $::timing_scenes {
+      foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
         set slack [expr {min($slack, [sta::time_sta_ui [$path slack]])}]
       }
     }

@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
 
 set row_height 0.27
 set x_grid 0.432                      ;# common step of the sites and the M5 tracks
-set pin_grid 0.048                    ;# M4 pitch, which the macro pins follow from the origin
+set pin_grid [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]  ;# macro pins follow it from the origin
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set height_step [expr {4 * $row_height}]  ;# twice this height is a whole number of x steps
 set core_height [expr {$height_step * round(sqrt($core_area / $core_aspect) / $height_step)}]
@@ -184,11 +184,16 @@ keep_channel_clear $channel_lx $core_ly $buffer_east_x [expr {$south_y + $buffer
 # open end of the central channel.
 # The lower halo edge is put in the middle of a row. Just beside a row boundary the
 # power grid leaves the rail there without a via up.
+# Stacked edge to edge, the wire to the upper macro's lowest pin breaks M4 spacing to
+# the lower macro's obstruction, which the router cannot clear, so the two stand a few
+# M4 tracks apart.
 set context_height [lindex [master_size [lindex $context_macros 0]] 1]
-set halo_edge [expr {$north_buffer_y - $context_gap - 2 * $context_height - $macro_halo - $core_ly}]
+set stack_gap [snap_up [expr {$context_stack_tracks * $pin_grid}] $pin_grid]
+set halo_edge [expr {$north_buffer_y - $context_gap - 2 * $context_height - $stack_gap - $macro_halo - $core_ly}]
 set halo_edge [expr {$row_height * (floor($halo_edge / $row_height - 0.5) + 0.5)}]
 set context_y [snap_down [expr {$core_ly + $halo_edge + $macro_halo}] $pin_grid]
-place_at [lindex $context_macros 0] $buffer_west_x [expr {$context_y + $context_height}] R0
+set context_upper_y [snap_up [expr {$context_y + $context_height + $stack_gap}] $pin_grid]
+place_at [lindex $context_macros 0] $buffer_west_x $context_upper_y R0
 place_at [lindex $context_macros 1] $buffer_west_x $context_y R0
 
 # STORE FIELD

@@ -26,6 +26,44 @@ if {$routability_driven} {
 }
 global_placement {*}$place_options
 
+# PORT BUFFERS
+# buffer_ports passes over inputs held by case analysis (scan_en), so those get a
+# buffer of their own. Unconnected ports (scan_in) are buffered when the chains are
+# stitched.
+buffer_ports -buffer_cell $port_buffer
+set block [ord::get_db_block]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[$bterm getIoType] ne "INPUT"} {
+    lappend unbuffered [$bterm getName]
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+    -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+  puts "Port buffer added on [$bterm getName]"
+}
+if {[llength $unbuffered] > 0} {
+  puts "Output ports left without a buffer: $unbuffered"
+}
+
 # REPAIR
 # scan_en drives every flop. Where the constraints hold it by case analysis,
 # repair_design leaves it unbuffered unless -case_ports is given.

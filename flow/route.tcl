@@ -1,18 +1,13 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] timing_summary.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 
 # LIBRARIES AND DESIGN
-define_corners ss ff
-foreach lib $liberty_files {
-  read_liberty -corner ss $lib
-}
-foreach lib $fast_liberty_files {
-  read_liberty -corner ff $lib
-}
+read_corners
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_functional_constraints
+add_shift_mode
 set_dont_use $dont_use_cells
 
 source $platform_dir/setRC.tcl
@@ -90,14 +85,12 @@ write_def $::env(OUT_DEF)
 set spef $reports/5_route.spef
 extract_parasitics -ext_model_file $rc_rules
 write_spef $spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $spef
-}
+read_spef $spef
 report_clock_skew > $reports/route_skew.rpt
-foreach corner {ss ff} {
-  report_checks -path_delay max -corner $corner -group_path_count 10 \
-    -fields {slew capacitance fanout} > $reports/route_setup_$corner.rpt
-  report_checks -path_delay min -corner $corner -group_path_count 10 > $reports/route_hold_$corner.rpt
+foreach scene $timing_scenes {
+  report_checks -path_delay max -scenes $scene -group_path_count 10 \
+    -fields {slew capacitance fanout} > $reports/route_setup_$scene.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 10 > $reports/route_hold_$scene.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_drv.rpt
 set summary [timing_summary route]

@@ -140,6 +140,21 @@ proc reaches_port {net} {
   return 0
 }
 
+# Scan ports get their buffers here, because they had no loads or drivers to buffer
+# in the placement stage. Each starts at its port and is legalized later.
+set buffer_master [[ord::get_db] findMaster $port_buffer]
+set core [$block getCoreArea]
+proc add_port_buffer {bterm name input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::buffer_master $name]
+  set x [expr {min(max([[$bterm getBBox] xCenter], [$::core xMin]), [$::core xMax])}]
+  set y [expr {min(max([[$bterm getBBox] yCenter], [$::core yMin]), [$::core yMax])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
 set tie [$block findInst scan_tie]
 set tie_net [$block findNet scan_tie_net]
 if {$tie_net ne "NULL"} {
@@ -160,6 +175,9 @@ foreach chain $chains {
     set in_net [odb::dbNet_create $block scan_in_$index]
     $in_port connect $in_net
   }
+  set buffered [odb::dbNet_create $block scan_in_${index}_buffered]
+  add_port_buffer $in_port scan_in_${index}_port_buffer $in_net $buffered
+  set in_net $buffered
 
   # A chain must not end on a flop that already drives an output port, such as the
   # egress skid, or scan_out would share that port's signal. The nearest flop without
@@ -187,14 +205,16 @@ foreach chain $chains {
     }
   }
 
-  # The RTL ties scan_out low. The port moves to the last flop, and the tie cell and
-  # port buffer that drove it go once they drive nothing else.
+  # The RTL ties scan_out low. The port moves to a new buffer after the last flop, and
+  # the tie cell and port buffer that drove it go once they drive nothing else.
   set old_net [$out_port getNet]
   if {$old_net ne "NULL"} {
     $out_port disconnect
     remove_dead_drivers $old_net
   }
-  $out_port connect $previous
+  set out_net [odb::dbNet_create $block scan_out_$index]
+  $out_port connect $out_net
+  add_port_buffer $out_port scan_out_${index}_port_buffer $previous $out_net
 
   set names {}
   foreach inst $chain {
@@ -221,40 +241,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_wns
 report_tns
-
-# BUS PLAN
-# Routing layers are the plan until the route stage. Slack is the worst setup slack of
-# the stage into the station's data inputs, which leaves out scan_en, and of the stage
-# out of its registers.
-proc worst_slack {direction objects} {
-  set paths [find_timing_paths -$direction $objects -path_delay max -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return "-"
-  }
-  return [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]]
-}
-
-set dbu [$block getDbUnitsPerMicron]
-set plan [open $::env(BUILD)/bus_plan.txt w]
-puts $plan "# station hierarchy registers x_um y_um x_min x_max y_min y_max layers slack_in_ps slack_out_ps"
-for {set index 0} {[set group [$block findGroup bus_station_$index]] ne "NULL"} {incr index} {
-  set registers [lmap inst [$group getInsts] {
-    expr {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
-  }]
-  regsub {\.[^.]*$} [string map {\\ {}} [[lindex $registers 0] getName]] {} hierarchy
-  set xs [lmap inst $registers {expr {double([lindex [$inst getLocation] 0]) / $dbu}}]
-  set ys [lmap inst $registers {expr {double([lindex [$inst getLocation] 1]) / $dbu}}]
-  set cells [get_cells [lmap inst $registers {$inst getName}]]
-  puts $plan [format "%s %s %d %.2f %.2f %.2f %.2f %.2f %.2f %s %s %s" [$group getName] $hierarchy \
-    [llength $registers] [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
-    [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] [join $bus_layers ,] \
-    [worst_slack to [get_pins -of_objects $cells -filter "name == D"]] [worst_slack from $cells]]
-}
-if {$index == 0} {
-  error "the database has no bus station regions"
-}
-close $plan
 
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)

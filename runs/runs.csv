@@ -1,6 +1,22 @@
-run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
-synth_first_rtl,1effd22 with the core RTL uncommitted,synthesis,-6496,,,,,21432.7,41762
-synth_words,15b9d20 with uncommitted RTL edits,synthesis,-158,,,,,20720.0,37590
-ci_place_first,15b9d20 with uncommitted RTL edits,global and detailed placement,-37.4,-119.5,-5.7,,,22314,38069
-synth_guard_rebuilt,15b9d20 with uncommitted RTL edits,synthesis,3,,,,,20707.9,37772
-place_canonical,15b9d20 with uncommitted RTL edits,global and detailed placement,0.0,0.0,-8.3,,,22364,37772
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,runtime_s
+synth_first_rtl,1effd22 with the core RTL uncommitted,synthesis,-6496,,,,,21432.7,41762,
+synth_words,15b9d20 with uncommitted RTL edits,synthesis,-158,,,,,20720.0,37590,
+ci_place_first,15b9d20 with uncommitted RTL edits,global and detailed placement,-37.4,-119.5,-5.7,,,22314,38069,
+synth_guard_rebuilt,15b9d20 with uncommitted RTL edits,synthesis,3,,,,,20707.9,37772,
+place_canonical,15b9d20 with uncommitted RTL edits,global and detailed placement,0.0,0.0,-8.3,,,22364,37772,
+place_scan_en_free,4cabc3a with uncommitted flow edits,global and detailed placement with scan_en left free,-39.8,,,,,,,
+layout_64_first,4cabc3a with uncommitted flow edits,synthesis,2,,,,,24379.9,43796,13
+layout_64_first,4cabc3a with uncommitted flow edits,placement and scan stitch at SS,0.0,0.0,12.6,,,26217,47951,14
+layout_64_first,4cabc3a with uncommitted flow edits,clock tree at SS,18.3,0.0,14.1,,,27269,59156,52
+layout_64_first,4cabc3a with uncommitted flow edits,clock tree at FF,190.8,0.0,9.6,,,27269,59156,
+layout_64_first,4cabc3a with uncommitted flow edits,route at SS (extracted),41.0,0.0,27.1,0,0,27469,61501,60
+layout_64_first,4cabc3a with uncommitted flow edits,route at FF (extracted),217.5,0.0,9.1,0,0,27469,61501,
+layout_64_first,4cabc3a with uncommitted flow edits,ECO and finish (worst of SS and FF),41.0,0.0,9.1,0,0,27469,61501,29
+place_scan_en_free,2163114 with uncommitted flow edits,global and detailed placement with scan_en left free,-13.8,-34.7,16.4,,,,,
+layout_64,2163114 with uncommitted flow edits,synthesis,1,,,,,24401.7,44210,10
+layout_64,2163114 with uncommitted flow edits,placement and scan stitch at SS,0.0,0.0,10.7,,,26273,48847,18
+layout_64,2163114 with uncommitted flow edits,clock tree at SS,1.7,0.0,22.2,,,27300,60016,46
+layout_64,2163114 with uncommitted flow edits,clock tree at FF,188.3,0.0,8.6,,,27300,60016,
+layout_64,2163114 with uncommitted flow edits,route at SS (extracted),39.3,0.0,20.7,0,0,27547,62513,52
+layout_64,2163114 with uncommitted flow edits,route at FF (extracted),214.2,0.0,7.3,0,0,27547,62513,
+layout_64,2163114 with uncommitted flow edits,ECO and finish (worst of SS and FF),39.3,0.0,7.3,0,0,27547,62513,25
