@@ -27,15 +27,6 @@ package cbp_model_pkg;
     bit flushed;
     int count_beat;          // beat of its block by which the sector is counted, or a COUNT_ code
     bit measured;            // count_beat is exactly the completing beat
-
-    function bit same(cbp_sector other);
-      if (other.pi !== pi)
-        return 0;
-      for (int i = 0; i < 16; i++)
-        if (other.beat[i] !== beat[i])
-          return 0;
-      return 1;
-    endfunction
   endclass
 
   class cbp_block_result;

@@ -9,6 +9,7 @@ module cbp_packer_tb;
   localparam int LITE_ANSWER_CYCLES = 8;     // lite_clk cycles from the last channel handshake
   localparam int CORE_RESET_CYCLES = 8;
   localparam int LITE_RESET_CYCLES = 4;
+  localparam int PIPELINE_CYCLES = 12;       // a sector counted this long before a release is ready
   localparam int MAX_ERRORS = 12;
   localparam int WAIT_LIMIT = 20000;
   localparam int ABORTED = -1;
@@ -171,7 +172,6 @@ module cbp_packer_tb;
   longint drain_until = -1;
   int drain_phase = 0;
   int releases_checked = 0;
-  localparam int PIPELINE_CYCLES = 12;       // beat 0 of a sector counted this long ago is ready
 
   // CORE RESET TRACKING ON CLK
   bit core_reset_sampled = 0;
@@ -191,10 +191,8 @@ module cbp_packer_tb;
   logic [11:0] accepted_awaddr;
   bit write_expect_slverr = 0;
   bit read_expect_slverr = 0;
-  bit b_stall = 0;
+  bit b_stall = 0;                   // response shown and not taken at the last edge
   bit r_stall = 0;
-  bit b_prev = 0;
-  bit r_prev = 0;
   logic [1:0] held_bresp;
   logic [1:0] held_rresp;
   logic [31:0] held_rdata;
@@ -591,8 +589,6 @@ module cbp_packer_tb;
       read_expect_slverr = 0;
       b_stall = 0;
       r_stall = 0;
-      b_prev = 0;
-      r_prev = 0;
       write_deadline = -1;
       read_deadline = -1;
       readies_deadline = -1;
@@ -661,7 +657,7 @@ module cbp_packer_tb;
         fail("s_axil_bvalid with no write accepted");
       if (b_stall && s_axil_bresp !== held_bresp)
         fail("s_axil_bresp changed while waiting for s_axil_bready");
-      if (!b_prev) begin
+      if (!b_stall) begin
         if (write_expect_slverr && s_axil_bresp !== SLVERR)
           fail($sformatf("write cut by a core reset answered %0d, expected SLVERR", s_axil_bresp));
         if (!write_expect_slverr && s_axil_bresp !== OKAY)
@@ -679,8 +675,7 @@ module cbp_packer_tb;
       if (bresp_zero && s_axil_bresp !== OKAY)
         fail("s_axil_bresp not 0 after a reset and before the next response");
     end
-    b_prev = (s_axil_bvalid === 1'b1) && !(s_axil_bready === 1'b1);
-    b_stall = b_prev;
+    b_stall = (s_axil_bvalid === 1'b1) && !(s_axil_bready === 1'b1);
     held_bresp = s_axil_bresp;
 
     // READ RESPONSE
@@ -690,7 +685,7 @@ module cbp_packer_tb;
         fail("s_axil_rvalid with no read accepted");
       if (r_stall && (s_axil_rresp !== held_rresp || s_axil_rdata !== held_rdata))
         fail("s_axil_rdata or s_axil_rresp changed while waiting for s_axil_rready");
-      if (!r_prev) begin
+      if (!r_stall) begin
         if (read_expect_slverr && (s_axil_rresp !== SLVERR || s_axil_rdata !== 32'h0))
           fail($sformatf("read cut by a core reset answered %0d with data %08h, expected SLVERR with 0", s_axil_rresp, s_axil_rdata));
         if (!read_expect_slverr && s_axil_rresp !== OKAY)
@@ -707,8 +702,7 @@ module cbp_packer_tb;
       if (rresp_zero && s_axil_rresp !== OKAY)
         fail("s_axil_rresp not 0 after a reset and before the next response");
     end
-    r_prev = (s_axil_rvalid === 1'b1) && !(s_axil_rready === 1'b1);
-    r_stall = r_prev;
+    r_stall = (s_axil_rvalid === 1'b1) && !(s_axil_rready === 1'b1);
     held_rresp = s_axil_rresp;
     held_rdata = s_axil_rdata;
 
@@ -1576,7 +1570,6 @@ module cbp_packer_tb;
   task automatic run_errors();
     ingress_block block;
     logic [31:0] data;
-    logic [31:0] old_value;
     int response;
     int write_response;
     int started;
@@ -1685,8 +1678,9 @@ module cbp_packer_tb;
         lite_write(address, value, 4'hF, write_response);
         lite_read(address, data, response);
       join
-      if (data !== previous)
-        fail($sformatf("read of %03h alongside a write returned %08h, expected the old value %08h", address, data, previous));
+      if (response != int'(OKAY) || data !== previous)
+        fail($sformatf("read of %03h alongside a write answered %0d with %08h, expected the old value %08h",
+                       address, response, data, previous));
       if (write_response == int'(OKAY))
         apply_write(address, value, 4'hF);
       check_register(address, "(after a write alongside a read)");
