@@ -4,7 +4,8 @@ Layout at 64 streams
 This is the first layout of the design at NUM_STREAMS = 64 from synthesis to GDS, with 22 macros and
 the functional constraints at 888.8 ps. From the clock tree on the shift constraints are timed beside
 them. It was made with ``make final THREADS=4`` in the official build folder on the RTL of commit
-2163114, with the flow files of the working tree. The whole run took 2 min 31 s, synthesis included.
+2163114, with the flow files that were then committed in 7142b54. The whole run took 2 min 31 s,
+synthesis included.
 
 Results
 -------
@@ -41,8 +42,9 @@ Runtime                                 10 s synthesis, 18 s floorplan to scan s
 An earlier run of the same flow on commit 4cabc3a gave +41.0 ps setup at SS and +9.1 ps hold at FF
 after routing, also with no violation. Both runs are in the runs table.
 
-The clock tree stage added 10,969 hold buffers, most of them at scan inputs, where a flop's output
-feeds the next flop directly. The hold margin of 12 ps sets that count.
+The clock tree stage added 11,041 hold buffers and the route stage 2,510 more. Of these 13,551,
+9,409 lead to scan inputs, where a flop's output feeds the next flop directly, and 182 to macro
+pins. The hold margin of 12 ps sets part of that count.
 
 Fixes
 -----
@@ -83,6 +85,27 @@ failing path started at ``scan_en``. At 2163114 the ``scan_en`` paths had 164 ps
 the new port buffer, and the worst path ran from ``trailer_slot_read`` to the sector guard. The log
 lines behind these figures are kept with the tools' log excerpts.
 
+Sign-off and clock trees
+------------------------
+
+We ran seven of the sign-off groups on the final layout of commit 2163114. Every one passed.
+
+============  =====  ========================================================
+Group         Items  Figures
+============  =====  ========================================================
+placement     4
+grid          7
+macros        15
+electrical    13     every switching port has its buffer
+slack         36     setup +46.3 ps, hold +8.4 ps
+routing       6      no violation, 713,060 um of signal wire
+clocks        16
+============  =====  ========================================================
+
+The other groups were not run on this layout. The clock report (``make clock-report``) passed at
+every corner in both modes. The worst clk skew is 27.5 ps at SS, with the SRAM clock pins between
+7.7 ps before and 10.9 ps after the register mean, and the worst clock slew 56.6 ps.
+
 Bus plan
 --------
 
@@ -115,5 +138,7 @@ Open points
   specification gives 304.56 x 152.28 um from an earlier measurement.
 - The lite_clk flops form one scan chain of 169 flops, against 785 or 786 for each of the 15 clk
   chains.
-- The hold buffers grow the cell count by about a quarter. A smaller margin at the scan inputs
-  was not tried.
+- The hold buffers grow the cell count by about a quarter. A scratch run of the same netlist with
+  a hold margin of 6 ps added 11,791 hold buffers in place of 13,551 and left +5.6 ps of hold at
+  FF after routing, so the margin stays at 12 ps. Most of the buffers mend real misses, since 2,903
+  endpoints missed hold at FF before any repair.

@@ -20,3 +20,4 @@ layout_64,2163114 with uncommitted flow edits,clock tree at FF,188.3,0.0,8.6,,,2
 layout_64,2163114 with uncommitted flow edits,route at SS (extracted),39.3,0.0,20.7,0,0,27547,62513,52
 layout_64,2163114 with uncommitted flow edits,route at FF (extracted),214.2,0.0,7.3,0,0,27547,62513,
 layout_64,2163114 with uncommitted flow edits,ECO and finish (worst of SS and FF),39.3,0.0,7.3,0,0,27547,62513,25
+hold_margin_6,2163114 with a hold margin of 6 ps in a scratch copy of the flow,route at SS and FF (extracted),32.9,0.0,5.6,0,0,27424,60766,

@@ -48,3 +48,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after placement"
+
+# GOALS
+# The bench prints the four-stream window of 4-byte blocks without failing on
+# it, so the specification's throughput rule for that traffic is judged here.
+[[goal]]
+figure = "bench_small_block_throughput_pct"
+min = 100
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, so the interface decodes address bits 11:2 and ignores the byte offset"
