@@ -40,7 +40,7 @@ BENCH := $(shell scripts/design_files $(DESIGN_JSON) bench)
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-.PHONY: all sim bench bench-ci synth check-cells floorplan place cts route final image clock-report equiv early check-floorplan \
+.PHONY: all sim bench bench-ci synth check-cells floorplan place cts route final image layout-picture clock-report equiv early check-floorplan \
   check-floorplan-case ci signoff validate clean FORCE
 all: place
 
@@ -60,7 +60,7 @@ bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_bench
 
 bench-ci:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_ci
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 # SYNTHESIS
 $(STAMPS)/synth: FORCE
@@ -140,6 +140,11 @@ $(FLOW)/final.png: $(FLOW)/6_final.odb $(FLOW_DIR)/image.tcl
 	  || { tail -20 $(FLOW)/logs/final_image.log; false; }
 
 image: $(FLOW)/place.png $(FLOW)/final.png
+
+# The README's picture is committed; this target remakes it from the final layout.
+layout-picture: $(FLOW)/6_final.odb $(FLOW_DIR)/image.tcl
+	IN_DEF=$(FLOW)/6_final.def IMAGE=doc/layout.png IMAGE_RESOLUTION=0.42 $(IMAGE_RUN) \
+	  > $(FLOW)/logs/layout_picture.log 2>&1 || { tail -20 $(FLOW)/logs/layout_picture.log; false; }
 
 # CLOCK TREES
 clock-report: $(FLOW)/6_final.odb
