@@ -161,7 +161,7 @@ early: $(FLOW)/$(PLACED).odb
 	signoff run $(CONFIG) -j $(THREADS) --early $(FLOW)/$(PLACED).def --out $(BUILD)/signoff_early
 
 check-floorplan: $(FLOW)/$(PLACED).odb
-	START_DEF=$(FLOW)/1_floorplan.def PLACED_DEF=$(FLOW)/$(PLACED).def SETTINGS=$(FLOW_DIR)/config.tcl \
+	START_DEF=$(FLOW)/1_scan_swap.def PLACED_DEF=$(FLOW)/$(PLACED).def SETTINGS=$(FLOW_DIR)/config.tcl \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The checker must reject this layout, which breaks every target once.

@@ -624,22 +624,26 @@ Floorplan
 Outline
 -------
 
-The outline follows from the measured areas of the netlist at 64 streams:
+The outline was fixed at RTL freeze (the RTL of commit 2163114) from the frozen design's measured
+areas at 64 streams:
 
 - macros 16 x 702.2 + 4 x 1,556.1 + 2 x 87.8 = 17,635.8 um2
-- cells 6,461.9 um2 (38,628 cells)
-- at 52% utilization the core needs (17,635.8 + 6,461.9) / 0.52 = 46,342 um2
-- at 2:1 with the long side west to east, and the height rounded to four rows (1.08 um) and the width
-  to the 0.432 um site and M5 step, the core is 304.56 x 152.28 um, 52.0% utilized
-- margins of 4.32 um in x and 2.16 um in y give a die of 313.2 x 156.6 um
+- standard cells 7,174.0 um2 as synthesized (44,188 cells), and 8,045.7 um2 once each of the 11,958
+  flip-flops is replaced by its scan twin, which is one 0.27 um site wider (0.0729 um2 more a flop)
+- at 52% utilization the core needs (17,635.8 + 8,045.7) / 0.52 = 49,387 um2
+- at 2:1 with the long side west to east, the height rounded to four rows (1.08 um) and the width to
+  the 0.432 um site and M5 step, the core is 315.36 x 157.68 um, which the scan netlist fills to 51.6%
+- margins of 4.32 um in x and 2.16 um in y give a die of 324.0 x 162.0 um
 
-The outline is fixed at RTL freeze from the frozen design's measurement and does not change after
-that.
+These two sizes are settings of the floorplan stage and do not change with later netlists. The
+floorplan and scan target check holds the scan netlist to 52% within 2 points on this core.
 
 Zones
 -----
 
-Coordinates are those of the die, in which the core spans x 4.32 to 308.88 um and y 2.16 to 154.44 um.
+Coordinates are those of the die, in which the core spans x 4.32 to 319.68 um and y 2.16 to 159.84 um.
+The zone edges below were measured on the first 64-stream layout, whose core was 6.5 um narrower, and
+move east by up to that much on the frozen outline.
 
 =============  ==================  ==========================================================
 zone           x (um)              contents

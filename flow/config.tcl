@@ -47,7 +47,7 @@ set tie_low_pin L
 set core_utilization 0.52             ;# cells and macros over the core
 set core_aspect 2.0                   ;# width over height, long side west to east
 set core_margin {4.32 2.16}           ;# die edge to core in x and y, 2:1 like the core
-set frozen_core_size {}               ;# {width height} in um, fixed at RTL freeze
+set frozen_core_size {315.36 157.68}  ;# {width height} in um, fixed at RTL freeze (commit 2163114)
 
 set east_gap 2.16                     ;# east macros to the east core edge, halo only
 set buffer_channel 16.416             ;# pin channel between trailer or egress macros

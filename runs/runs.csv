@@ -21,3 +21,8 @@ layout_64,2163114 with uncommitted flow edits,route at SS (extracted),39.3,0.0,2
 layout_64,2163114 with uncommitted flow edits,route at FF (extracted),214.2,0.0,7.3,0,0,27547,62513,
 layout_64,2163114 with uncommitted flow edits,ECO and finish (worst of SS and FF),39.3,0.0,7.3,0,0,27547,62513,25
 hold_margin_6,2163114 with a hold margin of 6 ps in a scratch copy of the flow,route at SS and FF (extracted),32.9,0.0,5.6,0,0,27424,60766,
+layout_frozen,2163114 RTL with the frozen outline of the next commit,placement and scan stitch at SS,0.0,0.0,10.4,,,26289,,
+layout_frozen,2163114 RTL with the frozen outline of the next commit,clock tree at SS,11.8,0.0,21.7,,,,,
+layout_frozen,2163114 RTL with the frozen outline of the next commit,clock tree at FF,193.0,0.0,8.9,,,,,
+layout_frozen,2163114 RTL with the frozen outline of the next commit,route at SS (extracted),33.8,0.0,22.0,0,0,27337,62463,
+layout_frozen,2163114 RTL with the frozen outline of the next commit,route at FF (extracted),222.7,0.0,9.7,0,0,27337,62463,166

@@ -44,7 +44,8 @@ proc um {value} {
 }
 
 # UTILIZATION AT THE START
-# The floorplan's own cells are counted, before taps, scan flops and repair buffers were added.
+# The cells are counted with their scan flops, before taps and repair buffers were added, as the
+# outline was derived at RTL freeze.
 set start_area 0.0
 set in_components 0
 set start_file [open $::env(START_DEF)]
