@@ -193,8 +193,17 @@ validate:
 	signoff validate $(CONFIG)
 	signoff lock
 
+# The sign-off command first, then the project's own checks of the targets it does not measure.
+SIGNOFF_OWN := check-cells check-floorplan clock-report check-scan check-xprop gate-latency
+
 signoff: final
-	signoff run $(CONFIG) -j $(THREADS)
+	@status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	for step in $(SIGNOFF_OWN); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "=== $$step failed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/stamps $(SYNTH) $(FLOW) $(BUILD)/equiv $(BUILD)/sim
