@@ -48,7 +48,8 @@
       "+test=reset_core",
       "+test=reset_lite",
       "+test=reset_both",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

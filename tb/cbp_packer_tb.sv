@@ -10,6 +10,7 @@ module cbp_packer_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int LITE_RESET_CYCLES = 4;
   localparam int PIPELINE_CYCLES = 12;       // a sector counted this long before a release is ready
+  localparam int CLASSIFY_CYCLES = 2;        // idle edges before a waiting first beat is taken
   localparam int MAX_ERRORS = 12;
   localparam int WAIT_LIMIT = 20000;
   localparam int ABORTED = -1;
@@ -148,6 +149,7 @@ module cbp_packer_tb;
   bit traffic_stop = 0;
   bit traffic_running = 0;
   int pause_beat = -1;               // the next block holds tvalid low before this beat
+  int first_wait = 0;                // idle edges before the last block's first beat was taken
   int pause_cycles = 0;
   bit pause_active = 0;
 
@@ -223,6 +225,7 @@ module cbp_packer_tb;
   bit write_address_done = 0;
   bit write_data_done = 0;
   bit read_address_done = 0;
+  int response_delay = 0;            // lite_clk edges a response is shown before bready or rready
 
   // REGISTER MODEL OF THE LITE DOMAIN
   logic [31:0] staged_lba = '0;
@@ -768,6 +771,7 @@ module cbp_packer_tb;
   task automatic lite_write_split(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                                   input int address_delay, input int data_delay, output int response);
     int waited;
+    int shown;
     sync();
     write_address_done = 0;
     write_data_done = 0;
@@ -806,16 +810,26 @@ module cbp_packer_tb;
       end
     end
     waited = 0;
+    shown = 0;
+    s_axil_bready = (response_delay == 0);
     do begin
       lite_tick();
-      if (lite_reset_edge)
+      if (lite_reset_edge) begin
+        s_axil_bready = 1'b1;
         return;
+      end
+      if (s_axil_bvalid === 1'b1 && !s_axil_bready) begin
+        shown++;
+        s_axil_bready = (shown >= response_delay);
+      end
       waited++;
       if (waited > WAIT_LIMIT) begin
         fail($sformatf("write to %03h never answered", address));
+        s_axil_bready = 1'b1;
         return;
       end
     end while (!b_taken);
+    s_axil_bready = 1'b1;
     response = int'(taken_bresp);
   endtask
 
@@ -825,6 +839,7 @@ module cbp_packer_tb;
 
   task automatic lite_read(input logic [11:0] address, output logic [31:0] data, output int response);
     int waited;
+    int shown;
     sync();
     read_address_done = 0;
     response = ABORTED;
@@ -850,16 +865,26 @@ module cbp_packer_tb;
       end
     end
     waited = 0;
+    shown = 0;
+    s_axil_rready = (response_delay == 0);
     do begin
       lite_tick();
-      if (lite_reset_edge)
+      if (lite_reset_edge) begin
+        s_axil_rready = 1'b1;
         return;
+      end
+      if (s_axil_rvalid === 1'b1 && !s_axil_rready) begin
+        shown++;
+        s_axil_rready = (shown >= response_delay);
+      end
       waited++;
       if (waited > WAIT_LIMIT) begin
         fail($sformatf("read of %03h never answered", address));
+        s_axil_rready = 1'b1;
         return;
       end
     end while (!r_taken);
+    s_axil_rready = 1'b1;
     data = taken_rdata;
     response = int'(taken_rresp);
   endtask
@@ -1096,6 +1121,8 @@ module cbp_packer_tb;
           return;
         end
       end while (!ingress_taken);
+      if (i == 0)
+        first_wait = waited - 1;
     end
     s_axis_tvalid = 1'b0;
     offer_count_number = 0;
@@ -1202,7 +1229,8 @@ module cbp_packer_tb;
   endtask
 
   // FIGURES
-  function automatic real window_figure(string name, bit egress_bound);
+  // A window that is not judged only reports its figure.
+  function automatic real window_figure(string name, bit egress_bound, bit judged = 1);
     real figure;
     real ingress_bound;
     longint window_cycles;
@@ -1214,7 +1242,10 @@ module cbp_packer_tb;
              window_result[2], window_result[3], figure);
     if (!window_done || window_cycles <= 0)
       fail($sformatf("window %s was not measured", name));
-    else if (figure < 100.0)
+    else if (!judged) begin
+      window_done = 0;
+      return figure;
+    end else if (figure < 100.0)
       fail($sformatf("window %s: throughput figure %0.1f below 100", name, figure));
     else if (egress_bound && window_result[3] != window_cycles)
       fail($sformatf("window %s: egress idle in %0d of %0d cycles", name, window_cycles - window_result[3], window_cycles));
@@ -1281,6 +1312,8 @@ module cbp_packer_tb;
 
   // RUN: SMALL BLOCKS
   task automatic run_small_blocks();
+    real figure;
+
     setup_random(3, 1);
     for (int i = 0; i < 96; i++)
       send(3, 32, 0, i == 16 || i == 88);
@@ -1294,9 +1327,12 @@ module cbp_packer_tb;
     wait_quiet(50);
 
     // Four streams of 4-byte blocks leave the egress idle while first beats wait
-    // for classification, so this traffic has no window.
+    // for classification. The figure is reported here and judged as a project
+    // goal, so the run itself does not fail on it.
     for (int i = 0; i < 96; i++)
-      send(4 + i % 4, 4);
+      send(4 + i % 4, 4, 0, i == 16 || i == 88);
+    figure = window_figure("4-byte blocks on four streams", 0, 0);
+    $display("FIGURE small_block_throughput_pct %0.1f", figure);
     wait_quiet(50);
 
     setup_random(8, 2);
@@ -1306,6 +1342,14 @@ module cbp_packer_tb;
     wait_quiet(50);
     for (int i = 0; i < 96; i++)
       send(8 + $urandom_range(1), $urandom_range(32, 1));
+    wait_quiet(50);
+
+    // One-beat blocks on sixteen streams in turn, so that every slot position
+    // is written in turn and each fourth round closes sixteen sectors
+    setup_random(24, 16);
+    for (int round = 0; round < 5; round++)
+      for (int s = 24; s < 40; s++)
+        send(s, 4 + 8 * round);
     wait_quiet(50);
 
     for (int s = 3; s < 10; s++)
@@ -1436,6 +1480,56 @@ module cbp_packer_tb;
     setup_random(12, 16);
     for (int i = 0; i < 48; i++)
       send(12 + $urandom_range(15), $urandom_range(600, 300));
+    wait_quiet(20);
+
+    // A first beat that cannot complete waits for its classification only,
+    // also right after a one-beat block of its own stream has left the queue.
+    setup_random(0, 2);
+    send(0, 420);
+    for (int round = 0; round < 3; round++) begin
+      send(1, 447);
+      wait_quiet(20);
+      send(1, 1);
+      send(0, 2);
+      wait_cycles(4);
+      send(0, 2);
+      if (first_wait > CLASSIFY_CYCLES)
+        fail($sformatf("first beat that cannot complete a sector waited %0d cycles", first_wait));
+      send(0, 444);
+    end
+    wait_quiet(20);
+
+    // Short blocks that complete a sector on their second or third beat,
+    // offered while owed, on a stream that is or is not close to a sector end
+    setup_random(0, 2);
+    for (int variant = 0; variant < 4; variant++) begin
+      int start;
+      start = 416 - 32 * (1 + variant % 2) + 6;
+      send(1, 447);
+      if (variant >= 2) begin
+        send(0, start - 90);
+        send(0, 60);
+        send(0, 30);
+      end else begin
+        send(0, start - 60);
+        send(0, 60);
+      end
+      wait_quiet(20);
+      send(1, 1);
+      send(0, 448 - start);
+    end
+    wait_quiet(20);
+
+    // Every stream holds 418 bytes, and each block that completes its sector
+    // is offered while the sector of the stream before it is still owed.
+    setup_random(0, num_streams);
+    for (int s = 0; s < num_streams; s++)
+      send(s, 418);
+    send(num_streams - 1, 448);
+    for (int s = 0; s < num_streams; s++) begin
+      send(s, 4);
+      send(s, 26);
+    end
   endtask
 
   // RUN: ONE STREAM
@@ -1456,6 +1550,46 @@ module cbp_packer_tb;
     wait_quiet(20);
     check_stream(5);
     check_stream(6);
+
+    // ROW HAZARD
+    // Stream 5 ends each block a few bytes past a sector end, off the 32-byte
+    // grid, and a block of another stream follows at once, so the partial
+    // row left for the new sector is written right after the closed sector
+    // is handed to the readout lane.
+    setup_random(5, 3);
+    send(5, 5);
+    for (int round = 0; round < 24; round++) begin
+      int spill;
+      int length;
+      spill = $urandom_range(31, 1);
+      length = 448 - model.fill[5] + spill;
+      send(5, length);
+      send(6 + round % 2, $urandom_range(64, 1));
+    end
+    wait_quiet(20);
+
+    // Back-to-back long blocks on one stream, each starting off the grid and
+    // behind a sector of another stream
+    setup_random(8, 4);
+    for (int s = 9; s < 12; s++)
+      send(s, 447);
+    send(8, 13);
+    for (int round = 0; round < 12; round++) begin
+      send(9 + round % 3, 448);
+      send(8, 4096 - $urandom_range(40));
+      send(8, $urandom_range(900, 448));
+    end
+    wait_quiet(20);
+
+    // Two streams near a sector end, each block completing on its first beat
+    for (int round = 0; round < 16; round++) begin
+      send(9, 448);
+      send(10, 448 + 32 * $urandom_range(3));
+      send(10, 448 - 32 * $urandom_range(3));
+    end
+    wait_quiet(20);
+    for (int s = 5; s < 12; s++)
+      check_stream(s);
   endtask
 
   // RUN: FLUSH
@@ -1555,6 +1689,23 @@ module cbp_packer_tb;
       else
         send($urandom_range(8), random_length(700));
     end
+
+    // Every stream holds data while the other streams are set up again
+    wait_quiet(20);
+    setup_random(0, num_streams);
+    for (int s = 0; s < num_streams; s++)
+      send(s, 100);
+    for (int s = 0; s < num_streams; s++) begin
+      if (s % 8 == 5)
+        command(OP_DISABLE, s);
+      setup_stream(s, $urandom, 16'($urandom));
+      send(s, 64 + s);
+    end
+    for (int s = 0; s < num_streams; s++)
+      command(OP_FLUSH, s);
+    wait_quiet(20);
+    for (int s = 0; s < num_streams; s += 9)
+      check_stream(s);
 
     // LBA wraps
     setup_stream(9, 32'hFFFF_FFFF, 16'($urandom));
@@ -1685,6 +1836,15 @@ module cbp_packer_tb;
         apply_write(address, value, 4'hF);
       check_register(address, "(after a write alongside a read)");
     end
+
+    // Responses held until the master takes them
+    response_delay = 3;
+    write_register(ADDR_SETUP_LBA, $urandom);
+    check_register(ADDR_SETUP_LBA, "(response held)");
+    write_register(ADDR_ERR_DESC, 32'h0);
+    check_counters();
+    check_stream(2);
+    response_delay = 0;
 
     // CMD strobes
     command(OP_SETUP, 4, 4'b0001);
@@ -1849,6 +2009,28 @@ module cbp_packer_tb;
       apply_write(ADDR_STATUS, 32'h1, 4'hF);
     after_reset();
     check_register(ADDR_STATUS, "(W1C write meeting a core reset)");
+    write_register(ADDR_STATUS, 32'h1);
+
+    // A write response shown and waiting for bready stands through a core reset
+    finished = 0;
+    response_delay = 20;
+    old_lba = $urandom;
+    fork
+      begin
+        lite_write(ADDR_SETUP_LBA, old_lba, 4'hF, response);
+        finished = 1;
+      end
+    join_none
+    wait (s_axil_bvalid === 1'b1);
+    core_reset_pulse();
+    wait (finished == 1);
+    response_delay = 0;
+    if (response != int'(OKAY))
+      fail($sformatf("write response shown before a core reset changed to %0d", response));
+    else
+      apply_write(ADDR_SETUP_LBA, old_lba, 4'hF);
+    after_reset();
+    check_register(ADDR_SETUP_LBA, "(write answered before a core reset)");
     write_register(ADDR_STATUS, 32'h1);
 
     // Reset in the middle of a sector at the egress
