@@ -16,43 +16,53 @@ trailer, egress buffer and context macros east, ingress pins west, egress pins e
 
 ## Targets and results
 
-The figures come from the RTL of commit 2163114 with the flow of commit 7142b54, unless a row says
-otherwise. Figures that depend on the SRAM timing rest on the macros' typical-only views and are
-estimates.
+RTL freeze is declared at commit 2163114: the RTL has not changed since, and the outline derived from
+it is fixed in the floorplan settings. The layout figures come from the run "Layout on the frozen
+outline" (that RTL with the flow of commit e535c0c); the sign-off figures come from the whole
+sign-off run on the layout of the run "Layout at 64 streams" (same RTL, the outline before the
+freeze). Figures that depend on SRAM timing rest on the macros' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 888.8 ps, slack >= 0 | +39.3 ps after routing and extraction (estimate) | Layout at 64 streams |
-| Hold at FF | slack >= 0 | +7.3 ps after routing and extraction (estimate) | Layout at 64 streams |
-| Placed setup at SS | within about 44 ps of met | 0.0 ps (met) | Layout at 64 streams |
-| Shift mode, 10 ns scan clock | setup and hold met | setup +9,150 ps, hold +7.3 ps | Layout at 64 streams |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 888.8 ps, slack >= 0 | +33.8 ps after routing and extraction (estimate) | Layout on the frozen outline |
+| Hold at FF | slack >= 0 | +9.7 ps after routing and extraction (estimate) | Layout on the frozen outline |
+| Placed setup at SS | within about 44 ps of met | 0.0 ps (met) | Layout on the frozen outline |
+| Shift mode, 10 ns scan clock | setup and hold met | met at every stage | Layout at 64 streams |
 | Guard latency, RTL | at most 26 cycles | 25 | sign-off bench check |
 | Guard latency, routed netlist | at most 26 cycles | 25 | Guard latency on the routed netlist |
 | Throughput, workload run | at least 100 | 101.2 | sign-off bench check |
-| Cells | about 48,000 | 44,210 after synthesis, 62,513 after routing (13,551 hold buffers, 9,409 of them on scan inputs) | Stream count from the first synthesis; Layout at 64 streams |
+| Throughput, one-beat blocks on four streams | at least 100 | see `signoff/pending` | small_blocks run |
+| Cells | about 48,000 | 44,210 after synthesis, 62,463 after routing (13,278 hold buffers, most on scan inputs) | Layout on the frozen outline |
 | NUM_STREAMS | 32 to 64, nearest 48,000 cells | 64 | Stream count from the first synthesis |
-| Outline | 2:1 from 52% utilization | core 304.56 x 152.28 um, 52.0% at the floorplan | Layout at 64 streams |
+| Outline | 2:1, 52% utilization at RTL freeze | core 315.36 x 157.68 um, die 324.0 x 162.0 um, 51.6% with scan | Layout on the frozen outline |
 | SLVT share | at most 32% of cells | 3.1% after synthesis | make check-cells |
-| Routing | signals M1 to M7, M8 and M9 for power | signals on M2 to M7; 0 router violations, 0 antenna violations | Layout at 64 streams |
+| Routing | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, 0 router violations | Layout on the frozen outline |
 | Scan | full scan, 16 chains | 11,958 flops on 16 chains, shift simulation passes | Scan shift on the final netlist |
 | Reset | no control output unknown after the minimum resets | none unknown | Four-state reset check on the final netlist |
 | Clock tree | skew and slew measured at every corner and mode | clk skew 27.5 ps at SS, worst clock-pin slew 56.6 ps | make clock-report |
-| Static IR drop | within 3% per rail | not measured yet | |
-| Sign-off | SIGNOFF PASS | not run as a whole yet | |
+| Static IR drop | within 3% per rail | see `signoff/pending` | whole sign-off run |
+| Sign-off | SIGNOFF PASS | not signed off, see Status | whole sign-off run |
 
 ## Status
 
-The design is not signed off. Closed: the RTL at full size passes all eleven testbench runs on RTL
-and on the routed netlist, the throughput and latency targets, placed and routed timing at SS and
-FF, scan stitching and shift, and the floorplan and scan targets that CI checks. Open, and listed in
-`signoff/pending` where the sign-off command judges them:
+The design is not signed off. What is closed:
 
-- the whole sign-off run has not been made on the final layout, so power, IR drop, DRC, LVS, gate
-  simulation and the RTL and equivalence checks of the final netlist stand unjudged;
-- mutants: the testbench catches 19 of 30 drawn mutants (85% needed) and 14 of 20 in control logic;
-- coverage has not reached its 90% bar yet, and is not in CI;
-- the outline is not frozen, and RTL freeze has not been declared;
-- the synthesis estimate of the worst slack is -50 ps (the layout repairs it, see above).
+- the RTL at full size (NUM_STREAMS 64) passes all twelve testbench runs on the RTL, and the ten runs
+  without backpressure on the routed netlist;
+- throughput in the workload run and the guard latency on RTL and routed netlist;
+- placed and routed timing at SS and FF in both modes, with no router violations;
+- scan stitching and shift, the reset check, the clock tree measurement, and the floorplan and scan
+  targets that CI holds the layout to;
+- coverage (98.7% of lines and 96.0% of branches in the last full run), which now runs in CI.
+
+What is open stands in `signoff/pending` with its figure:
+
+- mutants: 22 of 30 drawn mutants are caught against the 85% bar (control logic passes, 16 of 20);
+- throughput for back-to-back one-beat blocks on four streams: 73.9 against 100, because a first beat
+  on a stream that may complete a sector waits one cycle for its classification;
+- the whole sign-off run has been made once, on the layout before the outline was frozen; the rows it
+  left are in `signoff/pending`, and the frozen layout has not yet been through it;
+- the synthesis estimate of the worst slack is -50 ps; placement and repair close it (see above).
 
 ## Building and testing
 
@@ -60,8 +70,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, synthesis, the flow through placement
-and scan stitching, the floorplan and scan target check, the equivalence proof of the placed netlist
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the flow
+through placement and scan stitching, the floorplan and scan target check, the equivalence proof of the placed netlist
 against the RTL and the early sign-off on the placed DEF. Other targets:
 
 | Target | What it does |
@@ -69,7 +79,7 @@ against the RTL and the early sign-off on the placed DEF. Other targets:
 | `make sim TEST=workload` | one testbench run in the simulator |
 | `make synth`, `make place`, `make final` | the flow to synthesis, placement, or GDS |
 | `make check-scan`, `make check-xprop`, `make gate-latency` | the project's own checks on the final netlist |
-| `make signoff` | the whole sign-off run on the final layout |
+| `make signoff` | the whole sign-off run on the final layout, then the project's own checks |
 
 `build/` may be a link to a folder outside the checkout; every stage redoes when the content of its
 inputs changes.
