@@ -52,11 +52,6 @@ reason = "scan flops replace the plain ones after the floorplan and the chains a
 # COVERAGE
 [[coverage.exclude]]
 module = "cbp_scheduler"
-text = ["rtl/cbp_scheduler.sv:1119"]
-reason = "the state register is reset to idle and only loaded with the six state codes, so the default arm of the state case is never taken"
-
-[[coverage.exclude]]
-module = "cbp_scheduler"
 text = ["if ((cmd_op != 2'd3) & (32'(cmd_stream) < NUM_STREAMS)) begin"]
 reason = "the control port answers op 3 and stream numbers of NUM_STREAMS or more itself and never hands them to the core, and at 64 streams every 6-bit number is in range"
 
