@@ -40,7 +40,7 @@ BENCH := $(shell scripts/design_files $(DESIGN_JSON) bench)
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-.PHONY: all sim bench bench-ci synth check-cells floorplan place cts route final image layout-picture clock-report equiv early check-floorplan \
+.PHONY: all sim bench bench-ci synth check-cells floorplan place cts route final views image layout-picture clock-report equiv early check-floorplan \
   check-floorplan-case ci signoff validate clean FORCE
 all: place
 
@@ -115,8 +115,33 @@ $(eval $(call flow_stage,5_eco,eco,5_route,$(TIMED_FILES)))
 $(eval $(call flow_stage,6_final,finish,$(ROUTED),$(FLOW_DIR)/stream_gds.py,OUT_GDS=$(FLOW)/6_final.gds))
 
 # Station locations, layers and slack on the final wires.
-$(FLOW)/bus_plan.txt: $(FLOW)/6_final.odb $(FLOW_DIR)/bus_plan.tcl $(FLOW_DIR)/config.tcl
-	$(FLOW_ENV) IN_DB=$< $(call pnr_run,$(FLOW_DIR)/bus_plan.tcl,$(FLOW)/logs/bus_plan.log)
+$(STAMPS)/bus_plan: FORCE $(FLOW)/6_final.odb
+	@scripts/stamp $@ $(FLOW_DIR)/bus_plan.tcl $(FLOW_FILES) $(FLOW)/6_final.odb
+
+$(FLOW)/bus_plan.txt: $(STAMPS)/bus_plan
+	$(FLOW_ENV) IN_DB=$(FLOW)/6_final.odb $(call pnr_run,$(FLOW_DIR)/bus_plan.tcl,$(FLOW)/logs/bus_plan.log)
+
+# HAND-OFF VIEWS
+# Abstract, timing models, netlist, SPEF and constraints of the final layout. Each corner's timing
+# model is written in a session of its own, because a session with both corners loaded gives the
+# fast model the slow clock-to-output delays.
+VIEWS := $(FLOW)/views
+
+$(STAMPS)/views: FORCE $(FLOW)/6_final.odb
+	@scripts/stamp $@ $(FLOW_DIR)/views.tcl $(FLOW_FILES) $(FLOW)/6_final.odb
+
+$(VIEWS)/$(DESIGN)_ff.lib: $(STAMPS)/views $(FLOW)/bus_plan.txt
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	$(FLOW_ENV) IN_DB=$(FLOW)/6_final.odb VIEWS=$(VIEWS) VIEW_CORNER=ss \
+	  $(call pnr_run,$(FLOW_DIR)/views.tcl,$(FLOW)/logs/views_ss.log)
+	$(FLOW_ENV) IN_DB=$(FLOW)/6_final.odb VIEWS=$(VIEWS) VIEW_CORNER=ff \
+	  $(call pnr_run,$(FLOW_DIR)/views.tcl,$(FLOW)/logs/views_ff.log)
+	cp $(FUNC_SDC) $(VIEWS)/$(DESIGN)_func.sdc
+	cp $(SHIFT_SDC) $(VIEWS)/$(DESIGN)_shift.sdc
+	cp $(FLOW)/6_final.gds $(FLOW)/6_final.odb $(FLOW)/bus_plan.txt $(VIEWS)/
+
+views: $(VIEWS)/$(DESIGN)_ff.lib
+	ls $(VIEWS)
 
 floorplan: $(FLOW)/1_floorplan.odb
 place: $(FLOW)/$(PLACED).odb
@@ -196,7 +221,7 @@ validate:
 # The sign-off command first, then the project's own checks of the targets it does not measure.
 SIGNOFF_OWN := check-cells check-floorplan clock-report check-scan check-xprop gate-latency
 
-signoff: final
+signoff: final views
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	for step in $(SIGNOFF_OWN); do \
