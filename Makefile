@@ -221,9 +221,12 @@ validate:
 # The sign-off command first, then the project's own checks of the targets it does not measure.
 SIGNOFF_OWN := check-cells check-floorplan clock-report check-scan check-xprop gate-latency
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares against.
+SIGNOFF_FLAGS ?=
+
 signoff: final views
 	@status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	for step in $(SIGNOFF_OWN); do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "=== $$step failed"; status=1; }; \

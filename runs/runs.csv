@@ -26,3 +26,4 @@ layout_frozen,2163114 RTL with the frozen outline of the next commit,clock tree 
 layout_frozen,2163114 RTL with the frozen outline of the next commit,clock tree at FF,193.0,0.0,8.9,,,,,
 layout_frozen,2163114 RTL with the frozen outline of the next commit,route at SS (extracted),33.8,0.0,22.0,0,0,27337,62463,
 layout_frozen,2163114 RTL with the frozen outline of the next commit,route at FF (extracted),222.7,0.0,9.7,0,0,27337,62463,166
+signoff_frozen,13919ee,whole sign-off (extracted; setup at SS and hold at FF),44.4,0.0,8.2,,0,,62463,5096
