@@ -50,8 +50,12 @@ s_axil_rresp    out  2      lite_clk  read response, OKAY (0) or SLVERR (2)
 scan_en         in   1                scan shift enable and test enable of every clock
                                       gate, 0 in func
 scan_in         in   16               scan chain inputs, unread in the RTL
-scan_out        out  16               scan chain outputs, tied low in the RTL
+scan_out        out  16               scan chain outputs, tied low in the RTL (1)
 ==============  ===  =====  ========  ====================================================
+
+(1) The chains are stitched after placement. In the layout's netlist the last flop of each chain drives
+its scan_out bit, which has no meaning while scan_en is 0. The reset values of scan_out below hold
+for the RTL.
 
 The AXI4-Lite port has no AxPROT signals.
 

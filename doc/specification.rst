@@ -505,7 +505,8 @@ Clocks and modes
 The block has two modes. In func both clocks run as above. In shift scan_en is 1, both clock pins carry
 the 10 ns scan clock, and every clock gate is forced on through its test enable. There is no
 asynchronous reset, so every flop is scannable. The 16 scan chains are stitched after placement, so
-scan_in is unread and scan_out is tied low in the RTL.
+scan_in is unread and scan_out is tied low in the RTL. In the layout's netlist the chain ends drive
+scan_out, and its value has no meaning in func.
 
 Resets
 ======
