@@ -14,6 +14,8 @@ module cbp_packer_tb;
   localparam int MAX_ERRORS = 12;
   localparam int WAIT_LIMIT = 20000;
   localparam int ABORTED = -1;
+  localparam int PROBE_PHASE_CYCLES = 1200;  // 1.5 times the longest clk chain, over three times the lite_clk one
+  localparam int PROBE_STEADY_CYCLES = 300;  // end of the zero phase in which a chain output must not move
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -75,6 +77,8 @@ module cbp_packer_tb;
   logic scan_en = 1'b0;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
+  bit probe_active = 0;
+  bit scan_out_checked = 0;          // set by a probe that found no chain
 
   cbp_packer dut (
     .clk            (clk),
@@ -418,7 +422,7 @@ module cbp_packer_tb;
     reset_now = (rst_n === 1'b0);
     owed = 16 * counted_sectors - sent_beats;
 
-    if (scan_out !== 16'h0000)
+    if (scan_out_checked && scan_out !== 16'h0000)
       fail($sformatf("scan_out %04h, expected 0", scan_out));
 
     if (core_reset_sampled) begin
@@ -755,7 +759,8 @@ module cbp_packer_tb;
       s_axis_tkeep = $urandom;
       s_axis_tlast = 1'($urandom_range(1));
     end
-    scan_in = 16'($urandom);
+    if (!probe_active)
+      scan_in = 16'($urandom);
   end
 
   // WATCHDOG
@@ -1206,9 +1211,122 @@ module cbp_packer_tb;
     lite_rst_n = 1'b1;
   endtask
 
-  task automatic power_up();
+  // SCAN PROBE
+  // The chains of the final netlist drive scan_out, which the RTL and the
+  // synthesized netlist tie low. A bit is a chain when it sits still at the end
+  // of the zero phase and changes exactly once in the ones phase, from either
+  // level, because a chain may invert.
+  task automatic scan_probe();
+    logic [15:0] previous;
+    logic [15:0] settled;
+    bit [15:0] stayed_low;
+    bit [15:0] is_chain;
+    bit [15:0] moved_late;
+    int changes [16];
+    longint first_high [16];
+    longint change_cycle [16];
+    longint ones_start;
+    int chains;
+    int shortest;
+    int longest;
+
+    probe_active = 1;
+    scan_en = 1'b1;
+    scan_in = '0;
+    stayed_low = '1;
+    moved_late = '0;
+    previous = scan_out;
+    for (int b = 0; b < 16; b++) begin
+      changes[b] = 0;
+      first_high[b] = -1;
+      change_cycle[b] = -1;
+    end
+
+    // ZERO PHASE
+    for (int i = 0; i < PROBE_PHASE_CYCLES; i++) begin
+      clk_tick();
+      for (int b = 0; b < 16; b++) begin
+        if (scan_out[b] !== 1'b0 && stayed_low[b]) begin
+          stayed_low[b] = 0;
+          first_high[b] = cycle;
+        end
+        if (i >= PROBE_PHASE_CYCLES - PROBE_STEADY_CYCLES && scan_out[b] !== previous[b] && !moved_late[b]) begin
+          moved_late[b] = 1;
+          change_cycle[b] = cycle;
+        end
+      end
+      previous = scan_out;
+    end
+    settled = previous;
+
+    // ONES PHASE
+    scan_in = '1;
+    ones_start = cycle;
+    for (int i = 0; i < PROBE_PHASE_CYCLES; i++) begin
+      clk_tick();
+      for (int b = 0; b < 16; b++) begin
+        if (scan_out[b] !== 1'b0 && stayed_low[b]) begin
+          stayed_low[b] = 0;
+          first_high[b] = cycle;
+        end
+        if (scan_out[b] !== previous[b] && !moved_late[b]) begin
+          changes[b]++;
+          if (changes[b] <= 2)
+            change_cycle[b] = cycle;
+        end
+      end
+      previous = scan_out;
+    end
+    scan_en = 1'b0;
+    probe_active = 0;
+
+    // VERDICT
+    chains = 0;
+    shortest = PROBE_PHASE_CYCLES;
+    longest = 0;
+    for (int b = 0; b < 16; b++) begin
+      is_chain[b] = !moved_late[b] && !$isunknown(settled[b]) && changes[b] == 1 && previous[b] === ~settled[b];
+      if (is_chain[b]) begin
+        chains++;
+        shortest = (int'(change_cycle[b] - ones_start) < shortest) ? int'(change_cycle[b] - ones_start) : shortest;
+        longest = (int'(change_cycle[b] - ones_start) > longest) ? int'(change_cycle[b] - ones_start) : longest;
+      end
+    end
+    if (stayed_low == '1) begin
+      scan_out_checked = 1;
+      $display("scan probe: scan_out held low, no chains");
+      return;
+    end
+    if (chains == 16) begin
+      $display("scan probe: 16 chains, each output changed once, %0d to %0d cycles into the ones phase", shortest, longest);
+      return;
+    end
+    for (int b = 0; b < 16; b++) begin
+      if (is_chain[b])
+        continue;
+      if (stayed_low[b]) begin
+        if (chains > 0)
+          fail($sformatf("scan probe: scan_out bit %0d stayed low while %0d other bits answered as chains", b, chains));
+      end else if (moved_late[b])
+        fail($sformatf("scan probe: scan_out bit %0d changed at cycle %0d, late in the zero phase", b, change_cycle[b]));
+      else if ($isunknown(settled[b]))
+        fail($sformatf("scan probe: scan_out bit %0d unknown at the end of the zero phase (cycle %0d)", b, ones_start));
+      else if (changes[b] == 0)
+        fail($sformatf("scan probe: scan_out bit %0d left 0 at cycle %0d and never changed in the ones phase (cycles %0d to %0d)",
+                       b, first_high[b], ones_start + 1, cycle));
+      else if (changes[b] > 1)
+        fail($sformatf("scan probe: scan_out bit %0d changed %0d times in the ones phase, the second at cycle %0d",
+                       b, changes[b], change_cycle[b]));
+      else
+        fail($sformatf("scan probe: scan_out bit %0d ended the ones phase at %b after settling at %b", b, previous[b], settled[b]));
+    end
+  endtask
+
+  task automatic power_up(bit probe);
     rst_n = 1'b0;
     lite_rst_n = 1'b0;
+    if (probe)
+      scan_probe();
     repeat (3) clk_tick();
     checking = 1;
     core_reset_sampled = 1;
@@ -1277,6 +1395,7 @@ module cbp_packer_tb;
 
   // RUN: WORKLOAD
   task automatic run_workload();
+    $display("FIGURE traffic_start_ns %0d", $time);
     setup_random(0, 7);
     for (int s = 1; s < 7; s++)
       send(s, 64 * s);
@@ -2261,7 +2380,9 @@ module cbp_packer_tb;
     if (cbp_model::check_value() !== 16'hD0DB)
       fail($sformatf("CRC-16/T10-DIF of \"123456789\" is %04h, expected D0DB", cbp_model::check_value()));
 
-    power_up();
+    // The reset and random runs keep their random start state and skip the probe,
+    // so they cannot tell the RTL from a netlist and leave scan_out unjudged.
+    power_up(test_name inside {"workload", "small_blocks", "backpressure", "latency", "one_stream", "flush", "errors"});
     read_register(ADDR_ID, id);
     num_streams = int'(id[7:0]);
     if (id[31:8] !== {ID_CODE, 8'h00} || !(num_streams inside {32, 48, 64})) begin
