@@ -302,10 +302,9 @@ check-xprop-case: $(CELL_MODELS)
 comma := ,
 
 # $(1) netlist, $(2) work folder
-gate_bench = mkdir -p $(2) && sed 's/^module $(DESIGN) (/module $(DESIGN)_routed (/' $(1) > $(2)/$(DESIGN)_routed.v \
-  && for run in $(LATENCY_RUNS); do \
+gate_bench = mkdir -p $(2) && for run in $(LATENCY_RUNS); do \
     log=$(2)/$$(tr -d + <<< $${run//[=$(comma)]/_}).log; start=$$SECONDS; status=0; \
-    $(call netlist_sim_run,$(BENCH_TOP),$(NETLIST_MODELS),$(2)/$(DESIGN)_routed.v scripts/routed_top.sv $(BENCH),$${run//$(comma)/ }) \
+    $(call netlist_sim_run,$(BENCH_TOP),$(NETLIST_MODELS),$(1) $(BENCH),$${run//$(comma)/ }) \
       > $$log 2>&1 || status=$$?; \
     echo "exit $$status seconds $$((SECONDS - start))" >> $$log; \
   done && scripts/bench_summary --figure guard_latency_cycles $(2)/test_*.log

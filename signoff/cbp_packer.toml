@@ -62,6 +62,11 @@ reason = "the control port answers op 3 and stream numbers of NUM_STREAMS or mor
 figure = "bench_small_block_throughput_pct"
 min = 100
 
+# POWER
+# The workload run's scan probe comes before the traffic, so the activity window starts with it.
+[power]
+from_ns = "traffic_start_ns"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
