@@ -90,6 +90,9 @@ set m8_strap {1.6 1.0 21.6 2.0}
 set m9_strap {1.6 1.0 21.6 2.0}
 set macro_m5_strap {0.12 0.072 2.7 1.35}
 set macro_m6_strap {0.288 0.096 2.7 1.0}
+set context_m6_strap {0.288 0.096 1.35 0.5}
+set context_m7_strap {0.544 0.128 2.7 0.6}
+set context_m8_strap {1.6 1.0 6.0 0.5}
 # pdngen's default cut arrays break V6 and V8 spacing on ASAP7.
 set v6_cut_pitch 0.078
 set v8_cut_pitch 0.114

@@ -41,13 +41,31 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 # The macros' supply pins are horizontal M4 bars across their whole width. Dense M5
 # straps pick them up, and M6 straps of the macro's own meet the core grid's M7, which
 # crosses even the narrowest macro for both nets. The core grid's M6 pitch does not.
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+define_pdn_grid -name macros -macro -cells [list $store_master $buffer_master] -voltage_domains CORE \
   -halo [lrepeat 4 $macro_halo]
 strap macros M5 $macro_m5_strap
 strap macros M6 $macro_m6_strap
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $v6_cut_pitch
+
+# CONTEXT MACRO GRID
+# The two context macros draw about as much as a store macro from a fifteenth of its
+# area, and the core grid's single M7 strap pair over them dropped 7% on its way from
+# the M8 straps. Their own grid runs up to M8 straps over each macro, which meet the
+# core grid's M9 pins right above. The two macros are stacked 0.2 um apart, so the grid
+# keeps no halo above and below them, or each would cut the other's straps short.
+define_pdn_grid -name context -macro -cells $context_master -voltage_domains CORE \
+  -halo [list $macro_halo 0 $macro_halo 0]
+strap context M5 $macro_m5_strap
+strap context M6 $context_m6_strap
+strap context M7 $context_m7_strap
+strap context M8 $context_m8_strap
+add_pdn_connect -grid context -layers {M4 M5}
+add_pdn_connect -grid context -layers {M5 M6}
+add_pdn_connect -grid context -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid context -layers {M7 M8}
+add_pdn_connect -grid context -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 pdngen
 
