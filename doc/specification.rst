@@ -725,8 +725,11 @@ payload bus crosses the store field on M6, with M5 and M7 for jogs. The clock tr
 
 The power grid has M1 and M2 rails, M5, M6 and M7 straps over the logic, and an M8 and M9 mesh that
 forms the block's supply pins. Over the macros, dense M5 straps pick up their M4 supply bars and M6
-straps join the core grid's M7. Static drop must stay within 3% per rail, with 3.5 mW for each 256x64
-or 64x256 macro and 1 mW for each 64x28. These powers are estimates.
+straps join the core grid's M7. The two context macros draw nearly a store macro's current from a
+fifteenth of its area, and a single M7 strap pair crosses them. They get a grid of their own with
+M6 and M7 straps at 1.35 and 2.7 um and an M8 strap pair over each macro, joined to the M9 pins
+directly above. Static drop must stay within 3% per rail, with 3.5 mW for each 256x64 or 64x256
+macro and 1 mW for each 64x28. These powers are estimates.
 
 Clock tree and Vt
 -----------------

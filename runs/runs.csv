@@ -27,3 +27,6 @@ layout_frozen,2163114 RTL with the frozen outline of the next commit,clock tree 
 layout_frozen,2163114 RTL with the frozen outline of the next commit,route at SS (extracted),33.8,0.0,22.0,0,0,27337,62463,
 layout_frozen,2163114 RTL with the frozen outline of the next commit,route at FF (extracted),222.7,0.0,9.7,0,0,27337,62463,166
 signoff_frozen,13919ee,whole sign-off (extracted; setup at SS and hold at FF),44.4,0.0,8.2,,0,,62463,5096
+ir_context_grid,5b6315f,route at SS (extracted),63.0,0.0,18.0,,0,,,
+ir_context_grid,5b6315f,route at FF (extracted),226.2,0.0,8.3,,0,,,
+signoff_context_grid,5b6315f,whole sign-off (extracted; setup at SS and hold at FF),68.6,0.0,6.7,,0,,64510,5099

@@ -10,59 +10,70 @@ clock of half the core rate.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of the run "Layout at 64 streams" (store banks north and south,
-trailer, egress buffer and context macros east, ingress pins west, egress pins east). It is made by
-`make layout-picture` from the final layout.
+The picture is the routed layout of the run "Whole sign-off with the context macro grid" (store banks
+north and south, trailer, egress buffer and context macros east, ingress pins west, egress pins
+east). It is made by `make layout-picture` from the final layout.
 
 ## Targets and results
 
-RTL freeze is declared at commit 2163114: the RTL has not changed since, and the outline derived from
-it is fixed in the floorplan settings. The layout figures come from the run "Layout on the frozen
-outline" (that RTL with the flow of commit e535c0c); the sign-off figures come from the whole
-sign-off run on the layout of the run "Layout at 64 streams" (same RTL, the outline before the
-freeze). Figures that depend on SRAM timing rest on the macros' typical-only views and are estimates.
+RTL freeze is declared at commit 2163114. The RTL has not changed since, and the outline derived
+from it is fixed in the floorplan settings. All figures below come from one run, "Whole sign-off
+with the context macro grid" (`make signoff SIGNOFF_FLAGS=--record` on commit 5b6315f), unless the
+Run column names another. Figures that depend on SRAM timing or power rest on the macros'
+typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 888.8 ps, slack >= 0 | +33.8 ps after routing and extraction (estimate) | Layout on the frozen outline |
-| Hold at FF | slack >= 0 | +9.7 ps after routing and extraction (estimate) | Layout on the frozen outline |
-| Placed setup at SS | within about 44 ps of met | 0.0 ps (met) | Layout on the frozen outline |
-| Shift mode, 10 ns scan clock | setup and hold met | met at every stage | Layout at 64 streams |
-| Guard latency, RTL | at most 26 cycles | 25 | sign-off bench check |
-| Guard latency, routed netlist | at most 26 cycles | 25 | Guard latency on the routed netlist |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 888.8 ps, slack >= 0 | +68.6 ps after routing and extraction (estimate) | sign-off slack check |
+| Hold at FF | slack >= 0 | +6.7 ps after routing and extraction (estimate) | sign-off slack check |
+| Shift mode, 10 ns scan clock | setup and hold met | setup +9,179.8 ps at SS, hold +6.7 ps at FF | sign-off slack check |
+| Guard latency, RTL | at most 26 cycles | 25 in the twelve runs, up to 76 in other random traffic, open (see Status) | sign-off bench check, runs outside the testbench |
+| Guard latency, routed netlist | at most 26 cycles | 25 in the eleven runs without backpressure | make gate-latency |
 | Throughput, workload run | at least 100 | 101.2 | sign-off bench check |
-| Throughput, one-beat blocks on four streams | at least 100 | see `signoff/pending` | small_blocks run |
-| Cells | about 48,000 | 44,210 after synthesis, 62,463 after routing (13,278 hold buffers, most on scan inputs) | Layout on the frozen outline |
+| Throughput, 4-byte blocks on four streams | at least 100 | 73.9, open (see Status) | sign-off goals check |
+| Cells | about 48,000 | 44,188 standard cells after synthesis, 64,510 placed cells after routing as the sign-off command counts them | sign-off size and placement checks |
 | NUM_STREAMS | 32 to 64, nearest 48,000 cells | 64 | Stream count from the first synthesis |
-| Outline | 2:1, 52% utilization at RTL freeze | core 315.36 x 157.68 um, die 324.0 x 162.0 um, 51.6% with scan | Layout on the frozen outline |
+| Outline | 2:1, 52% utilization at RTL freeze | core 315.36 x 157.68 um, die 324.0 x 162.0 um, 51.6% with scan | make check-floorplan |
 | SLVT share | at most 32% of cells | 3.1% after synthesis | make check-cells |
-| Routing | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, 0 router violations | Layout on the frozen outline |
-| Scan | full scan, 16 chains | 11,958 flops on 16 chains, shift simulation passes | Scan shift on the final netlist |
-| Reset | no control output unknown after the minimum resets | none unknown | Four-state reset check on the final netlist |
-| Clock tree | skew and slew measured at every corner and mode | clk skew 27.5 ps at SS, worst clock-pin slew 56.6 ps | make clock-report |
-| Static IR drop | within 3% per rail | see `signoff/pending` | whole sign-off run |
-| Sign-off | SIGNOFF PASS | not signed off, see Status | whole sign-off run |
+| Routing | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, 706,629 um of wire, 0 router and DRC violations | sign-off routing and drc checks |
+| Scan | full scan, 16 chains | 11,958 flops on 16 chains of 169 to 786, every chain shifts | make check-scan |
+| Reset | no control output unknown after the minimum resets | none unknown | make check-xprop |
+| Clock tree | skew and slew measured at every corner and mode | clk skew 21.9 ps at SS and 13.2 ps at FF, worst clock-pin slew 56.8 ps, SRAM clock pins 18.8 ps before to 9.1 ps after the register mean | make clock-report |
+| Static IR drop | within 3% per rail | 1.40% on VDD, 1.47% on VSS (estimate) | sign-off ir check |
+| Bus plan | stations with location, layers and worst stage slack at SS | west station at (166.0, 79.0) um, east at (222.7, 76.6) um, mostly on M3 and M4, worst stage +83.0 ps | `build/flow/bus_plan.txt` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, gatesim fails, mutants and goals are open (see Status) | sign-off command |
 
 ## Status
 
 The design is not signed off. What is closed:
 
-- the RTL at full size (NUM_STREAMS 64) passes all twelve testbench runs on the RTL, and the ten runs
-  without backpressure on the routed netlist;
-- throughput in the workload run and the guard latency on RTL and routed netlist;
-- placed and routed timing at SS and FF in both modes, with no router violations;
-- scan stitching and shift, the reset check, the clock tree measurement, and the floorplan and scan
-  targets that CI holds the layout to;
-- coverage (98.7% of lines and 96.0% of branches in the last full run), which now runs in CI.
+- the RTL at full size (NUM_STREAMS 64) passes the twelve testbench runs, and the synthesized and
+  final netlists pass them in the sign-off command's gate simulation except one run (see the open items)
+- throughput in the workload run, and the guard latency in the twelve runs on the RTL and on the
+  routed netlist
+- setup and hold at SS and FF in both modes on the extracted layout, with no router or DRC violation
+- static IR drop, power, LVS, clock trees, port budgets and slew, equivalence of the final netlist
+- scan stitching and shift, the four-state reset check, and the floorplan and scan targets that CI
+  holds the layout to
+- coverage in CI, 98.65% of lines and 96.55% of branches
+- the hand-off views (`make views`): GDS, database, LEF abstract, Liberty at SS and FF, netlist,
+  SPEF, constraints and the bus plan
 
 What is open stands in `signoff/pending` with its figure:
 
-- mutants: 22 of 30 drawn mutants are caught against the 85% bar (control logic passes, 16 of 20);
-- throughput for back-to-back one-beat blocks on four streams: 73.9 against 100, because a first beat
-  on a stream that may complete a sector waits one cycle for its classification;
-- the whole sign-off run has been made once, on the layout before the outline was frozen; the rows it
-  left are in `signoff/pending`, and the frozen layout has not yet been through it;
-- the synthesis estimate of the worst slack is -50 ps; placement and repair close it (see above).
+- guard latency in random traffic: the RTL misses the 26-cycle bound in a few random seeds outside
+  the twelve runs (up to 76 cycles in 5 of 200 seeds in the simulator), and the sign-off gate
+  simulation's random run on the final netlist, which draws other traffic, gives 35 cycles. The
+  egress idles inside a counted sector, and the cause is not yet found
+- mutants: 22 of 30 drawn mutants are caught against the 85% bar (control logic passes, 16 of 20).
+  No legal input was found that reaches the eight survivors, which lie in hazard logic that the
+  pacing rule never lets fire, in queue entries that are never filled and in bits that are always
+  rewritten before use
+- throughput for 4-byte blocks on four streams: 73.9 against 100, because a one-beat block waits two
+  cycles for its classification while more than 10 beats are owed and a stream is close to a
+  sector end
+- two locked limits misstate the specification (the cell count and the throughput formula's
+  comment); both are listed without changing a verdict
 
 ## Building and testing
 
@@ -78,8 +89,9 @@ against the RTL and the early sign-off on the placed DEF. Other targets:
 |---|---|
 | `make sim TEST=workload` | one testbench run in the simulator |
 | `make synth`, `make place`, `make final` | the flow to synthesis, placement, or GDS |
+| `make views` | the hand-off views of the final layout in `build/flow/views` |
 | `make check-scan`, `make check-xprop`, `make gate-latency` | the project's own checks on the final netlist |
-| `make signoff` | the whole sign-off run on the final layout, then the project's own checks |
+| `make signoff` | the whole sign-off run on the final layout, then the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 `build/` may be a link to a folder outside the checkout; every stage redoes when the content of its
 inputs changes.
@@ -94,4 +106,5 @@ Synthesis, place and route, simulation and equivalence run on the tools listed i
 - `doc/specification.rst`: the specification, with the floorplan and clocking
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet
 - `doc/design_review.rst`: the review cases and the runs that cover them
-- `runs/`: the table of runs (`runs/runs.csv`) and a record of each run that decided something
+- `runs/`: the table of runs (`runs/runs.csv`), a record of each run that decided something, and
+  `runs/signoff.csv`, the main figures written by the sign-off command's `--record` run
