@@ -61,10 +61,14 @@ the project's simulator       1 to 200                    26 (70), 30 (28), 35 (
                                                           140 (28), 166 (28)
 ============================  ==========================  ===============================
 
-In seed 30 the sector is counted with no beat owed. Its first beat leaves five cycles later, and
-after nine beats the egress idles for five cycles while seven beats are owed, so the readout lane
-stalls inside a counted sector. The cause is not yet found. The miss is listed in
-``signoff/pending``, and the RTL stays as it is until a fix is found and the runs are repeated.
+We traced seed 30 in the project's simulator. Sector 41 (stream 11) is counted with no beat owed.
+Its first beat leaves five cycles later, and after nine beats the egress idles for five cycles
+while seven or eight beats are owed. The readout lane waits at row 9, the sector's last payload
+row. The store writes rows 7 and 8 of the stream in cycles 1400 and 1401, but row 9 stays in the
+write path's leftover register until cycle 1413, when the next block moves it out. The lane's
+capture path, which the mutant analysis found never fires, does not take the row either. The miss
+is listed in ``signoff/pending``. The RTL stays as it is until a fix is made and the runs are
+repeated.
 
 Own checks
 ----------

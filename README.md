@@ -63,8 +63,9 @@ What is open stands in `signoff/pending` with its figure:
 
 - guard latency in random traffic: the RTL misses the 26-cycle bound in a few random seeds outside
   the twelve runs (up to 76 cycles in 5 of 200 seeds in the simulator), and the sign-off gate
-  simulation's random run on the final netlist, which draws other traffic, gives 35 cycles. The
-  egress idles inside a counted sector, and the cause is not yet found
+  simulation's random run on the final netlist, which draws other traffic, gives 35 cycles. In the
+  traced case the sector's last payload row waits in the write path's leftover register until the
+  next block moves it out, and the readout lane waits for it
 - mutants: 22 of 30 drawn mutants are caught against the 85% bar (control logic passes, 16 of 20).
   No legal input was found that reaches the eight survivors, which lie in hazard logic that the
   pacing rule never lets fire, in queue entries that are never filled and in bits that are always
