@@ -1106,6 +1106,12 @@ module cbp_scheduler #(
       end
 
       STATE_DROP, STATE_DRAIN: begin
+        // Dropped beats never use the store, so the last row of a sector that
+        // has just closed is written now rather than after the drop, which
+        // the readout lane would wait for.
+        if (left_urgent & ~left_blocked) begin
+          flush_left = 1'b1;
+        end
         if (head_valid) begin
           pop = 1'b1;
           if (head_last) begin
