@@ -174,6 +174,8 @@ Stream scheduler
 Ingress aligner
    The aligner rotates each beat onto the sector's 32-byte grid and keeps the leftover bytes of the
    previous beat. The rotation is known in the cycle after acceptance because the fill is in flops.
+   A leftover row that ends a closing sector is written to the store in the first cycle in which the
+   scheduler is idle, drops a block or starts the next one, because the readout lane waits for it.
 
 Open-sector store
    The store has a write path and a readout lane that work in the same cycle on different banks. The
