@@ -30,3 +30,6 @@ signoff_frozen,13919ee,whole sign-off (extracted; setup at SS and hold at FF),44
 ir_context_grid,5b6315f,route at SS (extracted),63.0,0.0,18.0,,0,,,
 ir_context_grid,5b6315f,route at FF (extracted),226.2,0.0,8.3,,0,,,
 signoff_context_grid,5b6315f,whole sign-off (extracted; setup at SS and hold at FF),68.6,0.0,6.7,,0,,64510,5099
+leftover_during_drop,e3794e2,route at SS (extracted),39.2,0.0,15.1,,0,,,
+leftover_during_drop,e3794e2,route at FF (extracted),219.2,0.0,8.2,,0,,,
+leftover_during_drop,e3794e2,whole sign-off (extracted; setup at SS and hold at FF),42.1,0.0,7.5,,0,,63144,3228

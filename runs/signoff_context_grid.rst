@@ -67,8 +67,8 @@ while seven or eight beats are owed. The readout lane waits at row 9, the sector
 row. The store writes rows 7 and 8 of the stream in cycles 1400 and 1401, but row 9 stays in the
 write path's leftover register until cycle 1413, when the next block moves it out. The lane's
 capture path, which the mutant analysis found never fires, does not take the row either. The miss
-is listed in ``signoff/pending``. The RTL stays as it is until a fix is made and the runs are
-repeated.
+was listed in ``signoff/pending`` and then fixed (run record "Leftover row during a dropped
+block").
 
 Own checks
 ----------

@@ -10,62 +10,58 @@ clock of half the core rate.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of the run "Whole sign-off with the context macro grid" (store banks
+The picture is the routed layout of the run "Leftover row during a dropped block" (store banks
 north and south, trailer, egress buffer and context macros east, ingress pins west, egress pins
 east). It is made by `make layout-picture` from the final layout.
 
 ## Targets and results
 
-RTL freeze is declared at commit 2163114. The RTL has not changed since, and the outline derived
-from it is fixed in the floorplan settings. All figures below come from one run, "Whole sign-off
-with the context macro grid" (`make signoff SIGNOFF_FLAGS=--record` on commit 5b6315f), unless the
-Run column names another. Figures that depend on SRAM timing or power rest on the macros'
+RTL freeze is declared at commit 2163114, and the outline derived from it is fixed in the floorplan
+settings. One RTL change followed, in commit 524826c, for a guard latency miss that random traffic
+showed (run record "Leftover row during a dropped block"). All figures below come from the whole
+sign-off on commit e3794e2 (`make signoff THREADS=12 SIGNOFF_FLAGS=--record`, recorded in that run
+record) and the project's own checks that it ran, unless the Run column names another. Figures that depend on SRAM timing or power rest on the macros'
 typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 888.8 ps, slack >= 0 | +68.6 ps after routing and extraction (estimate) | sign-off slack check |
-| Hold at FF | slack >= 0 | +6.7 ps after routing and extraction (estimate) | sign-off slack check |
-| Shift mode, 10 ns scan clock | setup and hold met | setup +9,179.8 ps at SS, hold +6.7 ps at FF | sign-off slack check |
-| Guard latency, RTL | at most 26 cycles | 25 in the twelve runs, up to 76 in other random traffic, open (see Status) | sign-off bench check, runs outside the testbench |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 888.8 ps, slack >= 0 | +42.1 ps after routing and extraction (estimate) | sign-off slack check |
+| Hold at FF | slack >= 0 | +7.5 ps after routing and extraction (estimate) | sign-off slack check |
+| Shift mode, 10 ns scan clock | setup and hold met | setup +9,153.3 ps at SS, hold +7.5 ps at FF | sign-off slack check |
+| Guard latency, RTL | at most 26 cycles | 25 in the twelve runs; none over 26 in 300 further random seeds | sign-off bench check; Leftover row during a dropped block |
 | Guard latency, routed netlist | at most 26 cycles | 25 in the eleven runs without backpressure | make gate-latency |
 | Throughput, workload run | at least 100 | 101.2 | sign-off bench check |
 | Throughput, 4-byte blocks on four streams | at least 100 | 73.9, open (see Status) | sign-off goals check |
-| Cells | about 48,000 | 44,188 standard cells after synthesis, 64,510 placed cells after routing as the sign-off command counts them | sign-off size and placement checks |
+| Cells | about 48,000 | 44,304 standard cells after synthesis, 63,144 placed cells after routing as the sign-off command counts them | sign-off size and placement checks |
 | NUM_STREAMS | 32 to 64, nearest 48,000 cells | 64 | Stream count from the first synthesis |
 | Outline | 2:1, 52% utilization at RTL freeze | core 315.36 x 157.68 um, die 324.0 x 162.0 um, 51.6% with scan | make check-floorplan |
-| SLVT share | at most 32% of cells | 3.1% after synthesis | make check-cells |
-| Routing | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, 706,629 um of wire, 0 router and DRC violations | sign-off routing and drc checks |
+| SLVT share | at most 32% of cells | 4.5% after synthesis | make check-cells |
+| Routing | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, 702,152 um of wire, 0 router and DRC violations | sign-off routing and drc checks |
 | Scan | full scan, 16 chains | 11,958 flops on 16 chains of 169 to 786, every chain shifts | make check-scan |
 | Reset | no control output unknown after the minimum resets | none unknown | make check-xprop |
-| Clock tree | skew and slew measured at every corner and mode | clk skew 21.9 ps at SS and 13.2 ps at FF, worst clock-pin slew 56.8 ps, SRAM clock pins 18.8 ps before to 9.1 ps after the register mean | make clock-report |
+| Clock tree | skew and slew measured at every corner and mode | clk skew 18.9 ps at SS and 12.8 ps at FF, worst clock-pin slew 53.9 ps, SRAM clock pins 2.1 ps before to 10.8 ps after the register mean | make clock-report |
 | Static IR drop | within 3% per rail | 1.40% on VDD, 1.47% on VSS (estimate) | sign-off ir check |
-| Bus plan | stations with location, layers and worst stage slack at SS | west station at (166.0, 79.0) um, east at (222.7, 76.6) um, mostly on M3 and M4, worst stage +83.0 ps | `build/flow/bus_plan.txt` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, gatesim fails, mutants and goals are open (see Status) | sign-off command |
+| Bus plan | stations with location, layers and worst stage slack at SS | west station at (166.0, 79.8) um, east at (222.5, 78.4) um, mostly on M3 and M4, worst stage +74.6 ps | `build/flow/bus_plan.txt` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; gatesim passed all 24 runs but failed on a stale pending row, since removed (see Status); mutants and goals are open | sign-off command |
 
 ## Status
 
 The design is not signed off. What is closed:
 
 - the RTL at full size (NUM_STREAMS 64) passes the twelve testbench runs, and the synthesized and
-  final netlists pass them in the sign-off command's gate simulation except one run (see the open items)
+  final netlists pass all of them in the sign-off command's gate simulation
 - throughput in the workload run, and the guard latency in the twelve runs on the RTL and on the
   routed netlist
 - setup and hold at SS and FF in both modes on the extracted layout, with no router or DRC violation
 - static IR drop, power, LVS, clock trees, port budgets and slew, equivalence of the final netlist
 - scan stitching and shift, the four-state reset check, and the floorplan and scan targets that CI
   holds the layout to
-- coverage in CI, 98.65% of lines and 96.55% of branches
+- coverage in CI, 98.53% of lines and 96.39% of branches
 - the hand-off views (`make views`): GDS, database, LEF abstract, Liberty at SS and FF, netlist,
   SPEF, constraints and the bus plan
 
 What is open stands in `signoff/pending` with its figure:
 
-- guard latency in random traffic: the RTL misses the 26-cycle bound in a few random seeds outside
-  the twelve runs (up to 76 cycles in 5 of 200 seeds in the simulator), and the sign-off gate
-  simulation's random run on the final netlist, which draws other traffic, gives 35 cycles. In the
-  traced case the sector's last payload row waits in the write path's leftover register until the
-  next block moves it out, and the readout lane waits for it
 - mutants: 22 of 30 drawn mutants are caught against the 85% bar (control logic passes, 16 of 20).
   No legal input was found that reaches the eight survivors, which lie in hazard logic that the
   pacing rule never lets fire, in queue entries that are never filled and in bits that are always
