@@ -1,7 +1,7 @@
 # cbp_packer: the compressed-block sector packer, flat, ASAP7
 kind = "block"
 kit = "asap7"
-cells = 96000                   # twice the planned 48,000
+cells = 96000                   # a ceiling at twice the planned 48,000, not the planned count
 
 [limits]
 ir_drop_pct = 3
@@ -64,9 +64,13 @@ output_ns = [0.0, 0.98]
 
 # GOALS
 [[goal]]
-figure = "bench_throughput_pct"            # workload run: 100 (16/14 B + 2 A) / C
+figure = "bench_throughput_pct"            # workload run, by the specification's throughput rule
 min = 100
 
 [[goal]]
 figure = "bench_max_guard_latency_cycles"  # runs without egress backpressure
 max = 26
+
+[[goal]]
+figure = "die_area_um2"                    # outline fixed at RTL freeze: 324.0 x 162.0 um, 2:1, from 52% utilization
+max = 52488
