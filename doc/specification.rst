@@ -510,6 +510,12 @@ asynchronous reset, so every flop is scannable. The 16 scan chains are stitched 
 scan_in is unread and scan_out is tied low in the RTL. In the layout's netlist the chain ends drive
 scan_out, and its value has no meaning in func.
 
+The chains are not balanced across the two clocks. The 169 lite_clk flops form one chain of their
+own, and the clk flops are split evenly over the other 15 (785 or 786 each). We keep every chain
+inside one clock tree, so every shift path starts and ends on the same tree and no chain needs a
+lockup latch or a crossing between the trees. Balanced chains would hold 747 or 748 flops, so the
+split costs 38 shift cycles a pattern, 5% of the shift time.
+
 Resets
 ======
 
