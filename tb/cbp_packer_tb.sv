@@ -2367,6 +2367,8 @@ module cbp_packer_tb;
     end
   endtask
 
+  bit setup_done;
+
   initial begin
     int seed;
     logic [31:0] id;
@@ -2395,21 +2397,102 @@ module cbp_packer_tb;
     write_register(ADDR_STATUS, 32'h1);
     check_register(ADDR_STATUS, "(status after clearing CORE_RESET)");
 
-    case (test_name)
-      "workload": run_workload();
-      "small_blocks": run_small_blocks();
-      "backpressure": run_backpressure();
-      "latency": run_latency();
-      "one_stream": run_one_stream();
-      "flush": run_flush();
-      "errors": run_errors();
-      "reset_core": run_reset_core();
-      "reset_lite": run_reset_lite();
-      "reset_both": run_reset_both();
-      "random": run_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    if (!(test_name inside {"workload", "small_blocks", "backpressure", "latency", "one_stream", "flush", "errors", "reset_core", "reset_lite", "reset_both", "random"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    setup_done = 1'b1;
+  end
+
+  // RUNS
+  // Each run has an initial block of its own. With all runs in one block the simulator inlines
+  // every task into one routine, whose C++ took 18 minutes to compile.
+  initial begin
+    wait (setup_done);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "small_blocks") begin
+      run_small_blocks();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "latency") begin
+      run_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "one_stream") begin
+      run_one_stream();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "flush") begin
+      run_flush();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "errors") begin
+      run_errors();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "reset_core") begin
+      run_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "reset_lite") begin
+      run_reset_lite();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "reset_both") begin
+      run_reset_both();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "random") begin
+      run_random();
+      finish_run();
+    end
   end
 
 endmodule
