@@ -114,12 +114,28 @@ $(eval $(call flow_stage,5_route,route,4_cts,$(TIMED_FILES)))
 $(eval $(call flow_stage,5_eco,eco,5_route,$(TIMED_FILES)))
 $(eval $(call flow_stage,6_final,finish,$(ROUTED),$(FLOW_DIR)/stream_gds.py,OUT_GDS=$(FLOW)/6_final.gds))
 
-# Station locations, layers and slack on the final wires.
+# BUS PLAN
+# Location, layers and slack of every stage from the west pins to the east pins on the final
+# wires at the slow corner. One run writes the plain list, the tables and the picture.
+BUS_PLAN := $(FLOW)/bus_plan.txt $(FLOW)/bus_plan.rst $(FLOW)/bus_plan.svg
+
 $(STAMPS)/bus_plan: FORCE $(FLOW)/6_final.odb
 	@scripts/stamp $@ $(FLOW_DIR)/bus_plan.tcl $(FLOW_FILES) $(FLOW)/6_final.odb
 
-$(FLOW)/bus_plan.txt: $(STAMPS)/bus_plan
+$(BUS_PLAN) &: $(STAMPS)/bus_plan
 	$(FLOW_ENV) IN_DB=$(FLOW)/6_final.odb $(call pnr_run,$(FLOW_DIR)/bus_plan.tcl,$(FLOW)/logs/bus_plan.log)
+
+# The committed document keeps its hand-written part down to the marker line, and the
+# tables and picture below it are replaced by those of the final layout.
+BUS_PLAN_MARKER := .. Generated part: make bus-plan-doc replaces everything below this line.
+
+.PHONY: bus-plan-doc
+
+bus-plan-doc: $(BUS_PLAN)
+	grep -qxF '$(BUS_PLAN_MARKER)' doc/bus_plan.rst || { echo "doc/bus_plan.rst has no marker line"; false; }
+	{ sed '/^$(BUS_PLAN_MARKER)$$/q' doc/bus_plan.rst; echo; cat $(FLOW)/bus_plan.rst; } > $(FLOW)/bus_plan_doc.rst
+	mv $(FLOW)/bus_plan_doc.rst doc/bus_plan.rst
+	cp $(FLOW)/bus_plan.svg doc/bus_plan.svg
 
 # HAND-OFF VIEWS
 # Abstract, timing models, netlist, SPEF and constraints of the final layout. Each corner's timing
@@ -130,7 +146,7 @@ VIEWS := $(FLOW)/views
 $(STAMPS)/views: FORCE $(FLOW)/6_final.odb
 	@scripts/stamp $@ $(FLOW_DIR)/views.tcl $(FLOW_FILES) $(FLOW)/6_final.odb
 
-$(VIEWS)/$(DESIGN)_ff.lib: $(STAMPS)/views $(FLOW)/bus_plan.txt
+$(VIEWS)/$(DESIGN)_ff.lib: $(STAMPS)/views $(BUS_PLAN)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	$(FLOW_ENV) IN_DB=$(FLOW)/6_final.odb VIEWS=$(VIEWS) VIEW_CORNER=ss \
 	  $(call pnr_run,$(FLOW_DIR)/views.tcl,$(FLOW)/logs/views_ss.log)
@@ -138,7 +154,7 @@ $(VIEWS)/$(DESIGN)_ff.lib: $(STAMPS)/views $(FLOW)/bus_plan.txt
 	  $(call pnr_run,$(FLOW_DIR)/views.tcl,$(FLOW)/logs/views_ff.log)
 	cp $(FUNC_SDC) $(VIEWS)/$(DESIGN)_func.sdc
 	cp $(SHIFT_SDC) $(VIEWS)/$(DESIGN)_shift.sdc
-	cp $(FLOW)/6_final.gds $(FLOW)/6_final.odb $(FLOW)/bus_plan.txt $(VIEWS)/
+	cp $(FLOW)/6_final.gds $(FLOW)/6_final.odb $(BUS_PLAN) $(VIEWS)/
 
 views: $(VIEWS)/$(DESIGN)_ff.lib
 	ls $(VIEWS)
