@@ -119,10 +119,16 @@ made while the RTL and the floorplan were built that change a fix or a budget.
 |     |                                      |          | below 30 um.                     |                          |
 +-----+--------------------------------------+----------+----------------------------------+--------------------------+
 | F18 | The outline, the store margin and    | medium   | NUM_STREAMS = 64, with 22        | the sizing synthesis,    |
-|     | the macro count assume 48 streams,   |          | macros. The outline is derived   | the floorplan stage      |
-|     | but the first synthesis puts 64      |          | again from the measured areas    |                          |
-|     | streams nearest the planned cell     |          | (304.56 x 152.28 um core at      |                          |
-|     | count.                               |          | 52.0%), the store has 32 spare   |                          |
+|     | the macro count assume 48 streams,   |          | macros. The outline is derived   | the floorplan stage, the |
+|     | but the first synthesis puts 64      |          | again from the frozen design's   | floorplan and scan       |
+|     | streams nearest the planned cell     |          | measured areas with scan flops,  | target check             |
+|     | count.                               |          | which give a 315.36 x 157.68 um  |                          |
+|     |                                      |          | core that the scan netlist fills |                          |
+|     |                                      |          | to 51.6%. The first derivation,  |                          |
+|     |                                      |          | without scan flops, gave 304.56  |                          |
+|     |                                      |          | x 152.28 um at 52.0%, which the  |                          |
+|     |                                      |          | frozen areas would fill to       |                          |
+|     |                                      |          | 55.4%. The store has 32 spare    |                          |
 |     |                                      |          | accesses a sector, and every     |                          |
 |     |                                      |          | stream number in a descriptor or |                          |
 |     |                                      |          | command is in range.             |                          |
@@ -144,6 +150,7 @@ Changes to earlier fixes
   classification (the specification, section Throughput budget). The small_blocks run shows it.
 
 The checks of the first review that found no fault still hold: field widths, memory sizes and bank
-addressing at 32, 48 and 64 streams, the CRC combination rule, the outline (now 52.0% of 304.56 x 152.28 um), the
-fit of the macros and channels in each zone, pin counts against edge tracks, the port budgets and the
-SRAM read stage. IR drop and the SLVT share could not be judged before layout and are left to sign-off.
+addressing at 32, 48 and 64 streams, the CRC combination rule, the outline (the frozen 315.36 x
+157.68 um core, which the scan netlist fills to 51.6%), the fit of the macros and channels in each
+zone, pin counts against edge tracks, the port budgets and the SRAM read stage. IR drop and the SLVT
+share could not be judged before layout and are left to sign-off.

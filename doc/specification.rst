@@ -645,35 +645,37 @@ Zones
 -----
 
 Coordinates are those of the die, in which the core spans x 4.32 to 319.68 um and y 2.16 to 159.84 um.
-The zone edges below were measured on the first 64-stream layout, whose core was 6.5 um narrower, and
-move east by up to that much on the frozen outline.
+The zone edges below, and the channel, region and pin figures in the sections after them, were
+measured on the final layout of commit e3794e2 (the integration notes, section Outline, which
+regenerates them).
 
 =============  ==================  ==========================================================
 zone           x (um)              contents
 =============  ==================  ==========================================================
-west           4.3 to 36.3         ingress queue on the west edge, aligner, scheduler with the
+west           4.3 to 47.1         ingress queue on the west edge, aligner, scheduler with the
                                    stream flops, control registers in the south-west near
                                    their pins. The west end of the central channel takes the
                                    rest of the west logic.
-store field    36.3 to 219.3       four store banks, write path, merge, readout lane, bus
+store field    47.1 to 230.1       four store banks, write path, merge, readout lane, bus
                                    stations
-east           223.8 to 308.9      trailer macros on the north edge, egress buffer macros on
+east           234.6 to 319.7      trailer macros on the north edge, egress buffer macros on
                                    the south edge, context macros under the west trailer
                                    macro, trailer builder, sector combiner and egress between
                                    them, egress skid on the east edge
 =============  ==================  ==========================================================
 
-The west zone is about 32 um wide, and the floorplan stops if it falls below 30 um.
+The store field and the east zone are placed from the east core edge, so the west zone takes the rest
+of the width and is 42.8 um wide. The floorplan stops if it falls below 30 um.
 
 Macro placement
 ---------------
 
 Each store bank is two columns, each with one macro on the north core edge and one on the south. The
 store macros are 16.7 x 42 um with their pins on a 42 um side (M4). The two macros of a bank in one
-row are mirrored so that their pin edges face a vertical channel of about 10.4 um between them, and
-neighbouring banks stand back to back about 2.3 um apart. The central channel between the two rows
-runs west to east at y 44.2 to 112.4 um and carries the store write data from the aligner, the merge
-stage, the readout lane and its payload bus.
+row are mirrored so that their pin edges face a vertical channel of 10.5 um between them, and
+neighbouring banks stand back to back 2.3 to 2.7 um apart, as the site grid allows. The central
+channel between the two rows runs west to east at y 44.2 to 117.8 um and carries the store write
+data from the aligner, the merge stage, the readout lane and its payload bus.
 
 The trailer pair on the north edge and the egress buffer pair on the south edge of the east zone are
 arranged the same way, their pin edges facing a 16.4 um channel. The context macros belong to the
@@ -691,18 +693,19 @@ Bus stations
 The readout lane's register gathers rows from all four banks along the central channel. Each bus
 station is kept in a placement region of 8.64 x 43.2 um across the central channel:
 
-=======  ============================  ==============  ============
+=======  ============================  ==============  =============
 station  position in the store field   x (um)          y (um)
-=======  ============================  ==============  ============
-west     two thirds from its west end  153.8 to 162.4  56.4 to 99.6
-east     its east end                  210.4 to 219.0  56.4 to 99.6
-=======  ============================  ==============  ============
+=======  ============================  ==============  =============
+west     two thirds from its west end  164.6 to 173.2  59.4 to 102.6
+east     its east end                  221.2 to 229.8  59.4 to 102.6
+=======  ============================  ==============  =============
 
 The east station stands at the east end of the field because its output stage feeds the sector
 combiner's CRC tree and is the only stage of the bus with logic in it. The west station splits the
 run from the lane register to it. The regions hold each station's registers and clock gate in place
-but keep no other cells out. The bus plan records each station's placed location, its layers and the
-worst stage-to-stage slack at the slow corner.
+but keep no other cells out. The bus plan gives the placed location, the layers and the worst slack
+into the next stage at the slow corner of each station and of every other stage from the west pins
+to the east pins.
 
 Pins
 ----
@@ -712,11 +715,15 @@ edge   pins  ports                                       layers
 =====  ====  ==========================================  ======
 west   419   s_axis                                      M4, M6
 east   323   m_axis, between the trailer and egress      M4, M6
-             buffer macros (y 51.1 to 105.5 um)
+             buffer macros (y 51.1 to 110.9 um)
 south  143   AXI4-Lite, clocks, resets, scan, west of    M5
-             the store field (x 8.6 to 34.1 um)
+             the store field (x 8.6 to 44.9 um)
 north  0     faces the second packer
 =====  ====  ==========================================  ======
+
+The east and south ranges are the regions that the floorplan allows, 2.16 um of halo clear of the
+macros beside them. The pin placer used y 53.7 to 114.5 um on the west edge, y 51.9 to 85.3 um on the
+east edge and x 8.7 to 44.8 um on the south edge (the integration notes, section Pins).
 
 Layers and power
 ----------------
