@@ -41,7 +41,7 @@ typical-only views and are estimates.
 | Reset | no control output unknown after the minimum resets | none unknown | make check-xprop |
 | Clock tree | skew and slew measured at every corner and mode | clk skew 18.9 ps at SS and 12.8 ps at FF, worst clock-pin slew 53.9 ps, SRAM clock pins 2.1 ps before to 10.8 ps after the register mean | make clock-report |
 | Static IR drop | within 3% per rail | 1.40% on VDD, 1.47% on VSS (estimate) | sign-off ir check |
-| Bus plan | stations with location, layers and worst stage slack at SS | west station at (166.0, 79.8) um, east at (222.5, 78.4) um, mostly on M3 and M4, worst stage +74.6 ps | `build/flow/bus_plan.txt` |
+| Bus plan | every stage from the west to the east pins with location, layers and worst slack into the next stage at SS | 19 stages, worst +41.2 ps from the ingress queue into the beat token, +74.6 ps from the east station into the sector combiner (estimate where a stage is an SRAM) | `make bus-plan-doc`, bus plan document |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; gatesim passed all 24 runs but failed on a stale pending row, since removed (see Status); mutants and goals are open | sign-off command |
 
 ## Status
@@ -87,6 +87,8 @@ against the RTL and the early sign-off on the placed DEF. Other targets:
 | `make sim TEST=workload` | one testbench run in the simulator |
 | `make synth`, `make place`, `make final` | the flow to synthesis, placement, or GDS |
 | `make views` | the hand-off views of the final layout in `build/flow/views` |
+| `make bus-plan-doc` | the bus plan of the final layout, written into `doc/bus_plan.rst` and its picture |
+| `make integration-doc` | the tables of `doc/integration.rst` and its pin list, from the final layout, views, clock report and a sign-off report (`SIGNOFF_REPORT`) |
 | `make check-scan`, `make check-xprop`, `make gate-latency` | the project's own checks on the final netlist |
 | `make signoff` | the whole sign-off run on the final layout, then the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
@@ -103,5 +105,8 @@ Synthesis, place and route, simulation and equivalence run on the tools listed i
 - `doc/specification.rst`: the specification, with the floorplan and clocking
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet
 - `doc/design_review.rst`: the review cases and the runs that cover them
+- `doc/bus_plan.rst`: every register stage from the west to the east pins, with its location, layers
+  and slack at the slow corner, and a picture
+- `doc/integration.rst`: outline, pins, power, clocks, budgets, scan and views for the chip top
 - `runs/`: the table of runs (`runs/runs.csv`), a record of each run that decided something, and
   `runs/signoff.csv`, the main figures written by the sign-off command's `--record` run
