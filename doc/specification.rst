@@ -646,8 +646,8 @@ Zones
 
 Coordinates are those of the die, in which the core spans x 4.32 to 319.68 um and y 2.16 to 159.84 um.
 The zone edges below, and the channel, region and pin figures in the sections after them, were
-measured on the final layout of commit e3794e2 (the integration notes, section Outline, which
-regenerates them).
+measured on the final layout of commit e3794e2 (the integration notes, section Outline, whose table
+is regenerated from each final layout).
 
 =============  ==================  ==========================================================
 zone           x (um)              contents
