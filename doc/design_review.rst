@@ -113,8 +113,8 @@ made while the RTL and the floorplan were built that change a fix or a budget.
 |     | 183 um of the core's width, and      |          | under the west trailer macro in  | zone and macro checks    |
 |     | context macros in the west zone      |          | the east, with their pins facing |                          |
 |     | would take width that the west logic |          | west onto the central channel.   |                          |
-|     | needs.                               |          | The west zone is 32 um wide plus |                          |
-|     |                                      |          | the west end of the central      |                          |
+|     | needs.                               |          | The west zone is 42.8 um wide    |                          |
+|     |                                      |          | plus the west end of the central |                          |
 |     |                                      |          | channel, and the floorplan stops |                          |
 |     |                                      |          | below 30 um.                     |                          |
 +-----+--------------------------------------+----------+----------------------------------+--------------------------+

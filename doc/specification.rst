@@ -736,7 +736,9 @@ Layers and power
 
 Signals are routed on M2 to M7, and M1 holds only the cells' own pins, which keeps within the
 requirement of signals on M1 to M7. M8 and M9 carry power. The macros obstruct M1 to M4 only, so the
-payload bus crosses the store field on M6, with M5 and M7 for jogs. The clock trunks use M5 to M7.
+store write data crosses the store field mostly on M6. The payload bus from the readout lane to the
+two stations runs inside the central channel, where no macro obstructs the lower layers, and takes
+M4 mostly (the bus plan, section Routing layers). The clock trunks use M5 to M7.
 
 The power grid has M1 and M2 rails, M5, M6 and M7 straps over the logic, and an M8 and M9 mesh that
 forms the block's supply pins. Over the macros, dense M5 straps pick up their M4 supply bars and M6

@@ -69,7 +69,6 @@ set egress_pattern {*egress*}
 set station_registers {out_valid out_tag out_data}  ;# the bus station module's registers
 set station_fractions {0.667 1.0}
 set station_region {8.64 43.2}
-set bus_layers {M6 M5 M7}             ;# the bus crosses the store field on M6
 
 set ingress_ports {s_axis_*}
 set egress_ports {m_axis_*}
