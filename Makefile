@@ -109,7 +109,7 @@ PLACED := $(if $(wildcard $(FLOW_DIR)/scan_stitch.tcl),3_scan_stitch,3_place)
 # The timing repair on the routed design runs once its script exists.
 ROUTED := $(if $(wildcard $(FLOW_DIR)/eco.tcl),5_eco,5_route)
 
-$(eval $(call flow_stage,4_cts,cts,$(PLACED),$(TIMED_FILES)))
+$(eval $(call flow_stage,4_cts,cts,$(PLACED),$(TIMED_FILES) $(FLOW_DIR)/scan_links.tcl))
 $(eval $(call flow_stage,5_route,route,4_cts,$(TIMED_FILES)))
 $(eval $(call flow_stage,5_eco,eco,5_route,$(TIMED_FILES)))
 $(eval $(call flow_stage,6_final,finish,$(ROUTED),$(FLOW_DIR)/stream_gds.py,OUT_GDS=$(FLOW)/6_final.gds))

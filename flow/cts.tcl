@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] timing_summary.tcl]
 source [file join [file dirname [info script]] modes.tcl]
+source [file join [file dirname [info script]] scan_links.tcl]
 
 # LIBRARIES AND DESIGN
 read_corners
@@ -72,6 +73,7 @@ add_shift_mode
 estimate_parasitics -placement
 report_clock_latency > $reports/cts_latency_before_repair.rpt
 timing_summary tree
+report_scan_links $::env(BUILD)/scan_chains.txt $reports/cts_scan_links.tsv $hold_margin
 
 # TIMING REPAIR
 repair_design
