@@ -100,7 +100,7 @@ $(eval $(call flow_stage,1_floorplan,floorplan,))
 $(eval $(call flow_stage,1_scan_swap,scan_swap,1_floorplan))
 $(eval $(call flow_stage,2_pdn,pdn,1_scan_swap))
 $(eval $(call flow_stage,3_place,place,2_pdn))
-$(eval $(call flow_stage,3_scan_stitch,scan_stitch,3_place))
+$(eval $(call flow_stage,3_scan_stitch,scan_stitch,3_place,$(FLOW_DIR)/scan.tcl))
 
 # Chains are stitched by their own stage once its script exists, and the placed design is then that
 # stage's output.
@@ -109,7 +109,7 @@ PLACED := $(if $(wildcard $(FLOW_DIR)/scan_stitch.tcl),3_scan_stitch,3_place)
 # The timing repair on the routed design runs once its script exists.
 ROUTED := $(if $(wildcard $(FLOW_DIR)/eco.tcl),5_eco,5_route)
 
-$(eval $(call flow_stage,4_cts,cts,$(PLACED),$(TIMED_FILES) $(FLOW_DIR)/scan_links.tcl))
+$(eval $(call flow_stage,4_cts,cts,$(PLACED),$(TIMED_FILES) $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/scan_links.tcl))
 $(eval $(call flow_stage,5_route,route,4_cts,$(TIMED_FILES)))
 $(eval $(call flow_stage,5_eco,eco,5_route,$(TIMED_FILES)))
 $(eval $(call flow_stage,6_final,finish,$(ROUTED),$(FLOW_DIR)/stream_gds.py,OUT_GDS=$(FLOW)/6_final.gds))

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] timing_summary.tcl]
 source [file join [file dirname [info script]] modes.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] scan_links.tcl]
 
 # LIBRARIES AND DESIGN
@@ -32,6 +33,37 @@ foreach blockage [$block getBlockages] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew
 report_cts -out_file $reports/cts.rpt
+
+# SCAN ORDER
+# The placement stage stitched the chains by location, which links flops on different
+# leaves of the tree, and the fast corner then reads most of those links short of hold
+# by the skew and derate below their common buffer. Each domain's chains are cut anew
+# from a walk down its tree, so that a link mostly stays under one leaf buffer.
+set core_flops [tree_flops clk]
+set lite_flops [tree_flops lite_clk]
+set target_length [expr {int(ceil(double([llength $core_flops] + [llength $lite_flops]) / $scan_chain_count))}]
+set lite_chains [expr {int(ceil(double([llength $lite_flops]) / $target_length))}]
+set chains {}
+foreach flops [list $core_flops $lite_flops] chain_count [list [expr {$scan_chain_count - $lite_chains}] $lite_chains] {
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * [llength $flops] / $chain_count}]
+    set last [expr {($chain + 1) * [llength $flops] / $chain_count - 1}]
+    lappend chains [close_chain [lrange $flops $first $last] [llength $chains]]
+  }
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set chained [tcl::mathop::+ {*}[lmap chain $chains {llength $chain}]]
+if {[llength $chains] != $scan_chain_count || $chained != $scan_flops} {
+  error "the tree order gives [llength $chains] chains of $chained flops, for $scan_chain_count chains of $scan_flops"
+}
+restitch_scan_chains $chains
+write_scan_chains $::env(BUILD)/scan_chains.txt $chains
+puts "Scan chains restitched in tree order: [lmap chain $chains {llength $chain}]"
 
 # LITE_CLK BALANCE
 # The lite_clk tree is far shallower than the clk tree, yet the two exchange single-cycle

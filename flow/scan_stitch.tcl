@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 # DESIGN
 foreach lib $liberty_files {
@@ -97,49 +98,6 @@ proc order_chains {flops chain_count} {
 set chains [concat [order_chains $core_flops $core_chains] [order_chains $lite_flops $lite_chains]]
 
 # STITCH
-proc remove_dead_drivers {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set pins [$net getITerms]
-    if {[llength $pins] != 1} {
-      return
-    }
-    set driver [[lindex $pins 0] getInst]
-    set master [[$driver getMaster] getName]
-    if {![regexp {^(TIE|BUF|INV|HB)} $master]} {
-      return
-    }
-    set input [$driver findITerm A]
-    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $next
-  }
-}
-
-proc reaches_port {net} {
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL"} {
-      continue
-    }
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return 0
-}
-
 # Scan ports get their buffers here, because they had no loads or drivers to buffer
 # in the placement stage. Each starts at its port and is legalized later.
 set buffer_master [[ord::get_db] findMaster $port_buffer]
@@ -161,8 +119,7 @@ if {$tie_net ne "NULL"} {
   $tie_net setDoNotTouch 0
 }
 
-set chain_file [open $::env(BUILD)/scan_chains.txt w]
-puts $chain_file "# chain scan_in scan_out flops, in shift order"
+set stitched {}
 set index 0
 foreach chain $chains {
   set in_port [$block findBTerm scan_in\[$index\]]
@@ -179,18 +136,7 @@ foreach chain $chains {
   add_port_buffer $in_port scan_in_${index}_port_buffer $in_net $buffered
   set in_net $buffered
 
-  # A chain must not end on a flop that already drives an output port, such as the
-  # egress skid, or scan_out would share that port's signal. The nearest flop without
-  # a port moves to the end instead.
-  for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
-    if {![reaches_port [[[lindex $chain $last] findITerm QN] getNet]]} {
-      break
-    }
-  }
-  if {$last < 0} {
-    error "every flop of scan chain $index drives an output port"
-  }
-  set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+  set chain [close_chain $chain $index]
 
   set previous $in_net
   foreach inst $chain {
@@ -216,14 +162,10 @@ foreach chain $chains {
   $out_port connect $out_net
   add_port_buffer $out_port scan_out_${index}_port_buffer $previous $out_net
 
-  set names {}
-  foreach inst $chain {
-    lappend names [$inst getName]
-  }
-  puts $chain_file "$index scan_in\[$index\] scan_out\[$index\] [llength $chain] $names"
+  lappend stitched $chain
   incr index
 }
-close $chain_file
+write_scan_chains $::env(BUILD)/scan_chains.txt $stitched
 
 if {$tie ne "NULL"} {
   odb::dbInst_destroy $tie
