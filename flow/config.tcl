@@ -137,9 +137,10 @@ set balance_chain_limit 40
 set clock_route_ratio 0.92
 set sram_clock_window 30              ;# ps, SRAM clock pins from the register mean
 set setup_margin 10                   ;# ps
-# Hold is repaired on estimates, which read up to 10 ps better than extraction at the
-# fast corner on the SRAM inputs.
-set hold_margin 12                    ;# ps
+# Hold is repaired on estimates. The worst hold at FF read up to 3.1 ps lower once the
+# routed layout was extracted than on the global routes it was repaired on, and sign-off
+# reads 0.7 ps below the flow's extracted figure. The margin covers both.
+set hold_margin 5                     ;# ps
 
 # GLOBAL ROUTE
 # Share of each layer's tracks kept back from the global router.
