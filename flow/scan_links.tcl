@@ -1,7 +1,7 @@
 # Hold of each scan link (one flop's QN to the next flop's SI) at the fast corner, with the
 # two clock arrivals and the leaf buffers that drive them. A miss whose slack would pass
-# with the two flops clocked together is counted against the flop's own hold, the rest
-# against skew. The launch arrival is the pin's earliest over all scenes, so only the
+# with the two flops clocked together is counted against skew, the rest against the
+# flop's own hold. The launch arrival is the pin's earliest over all scenes, so only the
 # fast scenes are read.
 proc report_scan_links {chain_file out_file margin} {
   set block [ord::get_db_block]
