@@ -33,3 +33,6 @@ signoff_context_grid,5b6315f,whole sign-off (extracted; setup at SS and hold at 
 leftover_during_drop,e3794e2,route at SS (extracted),39.2,0.0,15.1,,0,,,
 leftover_during_drop,e3794e2,route at FF (extracted),219.2,0.0,8.2,,0,,,
 leftover_during_drop,e3794e2,whole sign-off (extracted; setup at SS and hold at FF),42.1,0.0,7.5,,0,,63144,3228
+scan_tree_order,4613f8b,route at SS (extracted),46.9,0.0,16.1,,0,,,
+scan_tree_order,4613f8b,route at FF (extracted),222.9,0.0,7.9,,0,,,
+scan_tree_order,4613f8b,sign-off slack placement and routing (extracted; setup at SS and hold at FF),54.5,0.0,7.8,,0,,55115,
