@@ -32,7 +32,9 @@ Fix
   its own clock and the chain lengths stay as they were. The stitch stage keeps the location order
   for placement and the floorplan check.
 - A chain may end neither on a flop that drives an output port nor on a flop whose D comes straight
-  from an input port, which covers the first stage of both reset pipes.
+  from an input port, which covers the first stage of both reset pipes. The stitch stage had ended
+  chain 1 on ``u_core_reset.stage[0]`` and chain 0 on a flop loaded from ``s_axis_tdata``. Its
+  placed netlist with the new ends was proved equal to the synthesized one (``make equiv``, 15 s).
 - The worst hold at FF had read 11.3 ps on the repaired global routes, 8.2 ps after extraction and
   7.5 ps in the sign-off. The hold margin went from 12 to 5 ps to cover those 3.8 ps.
 
