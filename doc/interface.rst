@@ -53,7 +53,7 @@ scan_in         in   16               scan chain inputs, unread in the RTL
 scan_out        out  16               scan chain outputs, tied low in the RTL (1)
 ==============  ===  =====  ========  ====================================================
 
-(1) The chains are stitched after placement. In the layout's netlist the last flop of each chain drives
+(1) The chains are stitched in the layout, after the clock tree is built. In the layout's netlist the last flop of each chain drives
 its scan_out bit, which has no meaning while scan_en is 0. The reset values of scan_out below hold
 for the RTL.
 

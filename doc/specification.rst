@@ -506,9 +506,11 @@ Clocks and modes
 
 The block has two modes. In func both clocks run as above. In shift scan_en is 1, both clock pins carry
 the 10 ns scan clock, and every clock gate is forced on through its test enable. There is no
-asynchronous reset, so every flop is scannable. The 16 scan chains are stitched after placement, so
+asynchronous reset, so every flop is scannable. The 16 scan chains are stitched in the layout, so
 scan_in is unread and scan_out is tied low in the RTL. In the layout's netlist the chain ends drive
-scan_out, and its value has no meaning in func.
+scan_out, and its value has no meaning in func. A first stitch by location follows placement. Once the
+clock tree is built, the chains are cut again in the order of a walk down each tree, so that
+neighbouring flops of a chain share a leaf buffer and the shift paths need little hold repair.
 
 The chains are not balanced across the two clocks. The 169 lite_clk flops form one chain of their
 own, and the clk flops are split evenly over the other 15 (785 or 786 each). We keep every chain

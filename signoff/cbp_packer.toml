@@ -47,7 +47,7 @@ load_ff = 10
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after placement"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after placement and again in clock tree order once the tree is built"
 
 # COVERAGE
 [[coverage.exclude]]
