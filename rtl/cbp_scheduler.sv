@@ -257,7 +257,7 @@ module cbp_scheduler #(
   logic        left_urgent;
   logic [4:0]  left_rotation;
 
-  logic [6:0]  owed;
+  logic signed [6:0] owed;         // -14 to 26
 
   // PORT CLASSIFICATION
   logic [1:0]  port_mode;
@@ -448,9 +448,11 @@ module cbp_scheduler #(
   // A beat that may complete a sector is counted as 16 owed beats from its
   // acceptance, so the bound of 10 can hold only while nothing else that may
   // complete is queued or counted in this cycle. The bound then reduces to
-  // flags and one compare of the owed count, which is never negative.
+  // flags and one signed compare of the owed count. The count goes below zero
+  // when the readout lane sends rows of a sector whose closing beat has not
+  // arrived yet, by up to 14 rows.
   logic       count_sector;
-  logic [6:0] owed_next;
+  logic signed [6:0] owed_next;
   logic       owed_low;
   logic       pop_maybe;
   logic       none_kept;
@@ -463,8 +465,8 @@ module cbp_scheduler #(
   logic       taken_last_ok;
   logic       held_ok;
 
-  assign owed_next = owed - 7'(beat_sent) + (count_sector ? 7'd16 : 7'd0);
-  assign owed_low = (owed <= 7'd10) | ((owed == 7'd11) & beat_sent);
+  assign owed_next = owed - 7'(beat_sent) + (count_sector ? 7'sd16 : 7'sd0);
+  assign owed_low = (owed <= 7'sd10) | ((owed == 7'sd11) & beat_sent);
   assign pop_maybe = pop & head_maybe;
 
   always_comb begin
@@ -482,7 +484,7 @@ module cbp_scheduler #(
   // A sector closed from inside (zero fill or flush) is counted only in a
   // cycle without tready, so no accepted beat can be counted with it. The
   // beats waiting in the queue come after it, so they are not counted here.
-  assign internal_ready = (owed <= 7'd10) & ~tready;
+  assign internal_ready = (owed <= 7'sd10) & ~tready;
 
   // After a tlast that may end a short block, no first beat is taken until
   // the scheduler has caught up, so the zero fill is counted ahead of it.
@@ -1450,8 +1452,8 @@ module cbp_scheduler #(
   // INVARIANTS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (owed <= 7'd42);
-      assert (!((owed == 7'd0) & beat_sent));
+      assert (owed <= 7'sd26);
+      assert (owed >= -7'sd14);
       assert (!(lane_push & ~lane_space));
       assert (!(event_valid & ~event_space));
     end
