@@ -42,7 +42,8 @@ module cbp_core #(
   logic         pace_ok;
   logic         pace_roomy;
   logic         port_safe_ok;
-  logic [NUM_STREAMS-1:0] stream_unsafe;
+  logic [NUM_STREAMS-1:0] stream_risky;
+  logic [2:0]   queued_unstarted;
   logic         port_first;
   logic         port_maybe;
   logic         descriptor_enable;
@@ -84,7 +85,8 @@ module cbp_core #(
     .pace_ok           (pace_ok),
     .pace_roomy        (pace_roomy),
     .port_safe_ok      (port_safe_ok),
-    .stream_unsafe     (stream_unsafe),
+    .stream_risky      (stream_risky),
+    .queued_unstarted  (queued_unstarted),
     .port_first        (port_first),
     .port_maybe        (port_maybe),
     .descriptor_enable (descriptor_enable),
@@ -207,7 +209,8 @@ module cbp_core #(
     .pace_ok            (pace_ok),
     .pace_roomy         (pace_roomy),
     .port_safe_ok       (port_safe_ok),
-    .stream_unsafe      (stream_unsafe),
+    .stream_risky       (stream_risky),
+    .queued_unstarted   (queued_unstarted),
     .port_first         (port_first),
     .port_maybe         (port_maybe),
     .descriptor_enable  (descriptor_enable),

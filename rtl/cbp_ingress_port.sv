@@ -16,8 +16,9 @@ module cbp_ingress_port #(
 
   input  logic         pace_ok,
   input  logic         pace_roomy,        // the next beat taken may use the third entry
-  input  logic         port_safe_ok,      // a waiting first beat may be taken if its stream is not risky
-  input  logic [NUM_STREAMS-1:0] stream_unsafe,
+  input  logic         port_safe_ok,      // a waiting first beat may be taken if it cannot complete a sector
+  input  logic [NUM_STREAMS-1:0] stream_risky,
+  input  logic [2:0]   queued_unstarted,
   input  logic         port_first,        // kind of the beat offered now
   input  logic         port_maybe,        // beat offered now may complete a sector
   input  logic         descriptor_enable,
@@ -52,7 +53,7 @@ module cbp_ingress_port #(
   // Each entry keeps its stream number in one-hot form, so the scheduler
   // selects the stream flops with an AND-OR instead of a wide multiplexer.
   logic [NUM_STREAMS-1:0] port_stream_hot;
-  logic                   port_risky;
+  logic                   port_clear;
 
   always_comb begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
@@ -97,7 +98,7 @@ module cbp_ingress_port #(
       s_axis_tready <= 1'b0;
     end else begin
       s_axis_tready <= (pace_ok & (count_after <= (pace_roomy ? 3'(DEPTH - 1) : 3'(DEPTH - 2))))
-                     | (port_safe_ok & ~port_risky & ~entry_valid[DEPTH-1]);
+                     | (port_safe_ok & port_clear & ~entry_valid[DEPTH-1]);
     end
   end
 
@@ -200,12 +201,35 @@ module cbp_ingress_port #(
   assign head_maybe = entry_maybe[0];
 
   // PORT CLASSIFICATION
-  // A waiting first beat is safe when its stream cannot complete a sector on
-  // a first beat.
-  logic [63:0] unsafe_by_number;
+  // A waiting first beat cannot complete a sector when its stream holds less
+  // than 416 bytes and fewer than three slots. A block of the same stream
+  // that waits unstarted leaves the stream flops stale, so the beat is then
+  // not clear. The streams that are not clear are registered a cycle ahead,
+  // so that only the stream select follows tuser. A stream turns risky only
+  // at a block start, and that block was waiting in the cycle before, so the
+  // register needs beside the risky and waiting streams only the stream of a
+  // first beat taken in that cycle.
+  logic [NUM_STREAMS-1:0] waiting_hot;
+  logic [NUM_STREAMS-1:0] unclear;
+  logic [63:0]            unclear_by_number;
 
-  assign unsafe_by_number = 64'(stream_unsafe);
-  assign port_risky = unsafe_by_number[s_axis_tuser[114:109]];
+  always_comb begin
+    waiting_hot = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      waiting_hot = waiting_hot | ({NUM_STREAMS{queued_unstarted[entry]}} & entry_hot[entry]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unclear <= '0;
+    end else begin
+      unclear <= stream_risky | waiting_hot | ({NUM_STREAMS{push & port_first}} & port_stream_hot);
+    end
+  end
+
+  assign unclear_by_number = 64'(unclear);
+  assign port_clear = ~unclear_by_number[s_axis_tuser[114:109]];
 
   // INVARIANTS
   always_ff @(posedge clk) begin

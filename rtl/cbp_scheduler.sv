@@ -32,7 +32,8 @@ module cbp_scheduler #(
   output logic         pace_ok,
   output logic         pace_roomy,
   output logic         port_safe_ok,
-  output logic [NUM_STREAMS-1:0] stream_unsafe,     // a first beat on the stream may complete a sector
+  output logic [NUM_STREAMS-1:0] stream_risky,      // a first beat on the stream may complete a sector
+  output logic [2:0]   queued_unstarted,  // entries 0 to 2 hold a block that has not started
   output logic         port_first,
   output logic         port_maybe,
   output logic         descriptor_enable,
@@ -1164,17 +1165,14 @@ module cbp_scheduler #(
   // every cycle with a block that has not started yet, counts as risky.
   logic close_risk_flops;
   logic stream_flops_changed;
-  logic [NUM_STREAMS-1:0] stream_risky;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       close_risk_flops <= 1'b0;
       stream_flops_changed <= 1'b0;
-      stream_risky <= '0;
     end else begin
       close_risk_flops <= 1'b0;
       for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-        stream_risky[stream] <= stream_enabled[stream] & ((stream_fill[stream] >= 9'd416) | (stream_slots[stream] == 2'd3));
         if (stream_enabled[stream] & ((stream_fill[stream] >= 9'd416) | (stream_slots[stream] == 2'd3))) begin
           close_risk_flops <= 1'b1;
         end
@@ -1185,19 +1183,24 @@ module cbp_scheduler #(
 
   assign close_risk = close_risk_flops | stream_flops_changed | (unstarted_first != 2'd0);
 
-  // A first beat that waits at the port is also classified by the ingress
-  // port from its stream's flag, so that a beat on a stream that cannot
-  // complete a sector is taken in the next cycle even while e > 10. The
-  // flags are current while no block waits unstarted and the stream flops
-  // did not change in the cycle before, and the unstarted block also keeps
-  // first beats taken this way from piling up in front of a completing beat.
-  // Every term here comes from flops, so the port's lookup enters tready at
-  // its last gate.
-  assign stream_unsafe = stream_risky;
+  // PORT CLASSIFICATION OF A WAITING FIRST BEAT
+  // The ingress port takes a first beat that waits with tready low in the
+  // next cycle, even while e > 10, when its stream is neither risky nor
+  // behind an unstarted block of its own. Commands and flushes, the only
+  // other writers of the stream flops, hold first beats anyway and never
+  // make a stream risky. The block length is left out to keep the port path
+  // to a select, so a first beat on a risky stream waits for the descriptor.
+  always_comb begin
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      stream_risky[stream] = (stream_fill[stream] >= 9'd416) | (stream_slots[stream] == 2'd3);
+    end
+    for (int entry = 0; entry < 3; entry++) begin
+      queued_unstarted[entry] = queued_first[entry] & ~((entry == 0) & head_started);
+    end
+  end
 
   assign port_safe_ok = (pushed ? pushed_last : (port_mode == MODE_FIRST)) & offer_valid & ~tready
-                      & ~cmd_valid & ~flush_any & ~fill_coming & (state != STATE_FILL)
-                      & (unstarted_first == 2'd0) & ~stream_flops_changed;
+                      & ~cmd_valid & ~flush_any & ~fill_coming & (state != STATE_FILL);
 
   // STATE UPDATE
   always_ff @(posedge clk) begin
