@@ -32,7 +32,8 @@ module cbp_scheduler #(
   output logic         pace_ok,
   output logic         pace_roomy,
   output logic         port_safe_ok,
-  output logic [NUM_STREAMS-1:0] stream_unsafe,     // a first beat on the stream may complete a sector
+  output logic [NUM_STREAMS-1:0] stream_risky,      // a first beat on the stream may complete a sector
+  output logic [2:0]   queued_unstarted,  // entries 0 to 2 hold a block that has not started
   output logic         port_first,
   output logic         port_maybe,
   output logic         descriptor_enable,
@@ -257,7 +258,7 @@ module cbp_scheduler #(
   logic        left_urgent;
   logic [4:0]  left_rotation;
 
-  logic [6:0]  owed;
+  logic signed [6:0] owed;         // -14 to 26
 
   // PORT CLASSIFICATION
   logic [1:0]  port_mode;
@@ -448,9 +449,11 @@ module cbp_scheduler #(
   // A beat that may complete a sector is counted as 16 owed beats from its
   // acceptance, so the bound of 10 can hold only while nothing else that may
   // complete is queued or counted in this cycle. The bound then reduces to
-  // flags and one compare of the owed count, which is never negative.
+  // flags and one signed compare of the owed count. The count goes below zero
+  // when the readout lane sends rows of a sector whose closing beat has not
+  // arrived yet, by up to 14 rows.
   logic       count_sector;
-  logic [6:0] owed_next;
+  logic signed [6:0] owed_next;
   logic       owed_low;
   logic       pop_maybe;
   logic       none_kept;
@@ -463,8 +466,8 @@ module cbp_scheduler #(
   logic       taken_last_ok;
   logic       held_ok;
 
-  assign owed_next = owed - 7'(beat_sent) + (count_sector ? 7'd16 : 7'd0);
-  assign owed_low = (owed <= 7'd10) | ((owed == 7'd11) & beat_sent);
+  assign owed_next = owed - 7'(beat_sent) + (count_sector ? 7'sd16 : 7'sd0);
+  assign owed_low = (owed <= 7'sd10) | ((owed == 7'sd11) & beat_sent);
   assign pop_maybe = pop & head_maybe;
 
   always_comb begin
@@ -482,7 +485,7 @@ module cbp_scheduler #(
   // A sector closed from inside (zero fill or flush) is counted only in a
   // cycle without tready, so no accepted beat can be counted with it. The
   // beats waiting in the queue come after it, so they are not counted here.
-  assign internal_ready = (owed <= 7'd10) & ~tready;
+  assign internal_ready = (owed <= 7'sd10) & ~tready;
 
   // After a tlast that may end a short block, no first beat is taken until
   // the scheduler has caught up, so the zero fill is counted ahead of it.
@@ -1162,17 +1165,14 @@ module cbp_scheduler #(
   // every cycle with a block that has not started yet, counts as risky.
   logic close_risk_flops;
   logic stream_flops_changed;
-  logic [NUM_STREAMS-1:0] stream_risky;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       close_risk_flops <= 1'b0;
       stream_flops_changed <= 1'b0;
-      stream_risky <= '0;
     end else begin
       close_risk_flops <= 1'b0;
       for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-        stream_risky[stream] <= stream_enabled[stream] & ((stream_fill[stream] >= 9'd416) | (stream_slots[stream] == 2'd3));
         if (stream_enabled[stream] & ((stream_fill[stream] >= 9'd416) | (stream_slots[stream] == 2'd3))) begin
           close_risk_flops <= 1'b1;
         end
@@ -1183,19 +1183,24 @@ module cbp_scheduler #(
 
   assign close_risk = close_risk_flops | stream_flops_changed | (unstarted_first != 2'd0);
 
-  // A first beat that waits at the port is also classified by the ingress
-  // port from its stream's flag, so that a beat on a stream that cannot
-  // complete a sector is taken in the next cycle even while e > 10. The
-  // flags are current while no block waits unstarted and the stream flops
-  // did not change in the cycle before, and the unstarted block also keeps
-  // first beats taken this way from piling up in front of a completing beat.
-  // Every term here comes from flops, so the port's lookup enters tready at
-  // its last gate.
-  assign stream_unsafe = stream_risky;
+  // PORT CLASSIFICATION OF A WAITING FIRST BEAT
+  // The ingress port takes a first beat that waits with tready low in the
+  // next cycle, even while e > 10, when its stream is neither risky nor
+  // behind an unstarted block of its own. Commands and flushes, the only
+  // other writers of the stream flops, hold first beats anyway and never
+  // make a stream risky. The block length is left out to keep the port path
+  // to a select, so a first beat on a risky stream waits for the descriptor.
+  always_comb begin
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      stream_risky[stream] = (stream_fill[stream] >= 9'd416) | (stream_slots[stream] == 2'd3);
+    end
+    for (int entry = 0; entry < 3; entry++) begin
+      queued_unstarted[entry] = queued_first[entry] & ~((entry == 0) & head_started);
+    end
+  end
 
   assign port_safe_ok = (pushed ? pushed_last : (port_mode == MODE_FIRST)) & offer_valid & ~tready
-                      & ~cmd_valid & ~flush_any & ~fill_coming & (state != STATE_FILL)
-                      & (unstarted_first == 2'd0) & ~stream_flops_changed;
+                      & ~cmd_valid & ~flush_any & ~fill_coming & (state != STATE_FILL);
 
   // STATE UPDATE
   always_ff @(posedge clk) begin
@@ -1450,8 +1455,8 @@ module cbp_scheduler #(
   // INVARIANTS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (owed <= 7'd42);
-      assert (!((owed == 7'd0) & beat_sent));
+      assert (owed <= 7'sd26);
+      assert (owed >= -7'sd14);
       assert (!(lane_push & ~lane_space));
       assert (!(event_valid & ~event_space));
     end
