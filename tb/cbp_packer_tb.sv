@@ -157,6 +157,12 @@ module cbp_packer_tb;
   int pause_cycles = 0;
   bit pause_active = 0;
 
+  // FIRST BEAT WAIT
+  // Checked only where nothing but classification can hold a first beat that
+  // completes no sector: no command, flush, zero fill or egress hold.
+  bit first_wait_checked = 0;
+  bit first_wait_excused = 0;        // the next block follows a command
+
   // PORT TOTALS AND WINDOWS
   longint ingress_beats = 0;
   longint egress_beats = 0;
@@ -986,6 +992,7 @@ module cbp_packer_tb;
     if (serve)
       void'(model.serve_flushes());
     take_sectors();
+    first_wait_excused = 1;
     lite_write(ADDR_CMD, (32'(stream) << 8) | 32'(operation), strobe, response);
     if (response != int'(OKAY))
       fail($sformatf("command %0d for stream %0d answered %0d", operation, stream, response));
@@ -1126,14 +1133,27 @@ module cbp_packer_tb;
           return;
         end
       end while (!ingress_taken);
-      if (i == 0)
+      if (i == 0) begin
         first_wait = waited - 1;
+        check_first_wait(block, count_number);
+      end
     end
     s_axis_tvalid = 1'b0;
     offer_count_number = 0;
     offer_mark = 1'b0;
     ingress_busy = 0;
   endtask
+
+  // A first beat that cannot complete a sector, and whose next beat cannot
+  // either, is taken after two idle edges at most.
+  function automatic void check_first_wait(ingress_block block, int count_number [$]);
+    bit may_wait;
+    may_wait = first_wait_excused || count_number[0] != 0 || (count_number.size() > 1 && count_number[1] != 0);
+    first_wait_excused = 0;
+    if (first_wait_checked && !may_wait && first_wait > CLASSIFY_CYCLES)
+      fail($sformatf("first beat of a %0d-byte block on stream %0d that completes no sector waited %0d cycles",
+                     block.descriptor[108:96], block.descriptor[114:109], first_wait));
+  endfunction
 
   task automatic send(int stream, int length, int idle_percent = 0, bit mark = 0);
     send_block(make_block(stream, length), idle_percent, mark);
@@ -1395,6 +1415,7 @@ module cbp_packer_tb;
 
   // RUN: WORKLOAD
   task automatic run_workload();
+    first_wait_checked = 1;
     $display("FIGURE traffic_start_ns %0d", $time);
     setup_random(0, 7);
     for (int s = 1; s < 7; s++)
@@ -1536,6 +1557,7 @@ module cbp_packer_tb;
 
   // RUN: LATENCY
   task automatic run_latency();
+    first_wait_checked = 1;
     setup_random(0, 2);
     send(0, 447);
     wait_quiet(20);
@@ -1653,6 +1675,7 @@ module cbp_packer_tb;
 
   // RUN: ONE STREAM
   task automatic run_one_stream();
+    first_wait_checked = 1;
     setup_random(5, 1);
     for (int i = 0; i < 120; i++)
       send(5, $urandom_range(64, 1));
