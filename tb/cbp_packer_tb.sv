@@ -162,6 +162,8 @@ module cbp_packer_tb;
   // completes no sector: no command, flush, zero fill or egress hold.
   bit first_wait_checked = 0;
   bit first_wait_excused = 0;        // the next block follows a command
+  int last_stream = -1;              // stream of the block taken last
+  longint last_taken_cycle = 0;      // cycle of its last beat's handshake
 
   // PORT TOTALS AND WINDOWS
   longint ingress_beats = 0;
@@ -1138,6 +1140,8 @@ module cbp_packer_tb;
         check_first_wait(block, count_number);
       end
     end
+    last_stream = int'(block.descriptor[114:109]);
+    last_taken_cycle = cycle;
     s_axis_tvalid = 1'b0;
     offer_count_number = 0;
     offer_mark = 1'b0;
@@ -1145,10 +1149,14 @@ module cbp_packer_tb;
   endtask
 
   // A first beat that cannot complete a sector, and whose next beat cannot
-  // either, is taken after two idle edges at most.
+  // either, is taken after two idle edges at most. Right behind a block of
+  // its own stream it also waits until that block has started, which the
+  // ports do not show.
   function automatic void check_first_wait(ingress_block block, int count_number [$]);
     bit may_wait;
-    may_wait = first_wait_excused || count_number[0] != 0 || (count_number.size() > 1 && count_number[1] != 0);
+    bit behind_own;
+    behind_own = int'(block.descriptor[114:109]) == last_stream && cycle - first_wait - last_taken_cycle <= 2;
+    may_wait = first_wait_excused || behind_own || count_number[0] != 0 || (count_number.size() > 1 && count_number[1] != 0);
     first_wait_excused = 0;
     if (first_wait_checked && !may_wait && first_wait > CLASSIFY_CYCLES)
       fail($sformatf("first beat of a %0d-byte block on stream %0d that completes no sector waited %0d cycles",
