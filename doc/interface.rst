@@ -137,8 +137,12 @@ Each sector is one packet of 16 beats, with tlast on beat 15 only. Every byte of
 and the port has no tkeep. m_axis_tuser carries the PI on beat 15 and is zero on beats 0 to 14.
 Sectors leave in the order in which they were counted, so the sectors of one stream leave in LBA order.
 A sector's beats may be separated by idle cycles. Once asserted, m_axis_tvalid stays high with its
-payload stable until the handshake, except in a core reset. m_axis_tdata and m_axis_tuser carry no
-meaning while m_axis_tvalid is low.
+payload stable until the handshake, except in a core reset.
+
+m_axis_tdata, m_axis_tuser and m_axis_tlast change only when a beat is presented. While m_axis_tvalid
+is low they hold the last beat, which carries no meaning. A core reset is the exception. In its first
+cycles m_axis_tdata and m_axis_tuser can still change while m_axis_tvalid is low, and m_axis_tlast is
+0 throughout the reset.
 
 Control port
 ============
@@ -155,6 +159,10 @@ The control port is an AXI4-Lite slave on lite_clk.
   channel at any time. A new write is accepted after the previous response has been taken, and a new
   read after the previous read response has been taken.
 - When a read and a complete write wait together, the read goes first.
+- s_axil_rdata changes only when a read response is presented, and holds while s_axil_rvalid is low,
+  through either reset.
+- From the first lite reset on, s_axil_bresp is 0 while s_axil_bvalid is low, and s_axil_rresp is 0
+  while s_axil_rvalid is low.
 - A read is answered within 8 lite_clk cycles of its address handshake. A write is answered within
   8 lite_clk cycles of its later channel handshake, except a CMD write that waits for an earlier
   command.
@@ -316,7 +324,8 @@ missing channel, are answered, with SLVERR.
 
 A ready rises only when neither reset that it depends on is active (see the specification, section
 Ready rule), and the times in the table count from the end of the later of the two. The outputs in
-the table have known values from the first edge at which their own reset is sampled. m_axis_tdata, m_axis_tuser and s_axil_rdata carry no meaning while their valid is low.
+the table have known values from the first edge at which their own reset is sampled. m_axis_tdata,
+m_axis_tuser and s_axil_rdata have no reset value.
 
 After a core reset alone every stream is disabled with f = n = 0, no flush is pending, the counters are
 0, CMD_BUSY is 0 and CORE_RESET is 1. SETUP_LBA, SETUP_APPTAG and STREAM_SEL keep their values. After a

@@ -187,6 +187,10 @@ module cbp_packer_tb;
   logic [255:0] held_data;
   logic [63:0] held_user;
   logic held_last;
+  logic [255:0] idle_data;           // egress outputs at the last clk edge
+  logic [63:0] idle_user;
+  logic idle_last;
+  bit idle_known = 0;
 
   // CONTROL PORT TRACKING ON LITE_CLK
   bit lite_reset_seen = 0;
@@ -202,6 +206,8 @@ module cbp_packer_tb;
   logic [1:0] held_bresp;
   logic [1:0] held_rresp;
   logic [31:0] held_rdata;
+  logic [31:0] idle_rdata;           // s_axil_rdata at the last lite_clk edge
+  bit idle_rdata_known = 0;
   longint write_deadline = -1;
   longint read_deadline = -1;
   longint readies_deadline = -1;
@@ -425,6 +431,17 @@ module cbp_packer_tb;
     if (scan_out_checked && scan_out !== 16'h0000)
       fail($sformatf("scan_out %04h, expected 0", scan_out));
 
+    // EGRESS OUTPUTS WHILE NOT VALID
+    // The output register may still load beats in the first cycles of a core
+    // reset, after the pin has cleared tvalid, so the hold is judged outside it.
+    if (m_axis_tvalid === 1'b0 && idle_known && !core_reset_sampled
+        && (m_axis_tdata !== idle_data || m_axis_tuser !== idle_user || m_axis_tlast !== idle_last))
+      fail("m_axis_tdata, m_axis_tuser or m_axis_tlast changed while m_axis_tvalid was low");
+    idle_data = m_axis_tdata;
+    idle_user = m_axis_tuser;
+    idle_last = m_axis_tlast;
+    idle_known = 1;
+
     if (core_reset_sampled) begin
       if (s_axis_tready !== 1'b0)
         fail("s_axis_tready not 0 after an edge that sampled rst_n low");
@@ -571,6 +588,16 @@ module cbp_packer_tb;
     lite_reset_now = (lite_rst_n === 1'b0);
     core_reset_now = (rst_n === 1'b0);
     core_only = core_reset_seen_lite && !lite_reset_seen;
+
+    // RESPONSE OUTPUTS WHILE NOT VALID
+    if (s_axil_rvalid === 1'b0 && idle_rdata_known && s_axil_rdata !== idle_rdata)
+      fail("s_axil_rdata changed while s_axil_rvalid was low");
+    if (s_axil_bvalid === 1'b0 && s_axil_bresp !== OKAY)
+      fail($sformatf("s_axil_bresp %0d while s_axil_bvalid was low", s_axil_bresp));
+    if (s_axil_rvalid === 1'b0 && s_axil_rresp !== OKAY)
+      fail($sformatf("s_axil_rresp %0d while s_axil_rvalid was low", s_axil_rresp));
+    idle_rdata = s_axil_rdata;
+    idle_rdata_known = 1;
 
     // READIES AND RESPONSES IN RESET
     if (lite_reset_seen || core_reset_seen_lite) begin
