@@ -131,6 +131,14 @@ package cbp_model_pkg;
       return word;
     endfunction
 
+    // A first beat of at most 32 bytes can complete a sector only on such a stream.
+    function bit close_risk();
+      for (int s = 0; s < num_streams; s++)
+        if (enabled[s] && (fill[s] >= SECTOR_PAYLOAD - 32 || slots[s] == SECTOR_SLOTS - 1))
+          return 1;
+      return 0;
+    endfunction
+
     // SECTOR CLOSE
     // Bytes past the fill and slots past the slot count are zero in every sector,
     // whatever an earlier sector of the stream left behind.

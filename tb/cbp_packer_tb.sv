@@ -146,6 +146,7 @@ module cbp_packer_tb;
   bit offer_first = 0;
   bit offer_append = 0;
   bit offer_mark = 0;
+  bit offer_risk = 0;                // some enabled stream could close on a first beat
   int offer_count_first = 0;
   int offer_count_number = 0;
   bit ingress_abort = 0;
@@ -161,9 +162,11 @@ module cbp_packer_tb;
   longint ingress_beats = 0;
   longint egress_beats = 0;
   longint appends = 0;
+  longint forbidden_cycles = 0;      // H of the throughput rule
+  bit taken_before = 0;
   bit window_open = 0;
-  longint window_start [4];
-  longint window_result [4];         // cycles, ingress beats, appends, egress beats
+  longint window_start [5];
+  longint window_result [5];         // cycles, ingress beats, appends, egress beats, forbidden cycles
   bit window_done = 0;
   real throughput_min = 1.0e9;
 
@@ -318,6 +321,7 @@ module cbp_packer_tb;
       window_start[1] = ingress_beats;
       window_start[2] = appends;
       window_start[3] = egress_beats;
+      window_start[4] = forbidden_cycles;
       window_open = 1;
       window_done = 0;
     end else begin
@@ -325,6 +329,7 @@ module cbp_packer_tb;
       window_result[1] = ingress_beats - window_start[1];
       window_result[2] = appends - window_start[2];
       window_result[3] = egress_beats - window_start[3];
+      window_result[4] = forbidden_cycles - window_start[4];
       window_open = 0;
       window_done = 1;
     end
@@ -470,6 +475,15 @@ module cbp_packer_tb;
         tready_deadline = -1;
       end
     end
+
+    // CYCLES THE LATENCY BOUND FORBIDS
+    // A completing beat may not be taken while more than 10 beats are owed, and
+    // a first beat offered right after a handshake is then allowed one cycle for
+    // its classification if some stream could close on it. A cycle counts once.
+    if (s_axis_tvalid === 1'b1 && owed > longint'(OWED_LIMIT)
+        && (offer_count_number > 0 || (offer_first && offer_risk && taken_before)))
+      forbidden_cycles++;
+    taken_before = (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1);
 
     // INGRESS HANDSHAKE
     if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
@@ -1085,10 +1099,12 @@ module cbp_packer_tb;
     int count_first [$];
     int count_number [$];
     int waited;
+    bit risk;
 
     if (ingress_abort)
       return;
     beats = block.data.size();
+    risk = model.close_risk();
     result = model.block(block.descriptor, block.data, block.last_keep);
     take_sectors();
     flush_group++;
@@ -1133,6 +1149,7 @@ module cbp_packer_tb;
       offer_first = (i == 0);
       offer_append = result.append;
       offer_mark = mark && (i == 0);
+      offer_risk = risk;
       offer_count_first = count_first[i];
       offer_count_number = count_number[i];
       waited = 0;
@@ -1380,11 +1397,11 @@ module cbp_packer_tb;
     real ingress_bound;
     longint window_cycles;
     window_cycles = window_result[0];
-    ingress_bound = 16.0 / 14.0 * real'(window_result[1]) + 2.0 * real'(window_result[2]);
+    ingress_bound = 16.0 / 14.0 * real'(window_result[1]) + 2.0 * real'(window_result[2]) + real'(window_result[4]);
     figure = ingress_bound > real'(window_result[3]) ? ingress_bound : real'(window_result[3]);
     figure = 100.0 * figure / real'(window_cycles);
-    $display("window %s: C %0d B %0d A %0d E %0d figure %0.1f", name, window_cycles, window_result[1],
-             window_result[2], window_result[3], figure);
+    $display("window %s: C %0d B %0d A %0d E %0d H %0d figure %0.1f", name, window_cycles, window_result[1],
+             window_result[2], window_result[3], window_result[4], figure);
     if (!window_done || window_cycles <= 0)
       fail($sformatf("window %s was not measured", name));
     else if (!judged) begin
@@ -1459,6 +1476,7 @@ module cbp_packer_tb;
   // RUN: SMALL BLOCKS
   task automatic run_small_blocks();
     real figure;
+    int spreads [3] = '{2, 4, 8};
 
     setup_random(3, 1);
     for (int i = 0; i < 96; i++)
@@ -1466,20 +1484,23 @@ module cbp_packer_tb;
     void'(window_figure("32-byte blocks on one stream", 1));
     wait_quiet(50);
 
-    setup_random(4, 4);
+    setup_random(4, 8);
     for (int i = 0; i < 96; i++)
       send(4, 4, 0, i == 16 || i == 88);
     void'(window_figure("4-byte blocks on one stream", 1));
     wait_quiet(50);
 
-    // Four streams of 4-byte blocks leave the egress idle while first beats wait
-    // for classification. The figure is reported here and judged as a project
-    // goal, so the run itself does not fail on it.
-    for (int i = 0; i < 96; i++)
-      send(4 + i % 4, 4, 0, i == 16 || i == 88);
-    figure = window_figure("4-byte blocks on four streams", 0, 0);
-    $display("FIGURE small_block_throughput_pct %0.1f", figure);
-    wait_quiet(50);
+    // 4-byte blocks on several streams leave the egress idle while first beats
+    // wait for classification. The figures are judged as project goals, so the
+    // run itself does not fail on them. Each window spans whole rounds of
+    // sector closes.
+    foreach (spreads[k]) begin
+      for (int i = 0; i < 96; i++)
+        send(4 + i % spreads[k], 4, 0, i == 16 || i == 80);
+      figure = window_figure($sformatf("4-byte blocks on %0d streams", spreads[k]), 0, 0);
+      $display("FIGURE small_block_throughput_n%0d_pct %0.1f", spreads[k], figure);
+      wait_quiet(50);
+    end
 
     setup_random(8, 2);
     for (int i = 0; i < 96; i++)
