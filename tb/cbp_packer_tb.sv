@@ -156,6 +156,7 @@ module cbp_packer_tb;
   int pause_beat = -1;               // the next block holds tvalid low before this beat
   int first_wait = 0;                // idle edges before the last block's first beat was taken
   int pause_cycles = 0;
+  int beat_wait_limit = WAIT_LIMIT;  // cycles a beat or a drain may take before the ingress counts as stuck
   bit pause_active = 0;
 
   // PORT TOTALS AND WINDOWS
@@ -1163,7 +1164,7 @@ module cbp_packer_tb;
           return;
         end
         waited++;
-        if (waited > WAIT_LIMIT) begin
+        if (waited > beat_wait_limit) begin
           fail($sformatf("ingress beat %0d of a block on stream %0d not accepted", i, block.descriptor[114:109]));
           s_axis_tvalid = 1'b0;
           ingress_busy = 0;
@@ -1218,16 +1219,37 @@ module cbp_packer_tb;
     repeat (count) clk_tick();
   endtask
 
+  // Waits until the owed count, taken from the ports, has fallen to the given value.
+  task automatic wait_owed(int beats);
+    int waited;
+    waited = 0;
+    while (16 * counted_sectors - sent_beats > longint'(beats) && waited < beat_wait_limit) begin
+      clk_tick();
+      waited++;
+    end
+  endtask
+
+  // Two full sectors on a stream at f = 0, whose last beat is held until e falls
+  // to 10, so that e stands near 26 with no stream close to a sector end
+  task automatic owe_sector(int stream, int beats);
+    if (model.fill[stream] != 0 || model.slots[stream] != 0)
+      fail($sformatf("stream %0d is not at f = 0 before it builds up the owed count", stream));
+    send(stream, 2 * 448);
+    wait_owed(beats);
+    if (model.close_risk())
+      fail("a stream is at n = 3 or f >= 416 where none may be");
+  endtask
+
   task automatic wait_quiet(int settle = 200);
     int waited;
     waited = 0;
-    while (expected.size() > 0 && waited < WAIT_LIMIT) begin
+    while (expected.size() > 0 && waited < beat_wait_limit) begin
       clk_tick();
       waited++;
     end
     if (expected.size() > 0) begin
       fail($sformatf("%0d sectors still owed after %0d cycles; next is sector %0d of stream %0d at beat %0d",
-                     expected.size(), WAIT_LIMIT, expected[0].id, expected[0].stream, beat_index));
+                     expected.size(), beat_wait_limit, expected[0].id, expected[0].stream, beat_index));
       clear_egress_state();
     end
     wait_cycles(settle);
@@ -1697,6 +1719,64 @@ module cbp_packer_tb;
       send(s, 4);
       send(s, 26);
     end
+    wait_quiet(20);
+
+    // FIRST BEAT TAKEN UNSEEN, THEN A CLOSING BEAT RIGHT BEHIND IT
+    // The first 4-byte block moves stream 9 to n = 3 in the cycle in which it is
+    // taken, so the second one closes the sector and must wait for e <= 10. The
+    // pair comes once from an idle port and once behind a one-beat block of
+    // stream 8, which makes the first of them wait at the port.
+    $display("case: close risk after a first beat taken unseen, one-beat blocks");
+    send(9, 4);
+    send(9, 4);
+    owe_sector(1, 20);
+    send(9, 4);
+    send(9, 4);
+    wait_quiet(20);
+    send(9, 4);
+    send(9, 4);
+    owe_sector(1, 21);
+    send(8, 4);
+    send(9, 4);
+    send(9, 4);
+    wait_quiet(20);
+
+    $display("case: close risk after a first beat taken unseen, second beat closes");
+    send(3, 400);
+    owe_sector(1, 20);
+    send(3, 64);
+    wait_quiet(20);
+
+    // ZERO FILL THAT CLOSES TWO SECTORS
+    // A 1000-byte block delivers one beat, and its fill closes sectors at fill
+    // beats 13 and 27. A closing one-beat block on stream 7 follows at once and
+    // must leave after both.
+    $display("case: zero fill closing two sectors, then a closing one-beat block");
+    for (int i = 0; i < 3; i++)
+      send(7, 4);
+    wait_quiet(20);
+    send_block(make_block(2, 1000, 32));
+    send(7, 4);
+    wait_quiet(20);
+
+    // READOUT AHEAD OF THE COUNT
+    // The lane sends rows 0 to 11 while the closing second beat is held back at
+    // the source, so the owed count goes below zero for a while. This case comes
+    // last and with a short limit, because a hang here stops the ingress.
+    $display("case: cut-through readout with the closing beat held back 20 cycles");
+    beat_wait_limit = 500;
+    send(4, 384);
+    wait_quiet(20);
+    pause_beat = 1;
+    pause_cycles = 20;
+    send(4, 64);
+    send(5, 447);
+    send(5, 1);
+    send(6, 100);
+    command(OP_FLUSH, 6);
+    send(5, 448);
+    send(6, 448);
+    wait_quiet(20);
   endtask
 
   // RUN: ONE STREAM
