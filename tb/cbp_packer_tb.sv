@@ -150,6 +150,7 @@ module cbp_packer_tb;
   int offer_count_first = 0;
   int offer_count_number = 0;
   bit ingress_abort = 0;
+  bit ingress_stuck = 0;             // a beat was never taken, so later blocks are not offered
   bit ingress_busy = 0;
   bit traffic_stop = 0;
   bit traffic_running = 0;
@@ -1102,7 +1103,7 @@ module cbp_packer_tb;
     int waited;
     bit risk;
 
-    if (ingress_abort)
+    if (ingress_abort || ingress_stuck)
       return;
     beats = block.data.size();
     risk = model.close_risk();
@@ -1166,6 +1167,7 @@ module cbp_packer_tb;
         waited++;
         if (waited > beat_wait_limit) begin
           fail($sformatf("ingress beat %0d of a block on stream %0d not accepted", i, block.descriptor[114:109]));
+          ingress_stuck = 1;
           s_axis_tvalid = 1'b0;
           ingress_busy = 0;
           return;
@@ -1203,7 +1205,7 @@ module cbp_packer_tb;
 
   task automatic traffic(int first, int count, int max_length, int idle_percent);
     traffic_running = 1;
-    while (!traffic_stop && !ingress_abort)
+    while (!traffic_stop && !ingress_abort && !ingress_stuck)
       send(first + $urandom_range(count - 1), random_length(max_length), idle_percent);
     traffic_running = 0;
   endtask
