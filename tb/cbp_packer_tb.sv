@@ -150,14 +150,13 @@ module cbp_packer_tb;
   int offer_count_first = 0;
   int offer_count_number = 0;
   bit ingress_abort = 0;
-  bit ingress_stuck = 0;             // a beat was never taken, so later blocks are not offered
   bit ingress_busy = 0;
   bit traffic_stop = 0;
   bit traffic_running = 0;
   int pause_beat = -1;               // the next block holds tvalid low before this beat
   int first_wait = 0;                // idle edges before the last block's first beat was taken
   int pause_cycles = 0;
-  int beat_wait_limit = WAIT_LIMIT;  // cycles a beat or a drain may take before the ingress counts as stuck
+  int beat_wait_limit = 4000;        // a longer wait for a beat or a drain is a hang; the runs need at most 527
   bit pause_active = 0;
 
   // PORT TOTALS AND WINDOWS
@@ -1103,7 +1102,7 @@ module cbp_packer_tb;
     int waited;
     bit risk;
 
-    if (ingress_abort || ingress_stuck)
+    if (ingress_abort)
       return;
     beats = block.data.size();
     risk = model.close_risk();
@@ -1166,11 +1165,10 @@ module cbp_packer_tb;
         end
         waited++;
         if (waited > beat_wait_limit) begin
+          // Nothing after a hung ingress can pass, so the run ends here.
           fail($sformatf("ingress beat %0d of a block on stream %0d not accepted", i, block.descriptor[114:109]));
-          ingress_stuck = 1;
-          s_axis_tvalid = 1'b0;
-          ingress_busy = 0;
-          return;
+          $display("BENCH FAIL");
+          $finish;
         end
       end while (!ingress_taken);
       if (i == 0)
@@ -1205,7 +1203,7 @@ module cbp_packer_tb;
 
   task automatic traffic(int first, int count, int max_length, int idle_percent);
     traffic_running = 1;
-    while (!traffic_stop && !ingress_abort && !ingress_stuck)
+    while (!traffic_stop && !ingress_abort)
       send(first + $urandom_range(count - 1), random_length(max_length), idle_percent);
     traffic_running = 0;
   endtask
