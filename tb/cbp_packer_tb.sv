@@ -1762,7 +1762,7 @@ module cbp_packer_tb;
     // READOUT AHEAD OF THE COUNT
     // The lane sends rows 0 to 11 while the closing second beat is held back at
     // the source, so the owed count goes below zero for a while. This case comes
-    // last and with a short limit, because a hang here stops the ingress.
+    // last and with a short limit, because a hang here ends the run.
     $display("case: cut-through readout with the closing beat held back 20 cycles");
     beat_wait_limit = 500;
     send(4, 384);
