@@ -146,6 +146,7 @@ module cbp_packer_tb;
   bit offer_first = 0;
   bit offer_append = 0;
   bit offer_mark = 0;
+  bit offer_risk = 0;                // some enabled stream could close on a first beat
   int offer_count_first = 0;
   int offer_count_number = 0;
   bit ingress_abort = 0;
@@ -155,6 +156,7 @@ module cbp_packer_tb;
   int pause_beat = -1;               // the next block holds tvalid low before this beat
   int first_wait = 0;                // idle edges before the last block's first beat was taken
   int pause_cycles = 0;
+  int beat_wait_limit = 4000;        // a longer wait for a beat or a drain is a hang; the runs need at most 527
   bit pause_active = 0;
 
   // FIRST BEAT WAIT
@@ -169,9 +171,11 @@ module cbp_packer_tb;
   longint ingress_beats = 0;
   longint egress_beats = 0;
   longint appends = 0;
+  longint forbidden_cycles = 0;      // H of the throughput rule
+  bit taken_before = 0;
   bit window_open = 0;
-  longint window_start [4];
-  longint window_result [4];         // cycles, ingress beats, appends, egress beats
+  longint window_start [5];
+  longint window_result [5];         // cycles, ingress beats, appends, egress beats, forbidden cycles
   bit window_done = 0;
   real throughput_min = 1.0e9;
 
@@ -195,6 +199,10 @@ module cbp_packer_tb;
   logic [255:0] held_data;
   logic [63:0] held_user;
   logic held_last;
+  logic [255:0] idle_data;           // egress outputs at the last clk edge
+  logic [63:0] idle_user;
+  logic idle_last;
+  bit idle_known = 0;
 
   // CONTROL PORT TRACKING ON LITE_CLK
   bit lite_reset_seen = 0;
@@ -210,6 +218,8 @@ module cbp_packer_tb;
   logic [1:0] held_bresp;
   logic [1:0] held_rresp;
   logic [31:0] held_rdata;
+  logic [31:0] idle_rdata;           // s_axil_rdata at the last lite_clk edge
+  bit idle_rdata_known = 0;
   longint write_deadline = -1;
   longint read_deadline = -1;
   longint readies_deadline = -1;
@@ -320,6 +330,7 @@ module cbp_packer_tb;
       window_start[1] = ingress_beats;
       window_start[2] = appends;
       window_start[3] = egress_beats;
+      window_start[4] = forbidden_cycles;
       window_open = 1;
       window_done = 0;
     end else begin
@@ -327,6 +338,7 @@ module cbp_packer_tb;
       window_result[1] = ingress_beats - window_start[1];
       window_result[2] = appends - window_start[2];
       window_result[3] = egress_beats - window_start[3];
+      window_result[4] = forbidden_cycles - window_start[4];
       window_open = 0;
       window_done = 1;
     end
@@ -433,6 +445,17 @@ module cbp_packer_tb;
     if (scan_out_checked && scan_out !== 16'h0000)
       fail($sformatf("scan_out %04h, expected 0", scan_out));
 
+    // EGRESS OUTPUTS WHILE NOT VALID
+    // The output register may still load beats in the first cycles of a core
+    // reset, after the pin has cleared tvalid, so the hold is judged outside it.
+    if (m_axis_tvalid === 1'b0 && idle_known && !core_reset_sampled
+        && (m_axis_tdata !== idle_data || m_axis_tuser !== idle_user || m_axis_tlast !== idle_last))
+      fail("m_axis_tdata, m_axis_tuser or m_axis_tlast changed while m_axis_tvalid was low");
+    idle_data = m_axis_tdata;
+    idle_user = m_axis_tuser;
+    idle_last = m_axis_tlast;
+    idle_known = 1;
+
     if (core_reset_sampled) begin
       if (s_axis_tready !== 1'b0)
         fail("s_axis_tready not 0 after an edge that sampled rst_n low");
@@ -461,6 +484,15 @@ module cbp_packer_tb;
         tready_deadline = -1;
       end
     end
+
+    // CYCLES THE LATENCY BOUND FORBIDS
+    // A completing beat may not be taken while more than 10 beats are owed, and
+    // a first beat offered right after a handshake is then allowed one cycle for
+    // its classification if some stream could close on it. A cycle counts once.
+    if (s_axis_tvalid === 1'b1 && owed > longint'(OWED_LIMIT)
+        && (offer_count_number > 0 || (offer_first && offer_risk && taken_before)))
+      forbidden_cycles++;
+    taken_before = (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1);
 
     // INGRESS HANDSHAKE
     if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
@@ -579,6 +611,16 @@ module cbp_packer_tb;
     lite_reset_now = (lite_rst_n === 1'b0);
     core_reset_now = (rst_n === 1'b0);
     core_only = core_reset_seen_lite && !lite_reset_seen;
+
+    // RESPONSE OUTPUTS WHILE NOT VALID
+    if (s_axil_rvalid === 1'b0 && idle_rdata_known && s_axil_rdata !== idle_rdata)
+      fail("s_axil_rdata changed while s_axil_rvalid was low");
+    if (s_axil_bvalid === 1'b0 && s_axil_bresp !== OKAY)
+      fail($sformatf("s_axil_bresp %0d while s_axil_bvalid was low", s_axil_bresp));
+    if (s_axil_rvalid === 1'b0 && s_axil_rresp !== OKAY)
+      fail($sformatf("s_axil_rresp %0d while s_axil_rvalid was low", s_axil_rresp));
+    idle_rdata = s_axil_rdata;
+    idle_rdata_known = 1;
 
     // READIES AND RESPONSES IN RESET
     if (lite_reset_seen || core_reset_seen_lite) begin
@@ -1067,10 +1109,12 @@ module cbp_packer_tb;
     int count_first [$];
     int count_number [$];
     int waited;
+    bit risk;
 
     if (ingress_abort)
       return;
     beats = block.data.size();
+    risk = model.close_risk();
     result = model.block(block.descriptor, block.data, block.last_keep);
     take_sectors();
     flush_group++;
@@ -1115,6 +1159,7 @@ module cbp_packer_tb;
       offer_first = (i == 0);
       offer_append = result.append;
       offer_mark = mark && (i == 0);
+      offer_risk = risk;
       offer_count_first = count_first[i];
       offer_count_number = count_number[i];
       waited = 0;
@@ -1128,11 +1173,11 @@ module cbp_packer_tb;
           return;
         end
         waited++;
-        if (waited > WAIT_LIMIT) begin
+        if (waited > beat_wait_limit) begin
+          // Nothing after a hung ingress can pass, so the run ends here.
           fail($sformatf("ingress beat %0d of a block on stream %0d not accepted", i, block.descriptor[114:109]));
-          s_axis_tvalid = 1'b0;
-          ingress_busy = 0;
-          return;
+          $display("BENCH FAIL");
+          $finish;
         end
       end while (!ingress_taken);
       if (i == 0) begin
@@ -1202,16 +1247,37 @@ module cbp_packer_tb;
     repeat (count) clk_tick();
   endtask
 
+  // Waits until the owed count, taken from the ports, has fallen to the given value.
+  task automatic wait_owed(int beats);
+    int waited;
+    waited = 0;
+    while (16 * counted_sectors - sent_beats > longint'(beats) && waited < beat_wait_limit) begin
+      clk_tick();
+      waited++;
+    end
+  endtask
+
+  // Two full sectors on a stream at f = 0, whose last beat is held until e falls
+  // to 10, so that e stands near 26 with no stream close to a sector end
+  task automatic owe_sector(int stream, int beats);
+    if (model.fill[stream] != 0 || model.slots[stream] != 0)
+      fail($sformatf("stream %0d is not at f = 0 before it builds up the owed count", stream));
+    send(stream, 2 * 448);
+    wait_owed(beats);
+    if (model.close_risk())
+      fail("a stream is at n = 3 or f >= 416 where none may be");
+  endtask
+
   task automatic wait_quiet(int settle = 200);
     int waited;
     waited = 0;
-    while (expected.size() > 0 && waited < WAIT_LIMIT) begin
+    while (expected.size() > 0 && waited < beat_wait_limit) begin
       clk_tick();
       waited++;
     end
     if (expected.size() > 0) begin
       fail($sformatf("%0d sectors still owed after %0d cycles; next is sector %0d of stream %0d at beat %0d",
-                     expected.size(), WAIT_LIMIT, expected[0].id, expected[0].stream, beat_index));
+                     expected.size(), beat_wait_limit, expected[0].id, expected[0].stream, beat_index));
       clear_egress_state();
     end
     wait_cycles(settle);
@@ -1381,11 +1447,11 @@ module cbp_packer_tb;
     real ingress_bound;
     longint window_cycles;
     window_cycles = window_result[0];
-    ingress_bound = 16.0 / 14.0 * real'(window_result[1]) + 2.0 * real'(window_result[2]);
+    ingress_bound = 16.0 / 14.0 * real'(window_result[1]) + 2.0 * real'(window_result[2]) + real'(window_result[4]);
     figure = ingress_bound > real'(window_result[3]) ? ingress_bound : real'(window_result[3]);
     figure = 100.0 * figure / real'(window_cycles);
-    $display("window %s: C %0d B %0d A %0d E %0d figure %0.1f", name, window_cycles, window_result[1],
-             window_result[2], window_result[3], figure);
+    $display("window %s: C %0d B %0d A %0d E %0d H %0d figure %0.1f", name, window_cycles, window_result[1],
+             window_result[2], window_result[3], window_result[4], figure);
     if (!window_done || window_cycles <= 0)
       fail($sformatf("window %s was not measured", name));
     else if (!judged) begin
@@ -1461,6 +1527,7 @@ module cbp_packer_tb;
   // RUN: SMALL BLOCKS
   task automatic run_small_blocks();
     real figure;
+    int spreads [3] = '{2, 4, 8};
 
     setup_random(3, 1);
     for (int i = 0; i < 96; i++)
@@ -1468,20 +1535,23 @@ module cbp_packer_tb;
     void'(window_figure("32-byte blocks on one stream", 1));
     wait_quiet(50);
 
-    setup_random(4, 4);
+    setup_random(4, 8);
     for (int i = 0; i < 96; i++)
       send(4, 4, 0, i == 16 || i == 88);
     void'(window_figure("4-byte blocks on one stream", 1));
     wait_quiet(50);
 
-    // Four streams of 4-byte blocks leave the egress idle while first beats wait
-    // for classification. The figure is reported here and judged as a project
-    // goal, so the run itself does not fail on it.
-    for (int i = 0; i < 96; i++)
-      send(4 + i % 4, 4, 0, i == 16 || i == 88);
-    figure = window_figure("4-byte blocks on four streams", 0, 0);
-    $display("FIGURE small_block_throughput_pct %0.1f", figure);
-    wait_quiet(50);
+    // 4-byte blocks on several streams leave the egress idle while first beats
+    // wait for classification. The figures are judged as project goals, so the
+    // run itself does not fail on them. Each window spans whole rounds of
+    // sector closes.
+    foreach (spreads[k]) begin
+      for (int i = 0; i < 96; i++)
+        send(4 + i % spreads[k], 4, 0, i == 16 || i == 80);
+      figure = window_figure($sformatf("4-byte blocks on %0d streams", spreads[k]), 0, 0);
+      $display("FIGURE small_block_throughput_n%0d_pct %0.1f", spreads[k], figure);
+      wait_quiet(50);
+    end
 
     setup_random(8, 2);
     for (int i = 0; i < 96; i++)
@@ -1679,6 +1749,64 @@ module cbp_packer_tb;
       send(s, 4);
       send(s, 26);
     end
+    wait_quiet(20);
+
+    // FIRST BEAT TAKEN UNSEEN, THEN A CLOSING BEAT RIGHT BEHIND IT
+    // The first 4-byte block moves stream 9 to n = 3 in the cycle in which it is
+    // taken, so the second one closes the sector and must wait for e <= 10. The
+    // pair comes once from an idle port and once behind a one-beat block of
+    // stream 8, which makes the first of them wait at the port.
+    $display("case: close risk after a first beat taken unseen, one-beat blocks");
+    send(9, 4);
+    send(9, 4);
+    owe_sector(1, 20);
+    send(9, 4);
+    send(9, 4);
+    wait_quiet(20);
+    send(9, 4);
+    send(9, 4);
+    owe_sector(1, 21);
+    send(8, 4);
+    send(9, 4);
+    send(9, 4);
+    wait_quiet(20);
+
+    $display("case: close risk after a first beat taken unseen, second beat closes");
+    send(3, 400);
+    owe_sector(1, 20);
+    send(3, 64);
+    wait_quiet(20);
+
+    // ZERO FILL THAT CLOSES TWO SECTORS
+    // A 1000-byte block delivers one beat, and its fill closes sectors at fill
+    // beats 13 and 27. A closing one-beat block on stream 7 follows at once and
+    // must leave after both.
+    $display("case: zero fill closing two sectors, then a closing one-beat block");
+    for (int i = 0; i < 3; i++)
+      send(7, 4);
+    wait_quiet(20);
+    send_block(make_block(2, 1000, 32));
+    send(7, 4);
+    wait_quiet(20);
+
+    // READOUT AHEAD OF THE COUNT
+    // The lane sends rows 0 to 11 while the closing second beat is held back at
+    // the source, so the owed count goes below zero for a while. This case comes
+    // last and with a short limit, because a hang here ends the run.
+    $display("case: cut-through readout with the closing beat held back 20 cycles");
+    beat_wait_limit = 500;
+    send(4, 384);
+    wait_quiet(20);
+    pause_beat = 1;
+    pause_cycles = 20;
+    send(4, 64);
+    send(5, 447);
+    send(5, 1);
+    send(6, 100);
+    command(OP_FLUSH, 6);
+    send(5, 448);
+    send(6, 448);
+    wait_quiet(20);
   endtask
 
   // RUN: ONE STREAM
