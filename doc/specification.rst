@@ -146,6 +146,7 @@ is accepted between a command's hand-over and its execution. Beats already in th
 including first beats accepted before the hand-over, are placed first. Only one command waits at a
 time. The port-level consequences are listed in the interface description, section Requests that
 meet.
+
 Units and pipeline
 ==================
 
@@ -156,7 +157,8 @@ m_axis_tready, hold anything back. The units are listed west to east.
 Ingress port
    The port is a queue of three entries with s_axis_tready from a flop. Entry 0 is the head, so the
    scheduler reads it straight from flops, and a pop moves every entry forward. The third entry lets
-   a block's first beat wait through its decode cycle while the port goes on taking beats. Only a beat
+   a block's first beat wait through its decode cycle while the port takes the beats behind it, as far
+   as the pacing rule allows (section Ready decision). Only a beat
    that cannot complete a sector may be taken into the third entry, so a completing beat never has
    more than one beat ahead of it. While the port is at a block boundary, a descriptor register loads
    s_axis_tuser in every cycle in which tvalid is high. AXI4-Stream holds tuser stable until the

@@ -56,10 +56,19 @@ text = ["if ((cmd_op != 2'd3) & (32'(cmd_stream) < NUM_STREAMS)) begin"]
 reason = "the control port answers op 3 and stream numbers of NUM_STREAMS or more itself and never hands them to the core, and at 64 streams every 6-bit number is in range"
 
 # GOALS
-# The bench prints the four-stream window of 4-byte blocks without failing on
-# it, so the specification's throughput rule for that traffic is judged here.
+# The bench prints the windows of 4-byte blocks on 2, 4 and 8 streams without
+# failing on them, so the specification's throughput rule for that traffic is
+# judged here.
 [[goal]]
-figure = "bench_small_block_throughput_pct"
+figure = "bench_small_block_throughput_n2_pct"
+min = 100
+
+[[goal]]
+figure = "bench_small_block_throughput_n4_pct"
+min = 100
+
+[[goal]]
+figure = "bench_small_block_throughput_n8_pct"
 min = 100
 
 # POWER
