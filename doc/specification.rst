@@ -616,16 +616,16 @@ gives 100 max(42.3, 64) / 84 = 76.2, although in 42 of the 84 cycles a completin
 only the pacing rule holds it. The same rule gave 73.9 for the testbench's four-stream window of the
 small_blocks run before the port classification.
 
-Measured over eight steady rounds on the RTL of commit fe52110, with the testbench's figure extended by
-H in a scratch testbench:
+The small_blocks run measures a window of 64 blocks, whole rounds of sector closes, for each N and
+prints these figures (simulator run on commit 75319c2):
 
-=========  =====  ===  ===  ===  =====  =====================
-streams N  C      B    A    H    E      figure
-=========  =====  ===  ===  ===  =====  =====================
-2          288    64   48   120  256    100.4
-4          672    128  96   336  512    100.3
-8          1,440  256  192  784  1,024  101.4
-=========  =====  ===  ===  ===  =====  =====================
+=========  ===  ===  ===  ===  ===  ======
+streams N  C    B    A    H    E    figure
+=========  ===  ===  ===  ===  ===  ======
+2          288  64   48   120  256  100.4
+4          336  64   48   168  256  100.3
+8          360  64   48   196  256  101.4
+=========  ===  ===  ===  ===  ===  ======
 
 The testbench reports the left side as the figure throughput_pct in the workload run, and the largest
 latency of each run without egress backpressure as guard_latency_cycles.
