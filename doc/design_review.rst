@@ -5,7 +5,8 @@ cbp_packer design review
 Each row is a failing case found against the specification, with its severity, the fix or the reason
 for none, and the run that covers it. F1 to F9 were found before design work started, and F10 to F14
 after the changes to pacing, stream state and the egress buffer. F15 to F18 are architecture changes
-made while the RTL and the floorplan were built that change a fix or a budget.
+made while the RTL and the floorplan were built that change a fix or a budget. F19 to F23 were found by
+reading the pacing, latency and throughput sections against the requirements after the first layout.
 
 +-----+--------------------------------------+----------+----------------------------------+--------------------------+
 | id  | failing case                         | severity | fix                              | covered by               |
@@ -133,6 +134,56 @@ made while the RTL and the floorplan were built that change a fix or a budget.
 |     |                                      |          | stream number in a descriptor or |                          |
 |     |                                      |          | command is in range.             |                          |
 +-----+--------------------------------------+----------+----------------------------------+--------------------------+
+| F19 | The close-risk flag misses a first   | high     | None in the RTL. The design did  | the latency run, two     |
+|     | beat taken in the same cycle. At e = |          | not fail: the beat behind a      | directed cases           |
+|     | 20 two 4-byte one-beat blocks arrive |          | taken last beat is treated as    |                          |
+|     | on a stream at f = 8 with n = 2. The |          | possibly completing, so it waits |                          |
+|     | first is taken unseen, and if the    |          | for e <= 10, and the closing     |                          |
+|     | flag stays clear the second closes   |          | beat was taken at e = 9 in both  |                          |
+|     | the sector on slot 3 with 19 beats   |          | forms. The specification now     |                          |
+|     | owed and its guard leaves about 35   |          | says when tready may stay high.  |                          |
+|     | cycles later. A 64-byte block at f = |          |                                  |                          |
+|     | 400 whose second beat closes the     |          |                                  |                          |
+|     | sector has the same gap.             |          |                                  |                          |
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
+| F20 | The owed count goes negative under   | high     | The owed count is signed, from   | the latency run, cut-    |
+|     | cut-through. At e = 0 a 64-byte      |          | -14 to 26, with signed compares, | through case             |
+|     | block on a stream at f = 384 starts  |          | and assertions hold it in that   |                          |
+|     | the readout lane at its decode, and  |          | range. Seen to fail before the   |                          |
+|     | the source then holds tvalid low for |          | fix (the lane's first early row  |                          |
+|     | 20 cycles, so e reaches -12 before   |          | wrapped the count and beat 1 was |                          |
+|     | the sector is counted. The unsigned  |          | never taken).                    |                          |
+|     | count wrapped, and the ingress       |          |                                  |                          |
+|     | deadlocked.                          |          |                                  |                          |
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
+| F21 | A zero fill closes two sectors. A    | high     | None in the RTL. The design did  | the latency run, two-    |
+|     | one-beat block with L = 1000 on a    |          | not fail: after a tlast that may | sector fill case         |
+|     | stream at f = 0 is filled with 968   |          | end a short block, first beats   |                          |
+|     | zero bytes and closes sectors at the |          | wait until the scheduler is idle |                          |
+|     | 13th and 27th fill beat. A closing   |          | with an empty queue, which is    |                          |
+|     | block on another stream accepted     |          | after the last fill beat. The    |                          |
+|     | after the first close would wait     |          | specification now says so.       |                          |
+|     | behind the fill while the fill waits |          |                                  |                          |
+|     | for e <= 10.                         |          |                                  |                          |
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
+| F22 | The throughput rule cannot be met.   | medium   | The rule counts H, the cycles    | the small_blocks run,    |
+|     | It leaves out the cycles in which    |          | the latency bound forbids (the   | three windows, and the   |
+|     | the latency bound stops the ingress, |          | specification, section           | workload run             |
+|     | so N streams of 4-byte blocks need E |          | Throughput budget). A register   |                          |
+|     | = C, which no design reaches for N   |          | of one risk bit a stream feeds a |                          |
+|     | >= 9. Measured by the corrected      |          | 64-way select of the offered     |                          |
+|     | rule, the design gave 92.5, 95.8 and |          | stream into the tready flop, so  |                          |
+|     | 97.1 at N = 2, 4 and 8, because a    |          | a first beat on a clear stream   |                          |
+|     | waiting first beat was taken two     |          | is taken one cycle after it is   |                          |
+|     | cycles after it was offered.         |          | offered. The figures are 100.4,  |                          |
+|     |                                      |          | 100.3 and 101.4.                 |                          |
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
+| F23 | Two outlines in the documents. The   | low      | Zones, channel, station regions  | the floorplan and scan   |
+|     | F18 row and the floorplan sections   |          | and pin spans measured again on  | target check, the        |
+|     | gave a 304.56 x 152.28 um core and   |          | the frozen core from the final   | integration notes        |
+|     | zones that match it, while the       |          | layout, and one outline stated   |                          |
+|     | frozen core is 315.36 x 157.68 um.   |          | in every document.               |                          |
++-----+--------------------------------------+----------+----------------------------------+--------------------------+
 
 Changes to earlier fixes
 ========================
@@ -145,9 +196,9 @@ Changes to earlier fixes
 - F1 now rests on the three-entry queue of F16 with a flop tready, and on pacing flags in place of an
   adder on the ready path. F9's table rests on the readout lane starting at the decode of a block whose
   first or second beat closes a sector, and on the bypass at the egress.
-- F6's figure is not reached by back-to-back one-beat blocks offered while more than 10 beats are
-  owed and a stream is close to a sector end, because each first beat then waits two cycles for its
-  classification (the specification, section Throughput budget). The small_blocks run shows it.
+- F6's figure is now taken by the rule of F22. Back-to-back one-beat blocks meet it by a small
+  margin, 0.1 to 0.3 cycles a round at N = 2 and 4, because the scheduler starts an appended
+  one-beat block at most every third cycle.
 
 The checks of the first review that found no fault still hold: field widths, memory sizes and bank
 addressing at 32, 48 and 64 streams, the CRC combination rule, the outline (the frozen 315.36 x
