@@ -166,6 +166,7 @@ module cbp_packer_tb;
   bit first_wait_excused = 0;        // the next block follows a command
   int last_stream = -1;              // stream of the block taken last
   longint last_taken_cycle = 0;      // cycle of its last beat's handshake
+  longint first_taken_cycle = 0;     // cycle of its first beat's handshake
 
   // PORT TOTALS AND WINDOWS
   longint ingress_beats = 0;
@@ -1182,6 +1183,7 @@ module cbp_packer_tb;
       end while (!ingress_taken);
       if (i == 0) begin
         first_wait = waited - 1;
+        first_taken_cycle = cycle;
         check_first_wait(block, count_number);
       end
     end
@@ -1191,6 +1193,19 @@ module cbp_packer_tb;
     offer_count_number = 0;
     offer_mark = 1'b0;
     ingress_busy = 0;
+  endtask
+
+  // A body beat waits for classification only behind a first beat taken
+  // unseen while e > 10. With e <= 10, tvalid held and nothing else queued,
+  // the body beats of a block that completes no sector follow its first beat
+  // back to back.
+  task automatic send_unbroken(int stream, int length);
+    int beats;
+    beats = (length + 31) / 32;
+    send(stream, length);
+    if (last_taken_cycle - first_taken_cycle != beats - 1)
+      fail($sformatf("%0d beats of a %0d-byte block on stream %0d that completes no sector took %0d cycles",
+                     beats, length, stream, last_taken_cycle - first_taken_cycle + 1));
   endtask
 
   // A first beat that cannot complete a sector, and whose next beat cannot
@@ -1776,6 +1791,17 @@ module cbp_packer_tb;
     owe_sector(1, 20);
     send(3, 64);
     wait_quiet(20);
+
+    // SHORT BLOCKS THAT JUST MISS THE SECTOR END
+    // The first, second or third beat would hold the completing byte, but the
+    // block ends a few bytes short of it, so no beat waits for the pacing rule.
+    $display("case: short blocks ending just short of the sector end, nothing owed");
+    for (int beat = 0; beat < 3; beat++) begin
+      send(3, 448 - model.fill[3] + 416 - 32 * beat + 10);
+      wait_quiet(20);
+      send_unbroken(3, 32 * beat + 20);
+      wait_quiet(20);
+    end
 
     // ZERO FILL THAT CLOSES TWO SECTORS
     // A 1000-byte block delivers one beat, and its fill closes sectors at fill
