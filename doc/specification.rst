@@ -792,7 +792,7 @@ Zones
 
 Coordinates are those of the die, in which the core spans x 4.32 to 319.68 um and y 2.16 to 159.84 um.
 The zone edges below, and the channel, region and pin figures in the sections after them, were
-measured on the final layout of commit e3794e2 (the integration notes, section Outline, whose table
+measured on the final layout of release 1.0 (the integration notes, section Outline, whose table
 is regenerated from each final layout).
 
 =============  ==================  ==========================================================
@@ -868,7 +868,7 @@ north  0     faces the second packer
 =====  ====  ==========================================  ======
 
 The east and south ranges are the regions that the floorplan allows, 2.16 um of halo clear of the
-macros beside them. The pin placer used y 53.7 to 114.5 um on the west edge, y 51.9 to 85.3 um on the
+macros beside them. The pin placer used y 68.1 to 108.1 um on the west edge, y 51.9 to 85.6 um on the
 east edge and x 8.7 to 44.8 um on the south edge (the integration notes, section Pins).
 
 Layers and power
