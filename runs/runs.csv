@@ -36,3 +36,6 @@ leftover_during_drop,e3794e2,whole sign-off (extracted; setup at SS and hold at 
 scan_tree_order,4613f8b,route at SS (extracted),46.9,0.0,16.1,,0,,,
 scan_tree_order,4613f8b,route at FF (extracted),222.9,0.0,7.9,,0,,,
 scan_tree_order,4613f8b,sign-off slack placement and routing (extracted; setup at SS and hold at FF),54.5,0.0,7.8,,0,,55115,
+pacing_review,fe52110 with a scratch timing script,placement at SS (port path to the tready flop),16.6,,,,,,44176,
+mutants_closure,f05846f,whole sign-off (extracted; setup at SS and hold at FF),42.2,0.0,5.3,,0,9004.2,53501,2077
+release_1.0,59e28bf,whole sign-off from a clean checkout (extracted; setup at SS and hold at FF),42.2,0.0,5.3,,0,9004.2,53501,1940

@@ -1,17 +1,19 @@
 name,figure,value
 cbp_packer,bench_guard_latency_cycles,25
-cbp_packer,bench_small_block_throughput_pct,73.9
-cbp_packer,bench_throughput_pct,101.2
+cbp_packer,bench_small_block_throughput_n2_pct,100.4
+cbp_packer,bench_small_block_throughput_n4_pct,100.3
+cbp_packer,bench_small_block_throughput_n8_pct,101.4
+cbp_packer,bench_throughput_pct,107.3
 cbp_packer,bench_traffic_start_ns,2175
-cbp_packer,cell_area_um2,9734.77
+cbp_packer,cell_area_um2,9004.17
 cbp_packer,core_area_um2,49726
 cbp_packer,die_area_um2,52488
 cbp_packer,excepted_endpoints,0
 cbp_packer,exceptions,2
-cbp_packer,hold_slack_ns,0.007537
+cbp_packer,hold_slack_ns,0.00527
 cbp_packer,period_ns,0.8888
-cbp_packer,power_mw,166.153
-cbp_packer,setup_slack_ns,0.04208
-cbp_packer,synth_cells,44304
+cbp_packer,power_mw,165.729
+cbp_packer,setup_slack_ns,0.042232
+cbp_packer,synth_cells,44176
 cbp_packer,timed_endpoints,53438
-cbp_packer,wire_length_um,702152
+cbp_packer,wire_length_um,690021

@@ -8,41 +8,51 @@ write streams are open at once, each with its partial tail sector in an SRAM sto
 flat ASAP7 design at 1.125 GHz with 22 SRAM macros, controlled over a 32-bit AXI4-Lite port on a
 clock of half the core rate.
 
-![Routed layout](doc/layout.png)
+<img src="doc/layout.png" alt="Routed layout" width="480">
 
-The picture is the routed layout of the run "Leftover row during a dropped block" (store banks
-north and south, trailer, egress buffer and context macros east, ingress pins west, egress pins
-east). It is made by `make layout-picture` from the final layout.
+The picture is the routed layout of release 1.0 (store banks north and south, trailer, egress
+buffer and context macros east, ingress pins west, egress pins east), made by `make layout-picture`.
+
+## Release 1.0
+
+Release 1.0 is the design, flow and testbench of commit 59e28bf; the commits after it change only the
+README and the run records. It is **not signed off**: the whole sign-off from a clean checkout
+of commit 59e28bf gives SIGNOFF OPEN, with every check passing except mutants, which stays open in
+`signoff/pending` with its figure and cause (see Status). The release run (`signoff run --release`)
+gives SIGNOFF FAIL on the same mutant check alone. Both runs are recorded in the run record
+"Release 1.0".
 
 ## Targets and results
 
 RTL freeze is declared at commit 2163114, and the outline derived from it is fixed in the floorplan
-settings. One RTL change followed, in commit 524826c, for a guard latency miss that random traffic
-showed (run record "Leftover row during a dropped block"). All figures below come from the whole
-sign-off on commit e3794e2 (`make signoff THREADS=12 SIGNOFF_FLAGS=--record`, recorded in that run
-record) and the project's own checks that it ran, unless the Run column names another. Figures that depend on SRAM timing or power rest on the macros'
-typical-only views and are estimates.
+settings. Later RTL changes were made for failing tests and review cases only (design review, F19 to
+F22). All figures below come from the whole sign-off on a clean checkout of commit 59e28bf
+(`make signoff THREADS=14 SIGNOFF_FLAGS=--record`, with build/ empty) and the project's own checks
+that it ran, unless the Run column names another. Figures that depend on SRAM timing or power rest
+on the macros' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 888.8 ps, slack >= 0 | +42.1 ps after routing and extraction (estimate) | sign-off slack check |
-| Hold at FF | slack >= 0 | +7.5 ps after routing and extraction (estimate) | sign-off slack check |
-| Shift mode, 10 ns scan clock | setup and hold met | setup +9,153.3 ps at SS, hold +7.5 ps at FF | sign-off slack check |
-| Guard latency, RTL | at most 26 cycles | 25 in the twelve runs; none over 26 in 300 further random seeds | sign-off bench check; Leftover row during a dropped block |
-| Guard latency, routed netlist | at most 26 cycles | 25 in the eleven runs without backpressure | make gate-latency |
-| Throughput, workload run | at least 100 | 101.2 | sign-off bench check |
-| Throughput, 4-byte blocks on four streams | at least 100 | 73.9, open (see Status) | sign-off goals check |
-| Cells | about 48,000 | 44,304 standard cells after synthesis, 63,144 placed cells after routing as the sign-off command counts them | sign-off size and placement checks |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 888.8 ps, slack >= 0 | +42.2 ps after routing and extraction (estimate; worst path between the two context macros) | sign-off slack check |
+| Hold at FF | slack >= 0 | +5.3 ps (estimate) | sign-off slack check |
+| Shift mode, 10 ns scan clock | setup and hold met | setup +9,153.4 ps at SS, hold +5.3 ps at FF | sign-off slack check |
+| Guard latency, RTL | at most 26 cycles | 25 in the workload run, at most 26 in the twelve runs | sign-off bench check |
+| Guard latency, routed netlist | at most 26 cycles | 26 at most in the eleven runs without backpressure | make gate-latency |
+| Throughput, workload run | at least 100 | 107.3 | sign-off bench check |
+| Throughput, 4-byte blocks on 2, 4 and 8 streams | at least 100 each | 100.4, 100.3 and 101.4 | sign-off goals check |
+| Cells | about 48,000 | 44,176 standard cells after synthesis; 53,501 standard cells placed after routing besides fill and taps, 4,864 of them hold buffers | sign-off size check; final DEF |
 | NUM_STREAMS | 32 to 64, nearest 48,000 cells | 64 | Stream count from the first synthesis |
-| Outline | 2:1, 52% utilization at RTL freeze | core 315.36 x 157.68 um, die 324.0 x 162.0 um, 51.6% with scan | make check-floorplan |
-| SLVT share | at most 32% of cells | 4.5% after synthesis | make check-cells |
-| Routing | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, 702,152 um of wire, 0 router and DRC violations | sign-off routing and drc checks |
-| Scan | full scan, 16 chains | 11,958 flops on 16 chains of 169 to 786, every chain shifts | make check-scan |
+| Outline | 2:1, 52% utilization at RTL freeze, die at most 52,488 um2 | core 315.36 x 157.68 um, die 324.0 x 162.0 um (52,488 um2), 51.6% with scan | make check-floorplan; sign-off goals check |
+| SLVT share | at most 32% of cells | 4.8% after synthesis | make check-cells |
+| Routing | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, 690,021 um of wire, 0 router violations; DRC passes, with markers only in the 14 rules that stock blocks break too | sign-off routing and drc checks |
+| Scan | full scan, 16 chains | 11,958 flops on 16 chains, 15 of 785 or 786 on clk and one of 169 on lite_clk, every chain shifts | make check-scan |
 | Reset | no control output unknown after the minimum resets | none unknown | make check-xprop |
-| Clock tree | skew and slew measured at every corner and mode | clk skew 18.9 ps at SS and 12.8 ps at FF, worst clock-pin slew 53.9 ps, SRAM clock pins 2.1 ps before to 10.8 ps after the register mean | make clock-report |
+| Clock tree | skew and slew measured at every corner and mode | clk skew 17.3 ps at SS and 11.2 ps at FF, worst clock-pin slew 57.1 ps, SRAM clock pins 3.0 ps before to 13.3 ps after the register mean | make clock-report |
 | Static IR drop | within 3% per rail | 1.40% on VDD, 1.47% on VSS (estimate) | sign-off ir check |
-| Bus plan | every stage from the west to the east pins with location, layers and worst slack into the next stage at SS | 19 stages, worst +41.2 ps from the ingress queue into the beat token, +74.6 ps from the east station into the sector combiner (estimate where a stage is an SRAM) | `make bus-plan-doc`, bus plan document |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; gatesim passed all 24 runs but failed on a stale pending row, since removed (see Status); mutants and goals are open | sign-off command |
+| Power | measured on the workload run | 165.7 mW at TT (estimate) | sign-off power check |
+| Bus plan | every west-to-east stage with location, layers and worst stage slack at SS | 19 stages; worst stage +31.5 ps (ingress queue to the beat token), worst bank +320.9 ps (bank 3 to the readout lane) | `doc/bus_plan.rst` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open), control logic 16 of 20 | sign-off mutants check |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, mutants open; the release run: SIGNOFF FAIL on mutants alone, 28 checks pass | sign-off command |
 
 ## Status
 
@@ -50,27 +60,25 @@ The design is not signed off. What is closed:
 
 - the RTL at full size (NUM_STREAMS 64) passes the twelve testbench runs, and the synthesized and
   final netlists pass all of them in the sign-off command's gate simulation
-- throughput in the workload run, and the guard latency in the twelve runs on the RTL and on the
-  routed netlist
-- setup and hold at SS and FF in both modes on the extracted layout, with no router or DRC violation
-- static IR drop, power, LVS, clock trees, port budgets and slew, equivalence of the final netlist
-- scan stitching and shift, the four-state reset check, and the floorplan and scan targets that CI
-  holds the layout to
-- coverage in CI, 98.53% of lines and 96.39% of branches
-- the hand-off views (`make views`): GDS, database, LEF abstract, Liberty at SS and FF, netlist,
-  SPEF, constraints and the bus plan
+- throughput in the workload run and for 4-byte blocks on 2, 4 and 8 streams by the specification's
+  throughput rule, and the guard latency in every run on the RTL and on the routed netlist
+- the review cases of the design review, F19 to F23
+- setup and hold at SS, TT and FF in both modes on the extracted layout, with no router violation
+  and DRC passing
+- static IR drop, power, LVS, clock trees, port budgets and slew, crossings, equivalence of the
+  synthesized and final netlists with the RTL, the die area goal
+- scan stitching in clock tree order and shift through every chain, the four-state reset check, and
+  the floorplan and scan targets that CI holds the layout to
+- coverage, 98.67% of lines and 96.74% of branches
+- the hand-off views (`make views`), the bus plan (`doc/bus_plan.rst`) and the integration notes
+  (`doc/integration.rst`)
 
-What is open stands in `signoff/pending` with its figure:
+What is open stands in `signoff/pending` with its figure and cause:
 
-- mutants: 22 of 30 drawn mutants are caught against the 85% bar (control logic passes, 16 of 20).
-  No legal input was found that reaches the eight survivors, which lie in hazard logic that the
-  pacing rule never lets fire, in queue entries that are never filled and in bits that are always
-  rewritten before use
-- throughput for 4-byte blocks on four streams: 73.9 against 100, because a one-beat block waits two
-  cycles for its classification while more than 10 beats are owed and a stream is close to a
-  sector end
-- two locked limits misstate the specification (the cell count and the throughput formula's
-  comment); both are listed without changing a verdict
+- mutants: 24 of 30 drawn mutants are caught against the 26 needed (control logic passes, 16 of
+  20). Of the six survivors, one cannot be reached, one changes only tready timing that the
+  specification leaves free, and four change no output in any run or probe tried (run record
+  "Mutant survivors")
 
 ## Building and testing
 
