@@ -1,0 +1,50 @@
+CI time
+=======
+
+CI runs ``.ci/run`` on a clean clone with an empty HOME, and ``make ci THREADS=8`` times each step.
+It aims at 20 minutes. On a clean clone of commit b315d19 it took 39 min 21 s, and the sign-off
+command's bench, coverage and mutant checks took 2,202 s of it.
+
+Cause
+-----
+
+Each of those three checks builds the testbench in Verilator, and the C++ build took 18 minutes
+(bench check 1,112 s, most of it in one compiler process). All runs were called from one initial
+block, so Verilator inlined every task of every run into one routine of about 160,000 lines in one
+file of 11 MB. Marking the tasks as not inlined is refused for tasks that use module variables.
+
+Fix
+---
+
+Each run now has an initial block of its own that waits for the common power-up and register
+checks (commit 3c3f1d3). The largest routine is about 35,000 lines, the files split evenly, and
+the build takes under a minute at four jobs. The runs and their order did not change, and the bench
+check gave the same figures. The simulated length of the runs was left alone: all twelve take
+about 0.7 s together, and a hung run now ends at its first ingress beat that is never taken.
+
+Results
+-------
+
+Both runs were ``env -i HOME=<empty> bash .ci/run`` on a clean clone, with nothing else heavy on the
+machine for the second.
+
+======================  ==============  ==================
+step                    b315d19         5cfaab1
+======================  ==============  ==================
+bench, coverage,        2,202 s         431 s
+mutants
+synth                   7 s             7 s
+check-cells             0 s             0 s
+floorplan               2 s             2 s
+place                   11 s            10 s
+check-floorplan         8 s             8 s
+check-floorplan-case    0 s             0 s
+equiv                   13 s            13 s
+early                   116 s           110 s
+whole, with packages    39 min 21 s     9 min 43 s
+verdict                 9 passed        9 passed
+======================  ==============  ==================
+
+The mutant check is open in both (22 and 24 of 30), which CI takes as a pass because the row
+stands in ``signoff/pending``. The lock check reads N/A in a clone outside the project's own folder.
+The commit after 5cfaab1 adds only this record and a README line.

@@ -86,6 +86,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
+On a clean clone it took 9 min 43 s (run record "CI time").
+
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the flow
 through placement and scan stitching, the floorplan and scan target check, the equivalence proof of the placed netlist
 against the RTL and the early sign-off on the placed DEF. Other targets:
