@@ -348,3 +348,100 @@ gate-latency-case: $(CELL_MODELS)
 	rm -rf $(CHECK_DIR)/gate_case
 	if $(call gate_bench,tests/cases/latency_bad/netlist.v,$(CHECK_DIR)/gate_case); \
 	then echo "the bad netlist passed"; false; fi
+
+# ECO 1
+# The release's RTL, bench, constraints and scripts stay as they are, so that its database still
+# rebuilds exactly. ECO 1 applies its patches to copies under build/eco1/src, synthesizes the
+# patched copy, and edits the release's routed database by flow/eco1.tcl.
+ECO1 := $(BUILD)/eco1
+ECO1_FLOW := $(ECO1)/flow
+ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
+ECO1_DESIGN_JSON := $(ECO1)/design.json
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_FUNC_SDC := $(ECO1)/func.sdc
+ECO1_SYNTH := $(ECO1)/synth/$(DESIGN).v
+ECO1_FLOW_ENV = DESIGN=$(DESIGN) NETLIST=$(ECO1_SYNTH) SDC=$(ECO1_FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) BUILD=$(ECO1_FLOW)
+
+# The ECO's targets below name the ECO's own folders, so that the release's rules serve both.
+ECO1_MAKE = $(MAKE) --no-print-directory FLOW=$(ECO1_FLOW) STAMPS=$(ECO1)/stamps FUNC_SDC=$(ECO1_FUNC_SDC) \
+  DESIGN_JSON=$(ECO1_DESIGN_JSON) CHECK_DIR=$(ECO1)/own FINAL_DB=$(ECO1_FLOW)/6_final.odb \
+  SCAN_CHAINS=$(FLOW)/scan_chains.txt SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_eco1/report.json \
+  -o $(ECO1_FLOW)/6_final.odb
+
+.PHONY: eco1 eco1-sources eco1-synth eco1-sim eco1-bench eco1-views eco1-clock-report eco1-checks eco1-signoff
+
+$(STAMPS)/eco1_sources: FORCE
+	@scripts/stamp $@ scripts/eco_sources $(DESIGN_JSON) $(RTL) $(BENCH) $(ECO1_PATCHES)
+
+$(ECO1_DESIGN_JSON): $(STAMPS)/eco1_sources
+	scripts/eco_sources --design $(DESIGN_JSON) --patches $(ECO1_PATCHES) --out $(ECO1)/src --json $@
+
+eco1-sources: $(ECO1_DESIGN_JSON)
+
+$(STAMPS)/eco1_sdc: FORCE
+	@scripts/stamp $@ $(FUNC_SDC) eco/crossing_hold.sdc
+
+$(ECO1_FUNC_SDC): $(STAMPS)/eco1_sdc
+	mkdir -p $(@D)
+	cat $(FUNC_SDC) eco/crossing_hold.sdc > $@
+
+# Synthesis of the patched copy keeps its own stamps, so it reruns only on a change of content.
+eco1-synth: $(ECO1_DESIGN_JSON)
+	$(MAKE) --no-print-directory synth BUILD=$(ECO1) DESIGN_JSON=$(ECO1_DESIGN_JSON)
+
+eco1-sim: $(ECO1_DESIGN_JSON) $(BUILD)/sim/cells_lvt.v
+	$(MAKE) --no-print-directory sim DESIGN_JSON=$(ECO1_DESIGN_JSON)
+
+eco1-bench: $(ECO1_DESIGN_JSON)
+	signoff run $(ECO1_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_eco1_bench
+
+# The patch is derived from the routed database's own netlist, so that it names the nets as they
+# are there, and the new cells are placed and routed on that database.
+$(STAMPS)/eco1: FORCE eco1-synth $(ECO1_FUNC_SDC) $(FLOW)/$(ROUTED).odb
+	@scripts/stamp $@ $(FLOW_DIR)/eco1.tcl scripts/eco_patch scripts/write_netlist.tcl $(FLOW_FILES) $(TIMED_FILES) \
+	  $(ECO1_SYNTH) $(ECO1_FUNC_SDC) $(FLOW)/$(ROUTED).odb
+
+$(ECO1_FLOW)/5_eco1.odb: $(STAMPS)/eco1
+	mkdir -p $(ECO1_FLOW)/logs
+	rm -f $@ $(ECO1_FLOW)/5_eco1.def
+	IN_DB=$(FLOW)/$(ROUTED).odb OUT_VERILOG=$(ECO1_FLOW)/start.v \
+	  $(call pnr_run,scripts/write_netlist.tcl,$(ECO1_FLOW)/logs/start_netlist.log)
+	scripts/eco_patch --start $(ECO1_FLOW)/start.v --new $(ECO1_SYNTH) --liberty $(LIBS_SS) \
+	  --inserted-ports 'scan_out*' --patch $(ECO1_FLOW)/patch.txt --report $(ECO1_FLOW)/patch_report.txt
+	$(ECO1_FLOW_ENV) IN_DB=$(FLOW)/$(ROUTED).odb OUT_DB=$@ OUT_DEF=$(ECO1_FLOW)/5_eco1.def PATCH=$(ECO1_FLOW)/patch.txt \
+	  $(call pnr_run,$(FLOW_DIR)/eco1.tcl,$(ECO1_FLOW)/logs/5_eco1.log)
+
+# A make that the ECO's targets below call for its folders sees the release's rule for the final
+# database there, and not this one.
+ifneq ($(FLOW),$(ECO1_FLOW))
+$(STAMPS)/eco1_final: FORCE $(ECO1_FLOW)/5_eco1.odb
+	@scripts/stamp $@ $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream_gds.py $(FLOW_DIR)/config.tcl $(ECO1_FLOW)/5_eco1.odb
+
+$(ECO1_FLOW)/6_final.odb: $(STAMPS)/eco1_final
+	rm -f $@ $(ECO1_FLOW)/6_final.def
+	$(ECO1_FLOW_ENV) IN_DB=$(ECO1_FLOW)/5_eco1.odb OUT_DB=$@ OUT_DEF=$(ECO1_FLOW)/6_final.def \
+	  OUT_GDS=$(ECO1_FLOW)/6_final.gds $(call pnr_run,$(FLOW_DIR)/finish.tcl,$(ECO1_FLOW)/logs/6_final.log)
+endif
+
+eco1-views: $(ECO1_FLOW)/6_final.odb
+	$(ECO1_MAKE) views
+
+eco1: eco1-views
+
+eco1-clock-report: $(ECO1_FLOW)/6_final.odb
+	$(ECO1_MAKE) clock-report
+
+# The project's own checks of the ECO's layout. The floorplan check is left out, because the
+# sign-off configuration's frozen table holds the placement, pins and outline to the release's.
+ECO1_OWN := check-scan check-xprop gate-latency
+
+eco1-checks: $(ECO1_FLOW)/6_final.odb
+	scripts/cell_report --check $(ECO1_SYNTH)
+	$(MAKE) --no-print-directory eco1-clock-report
+	@status=0; for step in $(ECO1_OWN); do \
+	  echo "=== eco1 $$step"; \
+	  $(ECO1_MAKE) $$step || { echo "=== eco1 $$step failed"; status=1; }; \
+	done; exit $$status
+
+eco1-signoff: eco1
+	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_eco1
