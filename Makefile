@@ -247,7 +247,8 @@ validate:
 	signoff validate $(CONFIG)
 	signoff lock
 
-# The sign-off command first, then the project's own checks of the targets it does not measure.
+# The sign-off command first, then the project's own checks of the targets it does not measure, for
+# the release and then for ECO 1 on its database.
 SIGNOFF_OWN := check-cells check-floorplan clock-report check-scan check-xprop gate-latency
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares against.
@@ -260,6 +261,9 @@ signoff: final views
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "=== $$step failed"; status=1; }; \
 	done; \
+	echo "=== eco1"; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
 
 clean:
@@ -368,7 +372,7 @@ ECO1_MAKE = $(MAKE) --no-print-directory FLOW=$(ECO1_FLOW) STAMPS=$(ECO1)/stamps
   SCAN_CHAINS=$(FLOW)/scan_chains.txt SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_eco1/report.json \
   -o $(ECO1_FLOW)/6_final.odb
 
-.PHONY: eco1 eco1-sources eco1-synth eco1-sim eco1-bench eco1-views eco1-clock-report eco1-checks eco1-signoff
+.PHONY: check-eco-patch-case eco1 eco1-sources eco1-synth eco1-sim eco1-bench eco1-views eco1-clock-report eco1-checks eco1-signoff
 
 $(STAMPS)/eco1_sources: FORCE
 	@scripts/stamp $@ scripts/eco_sources $(DESIGN_JSON) $(RTL) $(BENCH) $(ECO1_PATCHES)
@@ -410,6 +414,15 @@ $(ECO1_FLOW)/5_eco1.odb: $(STAMPS)/eco1
 	  --inserted-ports 'scan_out*' --patch $(ECO1_FLOW)/patch.txt --report $(ECO1_FLOW)/patch_report.txt
 	$(ECO1_FLOW_ENV) IN_DB=$(FLOW)/$(ROUTED).odb OUT_DB=$@ OUT_DEF=$(ECO1_FLOW)/5_eco1.def PATCH=$(ECO1_FLOW)/patch.txt \
 	  $(call pnr_run,$(FLOW_DIR)/eco1.tcl,$(ECO1_FLOW)/logs/5_eco1.log)
+
+# The patch check must reject this patch, which removes a start cell that the new logic still reads.
+# It needs the ECO's start netlist and synthesis.
+check-eco-patch-case: $(ECO1_FLOW)/5_eco1.odb
+	if scripts/eco_patch --start $(ECO1_FLOW)/start.v --new $(ECO1_SYNTH) --liberty $(LIBS_SS) \
+	  --inserted-ports 'scan_out*' --patch tests/cases/eco_patch_bad/patch.txt --report $(ECO1)/eco_patch_case.txt \
+	  --verify-only > $(ECO1)/eco_patch_case.log; then cat $(ECO1)/eco_patch_case.log; echo "the bad patch passed"; false; fi
+	diff $(ECO1)/eco_patch_case.log tests/cases/eco_patch_bad/expected.txt
+	sed 's/^FAIL /rejected as expected: /' $(ECO1)/eco_patch_case.log
 
 # A make that the ECO's targets below call for its folders sees the release's rule for the final
 # database there, and not this one.

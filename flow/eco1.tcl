@@ -228,6 +228,12 @@ dict for {master count} $counts {
   puts $handle "  $master $count"
 }
 puts $handle "nets rerouted [llength $touched_nets]"
+set dbu [$block getDbUnitsPerMicron]
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  puts $handle [format "  added %s %s at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 puts $handle "route violations $violations"
 close $handle
 if {$violations > 0} {

@@ -8,11 +8,11 @@ gds = "build/eco1/flow/6_final.gds"
 
 # FROZEN
 # ECO 1 edits the release's routed database, before fill. The patch replaces the next-state logic of
-# one read data register, which leaves two of its start cells without a load.
+# one read data register, which leaves one of its start cells without a load.
 [frozen]
 start = "build/flow/5_eco.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["_052947_", "_052944_"]
+except = ["_052947_"]
 reason = "the old next-state gates of s_axil_rdata[8], which the patch replaces and removes"
 
 # MACROS
