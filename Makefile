@@ -142,22 +142,49 @@ bus-plan-doc: $(BUS_PLAN)
 # model is written in a session of its own, because a session with both corners loaded gives the
 # fast model the slow clock-to-output delays.
 VIEWS := $(FLOW)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := ss ff
+VIEW_SCRIPTS := $(FLOW_DIR)/views.tcl $(FLOW_DIR)/view_constraints.tcl scripts/view_slacks.tcl scripts/compare_view_slacks
 
 $(STAMPS)/views: FORCE $(FLOW)/6_final.odb
-	@scripts/stamp $@ $(FLOW_DIR)/views.tcl $(FLOW_FILES) $(FLOW)/6_final.odb
+	@scripts/stamp $@ $(VIEW_SCRIPTS) $(FLOW_FILES) $(FLOW)/6_final.odb
 
+# The constraint views resolve every port budget to plain delays, one session for each mode and
+# corner, and the first session extracts the SPEF that all the others read. The timing models
+# are then written from the functional views without input drivers.
 $(VIEWS)/$(DESIGN)_ff.lib: $(STAMPS)/views $(BUS_PLAN)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	$(FLOW_ENV) IN_DB=$(FLOW)/6_final.odb VIEWS=$(VIEWS) VIEW_CORNER=ss \
-	  $(call pnr_run,$(FLOW_DIR)/views.tcl,$(FLOW)/logs/views_ss.log)
-	$(FLOW_ENV) IN_DB=$(FLOW)/6_final.odb VIEWS=$(VIEWS) VIEW_CORNER=ff \
-	  $(call pnr_run,$(FLOW_DIR)/views.tcl,$(FLOW)/logs/views_ff.log)
-	cp $(FUNC_SDC) $(VIEWS)/$(DESIGN)_func.sdc
-	cp $(SHIFT_SDC) $(VIEWS)/$(DESIGN)_shift.sdc
+	for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	  $(FLOW_ENV) IN_DB=$(FLOW)/6_final.odb VIEWS=$(VIEWS) VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	    $(call pnr_run,$(FLOW_DIR)/view_constraints.tcl,$(FLOW)/logs/view_$${mode}_$$corner.log); \
+	done; done
+	for corner in $(VIEW_CORNERS); do \
+	  $(FLOW_ENV) IN_DB=$(FLOW)/6_final.odb VIEWS=$(VIEWS) VIEW_CORNER=$$corner \
+	    $(call pnr_run,$(FLOW_DIR)/views.tcl,$(FLOW)/logs/views_$$corner.log); \
+	done
 	cp $(FLOW)/6_final.gds $(FLOW)/6_final.odb $(BUS_PLAN) $(VIEWS)/
+	$(call view_check,$(VIEWS),$(VIEW_MODES),$(VIEW_CORNERS),$(FLOW)/view_check)
+	cp $(FLOW)/view_check/table.txt $(VIEWS)/$(DESIGN)_view_check.txt
 
 views: $(VIEWS)/$(DESIGN)_ff.lib
 	ls $(VIEWS)
+
+# The standalone views must give the project's worst setup and hold slack of every port group in
+# every mode and corner, each constraint set read in a session of its own on the final layout
+# and the views' SPEF.
+# $(1) folder of the views and SPEF, $(2) modes, $(3) corners, $(4) work folder
+view_check = mkdir -p $(4); rm -f $(4)/*.txt; \
+  for mode in $(2); do for corner in $(3); do \
+    sdc=$(FUNC_SDC); [ $$mode = func ] || sdc=$(SHIFT_SDC); \
+    for side in project view; do \
+      constraints=$$sdc; [ $$side = project ] || constraints=$(1)/$(DESIGN)_$${mode}_$$corner.sdc; \
+      IN_DB=$(FLOW)/6_final.odb SPEF=$(1)/$(DESIGN).spef VIEW_CORNER=$$corner CONSTRAINTS=$$constraints \
+        SLACKS=$(4)/$${side}_$${mode}_$$corner.txt \
+        $(call pnr_run,scripts/view_slacks.tcl,$(4)/$${side}_$${mode}_$$corner.log); \
+    done; \
+  done; done; \
+  status=0; scripts/compare_view_slacks $(4) --modes $(2) --corners $(3) > $(4)/table.txt || status=$$?; \
+  cat $(4)/table.txt; [ $$status -eq 0 ]
 
 # INTEGRATION NOTES
 # The tables of doc/integration.rst and its pin list come from the final layout, the views, the

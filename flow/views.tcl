@@ -16,30 +16,13 @@ foreach lib $corner_libs {
   read_liberty $lib
 }
 read_db $::env(IN_DB)
-set ::clock_tree_built 1
 
 # CONSTRAINTS
-# The timing model is written without the input drivers, because write_timing_model counts a
-# port's driving cell into every arc and the integrating level brings its own drivers.
-set handle [open $::env(SDC)]
-set constraints [read $handle]
-close $handle
-regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
-set view_sdc $views/view_$corner.sdc
-set handle [open $view_sdc w]
-puts $handle $constraints
-close $handle
-read_sdc $view_sdc
+# The standalone functional view of this corner without its input drivers, which the constraints
+# session wrote.
+read_sdc $views/view_$corner.sdc
 set_propagated_clock [all_clocks]
-
-# PARASITICS
-# The platform has one set of extraction rules, so both corners read the same SPEF.
-set spef $views/$::env(DESIGN).spef
-if {$corner eq "ss"} {
-  extract_parasitics -ext_model_file $rc_rules
-  write_spef $spef
-}
-read_spef $spef
+read_spef $views/$::env(DESIGN).spef
 
 # TIMING MODEL
 write_timing_model -library_name $::env(DESIGN)_$corner $views/$::env(DESIGN)_$corner.lib
