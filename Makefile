@@ -255,6 +255,20 @@ check-floorplan-case:
 	sed -n 's/^FAIL /rejected as expected: /p' $(BUILD)/check_floorplan_case.log
 	diff <(grep -o '^FAIL [a-z_]*' $(BUILD)/check_floorplan_case.log | sort -u) tests/cases/floorplan_bad/expected.txt
 
+# The check must reject a functional SS view whose egress output delay is 5 ps larger. The bad view
+# is made at run time from the good one by the committed edit, because its figures follow the final
+# layout, and only that mode and corner are timed.
+.PHONY: check-views-case
+check-views-case:
+	rm -rf $(BUILD)/view_case && mkdir -p $(BUILD)/view_case/views
+	awk -f tests/cases/views_bad/raise_egress_budget.awk $(VIEWS)/$(DESIGN)_func_ss.sdc \
+	  > $(BUILD)/view_case/views/$(DESIGN)_func_ss.sdc
+	ln -s $(abspath $(VIEWS)/$(DESIGN).spef) $(BUILD)/view_case/views/$(DESIGN).spef
+	if { $(call view_check,$(BUILD)/view_case/views,func,ss,$(BUILD)/view_case/check); } > /dev/null; \
+	then cat $(BUILD)/view_case/check/table.txt; echo "the bad view passed"; false; fi
+	sed -n 's/^FAIL /rejected as expected: /p' $(BUILD)/view_case/check/table.txt
+	diff <(grep '^FAIL ' $(BUILD)/view_case/check/table.txt) tests/cases/views_bad/expected.txt
+
 CI_STEPS := bench-ci synth check-cells floorplan place check-floorplan check-floorplan-case equiv early
 
 ci:
