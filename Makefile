@@ -207,6 +207,24 @@ clock-report: $(FLOW)/6_final.odb
 	  || { tail -30 $(FLOW)/logs/clock_report.log; false; }
 	cat $(FLOW)/clock_report/clock_report.txt
 
+# Setup and hold between clk and lite_clk on FINAL_DB, each corner in a session of its own, and the
+# skew between the two clock pins that they leave. The slow session extracts the SPEF that the fast
+# one reads. CROSSING_SDC lists the constraint files and CROSSING_DIR takes a second layout's report.
+CROSSING_SDC ?= $(FUNC_SDC)
+CROSSING_DIR ?= $(FLOW)/crossing
+CROSSING_ENV = IN_DB=$(FINAL_DB) CROSSING_SDC="$(CROSSING_SDC)" CROSSING_DIR=$(CROSSING_DIR)
+
+.PHONY: crossing-report
+crossing-report:
+	mkdir -p $(CROSSING_DIR)
+	rm -f $(CROSSING_DIR)/crossing*.txt $(CROSSING_DIR)/crossing.spef
+	$(CROSSING_ENV) CROSSING_CORNER=ss \
+	  $(call pnr_run,scripts/crossing_report.tcl,$(CROSSING_DIR)/crossing_ss.log)
+	$(CROSSING_ENV) CROSSING_CORNER=ff SPEF=$(CROSSING_DIR)/crossing.spef \
+	  $(call pnr_run,scripts/crossing_report.tcl,$(CROSSING_DIR)/crossing_ff.log)
+	scripts/crossing_summary combine --layout $(FINAL_DB) --out $(CROSSING_DIR)/crossing.txt \
+	  $(CROSSING_DIR)/crossing_ss.txt $(CROSSING_DIR)/crossing_ff.txt
+
 # CHECKS
 equiv: $(FLOW)/$(PLACED).v
 	$(call equiv_run,$(BUILD)/equiv,$<,$(SYNTH))
@@ -227,6 +245,22 @@ check-floorplan-case:
 	then cat $(BUILD)/check_floorplan_case.log; echo "the bad floorplan passed"; false; fi
 	sed -n 's/^FAIL /rejected as expected: /p' $(BUILD)/check_floorplan_case.log
 	diff <(grep -o '^FAIL [a-z_]*' $(BUILD)/check_floorplan_case.log | sort -u) tests/cases/floorplan_bad/expected.txt
+
+# Reads the crossing report and never remakes it. The report must have measured FINAL_DB.
+SKEW_TOLERANCE_PS ?= 30
+
+.PHONY: check-skew-tolerance check-skew-tolerance-case
+
+check-skew-tolerance:
+	scripts/crossing_summary check --min $(SKEW_TOLERANCE_PS) --layout $(FINAL_DB) $(CROSSING_DIR)/crossing.txt
+
+# The release layout's own report, whose tolerances are under 30 ps at SS late and at FF both ways.
+check-skew-tolerance-case:
+	mkdir -p $(BUILD)
+	if scripts/crossing_summary check --min 30 tests/cases/skew_bad/crossing.txt > $(BUILD)/check_skew_case.log 2>&1; \
+	then cat $(BUILD)/check_skew_case.log; echo "the bad crossing report passed"; false; fi
+	sed -n 's/^FAIL /rejected as expected: /p' $(BUILD)/check_skew_case.log
+	diff <(grep -o '^FAIL [A-Z]* [a-z]*' $(BUILD)/check_skew_case.log) tests/cases/skew_bad/expected.txt
 
 CI_STEPS := bench-ci synth check-cells floorplan place check-floorplan check-floorplan-case equiv early
 
