@@ -161,7 +161,7 @@ views: $(VIEWS)/$(DESIGN)_ff.lib
 
 # INTEGRATION NOTES
 # The tables of doc/integration.rst and its pin list come from the final layout, the views, the
-# clock report and a whole sign-off's report, which SIGNOFF_REPORT may name.
+# clock and crossing reports and a whole sign-off's report, which SIGNOFF_REPORT may name.
 SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)/report.json
 
 .PHONY: integration-doc
@@ -169,6 +169,7 @@ integration-doc: $(VIEWS)/$(DESIGN)_ff.lib
 	scripts/integration_figures --def $(FLOW)/6_final.def \
 	  --lef $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef) \
 	  --config $(FLOW_DIR)/config.tcl --clock-report $(FLOW)/clock_report/clock_report.txt \
+	  --crossing-report $(CROSSING_DIR)/crossing.txt --database $(FLOW)/6_final.odb \
 	  --signoff-report $(SIGNOFF_REPORT) --scan-chains $(FLOW)/scan_chains.txt --views $(VIEWS) \
 	  --pins doc/integration_pins.csv --doc doc/integration.rst
 
