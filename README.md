@@ -98,7 +98,9 @@ against the RTL and the early sign-off on the placed DEF. Other targets:
 | `make synth`, `make place`, `make final` | the flow to synthesis, placement, or GDS |
 | `make views` | the hand-off views of the final layout in `build/flow/views` |
 | `make bus-plan-doc` | the bus plan of the final layout, written into `doc/bus_plan.rst` and its picture |
-| `make integration-doc` | the tables of `doc/integration.rst` and its pin list, from the final layout, views, clock report and a sign-off report (`SIGNOFF_REPORT`) |
+| `make integration-doc` | the tables of `doc/integration.rst` and its pin list, from the final layout, views, clock and crossing reports and a sign-off report (`SIGNOFF_REPORT`) |
+| `make crossing-report` | setup and hold between clk and lite_clk at SS and FF and the pin skew they allow, in `build/flow/crossing` (`FINAL_DB`, `CROSSING_SDC`, `CROSSING_DIR`) |
+| `make check-skew-tolerance` | fails when lite_clk may come less than `SKEW_TOLERANCE_PS` (30) early or late against clk at either corner |
 | `make check-scan`, `make check-xprop`, `make gate-latency` | the project's own checks on the final netlist |
 | `make signoff` | the whole sign-off run on the final layout, then the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
