@@ -448,7 +448,7 @@ ECO1_MAKE = $(MAKE) --no-print-directory FLOW=$(ECO1_FLOW) STAMPS=$(ECO1)/stamps
   SCAN_CHAINS=$(FLOW)/scan_chains.txt SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_eco1/report.json \
   -o $(ECO1_FLOW)/6_final.odb
 
-.PHONY: check-eco-patch-case eco1 eco1-sources eco1-synth eco1-sim eco1-bench eco1-views eco1-clock-report eco1-checks eco1-signoff
+.PHONY: check-eco-patch-case eco1-crossing-report eco1-picture eco1 eco1-sources eco1-synth eco1-sim eco1-bench eco1-views eco1-clock-report eco1-checks eco1-signoff
 
 $(STAMPS)/eco1_sources: FORCE
 	@scripts/stamp $@ scripts/eco_sources $(DESIGN_JSON) $(RTL) $(BENCH) $(ECO1_PATCHES)
@@ -517,6 +517,12 @@ eco1-views: $(ECO1_FLOW)/6_final.odb
 
 eco1: eco1-views
 
+# The picture of the changed region in the ECO's record, with the added cells marked.
+eco1-picture: $(ECO1_FLOW)/6_final.odb
+	scripts/eco_picture --def $(ECO1_FLOW)/6_final.def --summary $(ECO1_FLOW)/eco1_summary.txt --out runs/eco1_region.svg \
+	  --lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*L_1x_*.lef) \
+	  $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef)
+
 eco1-clock-report: $(ECO1_FLOW)/6_final.odb
 	$(ECO1_MAKE) clock-report
 
@@ -524,9 +530,16 @@ eco1-clock-report: $(ECO1_FLOW)/6_final.odb
 # sign-off configuration's frozen table holds the placement, pins and outline to the release's.
 ECO1_OWN := check-scan check-xprop gate-latency
 
+# The skew tolerance is measured against the release's constraints, without the ECO's wider
+# crossing hold uncertainty, so it is the skew that the chip top may really leave.
+eco1-crossing-report: $(ECO1_FLOW)/6_final.odb
+	$(ECO1_MAKE) crossing-report CROSSING_SDC=$(FUNC_SDC)
+
 eco1-checks: $(ECO1_FLOW)/6_final.odb
 	scripts/cell_report --check $(ECO1_SYNTH)
 	$(MAKE) --no-print-directory eco1-clock-report
+	$(MAKE) --no-print-directory eco1-crossing-report
+	$(ECO1_MAKE) check-skew-tolerance
 	@status=0; for step in $(ECO1_OWN); do \
 	  echo "=== eco1 $$step"; \
 	  $(ECO1_MAKE) $$step || { echo "=== eco1 $$step failed"; status=1; }; \
