@@ -77,7 +77,8 @@ bits     field
 95:64    block tag
 108:96   block length L in bytes, legal 1 to 4096
 114:109  stream number, legal 0 to NUM_STREAMS-1
-127:115  reserved, must be zero
+127:115  reserved. A first beat with any of these bits set
+         is a descriptor error, and its block is dropped.
 =======  ====================================================
 
 The block tuple is tuser[63:0] as it arrived (guard, application tag and reference tag).
@@ -176,6 +177,8 @@ All registers are 32 bits wide. Bits not listed read as 0 and ignore writes.
 address  register      bits   field          access            reset        description
 =======  ============  =====  =============  ================  ===========  ====================================================
 0x000    ID            31:16  id             RO                0xCB01       block identifier
+0x000    ID            15:8   revision       RO                1            layout revision, 1 from ECO 1 on (0 in release
+                                                                            1.0)
 0x000    ID            7:0    streams        RO                NUM_STREAMS  number of streams
 0x004    STATUS        0      CORE_RESET     RO, W1C           1            set by every core reset, cleared by writing 1 or by
                                                                             a lite reset alone
@@ -197,7 +200,7 @@ address  register      bits   field          access            reset        desc
 0x028    ERR_LENGTH    31:0   count          RO, write clears  0            blocks shorter or longer than their length
 =======  ============  =====  =============  ================  ===========  ====================================================
 
-The reset column gives the value after both resets together. ID reads 0xCB010040 at 64 streams.
+The reset column gives the value after both resets together. ID reads 0xCB010140 at 64 streams (0xCB010040 in release 1.0).
 
 Write strobes apply as follows. A write that meets none of these conditions, and every write to ID or
 STREAM_STATE, is answered OKAY without effect.
