@@ -304,7 +304,7 @@ check-skew-tolerance-case:
 	sed -n 's/^FAIL /rejected as expected: /p' $(BUILD)/check_skew_case.log
 	diff <(grep -o '^FAIL [A-Z]* [a-z]*' $(BUILD)/check_skew_case.log) tests/cases/skew_bad/expected.txt
 
-CI_STEPS := bench-ci synth check-cells floorplan place check-floorplan check-floorplan-case equiv early
+CI_STEPS := bench-ci eco1-bench synth check-cells floorplan place check-floorplan check-floorplan-case check-skew-tolerance-case equiv early
 
 ci:
 	@passed=0; failed=0; failures=""; \
