@@ -40,3 +40,4 @@ pacing_review,fe52110 with a scratch timing script,placement at SS (port path to
 mutants_closure,f05846f,whole sign-off (extracted; setup at SS and hold at FF),42.2,0.0,5.3,,0,9004.2,53501,2077
 release_1.0,59e28bf,whole sign-off from a clean checkout (extracted; setup at SS and hold at FF),42.2,0.0,5.3,,0,9004.2,53501,1940
 ci_time,5cfaab1,CI on a clean clone (make ci THREADS=8),,,,,,,,583
+release_1.0.1,a7389bf,make views and the view and skew cases from a clean checkout (layout of release 1.0),,,,,,,,137

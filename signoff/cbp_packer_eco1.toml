@@ -80,6 +80,20 @@ min = 100
 figure = "bench_small_block_throughput_n8_pct"
 min = 100
 
+# ECO 1 BOUNDS
+# Derived in the run record "ECO 1": 5 cells of new next-state logic for s_axil_rdata[8], and at most
+# 18 hold buffers for the 16 crossing ends under the wider hold uncertainty (3 for the worst end,
+# 20.9 ps short at FF, and 1 for each of the others, at most 5.4 ps short). Each buffer touches at most
+# two nets and a chain of k buffers k + 1, which gives 34 nets; the new logic touches its 5 output
+# nets, at most 15 input nets, the old next-state net and the 8 inputs of the removed gate, 29 in all.
+[[goal]]
+figure = "cells_added"
+max = 23
+
+[[goal]]
+figure = "nets_rerouted"
+max = 63
+
 # POWER
 # The workload run's scan probe comes before the traffic, so the activity window starts with it.
 [power]

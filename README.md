@@ -22,6 +22,15 @@ of commit 59e28bf gives SIGNOFF OPEN, with every check passing except mutants, w
 gives SIGNOFF FAIL on the same mutant check alone. Both runs are recorded in the run record
 "Release 1.0".
 
+## Release 1.0.1
+
+Release 1.0.1 is commit a7389bf. It changes only the hand-off views and the integration notes: the
+constraint views now stand alone, with every port budget resolved to plain delays for each mode and
+corner and checked against the project's constraints by `make views`, and the clock-crossing slacks
+and the clock-pin skew tolerance in `doc/integration.rst` come from `make crossing-report`. The
+layout and every figure of release 1.0 are unchanged, and the design is still not signed off, with
+the mutant check open (run record "Release 1.0.1").
+
 ## Targets and results
 
 RTL freeze is declared at commit 2163114, and the outline derived from it is fixed in the floorplan
