@@ -448,7 +448,7 @@ ECO1_MAKE = $(MAKE) --no-print-directory FLOW=$(ECO1_FLOW) STAMPS=$(ECO1)/stamps
   SCAN_CHAINS=$(FLOW)/scan_chains.txt SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_eco1/report.json \
   -o $(ECO1_FLOW)/6_final.odb
 
-.PHONY: check-eco-patch-case eco1-crossing-report eco1-picture eco1 eco1-sources eco1-synth eco1-sim eco1-bench eco1-views eco1-clock-report eco1-checks eco1-signoff
+.PHONY: check-eco-patch-case eco1-crossing-report eco1-docs eco1-picture eco1 eco1-sources eco1-synth eco1-sim eco1-bench eco1-views eco1-clock-report eco1-checks eco1-signoff
 
 $(STAMPS)/eco1_sources: FORCE
 	@scripts/stamp $@ scripts/eco_sources $(DESIGN_JSON) $(RTL) $(BENCH) $(ECO1_PATCHES)
@@ -525,6 +525,11 @@ eco1-picture: $(ECO1_FLOW)/6_final.odb
 
 eco1-clock-report: $(ECO1_FLOW)/6_final.odb
 	$(ECO1_MAKE) clock-report
+
+# The documents of release 1.1 come from the ECO's layout: the integration notes read its clock
+# and crossing reports and its whole sign-off's report.
+eco1-docs: $(ECO1_FLOW)/6_final.odb
+	$(ECO1_MAKE) integration-doc bus-plan-doc layout-picture
 
 # The project's own checks of the ECO's layout. The floorplan check is left out, because the
 # sign-off configuration's frozen table holds the placement, pins and outline to the release's.

@@ -641,6 +641,10 @@ Clocks and modes
 - Transfers between clk and lite_clk use a request and an acknowledge level, each held until the other
   side has seen it, with their payload held stable. Because the two trees are balanced, they are timed
   as ordinary single-cycle paths of 888.8 ps, and no synchronizer flops are used.
+- The chip top may leave up to 30 ps of skew either way between the clk and lite_clk pins, and two
+  blocks share the divider. From ECO 1 on, the transfers between the two domains therefore keep at
+  least 30 ps of hold slack beyond the 10 ps hold uncertainty of every path, at SS and FF. Their setup
+  slack is over 100 ps, so hold sets the tolerance. The integration notes give the measured figures.
 
 The block has two modes. In func both clocks run as above. In shift scan_en is 1, both clock pins carry
 the 10 ns scan clock, and every clock gate is forced on through its test enable. There is no
