@@ -142,21 +142,20 @@
        figure = window_figure($sformatf("4-byte blocks on %0d streams", spreads[k]), 0, 0);
        $display("FIGURE small_block_throughput_n%0d_pct %0.1f", spreads[k], figure);
        wait_quiet(50);
-@@ -1650,6 +1711,7 @@
- 
-   // RUN: LATENCY
-   task automatic run_latency();
-+    longint previous_tlast;
-     first_wait_checked = 1;
-     setup_random(0, 2);
-     send(0, 447);
-@@ -1815,6 +1877,105 @@
+@@ -1814,11 +1875,118 @@
+     send_block(make_block(2, 1000, 32));
      send(7, 4);
      wait_quiet(20);
- 
-+    // DROPPED BLOCKS AND PACING
-+    // A block with a reserved descriptor bit completes no sector, so neither
-+    // it nor the block behind it may wait for the owed count to fall.
++  endtask
++
++  // LATENCY RUN, DROPPED BLOCKS AND PACING
++  // The later parts of the latency and errors runs have a task and an
++  // initial block each, so that no routine of the built bench grows too long
++  // to compile. A block with a reserved descriptor bit completes no sector,
++  // so neither it nor the block behind it may wait for the owed count to fall.
++  task automatic run_latency_dropped();
++    longint previous_tlast;
++
 +    setup_random(0, 20);
 +    wait_quiet(20);
 +
@@ -252,14 +251,28 @@
 +    send(19, 4);
 +    $display("stream at (12, 3): closing block taken %0d cycles after the dropped block's tlast", first_taken_cycle - previous_tlast);
 +    wait_quiet(20);
-+
-     // READOUT AHEAD OF THE COUNT
-     // The lane sends rows 0 to 11 while the closing second beat is held back at
-     // the source, so the owed count goes below zero for a while. This case comes
-@@ -2029,6 +2190,13 @@
-     int write_response;
-     int started;
-     bit held_write_done;
++  endtask
+ 
+-    // READOUT AHEAD OF THE COUNT
+-    // The lane sends rows 0 to 11 while the closing second beat is held back at
+-    // the source, so the owed count goes below zero for a while. This case comes
+-    // last and with a short limit, because a hang here ends the run.
++  // LATENCY RUN, READOUT AHEAD OF THE COUNT
++  // The lane sends rows 0 to 11 while the closing second beat is held back at
++  // the source, so the owed count goes below zero for a while. This case comes
++  // last and with a short limit, because a hang here ends the run.
++  task automatic run_latency_cut_through();
+     $display("case: cut-through readout with the closing beat held back 20 cycles");
+     beat_wait_limit = 500;
+     send(4, 384);
+@@ -2200,6 +2368,251 @@
+       send($urandom_range(7), random_length(1500), 10);
+   endtask
+ 
++  // ERRORS RUN, RESERVED DESCRIPTOR BITS
++  task automatic run_errors_reserved();
++    ingress_block block;
++    logic [31:0] data;
 +    int dropped;
 +    int waits [2];
 +    longint previous_tlast;
@@ -267,14 +280,7 @@
 +    logic [31:0] seen;
 +    string reads;
 +    string clears;
- 
-     setup_random(0, 4);
- 
-@@ -2194,6 +2362,239 @@
-     for (int s = 0; s < 8; s++)
-       check_stream(s);
- 
-+    // RESERVED DESCRIPTOR BITS
++
 +    // One-beat blocks of 20 bytes on stream 3 at (100, 1) with nothing owed,
 +    // each taken in the cycle it is offered and counted exactly once
 +    $display("case: reserved descriptor bits one at a time and all together");
@@ -506,11 +512,12 @@
 +    $display("RECORD first beat after a one-beat dropped block with L = 1000 taken after %0d idle cycles, after its good twin %0d",
 +             waits[0], waits[1]);
 +    check_counters();
++  endtask
 +
-     // Streams carry on after the errors
-     setup_random(4, 4);
-     for (int i = 0; i < 40; i++)
-@@ -2207,6 +2608,8 @@
+   // RUN: CORE RESET
+   task automatic run_reset_core();
+     int response;
+@@ -2207,6 +2620,8 @@
      logic [31:0] data;
      logic [31:0] old_lba;
      bit finished;
@@ -519,7 +526,7 @@
  
      setup_random(0, 8);
      fork
-@@ -2351,6 +2754,84 @@
+@@ -2351,6 +2766,84 @@
      for (int s = 0; s < 8; s++)
        check_stream(s);
  
@@ -604,7 +611,7 @@
      // Traffic after the resets
      setup_random(0, 8);
      for (int i = 0; i < 40; i++)
-@@ -2444,6 +2925,26 @@
+@@ -2444,6 +2937,26 @@
      stop_traffic();
      wait_quiet(60);
      check_counters();
@@ -631,7 +638,7 @@
      for (int k = 0; k < 6; k++) begin
        send(base + k, 500);
        command(OP_FLUSH, base + k);
-@@ -2494,6 +2995,7 @@
+@@ -2494,6 +3007,7 @@
        check_register(ADDR_SETUP_APPTAG, "(after both resets)");
        check_register(ADDR_STREAM_SEL, "(after both resets)");
        check_register(ADDR_STREAM_STATE, "(stream 0 after both resets)");
@@ -639,7 +646,15 @@
        check_stream(num_streams - 1);
        check_counters();
        write_register(ADDR_STATUS, 32'h1);
-@@ -2572,8 +3074,8 @@
+@@ -2553,6 +3067,7 @@
+   endtask
+ 
+   bit setup_done;
++  int run_part = 0;                  // later parts of a run wait for the earlier ones
+ 
+   initial begin
+     int seed;
+@@ -2572,8 +3087,8 @@
      power_up(test_name inside {"workload", "small_blocks", "backpressure", "latency", "one_stream", "flush", "errors"});
      read_register(ADDR_ID, id);
      num_streams = int'(id[7:0]);
@@ -650,3 +665,57 @@
        num_streams = 64;
      end
      $display("%0d streams", num_streams);
+@@ -2620,7 +3135,7 @@
+     wait (setup_done);
+     if (test_name == "latency") begin
+       run_latency();
+-      finish_run();
++      run_part = 1;
+     end
+   end
+ 
+@@ -2644,7 +3159,7 @@
+     wait (setup_done);
+     if (test_name == "errors") begin
+       run_errors();
+-      finish_run();
++      run_part = 1;
+     end
+   end
+ 
+@@ -2679,5 +3194,35 @@
+       finish_run();
+     end
+   end
++
++  // LATER PARTS OF RUNS
++  // They come last, so that the initial blocks of the runs before them keep
++  // their random streams.
++  initial begin
++    wait (setup_done);
++    if (test_name == "latency") begin
++      wait (run_part == 1);
++      run_latency_dropped();
++      run_part = 2;
++    end
++  end
++
++  initial begin
++    wait (setup_done);
++    if (test_name == "latency") begin
++      wait (run_part == 2);
++      run_latency_cut_through();
++      finish_run();
++    end
++  end
++
++  initial begin
++    wait (setup_done);
++    if (test_name == "errors") begin
++      wait (run_part == 1);
++      run_errors_reserved();
++      finish_run();
++    end
++  end
+ 
+ endmodule
