@@ -205,3 +205,137 @@ addressing at 32, 48 and 64 streams, the CRC combination rule, the outline (the 
 157.68 um core, which the scan netlist fills to 51.6%), the fit of the macros and channels in each
 zone, pin counts against edge tracks, the port budgets and the SRAM read stage. IR drop and the SLVT
 share could not be judged before layout and are left to sign-off.
+
+ECO 1
+=====
+
+ECO 1 makes any set bit in tuser[127:115] of a first beat a descriptor error and adds the read-only
+field revision in ID bits 15:8, with the value 1, so ID reads 0xCB010140 at 64 streams. The error
+rule is already in the specification and the released RTL, so the ID field is the only change to the
+RTL. We worked 34 cases against the specification and the interface description and ran every one
+that the ports can show inside the twelve testbench runs. Cases are named by group: D for
+descriptors, P for pacing, C for the counter, R for resets, I for ID and T for timing. The rows below
+are the cases that showed a fault or an open point.
+
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| id  | failing case                         | severity | fix                                  | covered by               |
++=====+======================================+==========+======================================+==========================+
+| E1  | P3, P4 and P5. If the classification | high     | None in the RTL. The reserved bits   | the latency run, dropped |
+|     | of a first beat ignored the reserved |          | enter the classification from the    | blocks at (20, 3) and at |
+|     | bits, a dropped block on a stream at |          | descriptor register, off the path    | f = 400 while owed; the  |
+|     | f >= 416 or n = 3 would be paced as  |          | from s_axis_tuser to the tready      | small_blocks run, a      |
+|     | its good twin. It would wait for e   |          | flop, so a dropped block completes   | dropped block between a4 |
+|     | <= 10, about ten cycles where the    |          | no sector. At e = 20 it was taken    | and b4 after the         |
+|     | throughput budget allows two, and    |          | two cycles after its offer, and the  | two-stream window        |
+|     | the two-stream round of 4-byte       |          | second beat of a two-beat one two    |                          |
+|     | blocks would grow from 36 to about   |          | cycles after the first. With the     |                          |
+|     | 39 cycles.                           |          | reserved-bit term removed from the   |                          |
+|     |                                      |          | classification in a scratch copy,    |                          |
+|     |                                      |          | the first beat at (20, 3) waited 11  |                          |
+|     |                                      |          | cycles, the one between a4 and b4    |                          |
+|     |                                      |          | waited 15, and b4 came 3 cycles      |                          |
+|     |                                      |          | later.                               |                          |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| E2  | T1. A 30 ps skew between the clk and | low      | None. The setup slack of the         | static timing of the ECO |
+|     | lite_clk pins costs setup on the     |          | crossing paths is far above 30 ps    | layout, not a testbench  |
+|     | crossing paths launched by the late  |          | (see the crossing report in the      | case                     |
+|     | clock, besides the hold that the ECO |          | integration notes). The ECO's hold   |                          |
+|     | covers.                              |          | margin of 10 + 30 ps covers both     |                          |
+|     |                                      |          | directions.                          |                          |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| E3  | R5. An ID read accepted one lite_clk | low      | The design answers SLVERR with rdata | the reset_core run,      |
+|     | cycle before a core reset is         |          | 0, the specification's rule for any  | which records the answer |
+|     | sampled, with its response not yet   |          | transfer in flight (the run prints   | and fails only on a      |
+|     | presented. The interface lists only  |          | response 2, data 00000000). The      | third outcome            |
+|     | reads of clk-domain registers among  |          | interface description should name    |                          |
+|     | the transfers that a reset cuts.     |          | reads of lite-domain registers in    |                          |
+|     |                                      |          | its table as well.                   |                          |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| E4  | D9. A one-beat dropped block with L  | low      | The design starts no fill for a      | the errors run, recorded |
+|     | = 1000 and full tkeep, then a first  |          | dropped block and holds no first     | only                     |
+|     | beat on a clear stream. The ready    |          | beat. The next first beat was taken  |                          |
+|     | rule holds first beats after a tlast |          | after 2 idle cycles, and after 37    |                          |
+|     | that may end a short block until the |          | behind the good twin, whose fill     |                          |
+|     | last fill beat, which a dropped      |          | closes two sectors. The              |                          |
+|     | block never generates.               |          | specification should say that a      |                          |
+|     |                                      |          | dropped block releases the hold once |                          |
+|     |                                      |          | the scheduler is idle.               |                          |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| E5  | P5. The specification does not say   | low      | None. No measured window holds a     | the small_blocks run     |
+|     | how a dropped block counts in B and  |          | dropped block. The P5 block comes    |                          |
+|     | A of a throughput window.            |          | after the two-stream window has      |                          |
+|     |                                      |          | closed, so the small-block figures   |                          |
+|     |                                      |          | stay at 100.4, 100.3 and 101.4.      |                          |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| E6  | C1. No bound is given from the tlast | low      | None. The testbench reads ERR_DESC   | the errors run           |
+|     | handshake of a dropped block to its  |          | eight cycles after the tlast         |                          |
+|     | count.                               |          | handshake with the ingress idle.     |                          |
+|     |                                      |          | With the tlast beat held back for 50 |                          |
+|     |                                      |          | cycles, the count read 0 during the  |                          |
+|     |                                      |          | hold and 1 after it.                 |                          |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+
+The other cases came out as worked, in these runs:
+
++---------------+-----------------+------------------------------------------------------------------------------+
+| cases         | run             | what is checked                                                              |
++===============+=================+==============================================================================+
+| D1, D2, D3    | errors          | Each of bits 115 to 127 alone and all 13 together on stream 3 at (100, 1),   |
+|               |                 | each taken in the cycle it is offered and counted once, with ERR_DESC read   |
+|               |                 | before, after each block and after a clear. The stream stays at (100, 1). A  |
+|               |                 | clean block and one whose body beat carries every reserved bit are placed    |
+|               |                 | without error.                                                               |
++---------------+-----------------+------------------------------------------------------------------------------+
+| D4, C5, D7    | errors          | Reserved bits with L = 0, with L = 5000, on a disabled stream and, below 64  |
+|               |                 | streams, on a stream out of range, then short and long dropped blocks with a |
+|               |                 | bad guard. Each counts 1 in ERR_DESC and nothing in ERR_GUARD or ERR_LENGTH. |
+|               |                 | Six beats of a long dropped block are taken in six cycles.                   |
++---------------+-----------------+------------------------------------------------------------------------------+
+| D5, P6        | errors, latency | A dropped block offered in the cycle after the tlast of its stream's block   |
+|               |                 | and followed by a third block, at e = 0 and at e = 20. The flushed sector    |
+|               |                 | equals the model's, which never places a dropped block, so the third block   |
+|               |                 | is at offset 64 in slot 1.                                                   |
++---------------+-----------------+------------------------------------------------------------------------------+
+| D6            | latency         | A one-beat dropped block on a clear stream, offered at e = 20 with tready    |
+|               |                 | low, is taken one cycle after its offer, and no first beat is taken in the   |
+|               |                 | cycle after it.                                                              |
++---------------+-----------------+------------------------------------------------------------------------------+
+| D8, P1        | errors          | The worked example of stream 5 with dropped blocks of 4,096 and 20 bytes at  |
+|               |                 | (440, 1) and of 4 bytes at (20, 3). The sectors and PIs are those of the     |
+|               |                 | example.                                                                     |
++---------------+-----------------+------------------------------------------------------------------------------+
+| D10, D11, D12 | errors          | Dropped blocks behind a FLUSH of their stream, before a FLUSH at (200, 2)    |
+|               |                 | and at (0, 0), and in flight when DISABLE or SETUP is handed over.           |
++---------------+-----------------+------------------------------------------------------------------------------+
+| P2, P7, P8    | latency         | A dropped block at (440, 1) is taken unseen at e <= 10, and the closing      |
+|               |                 | block behind it two cycles after its offer. One-beat closing blocks at f =   |
+|               |                 | 447 and at (12, 3) are taken in the cycle after a three-beat dropped block,  |
+|               |                 | within the guard latency of 26.                                              |
++---------------+-----------------+------------------------------------------------------------------------------+
+| C1            | errors          | ERR_DESC reads 0 while the tlast beat of a six-beat dropped block is held    |
+|               |                 | back for 50 cycles, and 1 after it.                                          |
++---------------+-----------------+------------------------------------------------------------------------------+
+| C2, C3        | errors          | Reads and clears started 0 to 11 cycles ahead of a one-beat dropped block. A |
+|               |                 | read returns the count before or after it and a clear leaves 0 or 1, and     |
+|               |                 | both outcomes occur. The exact cycle of the increment cannot be seen at the  |
+|               |                 | ports.                                                                       |
++---------------+-----------------+------------------------------------------------------------------------------+
+| C4            | none            | Saturation needs the counter forced inside the design, which the sign-off's  |
+|               |                 | testbench rules do not allow.                                                |
++---------------+-----------------+------------------------------------------------------------------------------+
+| R1, R2, R4    | reset_core      | A core reset after two beats of a dropped block, then its last two beats     |
+|               |                 | (one count), a reset right after a dropped tlast (count 0), and an ID read   |
+|               |                 | offered during a reset (OKAY with the ID).                                   |
++---------------+-----------------+------------------------------------------------------------------------------+
+| R3            | reset_lite      | A lite reset inside a dropped block. ERR_DESC counts 1, the streams are      |
+|               |                 | unchanged and ID reads as before.                                            |
++---------------+-----------------+------------------------------------------------------------------------------+
+| R6, I1, I2    | reset_both,     | ID reads 0xCB010140 at 64 streams after power-up and after every reset, also |
+|               | every run,      | at byte offsets 1 to 3 after writes of all ones. At 48 and 32 streams it     |
+|               | errors          | reads 0xCB010130 and 0xCB010120 in a scratch build with the parameter set.   |
++---------------+-----------------+------------------------------------------------------------------------------+
+
+P4 takes its stream at f = 400 with n = 1, since a fill of 400 needs one slot. The interface
+description still needs three edits for the change: the Formats row for bits 127:115 must state the
+error rule, the register table needs a row for ID bits 15:8 (revision, RO, reset 1), and ID must read
+0xCB010140 at 64 streams.
