@@ -336,6 +336,7 @@ The other cases came out as worked, in these runs:
 +---------------+-----------------+------------------------------------------------------------------------------+
 
 P4 takes its stream at f = 400 with n = 1, since a fill of 400 needs one slot. The interface
-description still needs three edits for the change: the Formats row for bits 127:115 must state the
-error rule, the register table needs a row for ID bits 15:8 (revision, RO, reset 1), and ID must read
-0xCB010140 at 64 streams.
+description now states the error rule in the Formats row for bits 127:115, lists ID bits 15:8 as the
+revision field and gives ID as 0xCB010140 at 64 streams. It also extends the core-reset rows to reads
+of lite-domain registers (E3), and the specification says that a dropped block holds no first beat
+behind it (E4).

@@ -340,7 +340,8 @@ Transfers cut by a reset
 
 A transfer between lite_clk and clk is a command hand-over, a counter clear or a read of a clk-domain
 register (STATUS bits 1 and 2, STREAM_STATE, the counters). The outcome of a reset depends on the
-phase of the AXI4-Lite transfer at the edge that first samples it.
+phase of the AXI4-Lite transfer at the edge that first samples it. The rows for a core reset hold for
+reads of lite-domain registers too, ID among them.
 
 =====  ===================================================  ====================================================
 reset  phase of the transfer                                outcome

@@ -392,7 +392,7 @@ After a tlast that may end a short block, no first beat is accepted until the la
 that block has been issued and the scheduler is idle. A fill can close two sectors (a one-beat block
 with L = 1000 and full tkeep at f = 0 closes one at its 13th fill beat and one at its 27th), and both
 are counted before a later block can complete a sector. The second close waits only for the egress to
-drain the first.
+drain the first. A dropped block is never filled, so its tlast holds no first beat behind it.
 
 Classification of a first beat
 ------------------------------
