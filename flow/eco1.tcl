@@ -129,9 +129,15 @@ set touched_nets $kept_nets
 
 # CROSSING HOLD
 # The functional constraints of this stage give the transfers between clk and lite_clk their
-# wider hold uncertainty, so hold repair adds delay on those paths. Start cells keep their place
-# and size. Options that only the installed router has come from the hook that the make include
-# names.
+# wider hold uncertainty of 40 ps, so hold repair adds delay on those paths. On the first ECO layout
+# sign-off read the worst crossing 4.6 ps tighter than this stage did, so the repair takes 5 ps more
+# on the crossings alone.
+foreach {launch capture} {clk lite_clk lite_clk clk} {
+  set_clock_uncertainty -hold 45 -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
+# Start cells keep their place and size. Options that only the installed router has come from the
+# hook that the make include names.
 set start_insts [lmap inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]]} { continue }
   set inst

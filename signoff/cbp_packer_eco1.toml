@@ -81,18 +81,19 @@ figure = "bench_small_block_throughput_n8_pct"
 min = 100
 
 # ECO 1 BOUNDS
-# Derived in the run record "ECO 1": 5 cells of new next-state logic for s_axil_rdata[8], and at most
-# 18 hold buffers for the 16 crossing ends under the wider hold uncertainty (3 for the worst end,
-# 20.9 ps short at FF, and 1 for each of the others, at most 5.4 ps short). Each buffer touches at most
-# two nets and a chain of k buffers k + 1, which gives 34 nets; the new logic touches its 5 output
-# nets, at most 15 input nets, the old next-state net and the 8 inputs of the removed gate, 29 in all.
+# Derived in the run record "ECO 1" from the start database: 5 cells of new next-state logic for
+# s_axil_rdata[8], and at most 37 hold buffers for the 29 crossing ends that the repair must mend, at
+# 8 ps a buffer (4 for the worst end, 25.9 ps short at FF, 2 each for 5 ends short by 8 to 16 ps, and
+# 1 each for 23 ends short by less). A chain of k buffers touches k + 1 nets, 66 in all, and the new
+# logic touches its 5 output nets, at most 15 input nets, the old next-state net and the 8 inputs of
+# the removed gate, 29 in all.
 [[goal]]
 figure = "cells_added"
-max = 23
+max = 42
 
 [[goal]]
 figure = "nets_rerouted"
-max = 63
+max = 95
 
 # POWER
 # The workload run's scan probe comes before the traffic, so the activity window starts with it.
