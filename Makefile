@@ -197,7 +197,7 @@ integration-doc: $(VIEWS)/$(DESIGN)_ff.lib
 	  --lef $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef) \
 	  --config $(FLOW_DIR)/config.tcl --clock-report $(FLOW)/clock_report/clock_report.txt \
 	  --crossing-report $(CROSSING_DIR)/crossing.txt --database $(FLOW)/6_final.odb \
-	  --signoff-report $(SIGNOFF_REPORT) --scan-chains $(FLOW)/scan_chains.txt --views $(VIEWS) \
+	  --signoff-report $(SIGNOFF_REPORT) --scan-chains $(SCAN_CHAINS) --views $(VIEWS) \
 	  --pins doc/integration_pins.csv --doc doc/integration.rst
 
 floorplan: $(FLOW)/1_floorplan.odb
