@@ -188,7 +188,11 @@
 +                     last_taken_cycle - first_taken_cycle));
 +    send(11, 48);
 +    wait_quiet(20);
-+
+ 
+-    // READOUT AHEAD OF THE COUNT
+-    // The lane sends rows 0 to 11 while the closing second beat is held back at
+-    // the source, so the owed count goes below zero for a while. This case comes
+-    // last and with a short limit, because a hang here ends the run.
 +    $display("case: dropped block between two blocks of one stream, while owed");
 +    owe_sector(1, 20);
 +    send(12, 64);
@@ -252,11 +256,7 @@
 +    $display("stream at (12, 3): closing block taken %0d cycles after the dropped block's tlast", first_taken_cycle - previous_tlast);
 +    wait_quiet(20);
 +  endtask
- 
--    // READOUT AHEAD OF THE COUNT
--    // The lane sends rows 0 to 11 while the closing second beat is held back at
--    // the source, so the owed count goes below zero for a while. This case comes
--    // last and with a short limit, because a hang here ends the run.
++
 +  // LATENCY RUN, READOUT AHEAD OF THE COUNT
 +  // The lane sends rows 0 to 11 while the closing second beat is held back at
 +  // the source, so the owed count goes below zero for a while. This case comes
@@ -265,7 +265,7 @@
      $display("case: cut-through readout with the closing beat held back 20 cycles");
      beat_wait_limit = 500;
      send(4, 384);
-@@ -2200,6 +2368,251 @@
+@@ -2200,6 +2368,266 @@
        send($urandom_range(7), random_length(1500), 10);
    endtask
  
@@ -514,10 +514,25 @@
 +    check_counters();
 +  endtask
 +
++  // ERRORS RUN, ADDRESSES NEXT TO ID
++  // Every read differs from ID in exactly one bit of the word address, so an
++  // ID decode that ignores a bit answers ID at one of them.
++  task automatic run_errors_id_neighbours();
++    logic [11:0] address;
++
++    $display("case: reads one word-address bit away from ID");
++    wait_quiet(20);
++    check_register(ADDR_ID, "(ID before its neighbours)");
++    for (int index = 0; index < 10; index++) begin
++      address = 12'(4 << index);
++      check_register(address, $sformatf("(word address bit %0d away from ID)", index));
++    end
++  endtask
++
    // RUN: CORE RESET
    task automatic run_reset_core();
      int response;
-@@ -2207,6 +2620,8 @@
+@@ -2207,6 +2635,8 @@
      logic [31:0] data;
      logic [31:0] old_lba;
      bit finished;
@@ -526,7 +541,7 @@
  
      setup_random(0, 8);
      fork
-@@ -2351,6 +2766,84 @@
+@@ -2351,6 +2781,84 @@
      for (int s = 0; s < 8; s++)
        check_stream(s);
  
@@ -611,7 +626,7 @@
      // Traffic after the resets
      setup_random(0, 8);
      for (int i = 0; i < 40; i++)
-@@ -2444,6 +2937,26 @@
+@@ -2444,6 +2952,26 @@
      stop_traffic();
      wait_quiet(60);
      check_counters();
@@ -638,7 +653,7 @@
      for (int k = 0; k < 6; k++) begin
        send(base + k, 500);
        command(OP_FLUSH, base + k);
-@@ -2494,6 +3007,7 @@
+@@ -2494,6 +3022,7 @@
        check_register(ADDR_SETUP_APPTAG, "(after both resets)");
        check_register(ADDR_STREAM_SEL, "(after both resets)");
        check_register(ADDR_STREAM_STATE, "(stream 0 after both resets)");
@@ -646,7 +661,7 @@
        check_stream(num_streams - 1);
        check_counters();
        write_register(ADDR_STATUS, 32'h1);
-@@ -2553,6 +3067,7 @@
+@@ -2553,6 +3082,7 @@
    endtask
  
    bit setup_done;
@@ -654,7 +669,7 @@
  
    initial begin
      int seed;
-@@ -2572,8 +3087,8 @@
+@@ -2572,8 +3102,8 @@
      power_up(test_name inside {"workload", "small_blocks", "backpressure", "latency", "one_stream", "flush", "errors"});
      read_register(ADDR_ID, id);
      num_streams = int'(id[7:0]);
@@ -665,7 +680,7 @@
        num_streams = 64;
      end
      $display("%0d streams", num_streams);
-@@ -2620,7 +3135,7 @@
+@@ -2620,7 +3150,7 @@
      wait (setup_done);
      if (test_name == "latency") begin
        run_latency();
@@ -674,7 +689,7 @@
      end
    end
  
-@@ -2644,7 +3159,7 @@
+@@ -2644,7 +3174,7 @@
      wait (setup_done);
      if (test_name == "errors") begin
        run_errors();
@@ -683,7 +698,7 @@
      end
    end
  
-@@ -2679,5 +3194,35 @@
+@@ -2679,5 +3209,44 @@
        finish_run();
      end
    end
@@ -714,6 +729,15 @@
 +    if (test_name == "errors") begin
 +      wait (run_part == 1);
 +      run_errors_reserved();
++      run_part = 2;
++    end
++  end
++
++  initial begin
++    wait (setup_done);
++    if (test_name == "errors") begin
++      wait (run_part == 2);
++      run_errors_id_neighbours();
 +      finish_run();
 +    end
 +  end
