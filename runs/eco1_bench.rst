@@ -24,7 +24,8 @@ errors        each of bits 115 to 127 alone and all 13 together (14 one-beat blo
               after writes of all ones; a dropped block between two blocks of one stream; the
               worked example of stream 5 with dropped blocks at (440, 1) and (20, 3); dropped
               blocks around FLUSH, SETUP and DISABLE; the zero-fill hold after a dropped block
-              with L = 1000 (recorded)
+              with L = 1000 (recorded); at the end, ID and the ten addresses one word-address bit
+              away from it
 latency       dropped blocks while owed at (20, 3), at f = 400, between two blocks of one stream
               and on a clear stream with tready low; a dropped block at (440, 1) with e <= 10 and
               the closing block behind it; closing blocks at f = 447 and (12, 3) right behind a
@@ -50,6 +51,15 @@ cycles on stream 3 at n = 3, because a first beat taken unseen on a risky stream
 for one cycle, and a good block there has the same gap. The case now runs on a stream at (0, 0) with
 no stream at risk. A dropped block offered when the ports showed e = 10 found tready low, because the
 scheduler sees a sent beat one cycle late. That case now starts at e <= 8.
+
+The sign-off's mutant check on the ECO configuration left a survivor in the ID decode of the control
+port. With word-address bit 5 stuck at 0 in that decode, ID would also answer at byte address 0x080,
+which no run read. The errors run now ends with a read of ID and of the ten addresses that differ from
+it in exactly one bit of the word address (0x004, 0x008, 0x010 and so on to 0x800). Each read must be
+answered OKAY with the value that the register table and the model give. STATUS, CMD, SETUP_APPTAG
+and ERR_GUARD sit at the first four, and the other six decode to no register and must read 0. The
+reads come after every other case of the run in an initial block of their own, so no random stream
+of the run moves.
 
 Results
 -------
@@ -79,6 +89,11 @@ Every run ends with BENCH PASS and no error. The sign-off bench check on the ECO
 (``make eco1-bench THREADS=4``) passed 16 of 16 items:
 
 ``PASS  bench        16 of 16 items passed, 121 s``
+
+With the ID reads added, the twelve runs were run again. They gave the same sectors, guard latencies
+and figures as in the tables here, the errors run took 1.17 s, and the bench check passed again:
+
+``PASS  bench        16 of 16 items passed, 119 s``
 
 The twelve Verilator runs took 0.85 s together, against 0.67 s for the release bench
 (``make bench THREADS=4``, whose check took 125 s).
@@ -141,6 +156,8 @@ the same                                 errors        ``ingress beat 3 of a blo
 decode without reserved bits             errors        ``sector 4 (stream 2) beat 0`` mismatch and ``egress beat
                                                        0 with no sector owed``, from the release's own
                                                        reserved-bit blocks
+ID decode ignoring word-address bit 5    errors        ``read of 080 (word address bit 5 away from ID):
+                                                       expected 00000000 actual cb010140``
 =======================================  ============  =======================================================
 
 Not checked
@@ -154,4 +171,5 @@ Not checked
 - T1 is a static timing case.
 - The failing demonstrations are scratch edits and are not kept as committed cases.
 - Only the lock, design and bench checks of the sign-off were run on the ECO's configuration.
-  Coverage, mutants and the gate simulations were not.
+  Coverage, mutants and the gate simulations were not. The survivor in the ID decode is therefore
+  shown killed by the scratch edit above and not by a new mutant run.
