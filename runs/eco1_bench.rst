@@ -170,6 +170,9 @@ Not checked
   the absence of a sector.
 - T1 is a static timing case.
 - The failing demonstrations are scratch edits and are not kept as committed cases.
-- Only the lock, design and bench checks of the sign-off were run on the ECO's configuration.
-  Coverage, mutants and the gate simulations were not. The survivor in the ID decode is therefore
-  shown killed by the scratch edit above and not by a new mutant run.
+- The sign-off's mutant check on the ECO's configuration was run again with the ID reads in place
+  (``signoff run signoff/cbp_packer_eco1.toml --only mutants``): 24 of 30 caught, with survivor 10
+  among the caught and the six survivors of the release's draw left. Coverage and the gate
+  simulations of the ECO run in its whole sign-off (run record "Release 1.1").
+- ``make sim`` and ``make eco1-sim`` exit 0 on a run that ends with BENCH FAIL; the verdict is the
+  BENCH PASS line, which the sign-off's bench check reads.
