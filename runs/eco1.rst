@@ -105,3 +105,84 @@ router violation. Fill, GDS, the views, the bus plan and the clock report follow
 The picture (``make eco1-picture``) shows the changed region, with the new logic in red and the hold
 buffers in orange. The new logic stands beside the AXI4-Lite read data registers, the hold buffers
 beside the registers that they feed, and two buffers of the scan input chain near the south scan pins.
+
+Figures
+-------
+
+Both columns come from one clean-checkout run of ``make signoff THREADS=14 SIGNOFF_FLAGS=--record``
+on commit 76aef6d (run record "Release 1.1"): the release's whole sign-off for the start layout, and
+the ECO configuration's for the ECO. Slack is the sign-off's worst, with extracted parasitics and 5%
+OCV. Figures through the SRAMs rest on their typical-only views and are estimates.
+
+=======================  ==================  ==================
+check                    release 1.0 layout  ECO 1
+=======================  ==================  ==================
+setup, func, SS          +42.2 ps            +42.2 ps
+setup, func, FF          +212.0 ps           +212.0 ps
+hold, func, SS           +23.4 ps            +26.2 ps
+hold, func, FF           +5.3 ps             +5.3 ps
+setup, shift, SS         +9,153.4 ps         +9,153.4 ps
+setup, shift, FF         +9,332.8 ps         +9,332.8 ps
+hold, shift, SS          +23.4 ps            +26.2 ps
+hold, shift, FF          +5.3 ps             +5.3 ps
+placed cells             53,501              53,540
+wire length              690,021 um          690,092 um
+power at TT              165.73 mW           165.73 mW
+IR drop, VSS             1.47%               1.47%
+=======================  ==================  ==================
+
+The ECO's sign-off times the crossings with the 40 ps uncertainty, and its worst hold at FF is still
+the release's own path, from the trailer queue to a trailer macro's address. The worst setup path,
+between the two context macros, is untouched.
+
+The crossings, measured by ``make crossing-report`` against the release's constraints (10 ps hold
+uncertainty) with one corner loaded in each session:
+
+=====================  ===============  ===============  ===============  ===============
+paths                  hold SS, before  hold SS, after   hold FF, before  hold FF, after
+=====================  ===============  ===============  ===============  ===============
+clk to lite_clk        +25.1 ps         +68.4 ps         +11.8 ps         +38.5 ps
+lite_clk to clk        +83.6 ps         +90.9 ps         +29.9 ps         +41.2 ps
+=====================  ===============  ===============  ===============  ===============
+
+Setup on the crossings stays above 107 ps at SS and 256 ps at FF. The clock-pin skew tolerance is
+therefore 68.4 ps late and 90.9 ps early at SS, and 38.5 ps late and 41.2 ps early at FF, and
+``make check-skew-tolerance`` passes with 30 ps asked for. These figures rest on the router's
+extraction; by sign-off's timing the tolerance is at least 35.3 ps each way (40 ps less 10 ps,
+plus the 5.3 ps of hold left at FF).
+
+The frozen table, against the release's routed database:
+
+====================  ======  ==========================================================
+figure                value   bound in the ECO's configuration
+====================  ======  ==========================================================
+cells_added           40      42
+cells_removed         1       listed under except: ``_052947_``, the old next-state gate
+cells_resized         0
+cells_moved           0
+nets_rerouted         84      95
+placement, clock      pass    no start cell moved, no clock tree cell or sink changed
+tree, pins, pin
+order, outline
+====================  ======  ==========================================================
+
+The 40 cells are the five of the new logic (AND3x1, two AND2x2, AO221x1, AO21x1) and 35 hold buffers
+(23 BUFx2 and 12 BUFx4). The bounds are derived in the configuration from the start database: 5 cells
+of logic, and 37 buffers for the 29 ends that miss the margin at 8 ps a buffer (4 for the worst end,
+2 each for five ends short by 8 to 16 ps, 1 each for the other 23), and 66 plus 29 nets.
+
+The ECO's own checks in the same run: the scan shift through all 16 chains, the four-state reset
+check (ID reads cb010140 after reset) and the guard latency on the routed netlist (26 at most in the
+eleven runs without backpressure) pass, the clock report is unchanged, and gate simulation passes
+24 of 24 in sign-off.
+
+Failed or not checked
+---------------------
+
+- The first patch removed a cell that the new logic reads; sign-off's equivalence check caught it.
+- The first layout left the crossings 0.36 ps above the 40 ps uncertainty in sign-off; the stage now
+  aims 5 ps further.
+- The random-pattern match in ``scripts/eco_patch`` is not a proof. Sign-off's equivalence and rtl
+  checks are.
+- The mutant check of the ECO configuration is open at 24 of 30, with the release's survivors
+  (``signoff/pending``).

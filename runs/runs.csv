@@ -41,3 +41,5 @@ mutants_closure,f05846f,whole sign-off (extracted; setup at SS and hold at FF),4
 release_1.0,59e28bf,whole sign-off from a clean checkout (extracted; setup at SS and hold at FF),42.2,0.0,5.3,,0,9004.2,53501,1940
 ci_time,5cfaab1,CI on a clean clone (make ci THREADS=8),,,,,,,,583
 release_1.0.1,a7389bf,make views and the view and skew cases from a clean checkout (layout of release 1.0),,,,,,,,137
+eco1,76aef6d,ECO 1 whole sign-off from a clean checkout (extracted; setup at SS and hold at FF),42.2,0.0,5.3,,0,9007.4,53540,
+release_1.1,76aef6d,make signoff of the release and ECO 1 from a clean checkout; then the ECO's release run,42.2,0.0,5.3,,0,9007.4,53540,5763

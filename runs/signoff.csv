@@ -17,3 +17,21 @@ cbp_packer,setup_slack_ns,0.042232
 cbp_packer,synth_cells,44176
 cbp_packer,timed_endpoints,53438
 cbp_packer,wire_length_um,690021
+cbp_packer_eco1,bench_guard_latency_cycles,25
+cbp_packer_eco1,bench_small_block_throughput_n2_pct,100.4
+cbp_packer_eco1,bench_small_block_throughput_n4_pct,100.3
+cbp_packer_eco1,bench_small_block_throughput_n8_pct,101.4
+cbp_packer_eco1,bench_throughput_pct,107.3
+cbp_packer_eco1,bench_traffic_start_ns,2175
+cbp_packer_eco1,cell_area_um2,9007.41
+cbp_packer_eco1,core_area_um2,49726
+cbp_packer_eco1,die_area_um2,52488
+cbp_packer_eco1,excepted_endpoints,0
+cbp_packer_eco1,exceptions,2
+cbp_packer_eco1,hold_slack_ns,0.00527
+cbp_packer_eco1,period_ns,0.8888
+cbp_packer_eco1,power_mw,165.73
+cbp_packer_eco1,setup_slack_ns,0.042232
+cbp_packer_eco1,synth_cells,43891
+cbp_packer_eco1,timed_endpoints,53438
+cbp_packer_eco1,wire_length_um,690092

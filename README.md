@@ -10,10 +10,26 @@ clock of half the core rate.
 
 <img src="doc/layout.png" alt="Routed layout" width="480">
 
-The picture is the routed layout of release 1.0 (store banks north and south, trailer, egress
-buffer and context macros east, ingress pins west, egress pins east), made by `make layout-picture`.
+The picture is the routed layout of release 1.1 (store banks north and south, trailer, egress
+buffer and context macros east, ingress pins west, egress pins east), made by `make eco1-docs`.
 
-## Release 1.0
+## Release 1.1
+
+Release 1.1 is commit 76aef6d: ECO 1, a scripted stage on the routed database of release 1.0. The
+release's RTL, constraints and flow are unchanged and still rebuild its database exactly. ECO 1 gives
+ID bits 15:8 the revision field (ID reads 0xCB010140), and widens the skew that the chip top may
+leave between the clk and lite_clk pins from about 12 ps to at least 30 ps either way at SS and FF,
+by hold margin on the crossings alone. The reserved-bit rule asked for with it was already in
+release 1.0, and the ECO adds its tests. The hand-off views come from the ECO's database.
+
+Release 1.1 is **not signed off**. On a clean checkout of 76aef6d with build/ empty,
+`make signoff THREADS=14 SIGNOFF_FLAGS=--record` gave SIGNOFF OPEN for both configurations, with
+mutants the only open check (24 of 30 against 26) and every project check passing, and
+`signoff run signoff/cbp_packer_eco1.toml --release` gave SIGNOFF FAIL on mutants alone, with 29
+checks passing (run record
+"Release 1.1"). The commits after 76aef6d change only documents and run records.
+
+## Release 1.0 and 1.0.1
 
 Release 1.0 is the design, flow and testbench of commit 59e28bf; the commits after it change only the
 README and the run records. It is **not signed off**: the whole sign-off from a clean checkout
@@ -21,8 +37,6 @@ of commit 59e28bf gives SIGNOFF OPEN, with every check passing except mutants, w
 `signoff/pending` with its figure and cause (see Status). The release run (`signoff run --release`)
 gives SIGNOFF FAIL on the same mutant check alone. Both runs are recorded in the run record
 "Release 1.0".
-
-## Release 1.0.1
 
 Release 1.0.1 is commit a7389bf. It changes only the hand-off views and the integration notes: the
 constraint views now stand alone, with every port budget resolved to plain delays for each mode and
@@ -35,33 +49,40 @@ the mutant check open (run record "Release 1.0.1").
 
 RTL freeze is declared at commit 2163114, and the outline derived from it is fixed in the floorplan
 settings. Later RTL changes were made for failing tests and review cases only (design review, F19 to
-F22). All figures below come from the whole sign-off on a clean checkout of commit 59e28bf
-(`make signoff THREADS=14 SIGNOFF_FLAGS=--record`, with build/ empty) and the project's own checks
-that it ran, unless the Run column names another. Figures that depend on SRAM timing or power rest
-on the macros' typical-only views and are estimates.
+F23), and ECO 1 changes the RTL by its patch alone. All figures below are those of release 1.1 and
+come from the whole sign-off on a clean checkout of commit 76aef6d (`make signoff THREADS=14
+SIGNOFF_FLAGS=--record`, with build/ empty): the ECO configuration's sign-off and the project's own
+checks of the ECO that it ran, unless the Run column names another. Release 1.0's figures, from its
+own run, are in the run record "Release 1.0"; those of the release's configuration in this run are
+the same. Figures that depend on SRAM timing or power rest on the macros' typical-only views and are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C with 5% OCV | 888.8 ps, slack >= 0 | +42.2 ps after routing and extraction (estimate; worst path between the two context macros) | sign-off slack check |
-| Hold at FF | slack >= 0 | +5.3 ps (estimate) | sign-off slack check |
+| Hold at FF | slack >= 0 | +5.3 ps (estimate), with the crossings timed at 40 ps of hold uncertainty | sign-off slack check |
 | Shift mode, 10 ns scan clock | setup and hold met | setup +9,153.4 ps at SS, hold +5.3 ps at FF | sign-off slack check |
 | Guard latency, RTL | at most 26 cycles | 25 in the workload run, at most 26 in the twelve runs | sign-off bench check |
-| Guard latency, routed netlist | at most 26 cycles | 26 at most in the eleven runs without backpressure | make gate-latency |
+| Guard latency, routed netlist | at most 26 cycles | 26 at most in the eleven runs without backpressure | make eco1-checks (gate-latency) |
 | Throughput, workload run | at least 100 | 107.3 | sign-off bench check |
 | Throughput, 4-byte blocks on 2, 4 and 8 streams | at least 100 each | 100.4, 100.3 and 101.4 | sign-off goals check |
-| Cells | about 48,000 | 44,176 standard cells after synthesis; 53,501 standard cells placed after routing besides fill and taps, 4,864 of them hold buffers | sign-off size check; final DEF |
+| Cells | about 48,000 | 44,176 standard cells in the release's synthesis; 53,540 standard cells placed besides fill and taps, 4,899 of them hold buffers (release 1.0: 53,501) | sign-off size check; final DEF |
 | NUM_STREAMS | 32 to 64, nearest 48,000 cells | 64 | Stream count from the first synthesis |
 | Outline | 2:1, 52% utilization at RTL freeze, die at most 52,488 um2 | core 315.36 x 157.68 um, die 324.0 x 162.0 um (52,488 um2), 51.6% with scan | make check-floorplan; sign-off goals check |
-| SLVT share | at most 32% of cells | 4.8% after synthesis | make check-cells |
-| Routing | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, 690,021 um of wire, 0 router violations; DRC passes, with markers only in the 14 rules that stock blocks break too | sign-off routing and drc checks |
-| Scan | full scan, 16 chains | 11,958 flops on 16 chains, 15 of 785 or 786 on clk and one of 169 on lite_clk, every chain shifts | make check-scan |
-| Reset | no control output unknown after the minimum resets | none unknown | make check-xprop |
-| Clock tree | skew and slew measured at every corner and mode | clk skew 17.3 ps at SS and 11.2 ps at FF, worst clock-pin slew 57.1 ps, SRAM clock pins 3.0 ps before to 13.3 ps after the register mean | make clock-report |
+| SLVT share | at most 32% of cells | 4.8% after synthesis | make check-cells (release synthesis) |
+| Routing | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, 690,092 um of wire, 0 router violations; DRC passes, with markers only in the 14 rules that stock blocks break too | sign-off routing and drc checks |
+| Scan | full scan, 16 chains | 11,958 flops on 16 chains, 15 of 785 or 786 on clk and one of 169 on lite_clk, every chain shifts | make eco1-checks (check-scan) |
+| Reset | no control output unknown after the minimum resets | none unknown | make eco1-checks (check-xprop) |
+| Clock tree | skew and slew measured at every corner and mode | clk skew 17.3 ps at SS and 11.2 ps at FF, worst clock-pin slew 57.1 ps, SRAM clock pins 3.0 ps before to 13.3 ps after the register mean | make eco1-checks (clock report) |
 | Static IR drop | within 3% per rail | 1.40% on VDD, 1.47% on VSS (estimate) | sign-off ir check |
 | Power | measured on the workload run | 165.7 mW at TT (estimate) | sign-off power check |
 | Bus plan | every west-to-east stage with location, layers and worst stage slack at SS | 19 stages; worst stage +31.5 ps (ingress queue to the beat token), worst bank +320.9 ps (bank 3 to the readout lane) | `doc/bus_plan.rst` |
+| Clock-pin skew tolerance (ECO 1) | at least 30 ps either way at SS and FF | lite_clk late 68.4 / early 90.9 ps at SS, 38.5 / 41.2 ps at FF (release 1.0: 25.1 / 83.6 and 11.8 / 29.9) | make eco1-checks (crossing report, check-skew-tolerance) |
+| ID revision (ECO 1) | ID bits 15:8 read 1 | ID reads 0xCB010140 in the bench and on the ECO's netlist | sign-off bench check; make eco1-checks (check-xprop) |
+| ECO frozen table | placement, clock tree, pins, pin order and outline unchanged | pass; 40 cells added, 1 removed (listed), 0 resized or moved | sign-off frozen check |
+| ECO size | cells_added and nets_rerouted within the bounds derived from the change | 40 of at most 42, 84 of at most 95 | sign-off goals check |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open), control logic 16 of 20 | sign-off mutants check |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, mutants open; the release run: SIGNOFF FAIL on mutants alone, 28 checks pass | sign-off command |
+| Sign-off | SIGNOFF PASS | ECO configuration: SIGNOFF OPEN, 28 checks pass, mutants open; its release run: SIGNOFF FAIL on mutants alone, 29 pass. Release configuration in the same run: SIGNOFF OPEN, 27 pass, mutants open | sign-off command |
 
 ## Status
 
@@ -79,15 +100,19 @@ The design is not signed off. What is closed:
 - scan stitching in clock tree order and shift through every chain, the four-state reset check, and
   the floorplan and scan targets that CI holds the layout to
 - coverage, 98.67% of lines and 96.74% of branches
-- the hand-off views (`make views`), the bus plan (`doc/bus_plan.rst`) and the integration notes
-  (`doc/integration.rst`)
+- the hand-off views (`make views`, and `make eco1` for release 1.1), with constraint views that
+  stand alone and match the project's constraints, the bus plan (`doc/bus_plan.rst`) and the
+  integration notes (`doc/integration.rst`)
+- ECO 1: the revision field, the reserved-bit cases of its review, the clock-pin skew tolerance of at
+  least 30 ps, equivalence of its netlist with the patched synthesis and RTL, and its frozen table
 
 What is open stands in `signoff/pending` with its figure and cause:
 
 - mutants: 24 of 30 drawn mutants are caught against the 26 needed (control logic passes, 16 of
   20). Of the six survivors, one cannot be reached, one changes only tready timing that the
   specification leaves free, and four change no output in any run or probe tried (run record
-  "Mutant survivors")
+  "Mutant survivors"). The ECO configuration draws over the patched RTL and gives the same 24 of 30
+  with the same survivors, after a test for the one survivor on the patched line
 
 ## Building and testing
 
@@ -97,9 +122,11 @@ The test command, which CI runs through `.ci/run`, is:
 
 On a clean clone it took 9 min 43 s (run record "CI time").
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the flow
-through placement and scan stitching, the floorplan and scan target check, the equivalence proof of the placed netlist
-against the RTL and the early sign-off on the placed DEF. Other targets:
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench check of the
+ECO 1 configuration on the patched RTL and bench, synthesis, the flow through placement and scan
+stitching, the floorplan and scan target check, the rejection case of the pin-skew check, the
+equivalence proof of the placed netlist against the RTL and the early sign-off on the placed DEF.
+Other targets:
 
 | Target | What it does |
 |---|---|
@@ -111,7 +138,11 @@ against the RTL and the early sign-off on the placed DEF. Other targets:
 | `make crossing-report` | setup and hold between clk and lite_clk at SS and FF and the pin skew they allow, in `build/flow/crossing` (`FINAL_DB`, `CROSSING_SDC`, `CROSSING_DIR`) |
 | `make check-skew-tolerance` | fails when lite_clk may come less than `SKEW_TOLERANCE_PS` (30) early or late against clk at either corner |
 | `make check-scan`, `make check-xprop`, `make gate-latency` | the project's own checks on the final netlist |
-| `make signoff` | the whole sign-off run on the final layout, then the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make eco1` | ECO 1 alone: patched copies, their synthesis, the ECO stage on the routed database, fill, GDS and views in `build/eco1/flow` |
+| `make eco1-sim TEST=errors`, `make eco1-bench` | one run, or the sign-off's bench check, on the patched RTL and bench |
+| `make eco1-checks`, `make eco1-docs` | the project's own checks of the ECO's layout; its integration notes, bus plan and README picture |
+| `make crossing-report`, `make check-skew-tolerance` | the clock-crossing slacks and the 30 ps pin-skew check of the final layout |
+| `make signoff` | the whole sign-off of the release and of ECO 1, each followed by the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 `build/` may be a link to a folder outside the checkout; every stage redoes when the content of its
 inputs changes.
@@ -125,7 +156,7 @@ Synthesis, place and route, simulation and equivalence run on the tools listed i
 
 - `doc/specification.rst`: the specification, with the floorplan and clocking
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet
-- `doc/design_review.rst`: the review cases and the runs that cover them
+- `doc/design_review.rst`: the review cases, those of ECO 1 among them, and the runs that cover them
 - `doc/bus_plan.rst`: every register stage from the west to the east pins, with its location, layers
   and slack at the slow corner, and a picture
 - `doc/integration.rst`: outline, pins, power, clocks, budgets, scan and views for the chip top
