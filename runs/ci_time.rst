@@ -48,3 +48,7 @@ verdict                 9 passed        9 passed
 The mutant check is open in both (22 and 24 of 30), which CI takes as a pass because the row
 stands in ``signoff/pending``. The lock check reads N/A in a clone outside the project's own folder.
 The commit after 5cfaab1 adds only this record and a README line.
+
+With the ECO 1 configuration's bench check and the pin-skew rejection case added to ``make ci``,
+``.ci/run`` on a clean clone of commit ea6c1f4 with an empty HOME passed all 11 steps in 11 min 29 s.
+The ECO's bench check took about 2 minutes of it.

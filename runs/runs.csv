@@ -43,3 +43,4 @@ ci_time,5cfaab1,CI on a clean clone (make ci THREADS=8),,,,,,,,583
 release_1.0.1,a7389bf,make views and the view and skew cases from a clean checkout (layout of release 1.0),,,,,,,,137
 eco1,76aef6d,ECO 1 whole sign-off from a clean checkout (extracted; setup at SS and hold at FF),42.2,0.0,5.3,,0,9007.4,53540,
 release_1.1,76aef6d,make signoff of the release and ECO 1 from a clean checkout; then the ECO's release run,42.2,0.0,5.3,,0,9007.4,53540,5763
+ci_release_1.1,ea6c1f4,CI on a clean clone (.ci/run with make ci THREADS=8; ECO bench check included),,,,,,,,689

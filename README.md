@@ -26,8 +26,7 @@ Release 1.1 is **not signed off**. On a clean checkout of 76aef6d with build/ em
 `make signoff THREADS=14 SIGNOFF_FLAGS=--record` gave SIGNOFF OPEN for both configurations, with
 mutants the only open check (24 of 30 against 26) and every project check passing, and
 `signoff run signoff/cbp_packer_eco1.toml --release` gave SIGNOFF FAIL on mutants alone, with 29
-checks passing (run record
-"Release 1.1"). The commits after 76aef6d change only documents and run records.
+checks passing (run record "Release 1.1"). The commits after 76aef6d change only documents and run records.
 
 ## Release 1.0 and 1.0.1
 
@@ -120,7 +119,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-On a clean clone it took 9 min 43 s (run record "CI time").
+On a clean clone of commit ea6c1f4 with an empty HOME it took 11 min 29 s and passed (9 min 43 s
+before the ECO's bench check joined it; run record "CI time").
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench check of the
 ECO 1 configuration on the patched RTL and bench, synthesis, the flow through placement and scan
