@@ -53,8 +53,30 @@ $(BUILD)/sim/cells_lvt.v: $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 
 BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
 
+# The simulator exits 0 after a bench that printed BENCH FAIL, so the log decides as well. A run
+# passes on exit 0 with a BENCH PASS line and no BENCH FAIL line.
+SIM_LOG ?= $(BUILD)/sim/$(TEST).log
+
 sim: $(BUILD)/sim/cells_lvt.v
-	$(call sim_run,$<,$(MODELS) $(RTL) $(BENCH),$(BENCH_TOP),+test=$(TEST) $(PLUSARGS))
+	@mkdir -p $(dir $(SIM_LOG))
+	status=0; $(call sim_run,$<,$(MODELS) $(RTL) $(BENCH),$(BENCH_TOP),+test=$(TEST) $(PLUSARGS)) 2>&1 \
+	  | tee $(SIM_LOG) || status=$$?; \
+	if [ $$status -eq 0 ] && { ! grep -qx 'BENCH PASS' $(SIM_LOG) || grep -q 'BENCH FAIL' $(SIM_LOG); }; then status=1; fi; \
+	echo "sim exit $$status"; exit $$status
+
+# The errors run must fail on a copy of the RTL whose guard error counter never counts, and make sim
+# must return that failure.
+SIM_CASE := $(BUILD)/sim_case
+
+.PHONY: check-sim-case
+check-sim-case:
+	scripts/eco_sources --design $(DESIGN_JSON) --patches tests/cases/sim_bad/guard_count.patch \
+	  --out $(SIM_CASE)/src --json $(SIM_CASE)/design.json
+	if $(MAKE) --no-print-directory sim DESIGN_JSON=$(SIM_CASE)/design.json TEST=errors PLUSARGS= \
+	  SIM_LOG=$(SIM_CASE)/sim.log > $(SIM_CASE)/make.log 2>&1; \
+	then tail -5 $(SIM_CASE)/make.log; echo "the broken RTL passed"; false; fi
+	sed -n 's/^ERROR /rejected as expected: /p' $(SIM_CASE)/make.log
+	diff <(grep -E '^(ERROR|BENCH|sim exit) ' $(SIM_CASE)/make.log | sed -E 's/ cycle [0-9]+:/:/') tests/cases/sim_bad/expected.txt
 
 bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_bench
@@ -304,7 +326,7 @@ check-skew-tolerance-case:
 	sed -n 's/^FAIL /rejected as expected: /p' $(BUILD)/check_skew_case.log
 	diff <(grep -o '^FAIL [A-Z]* [a-z]*' $(BUILD)/check_skew_case.log) tests/cases/skew_bad/expected.txt
 
-CI_STEPS := bench-ci eco1-bench synth check-cells floorplan place check-floorplan check-floorplan-case check-skew-tolerance-case equiv early
+CI_STEPS := bench-ci eco1-bench check-sim-case synth check-cells floorplan place check-floorplan check-floorplan-case check-skew-tolerance-case equiv early
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -123,14 +123,15 @@ On a clean clone of commit ea6c1f4 with an empty HOME it took 11 min 29 s and pa
 before the ECO's bench check joined it; run record "CI time").
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench check of the
-ECO 1 configuration on the patched RTL and bench, synthesis, the flow through placement and scan
+ECO 1 configuration on the patched RTL and bench, the rejection case of `make sim` (an errors run on
+RTL whose guard error counter never counts), synthesis, the flow through placement and scan
 stitching, the floorplan and scan target check, the rejection case of the pin-skew check, the
 equivalence proof of the placed netlist against the RTL and the early sign-off on the placed DEF.
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make sim TEST=workload` | one testbench run in the simulator |
+| `make sim TEST=workload` | one testbench run in the simulator, which fails unless it prints BENCH PASS and no BENCH FAIL, and ends with `sim exit N` |
 | `make synth`, `make place`, `make final` | the flow to synthesis, placement, or GDS |
 | `make views` | the hand-off views of the final layout in `build/flow/views` |
 | `make bus-plan-doc` | the bus plan of the final layout, written into `doc/bus_plan.rst` and its picture |
