@@ -258,11 +258,15 @@ clock-report: $(FLOW)/6_final.odb
 	cat $(FLOW)/clock_report/clock_report.txt
 
 # Setup and hold between clk and lite_clk on FINAL_DB, each corner in a session of its own, and the
-# skew between the two clock pins that they leave. The slow session extracts the SPEF that the fast
-# one reads. CROSSING_SDC lists the constraint files and CROSSING_DIR takes a second layout's report.
+# skew between the two clock pins that they leave. CROSSING_SIGNOFF may name the folder of a sign-off
+# run that read the DEF beside FINAL_DB, and each corner then reads that run's SPEF of its own.
+# Without it the slow session extracts the SPEF that the fast one reads. CROSSING_SDC lists the
+# constraint files and CROSSING_DIR takes a second layout's report.
 CROSSING_SDC ?= $(FUNC_SDC)
 CROSSING_DIR ?= $(FLOW)/crossing
-CROSSING_ENV = IN_DB=$(FINAL_DB) CROSSING_SDC="$(CROSSING_SDC)" CROSSING_DIR=$(CROSSING_DIR)
+CROSSING_SIGNOFF ?=
+CROSSING_ENV = IN_DB=$(FINAL_DB) CROSSING_SDC="$(CROSSING_SDC)" CROSSING_DIR=$(CROSSING_DIR) \
+  CROSSING_SIGNOFF=$(CROSSING_SIGNOFF)
 
 .PHONY: crossing-report
 crossing-report:
@@ -270,7 +274,7 @@ crossing-report:
 	rm -f $(CROSSING_DIR)/crossing*.txt $(CROSSING_DIR)/crossing.spef
 	$(CROSSING_ENV) CROSSING_CORNER=ss \
 	  $(call pnr_run,scripts/crossing_report.tcl,$(CROSSING_DIR)/crossing_ss.log)
-	$(CROSSING_ENV) CROSSING_CORNER=ff SPEF=$(CROSSING_DIR)/crossing.spef \
+	$(CROSSING_ENV) CROSSING_CORNER=ff $(if $(CROSSING_SIGNOFF),,SPEF=$(CROSSING_DIR)/crossing.spef) \
 	  $(call pnr_run,scripts/crossing_report.tcl,$(CROSSING_DIR)/crossing_ff.log)
 	scripts/crossing_summary combine --layout $(FINAL_DB) --out $(CROSSING_DIR)/crossing.txt \
 	  $(CROSSING_DIR)/crossing_ss.txt $(CROSSING_DIR)/crossing_ff.txt
@@ -310,6 +314,23 @@ check-views-case:
 	sed -n 's/^FAIL /rejected as expected: /p' $(BUILD)/view_case/check/table.txt
 	diff <(grep '^FAIL ' $(BUILD)/view_case/check/table.txt) tests/cases/views_bad/expected.txt
 
+# A sign-off run must be refused when it read another DEF or lacks a corner's SPEF, and accepted
+# with the corner that it has.
+SIGNOFF_RUN_CASE := tests/cases/signoff_run_bad
+
+.PHONY: check-signoff-run-case
+
+check-signoff-run-case:
+	mkdir -p $(BUILD)
+	scripts/signoff_run_layout --run $(SIGNOFF_RUN_CASE)/run --layout $(SIGNOFF_RUN_CASE)/layout.odb --corner SS
+	rm -f $(BUILD)/signoff_run_case.log
+	for layout in other layout; do \
+	  if scripts/signoff_run_layout --run $(SIGNOFF_RUN_CASE)/run --layout $(SIGNOFF_RUN_CASE)/$$layout.odb \
+	    --corner SS FF 2>> $(BUILD)/signoff_run_case.log; then echo "the bad run passed with $$layout.def"; false; fi; \
+	done
+	sed 's/^signoff_run_layout: /rejected as expected: /' $(BUILD)/signoff_run_case.log
+	diff $(BUILD)/signoff_run_case.log $(SIGNOFF_RUN_CASE)/expected.txt
+
 # Reads the crossing report and never remakes it. The report must have measured FINAL_DB.
 SKEW_TOLERANCE_PS ?= 30
 
@@ -326,7 +347,7 @@ check-skew-tolerance-case:
 	sed -n 's/^FAIL /rejected as expected: /p' $(BUILD)/check_skew_case.log
 	diff <(grep -o '^FAIL [A-Z]* [a-z]*' $(BUILD)/check_skew_case.log) tests/cases/skew_bad/expected.txt
 
-CI_STEPS := bench-ci eco1-bench check-sim-case synth check-cells floorplan place check-floorplan check-floorplan-case check-skew-tolerance-case equiv early
+CI_STEPS := bench-ci eco1-bench check-sim-case synth check-cells floorplan place check-floorplan check-floorplan-case check-skew-tolerance-case check-signoff-run-case equiv early
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -361,7 +382,7 @@ signoff: final views
 	done; \
 	echo "=== eco1"; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-checks CROSSING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco1 || status=1; \
 	exit $$status
 
 clean:
@@ -558,7 +579,8 @@ eco1-docs: $(ECO1_FLOW)/6_final.odb
 ECO1_OWN := check-scan check-xprop gate-latency
 
 # The skew tolerance is measured against the release's constraints, without the ECO's wider
-# crossing hold uncertainty, so it is the skew that the chip top may really leave.
+# crossing hold uncertainty, so it is the skew that the chip top may really leave. In make signoff
+# the report reads the parasitics of the ECO's own sign-off run.
 eco1-crossing-report: $(ECO1_FLOW)/6_final.odb
 	$(ECO1_MAKE) crossing-report CROSSING_SDC=$(FUNC_SDC)
 

@@ -43,10 +43,22 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
 # PARASITICS
-# The platform has one set of extraction rules, so a SPEF extracted once serves both corners.
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+# A sign-off run of the same layout lends each corner its own SPEF. Without one, the platform's single
+# set of extraction rules gives one SPEF that serves both corners.
+if {[info exists ::env(CROSSING_SIGNOFF)] && $::env(CROSSING_SIGNOFF) ne ""} {
+  set run $::env(CROSSING_SIGNOFF)
+  set checked [exec $root/scripts/signoff_run_layout --run $run --layout $layout --corner $corner]
+  puts $checked
+  if {![regexp {SHA-256 ([0-9a-f]{64})} $checked -> def_digest]} {
+    error "no DEF digest in '$checked'"
+  }
+  set spef $run/parasitics/[string toupper $corner].spef
+  set parasitics $spef
+  set source "sign-off run $run, DEF SHA-256 $def_digest"
+} elseif {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set spef $::env(SPEF)
   set parasitics "read from $spef"
+  set source "the router's extraction, not a sign-off run"
 } else {
   set routed 0
   foreach net [[ord::get_db_block] getNets] {
@@ -62,6 +74,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   extract_parasitics -ext_model_file $rc_rules
   write_spef $spef
   set parasitics "extracted with [file tail $rc_rules], written to $spef"
+  set source "the router's extraction, not a sign-off run"
 }
 read_spef $spef
 
@@ -124,6 +137,7 @@ set lines [list \
   "layout $layout" \
   "constraints [join $constraints { }]" \
   "parasitics $parasitics" \
+  "source $source" \
   "" \
   [format "%-8s %-8s %-5s %9s %8s %8s %8s  %s  %s" launch capture check endpoints worst under_30 under_40 \
     startpoint endpoint]]

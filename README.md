@@ -125,8 +125,9 @@ before the ECO's bench check joined it; run record "CI time").
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench check of the
 ECO 1 configuration on the patched RTL and bench, the rejection case of `make sim` (an errors run on
 RTL whose guard error counter never counts), synthesis, the flow through placement and scan
-stitching, the floorplan and scan target check, the rejection case of the pin-skew check, the
-equivalence proof of the placed netlist against the RTL and the early sign-off on the placed DEF.
+stitching, the floorplan and scan target check, the rejection cases of the pin-skew check and of a
+sign-off run folder that read another DEF, the equivalence proof of the placed netlist against the
+RTL and the early sign-off on the placed DEF.
 Other targets:
 
 | Target | What it does |
@@ -136,7 +137,7 @@ Other targets:
 | `make views` | the hand-off views of the final layout in `build/flow/views` |
 | `make bus-plan-doc` | the bus plan of the final layout, written into `doc/bus_plan.rst` and its picture |
 | `make integration-doc` | the tables of `doc/integration.rst` and its pin list, from the final layout, views, clock and crossing reports and a sign-off report (`SIGNOFF_REPORT`) |
-| `make crossing-report` | setup and hold between clk and lite_clk at SS and FF and the pin skew they allow, in `build/flow/crossing` (`FINAL_DB`, `CROSSING_SDC`, `CROSSING_DIR`) |
+| `make crossing-report` | setup and hold between clk and lite_clk at SS and FF and the pin skew they allow, in `build/flow/crossing` (`FINAL_DB`, `CROSSING_SDC`, `CROSSING_DIR`), on the parasitics of the sign-off run that `CROSSING_SIGNOFF` names or else on the router's extraction |
 | `make check-skew-tolerance` | fails when lite_clk may come less than `SKEW_TOLERANCE_PS` (30) early or late against clk at either corner |
 | `make check-scan`, `make check-xprop`, `make gate-latency` | the project's own checks on the final netlist |
 | `make eco1` | ECO 1 alone: patched copies, their synthesis, the ECO stage on the routed database, fill, GDS and views in `build/eco1/flow` |
