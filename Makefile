@@ -318,7 +318,7 @@ check-views-case:
 # with the corner that it has.
 SIGNOFF_RUN_CASE := tests/cases/signoff_run_bad
 
-.PHONY: check-signoff-run-case
+.PHONY: check-signoff-run-case check-crossing-spef-case
 
 check-signoff-run-case:
 	mkdir -p $(BUILD)
@@ -330,6 +330,22 @@ check-signoff-run-case:
 	done
 	sed 's/^signoff_run_layout: /rejected as expected: /' $(BUILD)/signoff_run_case.log
 	diff $(BUILD)/signoff_run_case.log $(SIGNOFF_RUN_CASE)/expected.txt
+
+# The crossing session must refuse a SPEF of FINAL_DB with one routed net left out. It needs a routed
+# FINAL_DB, and the first session extracts the SPEF that the case cuts.
+CROSSING_CASE := $(BUILD)/crossing_case
+
+check-crossing-spef-case:
+	rm -rf $(CROSSING_CASE) && mkdir -p $(CROSSING_CASE)
+	IN_DB=$(FINAL_DB) CROSSING_DIR=$(CROSSING_CASE) CROSSING_CORNER=ss CROSSING_SIGNOFF= \
+	  $(call pnr_run,scripts/crossing_report.tcl,$(CROSSING_CASE)/extract.log) > /dev/null
+	awk -f tests/cases/crossing_spef_bad/drop_first_net.awk $(CROSSING_CASE)/crossing.spef > $(CROSSING_CASE)/cut.spef
+	rm $(CROSSING_CASE)/crossing_ss.txt
+	if { IN_DB=$(FINAL_DB) CROSSING_DIR=$(CROSSING_CASE) CROSSING_CORNER=ss CROSSING_SIGNOFF= SPEF=$(CROSSING_CASE)/cut.spef \
+	  $(call pnr_run,scripts/crossing_report.tcl,$(CROSSING_CASE)/cut.log); [ -e $(CROSSING_CASE)/crossing_ss.txt ]; } \
+	  > /dev/null 2>&1; then echo "the SPEF without a net passed"; false; fi
+	sed -n 's/^FAIL /rejected as expected: /p' $(CROSSING_CASE)/cut.log
+	diff <(grep '^FAIL ' $(CROSSING_CASE)/cut.log) tests/cases/crossing_spef_bad/expected.txt
 
 # Reads the crossing report and never remakes it. The report must have measured FINAL_DB.
 SKEW_TOLERANCE_PS ?= 30

@@ -78,6 +78,39 @@ if {[info exists ::env(CROSSING_SIGNOFF)] && $::env(CROSSING_SIGNOFF) ne ""} {
 }
 read_spef $spef
 
+# A net that the SPEF misses is timed without wires, and so is a whole SPEF whose names do not match
+# the layout's. Only the drivers of nets with neither a load nor a wire may go without parasitics.
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set block [ord::get_db_block]
+set missing {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $name]} {
+    continue
+  }
+  if {[llength [get_ports -quiet $name]] == 1} {
+    set net [[$block findBTerm $name] getNet]
+  } elseif {[set pin [$block findITerm $name]] ne "NULL"} {
+    set net [$pin getNet]
+  } else {
+    error "unparsed line in the parasitic annotation report: $line"
+  }
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+  if {$loads > 0 || [$net getWire] ne "NULL"} {
+    lappend missing [$net getName]
+  }
+}
+if {[llength $missing] > 0} {
+  puts "FAIL loaded or routed nets without parasitics: [llength $missing]"
+  foreach net [lrange $missing 0 9] {
+    puts "  $net"
+  }
+  error "$spef misses parasitics of nets of $layout"
+}
+
 foreach name {clk lite_clk} {
   if {[llength [get_clocks -quiet $name]] != 1} {
     error "the constraints define no clock $name"
