@@ -253,6 +253,29 @@ crossing-report:
 	scripts/crossing_summary combine --layout $(FINAL_DB) --out $(CROSSING_DIR)/crossing.txt \
 	  $(CROSSING_DIR)/crossing_ss.txt $(CROSSING_DIR)/crossing_ff.txt
 
+# PORT CREDIT
+# The worst setup and hold slack of every port group on FINAL_DB, with the timer's credit for the
+# clock path that the launching register shares with the budget's reference register, and without
+# it as a receiver outside the block sees it. One session for each mode and corner, all on
+# CREDIT_SPEF. CREDIT_DIR takes a second layout's report.
+CREDIT_SPEF ?= $(VIEWS)/$(DESIGN).spef
+CREDIT_FUNC_SDC ?= $(FUNC_SDC)
+CREDIT_SHIFT_SDC ?= $(SHIFT_SDC)
+CREDIT_DIR ?= $(FLOW)/credit
+
+.PHONY: output-credit
+output-credit:
+	mkdir -p $(CREDIT_DIR)
+	rm -f $(CREDIT_DIR)/credit*.txt
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  sdc="$(CREDIT_FUNC_SDC)"; [ $$mode = func ] || sdc="$(CREDIT_SHIFT_SDC)"; \
+	  IN_DB=$(FINAL_DB) SPEF=$(CREDIT_SPEF) CREDIT_MODE=$$mode CREDIT_CORNER=$$corner CREDIT_SDC="$$sdc" \
+	    CREDIT_REPORT=$(CREDIT_DIR)/credit_$${mode}_$$corner.txt \
+	    $(call pnr_run,scripts/output_credit.tcl,$(CREDIT_DIR)/credit_$${mode}_$$corner.log); \
+	done; done
+	scripts/credit_table $(CREDIT_DIR) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) --layout $(FINAL_DB) \
+	  --out $(CREDIT_DIR)/credit.txt
+
 # CHECKS
 equiv: $(FLOW)/$(PLACED).v
 	$(call equiv_run,$(BUILD)/equiv,$<,$(SYNTH))
@@ -448,7 +471,7 @@ ECO1_MAKE = $(MAKE) --no-print-directory FLOW=$(ECO1_FLOW) STAMPS=$(ECO1)/stamps
   SCAN_CHAINS=$(FLOW)/scan_chains.txt SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_eco1/report.json \
   -o $(ECO1_FLOW)/6_final.odb
 
-.PHONY: check-eco-patch-case eco1-crossing-report eco1-docs eco1-picture eco1 eco1-sources eco1-synth eco1-sim eco1-bench eco1-views eco1-clock-report eco1-checks eco1-signoff
+.PHONY: check-eco-patch-case eco1-crossing-report eco1-output-credit eco1-docs eco1-picture eco1 eco1-sources eco1-synth eco1-sim eco1-bench eco1-views eco1-clock-report eco1-checks eco1-signoff
 
 $(STAMPS)/eco1_sources: FORCE
 	@scripts/stamp $@ scripts/eco_sources $(DESIGN_JSON) $(RTL) $(BENCH) $(ECO1_PATCHES)
@@ -539,6 +562,10 @@ ECO1_OWN := check-scan check-xprop gate-latency
 # crossing hold uncertainty, so it is the skew that the chip top may really leave.
 eco1-crossing-report: $(ECO1_FLOW)/6_final.odb
 	$(ECO1_MAKE) crossing-report CROSSING_SDC=$(FUNC_SDC)
+
+# The ECO's layout on its views' SPEF, with the ECO's constraints as sign-off read them.
+eco1-output-credit: eco1-views $(ECO1_FUNC_SDC)
+	$(ECO1_MAKE) output-credit
 
 eco1-checks: $(ECO1_FLOW)/6_final.odb
 	scripts/cell_report --check $(ECO1_SYNTH)

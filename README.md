@@ -136,6 +136,7 @@ Other targets:
 | `make bus-plan-doc` | the bus plan of the final layout, written into `doc/bus_plan.rst` and its picture |
 | `make integration-doc` | the tables of `doc/integration.rst` and its pin list, from the final layout, views, clock and crossing reports and a sign-off report (`SIGNOFF_REPORT`) |
 | `make crossing-report` | setup and hold between clk and lite_clk at SS and FF and the pin skew they allow, in `build/flow/crossing` (`FINAL_DB`, `CROSSING_SDC`, `CROSSING_DIR`) |
+| `make output-credit` | the worst setup and hold slack of every port group at SS and FF in both modes, with and without the timer's credit for the clock path shared with the reference register, in `build/flow/credit` (`FINAL_DB`, `CREDIT_SPEF`, `CREDIT_FUNC_SDC`, `CREDIT_SHIFT_SDC`, `CREDIT_DIR`); `make eco1-output-credit` for the ECO's layout |
 | `make check-skew-tolerance` | fails when lite_clk may come less than `SKEW_TOLERANCE_PS` (30) early or late against clk at either corner |
 | `make check-scan`, `make check-xprop`, `make gate-latency` | the project's own checks on the final netlist |
 | `make eco1` | ECO 1 alone: patched copies, their synthesis, the ECO stage on the routed database, fill, GDS and views in `build/eco1/flow` |
