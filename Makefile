@@ -263,7 +263,7 @@ CREDIT_FUNC_SDC ?= $(FUNC_SDC)
 CREDIT_SHIFT_SDC ?= $(SHIFT_SDC)
 CREDIT_DIR ?= $(FLOW)/credit
 
-.PHONY: output-credit
+.PHONY: output-credit check-output-credit-case
 output-credit:
 	mkdir -p $(CREDIT_DIR)
 	rm -f $(CREDIT_DIR)/credit*.txt
@@ -275,6 +275,16 @@ output-credit:
 	done; done
 	scripts/credit_table $(CREDIT_DIR) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) --layout $(FINAL_DB) \
 	  --out $(CREDIT_DIR)/credit.txt
+
+# Session reports of the release 1.1 layout, edited so that one lacks the scan_out rows, one has a
+# hold path without slack, one an unparsed figure and one a credit that the rerun does not confirm.
+check-output-credit-case:
+	mkdir -p $(BUILD)
+	if scripts/credit_table tests/cases/credit_bad --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
+	  --out $(BUILD)/credit_case/credit.txt > $(BUILD)/credit_case.log 2>&1; \
+	then cat $(BUILD)/credit_case.log; echo "the bad credit reports passed"; false; fi
+	sed -n 's/^FAIL /rejected as expected: /p' $(BUILD)/credit_case.log
+	diff <(grep '^FAIL ' $(BUILD)/credit_case.log) tests/cases/credit_bad/expected.txt
 
 # CHECKS
 equiv: $(FLOW)/$(PLACED).v
@@ -327,7 +337,8 @@ check-skew-tolerance-case:
 	sed -n 's/^FAIL /rejected as expected: /p' $(BUILD)/check_skew_case.log
 	diff <(grep -o '^FAIL [A-Z]* [a-z]*' $(BUILD)/check_skew_case.log) tests/cases/skew_bad/expected.txt
 
-CI_STEPS := bench-ci eco1-bench synth check-cells floorplan place check-floorplan check-floorplan-case check-skew-tolerance-case equiv early
+CI_STEPS := bench-ci eco1-bench synth check-cells floorplan place check-floorplan check-floorplan-case check-skew-tolerance-case \
+  check-output-credit-case equiv early
 
 ci:
 	@passed=0; failed=0; failures=""; \

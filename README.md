@@ -124,8 +124,9 @@ before the ECO's bench check joined it; run record "CI time").
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench check of the
 ECO 1 configuration on the patched RTL and bench, synthesis, the flow through placement and scan
-stitching, the floorplan and scan target check, the rejection case of the pin-skew check, the
-equivalence proof of the placed netlist against the RTL and the early sign-off on the placed DEF.
+stitching, the floorplan and scan target check, the rejection cases of the pin-skew check and of the
+port credit table, the equivalence proof of the placed netlist against the RTL and the early sign-off
+on the placed DEF.
 Other targets:
 
 | Target | What it does |
