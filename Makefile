@@ -188,7 +188,7 @@ view_check = mkdir -p $(4); rm -f $(4)/*.txt; \
 
 # INTEGRATION NOTES
 # The tables of doc/integration.rst and its pin list come from the final layout, the views, the
-# clock and crossing reports and a whole sign-off's report, which SIGNOFF_REPORT may name.
+# clock, crossing and port credit reports and a whole sign-off's report, which SIGNOFF_REPORT may name.
 SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)/report.json
 
 .PHONY: integration-doc
@@ -196,7 +196,8 @@ integration-doc: $(VIEWS)/$(DESIGN)_ff.lib
 	scripts/integration_figures --def $(FLOW)/6_final.def \
 	  --lef $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef) \
 	  --config $(FLOW_DIR)/config.tcl --clock-report $(FLOW)/clock_report/clock_report.txt \
-	  --crossing-report $(CROSSING_DIR)/crossing.txt --database $(FLOW)/6_final.odb \
+	  --crossing-report $(CROSSING_DIR)/crossing.txt --credit-report $(CREDIT_DIR)/credit.txt \
+	  --database $(FLOW)/6_final.odb \
 	  --signoff-report $(SIGNOFF_REPORT) --scan-chains $(SCAN_CHAINS) --views $(VIEWS) \
 	  --pins doc/integration_pins.csv --doc doc/integration.rst
 

@@ -135,7 +135,7 @@ Other targets:
 | `make synth`, `make place`, `make final` | the flow to synthesis, placement, or GDS |
 | `make views` | the hand-off views of the final layout in `build/flow/views` |
 | `make bus-plan-doc` | the bus plan of the final layout, written into `doc/bus_plan.rst` and its picture |
-| `make integration-doc` | the tables of `doc/integration.rst` and its pin list, from the final layout, views, clock and crossing reports and a sign-off report (`SIGNOFF_REPORT`) |
+| `make integration-doc` | the tables of `doc/integration.rst` and its pin list, from the final layout, views, clock, crossing and port credit reports and a sign-off report (`SIGNOFF_REPORT`) |
 | `make crossing-report` | setup and hold between clk and lite_clk at SS and FF and the pin skew they allow, in `build/flow/crossing` (`FINAL_DB`, `CROSSING_SDC`, `CROSSING_DIR`) |
 | `make output-credit` | the worst setup and hold slack of every port group at SS and FF in both modes, with and without the timer's credit for the clock path shared with the reference register, in `build/flow/credit` (`FINAL_DB`, `CREDIT_SPEF`, `CREDIT_FUNC_SDC`, `CREDIT_SHIFT_SDC`, `CREDIT_DIR`); `make eco1-output-credit` for the ECO's layout |
 | `make check-skew-tolerance` | fails when lite_clk may come less than `SKEW_TOLERANCE_PS` (30) early or late against clk at either corner |
@@ -161,6 +161,7 @@ Synthesis, place and route, simulation and equivalence run on the tools listed i
 - `doc/design_review.rst`: the review cases, those of ECO 1 among them, and the runs that cover them
 - `doc/bus_plan.rst`: every register stage from the west to the east pins, with its location, layers
   and slack at the slow corner, and a picture
-- `doc/integration.rst`: outline, pins, power, clocks, budgets, scan and views for the chip top
+- `doc/integration.rst`: outline, pins, power, clocks, budgets and their clock-path credit, scan and
+  views for the chip top
 - `runs/`: the table of runs (`runs/runs.csv`), a record of each run that decided something, and
   `runs/signoff.csv`, the main figures written by the sign-off command's `--record` run
