@@ -210,7 +210,7 @@ view_check = mkdir -p $(4); rm -f $(4)/*.txt; \
 
 # INTEGRATION NOTES
 # The tables of doc/integration.rst and its pin list come from the final layout, the views, the
-# clock and crossing reports and a whole sign-off's report, which SIGNOFF_REPORT may name.
+# clock, crossing and port credit reports and a whole sign-off's report, which SIGNOFF_REPORT may name.
 SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)/report.json
 
 .PHONY: integration-doc
@@ -218,7 +218,8 @@ integration-doc: $(VIEWS)/$(DESIGN)_ff.lib
 	scripts/integration_figures --def $(FLOW)/6_final.def \
 	  --lef $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef) \
 	  --config $(FLOW_DIR)/config.tcl --clock-report $(FLOW)/clock_report/clock_report.txt \
-	  --crossing-report $(CROSSING_DIR)/crossing.txt --database $(FLOW)/6_final.odb \
+	  --crossing-report $(CROSSING_DIR)/crossing.txt --credit-report $(CREDIT_DIR)/credit.txt \
+	  --database $(FLOW)/6_final.odb \
 	  --signoff-report $(SIGNOFF_REPORT) --scan-chains $(SCAN_CHAINS) --views $(VIEWS) \
 	  --pins doc/integration_pins.csv --doc doc/integration.rst
 
@@ -278,6 +279,39 @@ crossing-report:
 	  $(call pnr_run,scripts/crossing_report.tcl,$(CROSSING_DIR)/crossing_ff.log)
 	scripts/crossing_summary combine --layout $(FINAL_DB) --out $(CROSSING_DIR)/crossing.txt \
 	  $(CROSSING_DIR)/crossing_ss.txt $(CROSSING_DIR)/crossing_ff.txt
+
+# PORT CREDIT
+# The worst setup and hold slack of every port group on FINAL_DB, with the timer's credit for the
+# clock path that the launching register shares with the budget's reference register, and without
+# it as a receiver outside the block sees it. One session for each mode and corner, all on
+# CREDIT_SPEF. CREDIT_DIR takes a second layout's report.
+CREDIT_SPEF ?= $(VIEWS)/$(DESIGN).spef
+CREDIT_FUNC_SDC ?= $(FUNC_SDC)
+CREDIT_SHIFT_SDC ?= $(SHIFT_SDC)
+CREDIT_DIR ?= $(FLOW)/credit
+
+.PHONY: output-credit check-output-credit-case
+output-credit:
+	mkdir -p $(CREDIT_DIR)
+	rm -f $(CREDIT_DIR)/credit*.txt
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  sdc="$(CREDIT_FUNC_SDC)"; [ $$mode = func ] || sdc="$(CREDIT_SHIFT_SDC)"; \
+	  IN_DB=$(FINAL_DB) SPEF=$(CREDIT_SPEF) CREDIT_MODE=$$mode CREDIT_CORNER=$$corner CREDIT_SDC="$$sdc" \
+	    CREDIT_REPORT=$(CREDIT_DIR)/credit_$${mode}_$$corner.txt \
+	    $(call pnr_run,scripts/output_credit.tcl,$(CREDIT_DIR)/credit_$${mode}_$$corner.log); \
+	done; done
+	scripts/credit_table $(CREDIT_DIR) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) --layout $(FINAL_DB) \
+	  --out $(CREDIT_DIR)/credit.txt
+
+# Session reports of the release 1.1 layout, edited so that one lacks the scan_out rows, one has a
+# hold path without slack, one an unparsed figure and one a credit that the rerun does not confirm.
+check-output-credit-case:
+	mkdir -p $(BUILD)
+	if scripts/credit_table tests/cases/credit_bad --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
+	  --out $(BUILD)/credit_case/credit.txt > $(BUILD)/credit_case.log 2>&1; \
+	then cat $(BUILD)/credit_case.log; echo "the bad credit reports passed"; false; fi
+	sed -n 's/^FAIL /rejected as expected: /p' $(BUILD)/credit_case.log
+	diff <(grep '^FAIL ' $(BUILD)/credit_case.log) tests/cases/credit_bad/expected.txt
 
 # CHECKS
 equiv: $(FLOW)/$(PLACED).v
@@ -363,7 +397,8 @@ check-skew-tolerance-case:
 	sed -n 's/^FAIL /rejected as expected: /p' $(BUILD)/check_skew_case.log
 	diff <(grep -o '^FAIL [A-Z]* [a-z]*' $(BUILD)/check_skew_case.log) tests/cases/skew_bad/expected.txt
 
-CI_STEPS := bench-ci eco1-bench check-sim-case synth check-cells floorplan place check-floorplan check-floorplan-case check-skew-tolerance-case check-signoff-run-case equiv early
+CI_STEPS := bench-ci eco1-bench check-sim-case synth check-cells floorplan place check-floorplan check-floorplan-case \
+  check-skew-tolerance-case check-signoff-run-case check-output-credit-case equiv early
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -507,7 +542,7 @@ ECO1_MAKE = $(MAKE) --no-print-directory FLOW=$(ECO1_FLOW) STAMPS=$(ECO1)/stamps
   SCAN_CHAINS=$(FLOW)/scan_chains.txt SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_eco1/report.json \
   -o $(ECO1_FLOW)/6_final.odb
 
-.PHONY: check-eco-patch-case eco1-crossing-report eco1-docs eco1-picture eco1 eco1-sources eco1-synth eco1-sim eco1-bench eco1-views eco1-clock-report eco1-checks eco1-signoff
+.PHONY: check-eco-patch-case eco1-crossing-report eco1-output-credit eco1-docs eco1-picture eco1 eco1-sources eco1-synth eco1-sim eco1-bench eco1-views eco1-clock-report eco1-checks eco1-signoff
 
 $(STAMPS)/eco1_sources: FORCE
 	@scripts/stamp $@ scripts/eco_sources $(DESIGN_JSON) $(RTL) $(BENCH) $(ECO1_PATCHES)
@@ -599,6 +634,10 @@ ECO1_OWN := check-scan check-xprop gate-latency
 # the report reads the parasitics of the ECO's own sign-off run.
 eco1-crossing-report: $(ECO1_FLOW)/6_final.odb
 	$(ECO1_MAKE) crossing-report CROSSING_SDC=$(FUNC_SDC)
+
+# The ECO's layout on its views' SPEF, with the ECO's constraints as sign-off read them.
+eco1-output-credit: eco1-views $(ECO1_FUNC_SDC)
+	$(ECO1_MAKE) output-credit
 
 eco1-checks: $(ECO1_FLOW)/6_final.odb
 	scripts/cell_report --check $(ECO1_SYNTH)

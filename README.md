@@ -125,9 +125,9 @@ before the ECO's bench check joined it; run record "CI time").
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench check of the
 ECO 1 configuration on the patched RTL and bench, the rejection case of `make sim` (an errors run on
 RTL whose guard error counter never counts), synthesis, the flow through placement and scan
-stitching, the floorplan and scan target check, the rejection cases of the pin-skew check and of a
-sign-off run folder that read another DEF, the equivalence proof of the placed netlist against the
-RTL and the early sign-off on the placed DEF.
+stitching, the floorplan and scan target check, the rejection cases of the pin-skew check, of a
+sign-off run folder that read another DEF and of the port credit table, the equivalence proof of the
+placed netlist against the RTL and the early sign-off on the placed DEF.
 Other targets:
 
 | Target | What it does |
@@ -136,8 +136,9 @@ Other targets:
 | `make synth`, `make place`, `make final` | the flow to synthesis, placement, or GDS |
 | `make views` | the hand-off views of the final layout in `build/flow/views` |
 | `make bus-plan-doc` | the bus plan of the final layout, written into `doc/bus_plan.rst` and its picture |
-| `make integration-doc` | the tables of `doc/integration.rst` and its pin list, from the final layout, views, clock and crossing reports and a sign-off report (`SIGNOFF_REPORT`) |
+| `make integration-doc` | the tables of `doc/integration.rst` and its pin list, from the final layout, views, clock, crossing and port credit reports and a sign-off report (`SIGNOFF_REPORT`) |
 | `make crossing-report` | setup and hold between clk and lite_clk at SS and FF and the pin skew they allow, in `build/flow/crossing` (`FINAL_DB`, `CROSSING_SDC`, `CROSSING_DIR`), on the parasitics of the sign-off run that `CROSSING_SIGNOFF` names or else on the router's extraction |
+| `make output-credit` | the worst setup and hold slack of every port group at SS and FF in both modes, with and without the timer's credit for the clock path shared with the reference register, in `build/flow/credit` (`FINAL_DB`, `CREDIT_SPEF`, `CREDIT_FUNC_SDC`, `CREDIT_SHIFT_SDC`, `CREDIT_DIR`); `make eco1-output-credit` for the ECO's layout |
 | `make check-skew-tolerance` | fails when lite_clk may come less than `SKEW_TOLERANCE_PS` (30) early or late against clk at either corner |
 | `make check-scan`, `make check-xprop`, `make gate-latency` | the project's own checks on the final netlist |
 | `make eco1` | ECO 1 alone: patched copies, their synthesis, the ECO stage on the routed database, fill, GDS and views in `build/eco1/flow` |
@@ -161,6 +162,7 @@ Synthesis, place and route, simulation and equivalence run on the tools listed i
 - `doc/design_review.rst`: the review cases, those of ECO 1 among them, and the runs that cover them
 - `doc/bus_plan.rst`: every register stage from the west to the east pins, with its location, layers
   and slack at the slow corner, and a picture
-- `doc/integration.rst`: outline, pins, power, clocks, budgets, scan and views for the chip top
+- `doc/integration.rst`: outline, pins, power, clocks, budgets and their clock-path credit, scan and
+  views for the chip top
 - `runs/`: the table of runs (`runs/runs.csv`), a record of each run that decided something, and
   `runs/signoff.csv`, the main figures written by the sign-off command's `--record` run
