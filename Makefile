@@ -644,6 +644,7 @@ eco1-checks: $(ECO1_FLOW)/6_final.odb
 	$(MAKE) --no-print-directory eco1-clock-report
 	$(MAKE) --no-print-directory eco1-crossing-report
 	$(ECO1_MAKE) check-skew-tolerance
+	$(MAKE) --no-print-directory eco1-output-credit
 	@status=0; for step in $(ECO1_OWN); do \
 	  echo "=== eco1 $$step"; \
 	  $(ECO1_MAKE) $$step || { echo "=== eco1 $$step failed"; status=1; }; \
@@ -651,3 +652,4 @@ eco1-checks: $(ECO1_FLOW)/6_final.odb
 
 eco1-signoff: eco1
 	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_eco1
+
