@@ -653,3 +653,87 @@ eco1-checks: $(ECO1_FLOW)/6_final.odb
 eco1-signoff: eco1
 	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_eco1
 
+# GRADE 1200
+# The 1,200 MHz grade lays out the RTL of release 1.1 (the release's RTL with ECO 1's patch) afresh,
+# on the release's outline and pins, with clk at 833.3 ps and lite_clk at half that rate. Its design
+# file gives the bench the grade's periods, and its constraints are the release's with the shorter
+# period and the ECO's crossing hold uncertainty.
+GRADE := $(BUILD)/g1200
+GRADE_FLOW := $(GRADE)/flow
+GRADE_CONFIG := signoff/$(DESIGN)_1200.toml
+GRADE_DESIGN_JSON := $(GRADE)/design.json
+GRADE_SDC := constraints/func_1200.sdc
+GRADE_FUNC_SDC := $(GRADE)/func.sdc
+GRADE_CLOCKS := clk=0.8333 lite_clk=1.6666
+
+# The grade's targets below run this make on the grade's folders, so that the release's rules
+# serve both.
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) DESIGN_JSON=$(GRADE_DESIGN_JSON) FUNC_SDC=$(GRADE_FUNC_SDC) \
+  CONFIG=$(GRADE_CONFIG) SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_1200/report.json
+
+.PHONY: grade grade-design grade-synth grade-place grade-final grade-views grade-bench grade-checks grade-signoff
+
+$(STAMPS)/grade_design: FORCE $(ECO1_DESIGN_JSON)
+	@scripts/stamp $@ scripts/grade_design $(ECO1_DESIGN_JSON) -- $(GRADE_CLOCKS) $(GRADE_SDC)
+
+$(GRADE_DESIGN_JSON): $(STAMPS)/grade_design
+	mkdir -p $(@D)
+	scripts/grade_design --design $(ECO1_DESIGN_JSON) $(addprefix --clock ,$(GRADE_CLOCKS)) \
+	  --sdc $(GRADE_SDC) --sdc eco/crossing_hold.sdc --out $@
+
+$(STAMPS)/grade_sdc: FORCE
+	@scripts/stamp $@ $(GRADE_SDC) eco/crossing_hold.sdc
+
+$(GRADE_FUNC_SDC): $(STAMPS)/grade_sdc
+	mkdir -p $(@D)
+	cat $(GRADE_SDC) eco/crossing_hold.sdc > $@
+
+grade-design: $(GRADE_DESIGN_JSON) $(GRADE_FUNC_SDC)
+
+grade-synth: grade-design
+	$(GRADE_MAKE) synth
+
+grade-place: grade-design
+	$(GRADE_MAKE) place
+
+grade-final: grade-design
+	$(GRADE_MAKE) final
+
+grade-views: grade-design
+	$(GRADE_MAKE) views
+
+grade: grade-views
+
+grade-bench: grade-design
+	signoff run $(GRADE_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_1200_bench
+
+# TIMING PROFILE
+# The endpoints under PROFILE_MARGIN of setup slack at SS and of hold slack at FF, grouped by the
+# stages at their ends, with what the worst path of each group is made of. PROFILE_SIGNOFF may name
+# a sign-off run whose SPEF of each corner is read; a placed layout is timed with ideal clocks.
+PROFILE_DB ?= $(FINAL_DB)
+PROFILE_SDC ?= $(FUNC_SDC)
+PROFILE_DIR ?= $(FLOW)/profile
+PROFILE_MARGIN ?= 0
+PROFILE_SIGNOFF ?=
+PROFILE_IDEAL ?= 0
+
+.PHONY: timing-profile grade-profile
+timing-profile:
+	mkdir -p $(PROFILE_DIR)
+	for run in ss,setup,SS ff,hold,FF; do IFS=, read corner check spef <<< $$run; \
+	  IN_DB=$(PROFILE_DB) CONSTRAINTS="$(PROFILE_SDC)" PROFILE_CORNER=$$corner PROFILE_CHECK=$$check \
+	    PROFILE_MARGIN=$(PROFILE_MARGIN) PROFILE_IDEAL=$(PROFILE_IDEAL) \
+	    SPEF=$(if $(PROFILE_SIGNOFF),$(PROFILE_SIGNOFF)/parasitics/$$spef.spef) \
+	    PROFILE_OUT=$(PROFILE_DIR)/$${check}_$$corner.txt \
+	    $(call pnr_run,scripts/timing_profile.tcl,$(PROFILE_DIR)/$${check}_$$corner.log) > /dev/null; \
+	  sed -n '1,/^endpoints$$/p' $(PROFILE_DIR)/$${check}_$$corner.txt; \
+	done
+
+# The grade's profile at placement, after the clock tree and on the final layout, ends within 30 ps
+# of failing.
+grade-profile:
+	for stage in 3_scan_stitch 4_cts 6_final; do \
+	  $(MAKE) --no-print-directory timing-profile PROFILE_DB=$(GRADE_FLOW)/$$stage.odb PROFILE_SDC="$(GRADE_SDC) eco/crossing_hold.sdc" \
+	    PROFILE_DIR=$(GRADE)/profile/$$stage PROFILE_MARGIN=30 PROFILE_IDEAL=$$([ $$stage = 3_scan_stitch ] && echo 1 || echo 0); \
+	done
