@@ -101,7 +101,10 @@ check-cells: $(SYNTH)/$(DESIGN).v
 # LAYOUT
 # Placement and repair time the functional mode, in which scan_en is held low. From the clock
 # tree on, the stages time the shift mode beside it, so that the scan paths get their hold repair.
-FLOW_ENV = DESIGN=$(DESIGN) NETLIST=$(SYNTH)/$(DESIGN).v SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) BUILD=$(FLOW)
+FLOW_ENV = DESIGN=$(DESIGN) NETLIST=$(SYNTH)/$(DESIGN).v SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) BUILD=$(FLOW) PIN_FILE=$(PIN_FILE)
+
+# PIN_FILE may give the floorplan every signal pin's place, in place of the pin placer.
+PIN_FILE ?=
 FLOW_FILES := $(FLOW_DIR)/config.tcl $(FUNC_SDC) $(SHIFT_SDC)
 TIMED_FILES := $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/timing_summary.tcl
 
@@ -118,7 +121,7 @@ $(FLOW)/$(1).odb: $(STAMPS)/$(1)
 	  $$(call pnr_run,$(FLOW_DIR)/$(2).tcl,$(FLOW)/logs/$(1).log)
 endef
 
-$(eval $(call flow_stage,1_floorplan,floorplan,))
+$(eval $(call flow_stage,1_floorplan,floorplan,,$(PIN_FILE)))
 $(eval $(call flow_stage,1_scan_swap,scan_swap,1_floorplan))
 $(eval $(call flow_stage,2_pdn,pdn,1_scan_swap))
 $(eval $(call flow_stage,3_place,place,2_pdn))
@@ -151,13 +154,16 @@ $(BUS_PLAN) &: $(STAMPS)/bus_plan
 # tables and picture below it are replaced by those of the final layout.
 BUS_PLAN_MARKER := .. Generated part: make bus-plan-doc replaces everything below this line.
 
+BUS_PLAN_DOC ?= doc/bus_plan.rst
+BUS_PLAN_SVG ?= doc/bus_plan.svg
+
 .PHONY: bus-plan-doc
 
 bus-plan-doc: $(BUS_PLAN)
-	grep -qxF '$(BUS_PLAN_MARKER)' doc/bus_plan.rst || { echo "doc/bus_plan.rst has no marker line"; false; }
-	{ sed '/^$(BUS_PLAN_MARKER)$$/q' doc/bus_plan.rst; echo; cat $(FLOW)/bus_plan.rst; } > $(FLOW)/bus_plan_doc.rst
-	mv $(FLOW)/bus_plan_doc.rst doc/bus_plan.rst
-	cp $(FLOW)/bus_plan.svg doc/bus_plan.svg
+	grep -qxF '$(BUS_PLAN_MARKER)' $(BUS_PLAN_DOC) || { echo "$(BUS_PLAN_DOC) has no marker line"; false; }
+	{ sed '/^$(BUS_PLAN_MARKER)$$/q' $(BUS_PLAN_DOC); echo; cat $(FLOW)/bus_plan.rst; } > $(FLOW)/bus_plan_doc.rst
+	mv $(FLOW)/bus_plan_doc.rst $(BUS_PLAN_DOC)
+	cp $(FLOW)/bus_plan.svg $(BUS_PLAN_SVG)
 
 # HAND-OFF VIEWS
 # Abstract, timing models, netlist, SPEF and constraints of the final layout. Each corner's timing
@@ -213,6 +219,9 @@ view_check = mkdir -p $(4); rm -f $(4)/*.txt; \
 # clock, crossing and port credit reports and a whole sign-off's report, which SIGNOFF_REPORT may name.
 SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)/report.json
 
+INTEGRATION_DOC ?= doc/integration.rst
+INTEGRATION_PINS ?= doc/integration_pins.csv
+
 .PHONY: integration-doc
 integration-doc: $(VIEWS)/$(DESIGN)_ff.lib
 	scripts/integration_figures --def $(FLOW)/6_final.def \
@@ -221,7 +230,7 @@ integration-doc: $(VIEWS)/$(DESIGN)_ff.lib
 	  --crossing-report $(CROSSING_DIR)/crossing.txt --credit-report $(CREDIT_DIR)/credit.txt \
 	  --database $(FLOW)/6_final.odb \
 	  --signoff-report $(SIGNOFF_REPORT) --scan-chains $(SCAN_CHAINS) --views $(VIEWS) \
-	  --pins doc/integration_pins.csv --doc doc/integration.rst
+	  --pins $(INTEGRATION_PINS) --doc $(INTEGRATION_DOC)
 
 floorplan: $(FLOW)/1_floorplan.odb
 place: $(FLOW)/$(PLACED).odb
@@ -247,8 +256,10 @@ $(FLOW)/final.png: $(FLOW)/6_final.odb $(FLOW_DIR)/image.tcl
 image: $(FLOW)/place.png $(FLOW)/final.png
 
 # The README's picture is committed; this target remakes it from the final layout.
+LAYOUT_PICTURE ?= doc/layout.png
+
 layout-picture: $(FLOW)/6_final.odb $(FLOW_DIR)/image.tcl
-	IN_DEF=$(FLOW)/6_final.def IMAGE=doc/layout.png IMAGE_RESOLUTION=0.42 $(IMAGE_RUN) \
+	IN_DEF=$(FLOW)/6_final.def IMAGE=$(LAYOUT_PICTURE) IMAGE_RESOLUTION=0.42 $(IMAGE_RUN) \
 	  > $(FLOW)/logs/layout_picture.log 2>&1 || { tail -20 $(FLOW)/logs/layout_picture.log; false; }
 
 # CLOCK TREES
@@ -397,8 +408,8 @@ check-skew-tolerance-case:
 	sed -n 's/^FAIL /rejected as expected: /p' $(BUILD)/check_skew_case.log
 	diff <(grep -o '^FAIL [A-Z]* [a-z]*' $(BUILD)/check_skew_case.log) tests/cases/skew_bad/expected.txt
 
-CI_STEPS := bench-ci eco1-bench check-sim-case synth check-cells floorplan place check-floorplan check-floorplan-case \
-  check-skew-tolerance-case check-signoff-run-case check-output-credit-case equiv early
+CI_STEPS := bench-ci eco1-bench grade-bench check-sim-case synth check-cells floorplan place check-floorplan check-floorplan-case \
+  check-skew-tolerance-case check-signoff-run-case check-output-credit-case equiv early grade-place grade-place-checks
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -434,6 +445,9 @@ signoff: final views
 	echo "=== eco1"; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	$(MAKE) --no-print-directory eco1-checks CROSSING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco1 || status=1; \
+	echo "=== grade 1200"; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-checks CROSSING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_1200 || status=1; \
 	exit $$status
 
 clean:
@@ -452,9 +466,11 @@ FINAL_NETLIST := $(CHECK_DIR)/final/$(DESIGN).v
 CELL_MODELS := $(CHECK_DIR)/cells/asap7_cells.v
 NETLIST_MODELS := $(CELL_MODELS) tb/cells/ICGx1_ASAP7_75t_L.sv $(MODELS)
 
-# The testbench's runs without egress backpressure, with spaces as commas.
-LATENCY_RUNS ?= $(shell python3 -c 'import json; \
-  print(" ".join(run.replace(" ", ",") for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] \
+# The testbench's runs without egress backpressure, with spaces as commas, each at the design file's
+# clock period as the sign-off command runs them.
+LATENCY_RUNS ?= $(shell python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); \
+  period = design["clocks"][0]["period_ns"]; \
+  print(" ".join(run.replace(" ", ",") + f",+period_ns={period}" for run in design["bench"]["plusargs"] \
   if "backpressure" not in run))')
 
 .PHONY: final-netlist check-scan check-scan-case check-xprop check-xprop-case gate-latency gate-latency-case
@@ -467,6 +483,11 @@ $(FINAL_NETLIST): $(CHECK_DIR)/stamps/final_netlist
 	IN_DB=$(FINAL_DB) OUT_VERILOG=$@ $(call pnr_run,scripts/write_netlist.tcl,$(@D)/write_netlist.log)
 
 final-netlist: $(FINAL_NETLIST)
+
+# The SLVT share of the final layout, which timing repair has grown beyond synthesis.
+.PHONY: check-cells-final
+check-cells-final: $(FINAL_NETLIST)
+	scripts/cell_report --check $<
 
 # The kit ships RVT models only. The clock gate that the RTL instantiates keeps its own model.
 $(CELL_MODELS): scripts/netlist_cells
@@ -666,12 +687,20 @@ GRADE_SDC := constraints/func_1200.sdc
 GRADE_FUNC_SDC := $(GRADE)/func.sdc
 GRADE_CLOCKS := clk=0.8333 lite_clk=1.6666
 
+# The grade's pins are those of release 1.1, taken from its final DEF by make grade-pin-file.
+GRADE_PINS := flow/pins_release_1.1.txt
+
+.PHONY: grade-pin-file
+grade-pin-file: $(ECO1_FLOW)/6_final.odb
+	scripts/pin_file --def $(ECO1_FLOW)/6_final.def --out $(GRADE_PINS) \
+	  --note "Generated by scripts/pin_file from the final DEF of release 1.1 (make grade-pin-file); do not edit."
+
 # The grade's targets below run this make on the grade's folders, so that the release's rules
 # serve both.
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) DESIGN_JSON=$(GRADE_DESIGN_JSON) FUNC_SDC=$(GRADE_FUNC_SDC) \
-  CONFIG=$(GRADE_CONFIG) SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_1200/report.json
+  CONFIG=$(GRADE_CONFIG) SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_1200/report.json PIN_FILE=$(GRADE_PINS)
 
-.PHONY: grade grade-design grade-synth grade-place grade-final grade-views grade-bench grade-checks grade-signoff
+.PHONY: grade grade-design grade-synth grade-place grade-place-checks grade-final grade-views grade-bench grade-sim grade-checks grade-signoff grade-docs
 
 $(STAMPS)/grade_design: FORCE $(ECO1_DESIGN_JSON)
 	@scripts/stamp $@ scripts/grade_design $(ECO1_DESIGN_JSON) -- $(GRADE_CLOCKS) $(GRADE_SDC)
@@ -696,6 +725,10 @@ grade-synth: grade-design
 grade-place: grade-design
 	$(GRADE_MAKE) place
 
+# The grade's placed layout against the floorplan and scan targets, and the early sign-off on it.
+grade-place-checks: grade-place
+	$(GRADE_MAKE) check-cells check-floorplan early
+
 grade-final: grade-design
 	$(GRADE_MAKE) final
 
@@ -706,6 +739,34 @@ grade: grade-views
 
 grade-bench: grade-design
 	signoff run $(GRADE_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_1200_bench
+
+grade-sim: grade-design $(BUILD)/sim/cells_lvt.v
+	$(MAKE) --no-print-directory sim DESIGN_JSON=$(GRADE_DESIGN_JSON) PLUSARGS="+period_ns=0.8333 $(PLUSARGS)"
+
+grade-signoff: grade
+	signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_1200
+
+# The project's own checks of the grade's layout. Besides the release's, the SLVT share is counted on
+# the final netlist, where timing repair has added cells, and the crossing report reads the grade's
+# own sign-off run when make signoff gives it. The skew tolerance is measured against the grade's
+# constraints without the wider crossing hold uncertainty.
+GRADE_OWN := check-cells check-floorplan check-cells-final clock-report check-scan check-xprop gate-latency
+
+grade-checks: grade-design
+	@status=0; for step in $(GRADE_OWN); do \
+	  echo "=== grade $$step"; \
+	  $(GRADE_MAKE) $$step || { echo "=== grade $$step failed"; status=1; }; \
+	done; \
+	$(GRADE_MAKE) crossing-report CROSSING_SDC=$(GRADE_SDC) || status=1; \
+	$(GRADE_MAKE) check-skew-tolerance || status=1; \
+	$(GRADE_MAKE) output-credit || status=1; \
+	exit $$status
+
+# The grade's integration notes, bus plan and layout picture.
+grade-docs: grade-design
+	$(GRADE_MAKE) integration-doc INTEGRATION_DOC=doc/integration_1200.rst INTEGRATION_PINS=doc/integration_pins_1200.csv
+	$(GRADE_MAKE) bus-plan-doc BUS_PLAN_DOC=doc/bus_plan_1200.rst BUS_PLAN_SVG=doc/bus_plan_1200.svg
+	$(GRADE_MAKE) layout-picture LAYOUT_PICTURE=doc/layout_1200.png
 
 # TIMING PROFILE
 # The endpoints under PROFILE_MARGIN of setup slack at SS and of hold slack at FF, grouped by the

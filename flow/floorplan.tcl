@@ -381,18 +381,50 @@ foreach bterm [$block getBTerms] {
   }
 }
 set south_ux [expr {$field_lx - $macro_halo}]
-set_io_pin_constraint -pin_names $ingress_pins -region left:*
-# Egress pins stay between the trailer and egress buffer macros, so that their wires
-# do not have to cross the macros to reach the skid.
-set egress_ly [expr {$south_y + $buffer_height + $macro_halo}]
-set egress_uy [expr {$north_buffer_y - $macro_halo}]
-set_io_pin_constraint -pin_names $egress_pins -region right:$egress_ly-$egress_uy
-set_io_pin_constraint -pin_names $south_pins \
-  -region bottom:[expr {$core_lx + $south_pin_inset}]-$south_ux
-place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers \
-  -exclude top:* -exclude bottom:$south_ux-$die_ux
-puts [format "Pins: %d west, %d east, %d south (x up to %.2f um)" \
-  [llength $ingress_pins] [llength $egress_pins] [llength $south_pins] $south_ux]
+if {[info exists ::env(PIN_FILE)] && $::env(PIN_FILE) ne ""} {
+  # A speed grade keeps the pins of the release that it follows, so that the chip top's floorplan
+  # holds for either. The pin placer would move them with the grade's own netlist.
+  set tech [ord::get_db_tech]
+  set pin_file [open $::env(PIN_FILE)]
+  set placed {}
+  while {[gets $pin_file line] >= 0} {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line name layer_name x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    set layer [$tech findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL"} {
+      error "$::env(PIN_FILE) names pin $name on $layer_name, which the design does not have"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+    lappend placed $name
+  }
+  close $pin_file
+  set pins [concat $ingress_pins $egress_pins $south_pins]
+  if {[lsort $placed] ne [lsort $pins]} {
+    error "$::env(PIN_FILE) places [llength $placed] pins, and the design has [llength $pins]"
+  }
+  puts "Pins: [llength $placed] from $::env(PIN_FILE)"
+} else {
+  set_io_pin_constraint -pin_names $ingress_pins -region left:*
+  # Egress pins stay between the trailer and egress buffer macros, so that their wires
+  # do not have to cross the macros to reach the skid.
+  set egress_ly [expr {$south_y + $buffer_height + $macro_halo}]
+  set egress_uy [expr {$north_buffer_y - $macro_halo}]
+  set_io_pin_constraint -pin_names $egress_pins -region right:$egress_ly-$egress_uy
+  set_io_pin_constraint -pin_names $south_pins \
+    -region bottom:[expr {$core_lx + $south_pin_inset}]-$south_ux
+  place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers \
+    -exclude top:* -exclude bottom:$south_ux-$die_ux
+  puts [format "Pins: %d west, %d east, %d south (x up to %.2f um)" \
+    [llength $ingress_pins] [llength $egress_pins] [llength $south_pins] $south_ux]
+}
 
 set_routing_layers -signal $signal_layers
 
