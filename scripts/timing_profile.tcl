@@ -50,7 +50,11 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     }
   }
   if {$routed} {
+    # The timer sees the extracted wires only once they are read back from a SPEF.
+    set spef [file rootname $::env(PROFILE_OUT)].spef
     extract_parasitics -ext_model_file $rc_rules
+    write_spef $spef
+    read_spef $spef
     set parasitics "extracted with [file tail $rc_rules]"
   } else {
     set_wire_rc -clock -layer $wire_rc_layer_clock
