@@ -11,8 +11,11 @@ synth_run = SYNTH_RTL="$(1)" SYNTH_SDC=$(2) SYNTH_OUT=$(3) SYNTH_LIBS="$(LIBS_SS
 
 # PLACE AND ROUTE
 # $(1) script, $(2) log; the stage's settings come in the environment
-# A stage that repairs hold on a routed database reads its tool options from the hook.
-pnr_run = HOLD_REPAIR_HOOK=tools/hooks/hold_repair.tcl $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 \
+# A stage that repairs hold on a routed database reads its tool options from the hook, and the
+# route stage its setup repair options from SETUP_REPAIR_HOOK where a build sets it.
+GRADE_SETUP_REPAIR_HOOK := tools/hooks/setup_repair.tcl
+SETUP_REPAIR_HOOK ?=
+pnr_run = HOLD_REPAIR_HOOK=tools/hooks/hold_repair.tcl SETUP_REPAIR_HOOK=$(SETUP_REPAIR_HOOK) $(PNR_TOOL) -threads $(THREADS) -no_init -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 \
   || { tail -30 $(2); false; }; tools/pnr_log_check $(2)
 
 # SIMULATION
