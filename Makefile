@@ -135,7 +135,7 @@ PLACED := $(if $(wildcard $(FLOW_DIR)/scan_stitch.tcl),3_scan_stitch,3_place)
 ROUTED := $(if $(wildcard $(FLOW_DIR)/eco.tcl),5_eco,5_route)
 
 $(eval $(call flow_stage,4_cts,cts,$(PLACED),$(TIMED_FILES) $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/scan_links.tcl))
-$(eval $(call flow_stage,5_route,route,4_cts,$(TIMED_FILES)))
+$(eval $(call flow_stage,5_route,route,4_cts,$(TIMED_FILES) $(SETUP_REPAIR_HOOK)))
 $(eval $(call flow_stage,5_eco,eco,5_route,$(TIMED_FILES)))
 $(eval $(call flow_stage,6_final,finish,$(ROUTED),$(FLOW_DIR)/stream_gds.py,OUT_GDS=$(FLOW)/6_final.gds))
 
@@ -698,7 +698,8 @@ grade-pin-file: $(ECO1_FLOW)/6_final.odb
 # The grade's targets below run this make on the grade's folders, so that the release's rules
 # serve both.
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) DESIGN_JSON=$(GRADE_DESIGN_JSON) FUNC_SDC=$(GRADE_FUNC_SDC) \
-  CONFIG=$(GRADE_CONFIG) SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_1200/report.json PIN_FILE=$(GRADE_PINS)
+  CONFIG=$(GRADE_CONFIG) SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_1200/report.json PIN_FILE=$(GRADE_PINS) \
+  SETUP_REPAIR_HOOK=$(GRADE_SETUP_REPAIR_HOOK)
 
 .PHONY: grade grade-design grade-synth grade-place grade-place-checks grade-final grade-views grade-bench grade-sim grade-checks grade-signoff grade-docs
 

@@ -44,7 +44,11 @@ estimate_parasitics -global_routing
 timing_summary global
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+set setup_repair_options {}
+if {[info exists ::env(SETUP_REPAIR_HOOK)] && $::env(SETUP_REPAIR_HOOK) ne ""} {
+  source $::env(SETUP_REPAIR_HOOK)
+}
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
