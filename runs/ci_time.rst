@@ -52,3 +52,26 @@ The commit after 5cfaab1 adds only this record and a README line.
 With the ECO 1 configuration's bench check and the pin-skew rejection case added to ``make ci``,
 ``.ci/run`` on a clean clone of commit ea6c1f4 with an empty HOME passed all 11 steps in 11 min 29 s.
 The ECO's bench check took about 2 minutes of it.
+
+Release 1.2 added the grade's bench check, the rejection cases of ``make sim``, of a sign-off run
+folder and of the port credit table, and the grade's flow through placement with its floorplan check
+and early sign-off. ``.ci/run`` on a clean clone of commit e29d331 with an empty HOME passed all 17
+steps in 17 min 52 s, while the clean-checkout sign-off run of release 1.2 (ECO 1's own checks, then
+the grade's flow and sign-off) shared the machine, so the figure is an upper bound:
+
+==========================  ======
+step                        e29d331
+==========================  ======
+bench-ci                    420 s
+eco1-bench                  126 s
+grade-bench                 131 s
+check-sim-case              1 s
+synth                       7 s
+place and floorplan         13 s
+check-floorplan and case    9 s
+rejection cases             1 s
+equiv                       14 s
+early                       158 s
+grade-place                 36 s
+grade-place-checks          153 s
+==========================  ======

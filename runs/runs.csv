@@ -44,3 +44,9 @@ release_1.0.1,a7389bf,make views and the view and skew cases from a clean checko
 eco1,76aef6d,ECO 1 whole sign-off from a clean checkout (extracted; setup at SS and hold at FF),42.2,0.0,5.3,,0,9007.4,53540,
 release_1.1,76aef6d,make signoff of the release and ECO 1 from a clean checkout; then the ECO's release run,42.2,0.0,5.3,,0,9007.4,53540,5763
 ci_release_1.1,ea6c1f4,CI on a clean clone (.ci/run with make ci THREADS=8; ECO bench check included),,,,,,,,689
+release_1.1.1,b49daa1,crossing report on the sign-off parasitics and port credit table of release 1.1's databases (no layout change),,,,,,,,
+grade_1200_layout0,9a1db56,grade at 833.3 ps with the pin placer's own pins; sign-off stopped after the slack check,67.4,0.0,2.6,,,,53642,
+grade_1200_layout1,c87a4c3,grade with release 1.1's pins; whole sign-off (mutants and record open),43.7,0.0,6.5,,0,9020.4,53635,1664
+grade_1200_layout2,d3ea2f2,grade with the route stage's setup repair kept to failing paths; sign-off slack check,38.8,0.0,3.2,,,,52353,
+release_1.2,e29d331,make signoff of the release and ECO 1 and the grade from a clean checkout; then the grade's release run,38.8,0.0,3.2,,0,8906.6,52353,6271
+ci_release_1.2,e29d331,CI on a clean clone (.ci/run with make ci THREADS=8; 17 steps; machine shared with the release run),,,,,,,,1072

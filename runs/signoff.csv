@@ -17,6 +17,24 @@ cbp_packer,setup_slack_ns,0.042232
 cbp_packer,synth_cells,44176
 cbp_packer,timed_endpoints,53438
 cbp_packer,wire_length_um,690021
+cbp_packer_1200,bench_guard_latency_cycles,25
+cbp_packer_1200,bench_small_block_throughput_n2_pct,100.4
+cbp_packer_1200,bench_small_block_throughput_n4_pct,100.3
+cbp_packer_1200,bench_small_block_throughput_n8_pct,101.4
+cbp_packer_1200,bench_throughput_pct,107.3
+cbp_packer_1200,bench_traffic_start_ns,2042
+cbp_packer_1200,cell_area_um2,8906.56
+cbp_packer_1200,core_area_um2,49726
+cbp_packer_1200,die_area_um2,52488
+cbp_packer_1200,excepted_endpoints,0
+cbp_packer_1200,exceptions,2
+cbp_packer_1200,hold_slack_ns,0.003192
+cbp_packer_1200,period_ns,0.8333
+cbp_packer_1200,power_mw,171.171
+cbp_packer_1200,setup_slack_ns,0.038786
+cbp_packer_1200,synth_cells,44285
+cbp_packer_1200,timed_endpoints,53438
+cbp_packer_1200,wire_length_um,701369
 cbp_packer_eco1,bench_guard_latency_cycles,25
 cbp_packer_eco1,bench_small_block_throughput_n2_pct,100.4
 cbp_packer_eco1,bench_small_block_throughput_n4_pct,100.3
