@@ -6,12 +6,43 @@ packs them back to back into 512-byte sectors (448 payload bytes and a 64-byte t
 and sends each sector east as 16 beats with its T10 protection information on the last beat. Up to 64
 write streams are open at once, each with its partial tail sector in an SRAM store. The block is one
 flat ASAP7 design at 1.125 GHz with 22 SRAM macros, controlled over a 32-bit AXI4-Lite port on a
-clock of half the core rate.
+clock of half the core rate. A 1,200 MHz grade of the same RTL is laid out on the same outline, pins
+and pin order.
 
 <img src="doc/layout.png" alt="Routed layout" width="480">
 
 The picture is the routed layout of release 1.1 (store banks north and south, trailer, egress
 buffer and context macros east, ingress pins west, egress pins east), made by `make eco1-docs`.
+That of the 1,200 MHz grade, on the same macros and pins, is `doc/layout_1200.png` (`make grade-docs`).
+
+## Release 1.2
+
+Release 1.2 is commit e29d331: the 1,200 MHz grade (clk at 833.3 ps, lite_clk at 1,666.6 ps, scan
+shift at 10 ns) of release 1.1. It builds release 1.1's RTL unchanged, without an RTL change for
+timing, and is laid out afresh with the pins of release 1.1 (`make grade`, in `build/g1200`). Its
+constraints are the release's with the shorter period and the ECO's crossing hold uncertainty, and
+the port budgets keep the outside share that the specification gives. `signoff/cbp_packer_1200.toml`
+judges it, with a `[frozen]` table that holds its pins, pin order and outline to release 1.1's final
+DEF. Releases 1.0 and 1.1 still rebuild from this commit to their recorded final DEFs.
+
+Release 1.2 is **not signed off**. On a clean checkout of e29d331 with build/ empty, `make signoff
+THREADS=14 SIGNOFF_FLAGS=--record` rebuilt release 1.0 and ECO 1 to their recorded final DEFs and
+gave SIGNOFF OPEN for all three configurations (release 27 checks passing, ECO 1 and the grade 28
+each), with mutants the only open check (24 of 30 against 26) and every project check passing. It
+took 104 min 31 s. `signoff run signoff/cbp_packer_1200.toml --release` then gave SIGNOFF FAIL on mutants alone, with
+29 checks passing, the record check among them (run record "Release 1.2"). The grade meets 833.3 ps with +38.8 ps of setup at SS and +3.2 ps of
+hold (at TT; +3.9 ps at FF), with 3,672 hold buffers against release 1.1's 4,899 (run record
+"1,200 MHz grade"). The commits after e29d331 change only documents and run records.
+
+## Release 1.1.1
+
+Release 1.1.1 is commit b49daa1. It changes no RTL, constraint or layout, so the layout and every
+sign-off figure of release 1.1 are unchanged. `make sim` and `make eco1-sim` now fail unless the run
+prints BENCH PASS and no BENCH FAIL, the integration notes give every output's slack with and without
+the clock-path credit that it shares with the reference register inside the block, and the crossing
+figures come from the parasitics of release 1.1's sign-off run. On those, lite_clk may reach its pin
+69.6 ps late or 83.7 ps early at SS and 40.5 ps late or 36.2 ps early at FF, and `make
+check-skew-tolerance` (30 ps) passes (run record "Release 1.1.1").
 
 ## Release 1.1
 
@@ -44,7 +75,7 @@ and the clock-pin skew tolerance in `doc/integration.rst` come from `make crossi
 layout and every figure of release 1.0 are unchanged, and the design is still not signed off, with
 the mutant check open (run record "Release 1.0.1").
 
-## Targets and results
+## Targets and results, 1,125 MHz (release 1.1)
 
 RTL freeze is declared at commit 2163114, and the outline derived from it is fixed in the floorplan
 settings. Later RTL changes were made for failing tests and review cases only (design review, F19 to
@@ -76,12 +107,46 @@ estimates.
 | Static IR drop | within 3% per rail | 1.40% on VDD, 1.47% on VSS (estimate) | sign-off ir check |
 | Power | measured on the workload run | 165.7 mW at TT (estimate) | sign-off power check |
 | Bus plan | every west-to-east stage with location, layers and worst stage slack at SS | 19 stages; worst stage +31.5 ps (ingress queue to the beat token), worst bank +320.9 ps (bank 3 to the readout lane) | `doc/bus_plan.rst` |
-| Clock-pin skew tolerance (ECO 1) | at least 30 ps either way at SS and FF | lite_clk late 68.4 / early 90.9 ps at SS, 38.5 / 41.2 ps at FF (release 1.0: 25.1 / 83.6 and 11.8 / 29.9) | make eco1-checks (crossing report, check-skew-tolerance) |
+| Clock-pin skew tolerance (ECO 1) | at least 30 ps either way at SS and FF | lite_clk late 69.6 / early 83.7 ps at SS, 40.5 / 36.2 ps at FF on the sign-off run's parasitics (release 1.0: 25.1 / 83.6 and 11.8 / 29.9 on the router's extraction) | make eco1-checks (crossing report, check-skew-tolerance), as renewed in release 1.1.1 |
+| Output slack without the shared clock-path credit | given for the chip top | at least +107.4 ps of setup (egress at SS) and +20.2 ps of hold (s_axil outputs at FF) | make eco1-checks (output-credit), release 1.1.1 |
 | ID revision (ECO 1) | ID bits 15:8 read 1 | ID reads 0xCB010140 in the bench and on the ECO's netlist | sign-off bench check; make eco1-checks (check-xprop) |
 | ECO frozen table | placement, clock tree, pins, pin order and outline unchanged | pass; 40 cells added, 1 removed (listed), 0 resized or moved | sign-off frozen check |
 | ECO size | cells_added and nets_rerouted within the bounds derived from the change | 40 of at most 42, 84 of at most 95 | sign-off goals check |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open), control logic 16 of 20 | sign-off mutants check |
 | Sign-off | SIGNOFF PASS | ECO configuration: SIGNOFF OPEN, 28 checks pass, mutants open; its release run: SIGNOFF FAIL on mutants alone, 29 pass. Release configuration in the same run: SIGNOFF OPEN, 27 pass, mutants open | sign-off command |
+
+The clean-checkout run of release 1.2 (commit e29d331) gave every figure of this table again.
+
+## Targets and results, 1,200 MHz grade (release 1.2)
+
+The figures come from the whole sign-off of the grade and its own checks in the run of `make
+signoff THREADS=14 SIGNOFF_FLAGS=--record` on a clean checkout of commit e29d331, unless the Run
+column names another. Targets that the grade shares with release 1.1 and that the table leaves out
+(NUM_STREAMS, outline, ID revision) are those of release 1.1. Figures that depend on SRAM timing or
+power are estimates.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 833.3 ps, slack >= 0 | +38.8 ps (estimate; trailer slot read into the sector guard) | sign-off slack check |
+| Hold at SS, TT and FF | slack >= 0 | +6.9, +3.2 and +3.9 ps (estimate; `lite_rst_n` into `s_axil_awready`'s register), with the crossings timed at 40 ps of hold uncertainty | sign-off slack check |
+| Shift mode, 10 ns scan clock | setup and hold met | setup +9,205.5 ps at SS, hold +3.2 ps at TT | sign-off slack check |
+| Guard latency, RTL at 833.3 ps | at most 26 cycles | 25 in the workload run, at most 26 in the twelve runs | sign-off bench check |
+| Guard latency, routed netlist | at most 26 cycles | 26 at most in the eleven runs without backpressure | make grade-checks (gate-latency) |
+| Throughput, workload run and 4-byte blocks on 2, 4 and 8 streams | at least 100 each | 107.3; 100.4, 100.3 and 101.4 | sign-off bench and goals checks |
+| Cells | about 48,000 | 44,172 standard cells in synthesis by sign-off's count; 52,353 placed besides fill and taps, 3,672 of them hold buffers (release 1.1: 4,899) | sign-off size check; final DEF |
+| Outline, pins and pin order | those of release 1.1 | 0 changes in each | sign-off frozen check |
+| SLVT share | at most 32% of cells | 6.7% after synthesis, 7.8% in the final netlist | make grade-checks (check-cells, check-cells-final) |
+| Routing | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, 701,369 um of wire, 0 router violations; DRC passes, with markers only in the 13 rules that stock blocks break too | sign-off routing and drc checks |
+| Scan and reset | 16 chains in tree order; no control output unknown | every chain shifts; none unknown | make grade-checks (check-scan, check-xprop) |
+| Clock tree | skew and slew measured | clk insertion 302.5 ps at SS and 184.8 ps at FF (mean), skew 18.2 and 10.6 ps, worst clock-pin slew 57.4 ps, SRAM clock pins 11.5 ps before to 10.0 ps after the register mean | make grade-checks (clock report) |
+| Clock-pin skew tolerance | at least 30 ps either way at SS and FF | lite_clk late 51.3 / early 89.8 ps at SS, 39.4 / 48.7 ps at FF on the sign-off run's parasitics | make grade-checks (crossing report, check-skew-tolerance) |
+| Output slack without the shared clock-path credit | given for the chip top | at least +72.1 ps of setup (egress at SS) and +18.4 ps of hold (egress at FF) | make grade-checks (output-credit) |
+| Static IR drop | within 3% per rail | 1.44% on VDD, 1.51% on VSS (estimate) | sign-off ir check |
+| Power | measured on the workload run | 171.2 mW at TT at 1,200 MHz (estimate; release 1.1: 165.7 mW) | sign-off power check |
+| Bus plan | every stage's slack at 833.3 ps | 19 stages; worst stage +67.3 ps (west pins to the ingress queue), worst bank +202.6 ps (bank 3 to the readout lane) | `doc/bus_plan_1200.rst` |
+| Constraint views | match the project's constraints | 64 slacks within 0.1 ps | make grade (view check) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open), control logic 16 of 20 | sign-off mutants check |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, mutants open; its release run: SIGNOFF FAIL on mutants alone, 29 pass | sign-off command |
 
 ## Status
 
@@ -104,6 +169,11 @@ The design is not signed off. What is closed:
   integration notes (`doc/integration.rst`)
 - ECO 1: the revision field, the reserved-bit cases of its review, the clock-pin skew tolerance of at
   least 30 ps, equivalence of its netlist with the patched synthesis and RTL, and its frozen table
+- release 1.1.1: `make sim` fails on a failing run, the output slacks without the shared clock-path
+  credit, and crossing figures from the sign-off run's parasitics
+- the 1,200 MHz grade: every check of its sign-off but mutants, with release 1.1's pins, pin order
+  and outline, every project check of its layout, its views, bus plan (`doc/bus_plan_1200.rst`) and
+  integration notes (`doc/integration_1200.rst`)
 
 What is open stands in `signoff/pending` with its figure and cause:
 
@@ -111,7 +181,8 @@ What is open stands in `signoff/pending` with its figure and cause:
   20). Of the six survivors, one cannot be reached, one changes only tready timing that the
   specification leaves free, and four change no output in any run or probe tried (run record
   "Mutant survivors"). The ECO configuration draws over the patched RTL and gives the same 24 of 30
-  with the same survivors, after a test for the one survivor on the patched line
+  with the same survivors, after a test for the one survivor on the patched line, and so does the
+  1,200 MHz grade, which builds that RTL with the bench at its own periods
 
 ## Building and testing
 
@@ -119,15 +190,17 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-On a clean clone of commit ea6c1f4 with an empty HOME it took 11 min 29 s and passed (9 min 43 s
-before the ECO's bench check joined it; run record "CI time").
+On a clean clone of commit e29d331 with an empty HOME it passed all 17 steps in 17 min 52 s, while
+the clean-checkout sign-off run of release 1.2 shared the machine (11 min 29 s for 11 steps on commit
+ea6c1f4; run record "CI time").
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench check of the
-ECO 1 configuration on the patched RTL and bench, the rejection case of `make sim` (an errors run on
+ECO 1 configuration and of the 1,200 MHz grade (the bench at the grade's periods), the rejection case of `make sim` (an errors run on
 RTL whose guard error counter never counts), synthesis, the flow through placement and scan
 stitching, the floorplan and scan target check, the rejection cases of the pin-skew check, of a
 sign-off run folder that read another DEF and of the port credit table, the equivalence proof of the
-placed netlist against the RTL and the early sign-off on the placed DEF.
+placed netlist against the RTL and the early sign-off on the placed DEF, and then the grade's flow
+through placement with its floorplan and scan target check and its early sign-off.
 Other targets:
 
 | Target | What it does |
@@ -145,7 +218,12 @@ Other targets:
 | `make eco1-sim TEST=errors`, `make eco1-bench` | one run, or the sign-off's bench check, on the patched RTL and bench |
 | `make eco1-checks`, `make eco1-docs` | the project's own checks of the ECO's layout; its integration notes, bus plan and README picture |
 | `make crossing-report`, `make check-skew-tolerance` | the clock-crossing slacks and the 30 ps pin-skew check of the final layout |
-| `make signoff` | the whole sign-off of the release and of ECO 1, each followed by the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make grade` | the 1,200 MHz grade from a clean checkout: synthesis at 833.3 ps, the layout with release 1.1's pins and its views in `build/g1200/flow` |
+| `make grade-bench`, `make grade-sim TEST=latency` | the sign-off's bench check, or one run, at the grade's periods |
+| `make grade-checks`, `make grade-docs` | the project's own checks of the grade's layout; its integration notes, bus plan and layout picture |
+| `make grade-pin-file` | rewrites `flow/pins_release_1.1.txt`, the grade's pins, from release 1.1's final DEF |
+| `make timing-profile`, `make grade-profile` | the endpoints near failing grouped by the stages at their ends, with the parts of each group's worst path |
+| `make signoff` | the whole sign-off of the release, of ECO 1 and of the 1,200 MHz grade, each followed by the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 `build/` may be a link to a folder outside the checkout; every stage redoes when the content of its
 inputs changes.
@@ -164,5 +242,6 @@ Synthesis, place and route, simulation and equivalence run on the tools listed i
   and slack at the slow corner, and a picture
 - `doc/integration.rst`: outline, pins, power, clocks, budgets and their clock-path credit, scan and
   views for the chip top
+- `doc/integration_1200.rst`, `doc/bus_plan_1200.rst`: the same for the 1,200 MHz grade
 - `runs/`: the table of runs (`runs/runs.csv`), a record of each run that decided something, and
   `runs/signoff.csv`, the main figures written by the sign-off command's `--record` run
