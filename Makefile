@@ -701,7 +701,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) DESIGN_JSON=$(GRADE_DES
   CONFIG=$(GRADE_CONFIG) SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_1200/report.json PIN_FILE=$(GRADE_PINS) \
   SETUP_REPAIR_HOOK=$(GRADE_SETUP_REPAIR_HOOK)
 
-.PHONY: grade grade-design grade-synth grade-place grade-place-checks grade-final grade-views grade-bench grade-sim grade-checks grade-signoff grade-docs
+.PHONY: grade grade-design grade-synth grade-place grade-place-checks grade-final grade-views grade-bench grade-sim grade-checks grade-signoff grade-docs grade-views-case
 
 $(STAMPS)/grade_design: FORCE $(ECO1_DESIGN_JSON)
 	@scripts/stamp $@ scripts/grade_design $(ECO1_DESIGN_JSON) -- $(GRADE_CLOCKS) $(GRADE_SDC)
@@ -737,6 +737,10 @@ grade-views: grade-design
 	$(GRADE_MAKE) views
 
 grade: grade-views
+
+# The view check must reject the grade's functional SS view with its egress budgets 5 ps larger.
+grade-views-case: grade-design
+	$(GRADE_MAKE) check-views-case
 
 grade-bench: grade-design
 	signoff run $(GRADE_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_1200_bench

@@ -221,9 +221,13 @@ The macros and pins stand where they do in release 1.1. The grade's cells are pl
 Not checked
 -----------
 
-- The grade's constraint views passed their check (``VIEWS PASS: 64 slacks within 0.1 ps``), but
-  ``make check-views-case`` was not run on them, and the Liberty models' arcs were compared with
-  the timer on release 1.1 only.
+- The Liberty models' arcs were compared with the timer on release 1.1 only. The grade's constraint
+  views passed their check (``VIEWS PASS: 64 slacks within 0.1 ps``). Its rejection case, run on
+  them after the release run, first let the bad view pass: the grade's view gives the egress
+  outputs their budgets port by port, and the committed edit raised only the release's group line,
+  so it changed nothing. The edit now raises either form, and ``make grade-views-case`` rejects the
+  grade's view (``egress_outputs func ss setup: view differs by -5.0000 ps``), as the case still
+  does for the release's and the ECO's views.
 - The IR drop and power take the macros' power from the specification's limits, which do not scale
   with the clock.
 - ``make grade-checks`` reads the layout where the flow leaves it and can remake it when a stage's

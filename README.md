@@ -32,7 +32,9 @@ each), with mutants the only open check (24 of 30 against 26) and every project 
 took 104 min 31 s. `signoff run signoff/cbp_packer_1200.toml --release` then gave SIGNOFF FAIL on mutants alone, with
 29 checks passing, the record check among them (run record "Release 1.2"). The grade meets 833.3 ps with +38.8 ps of setup at SS and +3.2 ps of
 hold (at TT; +3.9 ps at FF), with 3,672 hold buffers against release 1.1's 4,899 (run record
-"1,200 MHz grade"). The commits after e29d331 change only documents and run records.
+"1,200 MHz grade"). The commits after e29d331 change only documents, run records and the view
+check's rejection case, whose edit now also raises egress budgets written port by port, as the
+grade's views write them (`make grade-views-case`).
 
 ## Release 1.1.1
 
@@ -220,6 +222,7 @@ Other targets:
 | `make crossing-report`, `make check-skew-tolerance` | the clock-crossing slacks and the 30 ps pin-skew check of the final layout |
 | `make grade` | the 1,200 MHz grade from a clean checkout: synthesis at 833.3 ps, the layout with release 1.1's pins and its views in `build/g1200/flow` |
 | `make grade-bench`, `make grade-sim TEST=latency` | the sign-off's bench check, or one run, at the grade's periods |
+| `make grade-views-case` | the view check's rejection case on the grade's views |
 | `make grade-checks`, `make grade-docs` | the project's own checks of the grade's layout; its integration notes, bus plan and layout picture |
 | `make grade-pin-file` | rewrites `flow/pins_release_1.1.txt`, the grade's pins, from release 1.1's final DEF |
 | `make timing-profile`, `make grade-profile` | the endpoints near failing grouped by the stages at their ends, with the parts of each group's worst path |
