@@ -75,3 +75,7 @@ early                       158 s
 grade-place                 36 s
 grade-place-checks          153 s
 ==========================  ======
+
+On a clean clone of commit 485340a, with nothing else heavy on the machine, ``.ci/run`` passed all 17
+steps in 16 min 11 s (bench, coverage and mutants 417 s, the ECO's and the grade's bench checks 120 s
+and 117 s, early 120 s, the grade's placement checks 122 s).

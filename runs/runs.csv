@@ -50,3 +50,4 @@ grade_1200_layout1,c87a4c3,grade with release 1.1's pins; whole sign-off (mutant
 grade_1200_layout2,d3ea2f2,grade with the route stage's setup repair kept to failing paths; sign-off slack check,38.8,0.0,3.2,,,,52353,
 release_1.2,e29d331,make signoff of the release and ECO 1 and the grade from a clean checkout; then the grade's release run,38.8,0.0,3.2,,0,8906.6,52353,6271
 ci_release_1.2,e29d331,CI on a clean clone (.ci/run with make ci THREADS=8; 17 steps; machine shared with the release run),,,,,,,,1072
+ci_release_1.2_idle,485340a,CI on a clean clone (.ci/run with make ci THREADS=8; 17 steps; machine otherwise idle),,,,,,,,971

@@ -192,9 +192,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-On a clean clone of commit e29d331 with an empty HOME it passed all 17 steps in 17 min 52 s, while
-the clean-checkout sign-off run of release 1.2 shared the machine (11 min 29 s for 11 steps on commit
-ea6c1f4; run record "CI time").
+On a clean clone of commit 485340a with an empty HOME it passed all 17 steps in 16 min 11 s (17 min
+52 s on e29d331 while the clean-checkout sign-off run of release 1.2 shared the machine; run record
+"CI time").
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench check of the
 ECO 1 configuration and of the 1,200 MHz grade (the bench at the grade's periods), the rejection case of `make sim` (an errors run on
