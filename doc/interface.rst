@@ -177,8 +177,8 @@ All registers are 32 bits wide. Bits not listed read as 0 and ignore writes.
 address  register      bits   field          access            reset        description
 =======  ============  =====  =============  ================  ===========  ====================================================
 0x000    ID            31:16  id             RO                0xCB01       block identifier
-0x000    ID            15:8   revision       RO                1            layout revision, 1 from ECO 1 on (0 in release
-                                                                            1.0)
+0x000    ID            15:8   revision       RO                2            layout revision, 2 from ECO 2 on (1 from ECO 1,
+                                                                            0 in release 1.0)
 0x000    ID            7:0    streams        RO                NUM_STREAMS  number of streams
 0x004    STATUS        0      CORE_RESET     RO, W1C           1            set by every core reset, cleared by writing 1 or by
                                                                             a lite reset alone
@@ -186,6 +186,8 @@ address  register      bits   field          access            reset        desc
                                                                             taken
 0x004    STATUS        2      CORE_IN_RESET  RO                0            the core is in reset. No read is accepted while it
                                                                             is, so a completed read shows 0.
+0x004    STATUS        3      ERROR          RO                0            one of ERR_GUARD, ERR_DESC and ERR_LENGTH is not
+                                                                            0 (from ECO 2 on, 0 before)
 0x008    CMD           1:0    op             WO                0            0 SETUP, 1 DISABLE, 2 FLUSH, 3 reserved and ignored
 0x008    CMD           13:8   stream         WO                0            stream of the command
 0x00C    SETUP_LBA     31:0   lba            RW                0            next LBA for SETUP
@@ -200,7 +202,7 @@ address  register      bits   field          access            reset        desc
 0x028    ERR_LENGTH    31:0   count          RO, write clears  0            blocks shorter or longer than their length
 =======  ============  =====  =============  ================  ===========  ====================================================
 
-The reset column gives the value after both resets together. ID reads 0xCB010140 at 64 streams (0xCB010040 in release 1.0).
+The reset column gives the value after both resets together. ID reads 0xCB010240 at 64 streams (0xCB010140 from ECO 1, 0xCB010040 in release 1.0).
 
 Write strobes apply as follows. A write that meets none of these conditions, and every write to ID or
 STREAM_STATE, is answered OKAY without effect.
@@ -222,6 +224,10 @@ Other rules:
   is NUM_STREAMS or more, which cannot happen at 64 streams, since STREAM_SEL has 6 bits.
 - The counters saturate at 0xFFFFFFFF, and a core reset clears them. When a block's error is counted
   is given in the specification, section Beats, length and errors.
+- STATUS bit 3 (ERROR) is the OR of the 96 counter bits and holds no state of its own. It is formed in
+  the clk domain, so a lite reset alone leaves it as the counters stand. It falls only when all three
+  counters are 0, after writes to them or a core reset. Writes to bit 3 are ignored, and a 1 written
+  there clears nothing.
 
 Requests that meet
 ==================
@@ -285,6 +291,13 @@ read of an error counter in the clk cycle of its increment        the read retur
                                                                   handshake, so an error counted in that window may or
                                                                   may not be included.
 write-clear of a counter in the clk cycle of its increment        the counter ends at 1, so no error is lost
+read of STATUS in the clk cycle of a counter's increment          bit 3 is taken from the counters before the
+                                                                  increment, in the same clk cycle as bits 1 and 2.
+                                                                  At the ports, the window of the counter reads above
+                                                                  applies to bit 3.
+write to ERR_GUARD, ERR_DESC or ERR_LENGTH and read of STATUS     as for one register in the three rows below. A
+                                                                  STATUS read never samples in the clk cycle of a
+                                                                  clear, since one transfer runs at a time.
 write and read of one register, both valid in one lite_clk cycle  the read is served first and returns the old value,
                                                                   then the write takes effect
 read accepted after a write to the same register was answered     the read returns the new value
@@ -331,15 +344,17 @@ the table have known values from the first edge at which their own reset is samp
 m_axis_tuser and s_axil_rdata have no reset value.
 
 After a core reset alone every stream is disabled with f = n = 0, no flush is pending, the counters are
-0, CMD_BUSY is 0 and CORE_RESET is 1. SETUP_LBA, SETUP_APPTAG and STREAM_SEL keep their values. After a
-lite reset alone those three registers and CORE_RESET are 0 and the streams are untouched. After both
-resets together every register is at the value in the register table.
+0, CMD_BUSY and ERROR are 0 and CORE_RESET is 1. ERROR rises with the first error counted after the
+reset, and a block sent before a SETUP is a descriptor error. SETUP_LBA, SETUP_APPTAG and STREAM_SEL
+keep their values. After a lite reset alone those three registers and CORE_RESET are 0, and the streams,
+the counters and ERROR are untouched. After both resets together every register is at the value in the
+register table.
 
 Transfers cut by a reset
 ------------------------
 
 A transfer between lite_clk and clk is a command hand-over, a counter clear or a read of a clk-domain
-register (STATUS bits 1 and 2, STREAM_STATE, the counters). The outcome of a reset depends on the
+register (STATUS bits 1 to 3, STREAM_STATE, the counters). The outcome of a reset depends on the
 phase of the AXI4-Lite transfer at the edge that first samples it. The rows for a core reset hold for
 reads of lite-domain registers too, ID among them.
 

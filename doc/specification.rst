@@ -643,7 +643,8 @@ Clocks and modes
   as ordinary single-cycle paths of 888.8 ps, and no synchronizer flops are used.
 - The chip top may leave up to 30 ps of skew either way between the clk and lite_clk pins, and two
   blocks share the divider. From ECO 1 on, the transfers between the two domains therefore keep at
-  least 30 ps of hold slack beyond the 10 ps hold uncertainty of every path, at SS and FF. Their setup
+  least 30 ps of hold slack beyond the 10 ps hold uncertainty of every path, at SS and FF, the path
+  from the error counters to STATUS bit 3 of ECO 2 among them. Their setup
   slack is over 100 ps, so hold sets the tolerance. The integration notes give the measured figures.
 
 The block has two modes. In func both clocks run as above. In shift scan_en is 1, both clock pins carry
