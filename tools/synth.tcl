@@ -20,7 +20,23 @@ flow_source $platform/setRC.tcl
 # CELLS
 # DFFHQx4 has no scan twin, and the scan flops are put in after the floorplan, so every register
 # must map to DFFHQN. The xp and x1p cells are left out as the platform does.
-set_dont_use {DFFHQx4_* DFFLQx4_* SDF* DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7*}
+set barred {DFFHQx4_* DFFLQx4_* SDF* DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# SPARE TYPES
+# For a metal-only change the logic is mapped onto the spare cells' types alone, in LVT, so that
+# each new gate has a spare to take. Registers, clock gates and ties are left as they are.
+if {[info exists ::env(SYNTH_SPARE_TYPES)] && $::env(SYNTH_SPARE_TYPES) ne ""} {
+  foreach cell [get_lib_cells *] {
+    set name [get_name $cell]
+    if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_(\w+)$} $name -> type flavour] || [regexp {^(DFF|SDF|ICG|TIE)} $type]} {
+      continue
+    }
+    if {$type ni $::env(SYNTH_SPARE_TYPES) || $flavour ne "L"} {
+      lappend barred $name
+    }
+  }
+}
+set_dont_use $barred
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # RTL

@@ -6,7 +6,7 @@ EQUIV_TOOL := eqcheck
 
 # SYNTHESIS
 # $(1) RTL files, $(2) SDC, $(3) output folder, $(4) log
-synth_run = SYNTH_RTL="$(1)" SYNTH_SDC=$(2) SYNTH_OUT=$(3) SYNTH_LIBS="$(LIBS_SS)" SYNTH_THREADS=$(THREADS) \
+synth_run = SYNTH_RTL="$(1)" SYNTH_SPARE_TYPES="$(SYNTH_SPARE_TYPES)" SYNTH_SDC=$(2) SYNTH_OUT=$(3) SYNTH_LIBS="$(LIBS_SS)" SYNTH_THREADS=$(THREADS) \
   $(SYNTH_TOOL) tools/synth.tcl > $(4) 2>&1 || { tail -20 $(4); false; }
 
 # PLACE AND ROUTE
