@@ -169,7 +169,9 @@ figure                                grade                            release 1
 ====================================  ===============================  ===============================
 power, workload run at TT             171.2 mW (147.0 in the macros)   165.7 mW (142.7 in the macros)
 static IR drop, VDD / VSS             1.44% / 1.51%                    1.40% / 1.47%
-standard cells in synthesis           44,172 (sign-off's count)        43,757
+cells in synthesis (synth_cells)      44,285                           43,891
+cells in synthesis without buffers    44,172                           43,757
+and ties (logic_cells)
 standard cells placed, besides fill   52,353                           53,540
 and taps
 hold buffers                          3,672                            4,899

@@ -98,7 +98,7 @@ estimates.
 | Guard latency, routed netlist | at most 26 cycles | 26 at most in the eleven runs without backpressure | make eco1-checks (gate-latency) |
 | Throughput, workload run | at least 100 | 107.3 | sign-off bench check |
 | Throughput, 4-byte blocks on 2, 4 and 8 streams | at least 100 each | 100.4, 100.3 and 101.4 | sign-off goals check |
-| Cells | about 48,000 | 44,176 standard cells in the release's synthesis; 53,540 standard cells placed besides fill and taps, 4,899 of them hold buffers (release 1.0: 53,501) | sign-off size check; final DEF |
+| Cells | about 48,000 | synthesis: 43,891 cells, 43,757 without buffers and ties (sign-off's synth_cells and logic_cells; release 1.0: 44,176 and 44,023); 53,540 standard cells placed besides fill and taps, 4,899 of them hold buffers (release 1.0: 53,501) | sign-off size check; final DEF |
 | NUM_STREAMS | 32 to 64, nearest 48,000 cells | 64 | Stream count from the first synthesis |
 | Outline | 2:1, 52% utilization at RTL freeze, die at most 52,488 um2 | core 315.36 x 157.68 um, die 324.0 x 162.0 um (52,488 um2), 51.6% with scan | make check-floorplan; sign-off goals check |
 | SLVT share | at most 32% of cells | 4.8% after synthesis | make check-cells (release synthesis) |
@@ -135,7 +135,7 @@ power are estimates.
 | Guard latency, RTL at 833.3 ps | at most 26 cycles | 25 in the workload run, at most 26 in the twelve runs | sign-off bench check |
 | Guard latency, routed netlist | at most 26 cycles | 26 at most in the eleven runs without backpressure | make grade-checks (gate-latency) |
 | Throughput, workload run and 4-byte blocks on 2, 4 and 8 streams | at least 100 each | 107.3; 100.4, 100.3 and 101.4 | sign-off bench and goals checks |
-| Cells | about 48,000 | 44,172 standard cells in synthesis by sign-off's count; 52,353 placed besides fill and taps, 3,672 of them hold buffers (release 1.1: 4,899) | sign-off size check; final DEF |
+| Cells | about 48,000 | synthesis: 44,285 cells, 44,172 without buffers and ties (sign-off's synth_cells and logic_cells; release 1.1: 43,891 and 43,757); 52,353 placed besides fill and taps, 3,672 of them hold buffers (release 1.1: 4,899) | sign-off size check; final DEF |
 | Outline, pins and pin order | those of release 1.1 | 0 changes in each | sign-off frozen check |
 | SLVT share | at most 32% of cells | 6.7% after synthesis, 7.8% in the final netlist | make grade-checks (check-cells, check-cells-final) |
 | Routing | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, 701,369 um of wire, 0 router violations; DRC passes, with markers only in the 13 rules that stock blocks break too | sign-off routing and drc checks |
