@@ -86,7 +86,7 @@ bench-ci:
 
 # SYNTHESIS
 $(STAMPS)/synth: FORCE
-	@scripts/stamp $@ $(RTL) $(FUNC_SDC) tools/synth.tcl -- $(LIBS_SS)
+	@scripts/stamp $@ $(RTL) $(FUNC_SDC) tools/synth.tcl -- $(LIBS_SS) $(SYNTH_SPARE_TYPES)
 
 $(SYNTH)/$(DESIGN).v: $(STAMPS)/synth
 	rm -rf $(SYNTH) && mkdir -p $(SYNTH)
@@ -408,8 +408,9 @@ check-skew-tolerance-case:
 	sed -n 's/^FAIL /rejected as expected: /p' $(BUILD)/check_skew_case.log
 	diff <(grep -o '^FAIL [A-Z]* [a-z]*' $(BUILD)/check_skew_case.log) tests/cases/skew_bad/expected.txt
 
-CI_STEPS := bench-ci eco1-bench grade-bench check-sim-case synth check-cells floorplan place check-floorplan check-floorplan-case \
-  check-skew-tolerance-case check-signoff-run-case check-output-credit-case equiv early grade-place grade-place-checks
+CI_STEPS := bench-ci eco1-bench grade-bench eco2-bench check-sim-case synth check-cells floorplan place check-floorplan \
+  check-floorplan-case check-spare-plan check-spare-plan-case check-skew-tolerance-case check-signoff-run-case \
+  check-output-credit-case equiv early grade-place grade-place-checks
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -429,7 +430,7 @@ validate:
 	signoff lock
 
 # The sign-off command first, then the project's own checks of the targets it does not measure, for
-# the release and then for ECO 1 on its database.
+# the release, then for ECO 1, the grade, the spare layout and ECO 2, each on its own database.
 SIGNOFF_OWN := check-cells check-floorplan clock-report check-scan check-xprop gate-latency
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares against.
@@ -448,6 +449,12 @@ signoff: final views
 	echo "=== grade 1200"; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-checks CROSSING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_1200 || status=1; \
+	echo "=== spare"; \
+	$(MAKE) --no-print-directory spare-signoff || status=1; \
+	$(MAKE) --no-print-directory spare-checks CROSSING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_spare || status=1; \
+	echo "=== eco2"; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; \
+	$(MAKE) --no-print-directory eco2-checks CROSSING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco2 || status=1; \
 	exit $$status
 
 clean:
@@ -496,13 +503,15 @@ $(CELL_MODELS): scripts/netlist_cells
 	  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v > $@
 
 # $(1) netlist, $(2) chain list, $(3) work folder
-scan_shift = mkdir -p $(3) && scripts/scan_bench $(1) $(2) --models $(CELL_MODELS) --out $(3)/scan_shift_tb.sv \
+# $(4) may give name patterns of spare flops, which stay off the chains.
+SCAN_SPARES ?=
+scan_shift = mkdir -p $(3) && scripts/scan_bench $(1) $(2) --models $(CELL_MODELS) --out $(3)/scan_shift_tb.sv $(addprefix --spare ,$(4)) \
   && { status=0; $(call netlist_sim_run,scan_shift_tb,$(NETLIST_MODELS),$(1) $(3)/scan_shift_tb.sv,) \
   > $(3)/shift.log 2>&1 || status=$$?; grep -E '^(chain|FAIL|SCAN)' $(3)/shift.log; \
   [ $$status -eq 0 ] && grep -qx 'SCAN PASS' $(3)/shift.log; }
 
 check-scan: $(FINAL_NETLIST) $(CELL_MODELS)
-	$(call scan_shift,$(FINAL_NETLIST),$(SCAN_CHAINS),$(CHECK_DIR)/scan)
+	$(call scan_shift,$(FINAL_NETLIST),$(SCAN_CHAINS),$(CHECK_DIR)/scan,$(SCAN_SPARES))
 
 # A chain that skips a flop, one with an inverter in it and one behind a clock gate whose test
 # enable is tied low must fail, and the good chain must pass.
@@ -552,7 +561,7 @@ ECO1 := $(BUILD)/eco1
 ECO1_FLOW := $(ECO1)/flow
 ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
 ECO1_DESIGN_JSON := $(ECO1)/design.json
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_PATCHES := eco/bench.patch eco/rtl.patch
 ECO1_FUNC_SDC := $(ECO1)/func.sdc
 ECO1_SYNTH := $(ECO1)/synth/$(DESIGN).v
 ECO1_FLOW_ENV = DESIGN=$(DESIGN) NETLIST=$(ECO1_SYNTH) SDC=$(ECO1_FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) BUILD=$(ECO1_FLOW)
@@ -803,3 +812,188 @@ grade-profile:
 	  $(MAKE) --no-print-directory timing-profile PROFILE_DB=$(GRADE_FLOW)/$$stage.odb PROFILE_SDC="$(GRADE_SDC) eco/crossing_hold.sdc" \
 	    PROFILE_DIR=$(GRADE)/profile/$$stage PROFILE_MARGIN=30 PROFILE_IDEAL=$$([ $$stage = 3_scan_stitch ] && echo 1 || echo 0); \
 	done
+
+# SPARE CELLS
+# Release 1.3 lays spare cell islands into release 1.1's final layout. The plan comes from that
+# layout and from ECO 2's logic mapped onto the spare types, and the stage places the islands on
+# free sites, ties their inputs, hangs the spare flops on ungated clock leaves and routes only the
+# tie nets and those leaves.
+SPARE := $(BUILD)/spare
+SPARE_FLOW := $(SPARE)/flow
+SPARE_CONFIG := signoff/$(DESIGN)_spare.toml
+SPARE_PLAN := flow/spare_plan.txt
+SPARE_DEMAND := flow/spare_demand.txt
+SPARE_TYPES := INVx1 INVx2 BUFx2 BUFx4 NAND2x1 NOR2x1 AND4x1 OR4x1 AOI21x1 OAI21x1 XOR2x1 AO22x1
+SPARE_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef)
+SPARE_FLOW_ENV = DESIGN=$(DESIGN) NETLIST=$(ECO1_SYNTH) SDC=$(ECO1_FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) BUILD=$(SPARE_FLOW)
+
+SPARE_MAKE = $(MAKE) --no-print-directory FLOW=$(SPARE_FLOW) STAMPS=$(SPARE)/stamps FUNC_SDC=$(ECO1_FUNC_SDC) \
+  DESIGN_JSON=$(ECO1_DESIGN_JSON) CHECK_DIR=$(SPARE)/own FINAL_DB=$(SPARE_FLOW)/6_final.odb \
+  SCAN_CHAINS=$(FLOW)/scan_chains.txt SCAN_SPARES='spare_*' SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_spare/report.json \
+  -o $(SPARE_FLOW)/6_final.odb
+
+.PHONY: spare-plan check-spare-plan check-spare-plan-case spare spare-views spare-checks spare-signoff spare-picture spare-docs
+
+# The plan is committed. make spare-plan writes it again from release 1.1's layout and the demand.
+spare-plan: $(ECO1_FLOW)/6_final.odb
+	scripts/spare_plan --def $(ECO1_FLOW)/6_final.def --lef $(SPARE_LEFS) --demand $(SPARE_DEMAND) --out $(SPARE_PLAN)
+
+# The plan against the rows of the floorplan with its power grid, and the placed islands against the
+# spare layout.
+check-spare-plan: $(FLOW)/2_pdn.odb
+	scripts/check_spare_plan --def $(FLOW)/2_pdn.def --lef $(SPARE_LEFS) --plan $(SPARE_PLAN)
+
+check-spare-plan-case: $(FLOW)/2_pdn.odb
+	if scripts/check_spare_plan --def $(FLOW)/2_pdn.def --lef $(SPARE_LEFS) --plan tests/cases/spare_plan_bad/plan.txt \
+	  > $(BUILD)/spare_plan_case.log 2>&1; then cat $(BUILD)/spare_plan_case.log; echo "the bad plan passed"; false; fi
+	diff <(grep '^FAIL ' $(BUILD)/spare_plan_case.log) tests/cases/spare_plan_bad/expected.txt
+	sed -n 's/^FAIL /rejected as expected: /p' $(BUILD)/spare_plan_case.log
+
+$(STAMPS)/spare: FORCE $(ECO1_FLOW)/6_final.odb $(ECO1_FUNC_SDC)
+	@scripts/stamp $@ $(FLOW_DIR)/spare.tcl $(SPARE_PLAN) $(FLOW_FILES) $(TIMED_FILES) $(ECO1_FUNC_SDC) $(ECO1_FLOW)/6_final.odb
+
+$(SPARE_FLOW)/5_spare.odb: $(STAMPS)/spare
+	mkdir -p $(SPARE_FLOW)/logs
+	rm -f $@ $(SPARE_FLOW)/5_spare.def
+	$(SPARE_FLOW_ENV) IN_DB=$(ECO1_FLOW)/6_final.odb OUT_DB=$@ OUT_DEF=$(SPARE_FLOW)/5_spare.def SPARE_PLAN=$(SPARE_PLAN) \
+	  $(call pnr_run,$(FLOW_DIR)/spare.tcl,$(SPARE_FLOW)/logs/5_spare.log)
+
+ifneq ($(FLOW),$(SPARE_FLOW))
+$(STAMPS)/spare_final: FORCE $(SPARE_FLOW)/5_spare.odb
+	@scripts/stamp $@ $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream_gds.py $(FLOW_DIR)/config.tcl $(SPARE_FLOW)/5_spare.odb
+
+$(SPARE_FLOW)/6_final.odb: $(STAMPS)/spare_final
+	rm -f $@ $(SPARE_FLOW)/6_final.def
+	$(SPARE_FLOW_ENV) IN_DB=$(SPARE_FLOW)/5_spare.odb OUT_DB=$@ OUT_DEF=$(SPARE_FLOW)/6_final.def \
+	  OUT_GDS=$(SPARE_FLOW)/6_final.gds $(call pnr_run,$(FLOW_DIR)/finish.tcl,$(SPARE_FLOW)/logs/6_final.log)
+	scripts/check_spare_plan --def $(SPARE_FLOW)/6_final.def --lef $(SPARE_LEFS) --plan $(SPARE_PLAN) --placed
+endif
+
+spare-views: $(SPARE_FLOW)/6_final.odb
+	$(SPARE_MAKE) views
+
+spare: spare-views
+
+# The project's own checks of the spare layout, as for ECO 1.
+spare-checks: $(SPARE_FLOW)/6_final.odb
+	$(SPARE_MAKE) clock-report
+	$(SPARE_MAKE) crossing-report CROSSING_SDC=$(FUNC_SDC)
+	$(SPARE_MAKE) check-skew-tolerance
+	@status=0; for step in $(ECO1_OWN); do \
+	  echo "=== spare $$step"; \
+	  $(SPARE_MAKE) $$step || { echo "=== spare $$step failed"; status=1; }; \
+	done; exit $$status
+
+spare-signoff: spare
+	signoff run $(SPARE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_spare
+
+# The picture of the islands over the layout in the run record.
+spare-picture: $(SPARE_FLOW)/6_final.odb
+	scripts/spare_picture --def $(SPARE_FLOW)/6_final.def --lef $(SPARE_LEFS) --plan $(SPARE_PLAN) --out runs/spare_islands.svg
+
+# ECO 2
+# ECO 2 applies its patches after ECO 1's to copies under build/eco2/src and changes the spare
+# layout by metal alone. Its new logic comes from a synthesis of the patched RTL on the spare types,
+# and flow/eco2.tcl gives each new gate the nearest free spare of its type.
+ECO2 := $(BUILD)/eco2
+ECO2_FLOW := $(ECO2)/flow
+ECO2_CONFIG := signoff/$(DESIGN)_eco2.toml
+ECO2_DESIGN_JSON := $(ECO2)/design.json
+ECO2_PATCHES := eco/bench.patch eco/rtl.patch eco/rtl2.patch eco/bench2.patch
+ECO2_SYNTH := $(ECO2)/synth/$(DESIGN).v
+ECO2_SPARE_SYNTH := $(ECO2)/spare_types/synth/$(DESIGN).v
+ECO2_FLOW_ENV = DESIGN=$(DESIGN) NETLIST=$(ECO2_SYNTH) SDC=$(ECO1_FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) BUILD=$(ECO2_FLOW)
+
+ECO2_MAKE = $(MAKE) --no-print-directory FLOW=$(ECO2_FLOW) STAMPS=$(ECO2)/stamps FUNC_SDC=$(ECO1_FUNC_SDC) \
+  DESIGN_JSON=$(ECO2_DESIGN_JSON) CHECK_DIR=$(ECO2)/own FINAL_DB=$(ECO2_FLOW)/6_final.odb \
+  SCAN_CHAINS=$(FLOW)/scan_chains.txt SCAN_SPARES='spare_*' SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_eco2/report.json \
+  -o $(ECO2_FLOW)/6_final.odb
+
+.PHONY: eco2 eco2-sources eco2-synth eco2-spare-synth spare-demand eco2-sim eco2-bench eco2-views eco2-checks eco2-signoff eco2-docs
+
+$(STAMPS)/eco2_sources: FORCE
+	@scripts/stamp $@ scripts/eco_sources $(DESIGN_JSON) $(RTL) $(BENCH) $(ECO2_PATCHES)
+
+$(ECO2_DESIGN_JSON): $(STAMPS)/eco2_sources
+	scripts/eco_sources --design $(DESIGN_JSON) --patches $(ECO2_PATCHES) --out $(ECO2)/src --json $@
+
+eco2-sources: $(ECO2_DESIGN_JSON)
+
+eco2-synth: $(ECO2_DESIGN_JSON)
+	$(MAKE) --no-print-directory synth BUILD=$(ECO2) DESIGN_JSON=$(ECO2_DESIGN_JSON)
+
+eco2-spare-synth: $(ECO2_DESIGN_JSON)
+	$(MAKE) --no-print-directory synth BUILD=$(ECO2)/spare_types DESIGN_JSON=$(ECO2_DESIGN_JSON) SYNTH_SPARE_TYPES="$(SPARE_TYPES)"
+
+eco2-sim: $(ECO2_DESIGN_JSON) $(BUILD)/sim/cells_lvt.v
+	$(MAKE) --no-print-directory sim DESIGN_JSON=$(ECO2_DESIGN_JSON)
+
+eco2-bench: $(ECO2_DESIGN_JSON)
+	signoff run $(ECO2_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_eco2_bench
+
+# The demand that sizes the islands near the counters: ECO 2's patch against release 1.1's final
+# netlist, counted by type. The file is committed, and the plan reads it.
+$(ECO2)/demand/start.v: $(ECO1_FLOW)/6_final.odb
+	mkdir -p $(@D)
+	IN_DB=$(ECO1_FLOW)/6_final.odb OUT_VERILOG=$@ $(call pnr_run,scripts/write_netlist.tcl,$(@D)/start_netlist.log)
+
+spare-demand: eco2-spare-synth $(ECO2)/demand/start.v
+	scripts/eco_patch --start $(ECO2)/demand/start.v --new $(ECO2_SPARE_SYNTH) --liberty $(LIBS_SS) \
+	  --inserted-ports 'scan_out*' --prefix eco2 --patch $(ECO2)/demand/patch.txt --report $(ECO2)/demand/patch_report.txt
+	{ echo "# Generated by make spare-demand: ECO 2's new cells by type, from its synthesis on the spare types; do not edit."; \
+	  sed -n 's/^cell [^ ]* \([A-Za-z0-9]*\)_ASAP7_75t_.*/\1/p' $(ECO2)/demand/patch.txt | sort | uniq -c | awk '{print $$2, $$1}'; \
+	} > $(SPARE_DEMAND)
+
+$(STAMPS)/eco2: FORCE eco2-spare-synth $(ECO1_FUNC_SDC) $(SPARE_FLOW)/6_final.odb
+	@scripts/stamp $@ $(FLOW_DIR)/eco2.tcl scripts/eco_patch scripts/write_netlist.tcl $(FLOW_FILES) $(TIMED_FILES) \
+	  $(ECO2_SPARE_SYNTH) $(ECO1_FUNC_SDC) $(SPARE_FLOW)/6_final.odb
+
+$(ECO2_FLOW)/5_eco2.odb: $(STAMPS)/eco2
+	mkdir -p $(ECO2_FLOW)/logs
+	rm -f $@ $(ECO2_FLOW)/5_eco2.def
+	IN_DB=$(SPARE_FLOW)/6_final.odb OUT_VERILOG=$(ECO2_FLOW)/start.v \
+	  $(call pnr_run,scripts/write_netlist.tcl,$(ECO2_FLOW)/logs/start_netlist.log)
+	scripts/eco_patch --start $(ECO2_FLOW)/start.v --new $(ECO2_SPARE_SYNTH) --liberty $(LIBS_SS) \
+	  --inserted-ports 'scan_out*' --spare 'spare_*' --prefix eco2 --patch $(ECO2_FLOW)/patch.txt \
+	  --report $(ECO2_FLOW)/patch_report.txt
+	$(ECO2_FLOW_ENV) IN_DB=$(SPARE_FLOW)/6_final.odb OUT_DB=$@ OUT_DEF=$(ECO2_FLOW)/5_eco2.def PATCH=$(ECO2_FLOW)/patch.txt \
+	  $(call pnr_run,$(FLOW_DIR)/eco2.tcl,$(ECO2_FLOW)/logs/5_eco2.log)
+
+# The ECO changes no cell, so the final stage finds every row filled and only streams the GDS.
+ifneq ($(FLOW),$(ECO2_FLOW))
+$(STAMPS)/eco2_final: FORCE $(ECO2_FLOW)/5_eco2.odb
+	@scripts/stamp $@ $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream_gds.py $(FLOW_DIR)/config.tcl $(ECO2_FLOW)/5_eco2.odb
+
+$(ECO2_FLOW)/6_final.odb: $(STAMPS)/eco2_final
+	rm -f $@ $(ECO2_FLOW)/6_final.def
+	$(ECO2_FLOW_ENV) IN_DB=$(ECO2_FLOW)/5_eco2.odb OUT_DB=$@ OUT_DEF=$(ECO2_FLOW)/6_final.def \
+	  OUT_GDS=$(ECO2_FLOW)/6_final.gds $(call pnr_run,$(FLOW_DIR)/finish.tcl,$(ECO2_FLOW)/logs/6_final.log)
+endif
+
+eco2-views: $(ECO2_FLOW)/6_final.odb
+	$(ECO2_MAKE) views
+
+eco2: eco2-views
+
+eco2-checks: $(ECO2_FLOW)/6_final.odb
+	$(ECO2_MAKE) clock-report
+	$(ECO2_MAKE) crossing-report CROSSING_SDC=$(FUNC_SDC)
+	$(ECO2_MAKE) check-skew-tolerance
+	$(ECO2_MAKE) output-credit
+	@status=0; for step in $(ECO1_OWN); do \
+	  echo "=== eco2 $$step"; \
+	  $(ECO2_MAKE) $$step || { echo "=== eco2 $$step failed"; status=1; }; \
+	done; exit $$status
+
+eco2-signoff: eco2 eco2-synth
+	signoff run $(ECO2_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_eco2
+
+# The picture of the changed region in the ECO's record, with the spares that it used marked.
+eco2-picture: $(ECO2_FLOW)/6_final.odb
+	scripts/eco_picture --def $(ECO2_FLOW)/6_final.def --summary $(ECO2_FLOW)/eco2_summary.txt --keyword used \
+	  --logic-prefix spare_ --logic-label "spares that ECO 2 uses for s_axil_rdata[3], [8] and [9]" \
+	  --out runs/eco2_region.svg --scale 5 --lef $(SPARE_LEFS)
+
+# The documents of release 1.3 come from ECO 2's layout, its checks and its whole sign-off.
+eco2-docs: $(ECO2_FLOW)/6_final.odb
+	$(ECO2_MAKE) integration-doc bus-plan-doc layout-picture
