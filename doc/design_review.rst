@@ -340,3 +340,91 @@ description now states the error rule in the Formats row for bits 127:115, lists
 revision field and gives ID as 0xCB010140 at 64 streams. It also extends the core-reset rows to reads
 of lite-domain registers (E3), and the specification says that a dropped block holds no first beat
 behind it (E4).
+
+Release 1.3: spare cells and ECO 2
+==================================
+
+Release 1.3 lays spare cell islands into the final layout of release 1.1 and then makes ECO 2 by
+metal alone on that layout. ECO 2 adds STATUS bit 3 (ERROR, the OR of the three error counters) and
+sets the ID revision to 2. The plan of the spare cells was reviewed before work started (S1 to S3).
+ECO 2's change was then worked through against the specification and the interface description
+alone, before its RTL patch was written (K1 to K10, in the order of the review).
+
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| id  | failing case                         | severity | fix                                  | covered by               |
++=====+======================================+==========+======================================+==========================+
+| S1  | ERROR is an OR of 96 counter bits,   | high     | The islands near the counters and    | the spare plan check     |
+|     | which takes at least 32 four-input   |          | the read data registers are sized    | (demand rule), the ECO 2 |
+|     | AND or OR cells. Islands spread      |          | from a synthesis of ECO 2's patch on | stage's report of the    |
+|     | evenly at 1 to 2% of the cell area   |          | the spare types (35 AND4, 2 OR4 and  | spares it took, and the  |
+|     | hold 3 to 7 of them, so gates would  |          | 17 others), with half as many again  | counters' increment      |
+|     | come from 75 to 150 um away and load |          | for margin. The counters' increment  | slack before and after   |
+|     | each counter bit with 13 to 26 fF.   |          | paths are reported before and after. | (run record "ECO 2")     |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| S2  | The pin channels keep their rows for | medium   | The 25 um rule holds outside the     | the spare plan check     |
+|     | hold buffers, so a site at a         |          | channels. Islands are laid across    | and its failing case in  |
+|     | channel's far end is 42 to 49 um     |          | each channel's mouth, and the        | CI, and the same check   |
+|     | from any island, and a 25 um rule    |          | channels get their own figures of 45 | on the placed islands    |
+|     | fails every legal plan.              |          | um (store banks) and 55 um (east     | after the spare stage    |
+|     |                                      |          | macros, whose mouth is half filled   |                          |
+|     |                                      |          | by egress logic). A buffer and an    |                          |
+|     |                                      |          | inverter stand at mid-depth in each  |                          |
+|     |                                      |          | channel.                             |                          |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| S3  | A spare flop with a tied clock pin   | medium   | Each spare flop joins an ungated     | sign-off's constrained   |
+|     | is an unclocked register, which the  |          | leaf of clk, or of lite_clk beside   | and clocks checks on the |
+|     | floorplan check and sign-off refuse, |          | the AXI4-Lite registers, with D, SI  | spare layout, its frozen |
+|     | and a later change would have to     |          | and SE tied low. It stands beside a  | table (the 82 new sinks  |
+|     | move the clock pin and so the tree's |          | sink of that leaf, and a leaf takes  | listed), the clock       |
+|     | sinks.                               |          | at most two. The tree is measured    | report and the crossing  |
+|     |                                      |          | again on the spare layout.           | tolerance                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| K1  | A STATUS read whose sample falls in  | medium   | Bit 3 is formed from the counters    | the errors run (12 reads |
+|     | the clk cycle of a counter's         |          | and captured by the read data        | from 4 cycles before to  |
+|     | increment from 0. Nothing said       |          | register at the edge that captures   | 7 after a dropped block, |
+|     | whether bit 3 shows 0 or 1.          |          | bits 1 and 2, so it shows the value  | either value allowed);   |
+|     |                                      |          | before the increment. The interface  | the exact cycle is not   |
+|     |                                      |          | description now says so.             | visible at the ports     |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| K2  | A write to ERR_GUARD, ERR_DESC or    | medium   | The interface description treats     | the errors run: clears   |
+|     | ERR_LENGTH against a STATUS read.    |          | them as one register for the access  | of one of two non-zero   |
+|     | The access rules spoke of one        |          | rules. One transfer runs at a time,  | counters (bit 3 stays 1) |
+|     | register only.                       |          | so a read never samples in the cycle | and of the last one      |
+|     |                                      |          | of a clear.                          | (bit 3 falls)            |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| K3  | After a core reset every stream is   | medium   | The interface description says that  | the reset_core run: 1    |
+|     | disabled, so a block sent before a   |          | ERROR is 0 after a core reset and    | for the first error      |
+|     | SETUP is a descriptor error, and the |          | rises with the first error counted   | after a core reset, 0    |
+|     | first STATUS read may show 0x9.      |          | after it.                            | after a reset right      |
+|     |                                      |          |                                      | behind a dropped tlast   |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| K4  | ERROR held in the lite domain would  | medium   | Bit 3 is formed in the clk domain    | the reset_lite run: a    |
+|     | be cleared by a lite reset alone     |          | and holds no state of its own.       | lite reset alone with    |
+|     | while a counter is not 0.            |          |                                      | ERR_DESC = 1 leaves      |
+|     |                                      |          |                                      | ERROR at 1               |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| K5  | The register table had no row for    | low      | Row added: RO, reset 0.              | every run's STATUS reads |
+|     | bit 3.                               |          |                                      | against the model        |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| K6  | A STATUS read cut by a core reset:   | low      | The list of clk-domain reads under   | the reset_core run: a    |
+|     | the transfers that a reset cuts      |          | "Transfers cut by a reset" now names | read cut by a core reset |
+|     | named STATUS bits 1 and 2 only.      |          | bits 1 to 3.                         | answers SLVERR with 0    |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| K7  | A write of 1 to bit 3 might be taken | low      | The interface description says that  | the errors run: a write  |
+|     | to clear the counters, as bit 0 and  |          | writes to bit 3 are ignored.         | of 0x8 to STATUS leaves  |
+|     | the counters clear on writes.        |          |                                      | ERROR and ERR_GUARD      |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| K8  | The interface description still gave | medium   | Revision 2 and 0xCB010240 at 64      | every run's ID read at   |
+|     | revision 1 and 0xCB010140.           |          | streams.                             | power-up, the errors run |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| K9  | The new path from the counters to    | low      | The specification names it among the | the crossing tolerance   |
+|     | the read data register crosses from  |          | transfers that keep 30 ps of hold    | of ECO 2's layout        |
+|     | clk to lite_clk and must keep the    |          | slack beyond the uncertainty.        | (``make eco2-checks``)   |
+|     | 30 ps of hold margin.                |          |                                      |                          |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| K10 | Saturation at 0xFFFFFFFF, an error   | none     | The existing rules settle them. Bit  | saturation is not run    |
+|     | counted as a core reset takes        |          | 3 stays 1 at saturation, an          | (C4 above); the others   |
+|     | effect, a block with both a length   |          | increment lost to the reset leaves   | in the reset_core and    |
+|     | and a guard error.                   |          | 0, and a read between the two counts | errors runs              |
+|     |                                      |          | shows 1.                             |                          |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
