@@ -51,3 +51,6 @@ grade_1200_layout2,d3ea2f2,grade with the route stage's setup repair kept to fai
 release_1.2,e29d331,make signoff of the release and ECO 1 and the grade from a clean checkout; then the grade's release run,38.8,0.0,3.2,,0,8906.6,52353,6271
 ci_release_1.2,e29d331,CI on a clean clone (.ci/run with make ci THREADS=8; 17 steps; machine shared with the release run),,,,,,,,1072
 ci_release_1.2_idle,485340a,CI on a clean clone (.ci/run with make ci THREADS=8; 17 steps; machine otherwise idle),,,,,,,,971
+spare_trial_stubs,af0b8d9 with the spare stage uncommitted,spare stage with the flops in their islands and no limit on flops per leaf; the stage's own timing,18.6,0.0,2.6,,0,,55026,
+spare_trial_stubs_two,af0b8d9 with the spare stage uncommitted,spare stage with the flops in their islands and two a leaf; the stage's own timing,7.0,0.0,7.4,,0,,55026,
+spare,10122cf,spare stage with the flops beside their leaves; sign-off slack check,42.2,0.0,5.3,,0,9161.5,55026,1830

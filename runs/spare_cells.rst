@@ -5,9 +5,9 @@ The spare stage (``make spare``, ``flow/spare.tcl``) lays spare cell islands int
 release 1.1 (``build/eco1/flow/6_final.odb``). Release 1.1's RTL, bench, constraints and scripts are
 unchanged, so make still rebuilds that layout, and the stage works on a copy. The figures below come
 from the stage and the whole sign-off of the spare layout (``signoff run
-signoff/cbp_packer_spare.toml``) in the working tree of commit 51188e6, and the release 1.1 column
-from the clean-checkout sign-off of release 1.2 (commit e29d331), which rebuilt release 1.1 to its
-recorded DEF.
+signoff/cbp_packer_spare.toml``), both run on the stage script, plan and configuration of commit
+10122cf before it was made, and the release 1.1 column from the clean-checkout sign-off of release
+1.2 (commit e29d331), which rebuilt release 1.1 to its recorded DEF.
 
 Plan
 ----
