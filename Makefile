@@ -937,7 +937,9 @@ eco2-bench: $(ECO2_DESIGN_JSON)
 	signoff run $(ECO2_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_eco2_bench
 
 # The demand that sizes the islands near the counters: ECO 2's patch against release 1.1's final
-# netlist, counted by type. The file is committed, and the plan reads it.
+# netlist, counted by type. The file is committed, and the plan reads it. It was taken before the
+# patch script refused start nets of another support (--same-support), with which ECO 2 takes 58
+# cells, not 54; the islands hold those as well.
 $(ECO2)/demand/start.v: $(ECO1_FLOW)/6_final.odb
 	mkdir -p $(@D)
 	IN_DB=$(ECO1_FLOW)/6_final.odb OUT_VERILOG=$@ $(call pnr_run,scripts/write_netlist.tcl,$(@D)/start_netlist.log)
@@ -963,7 +965,7 @@ $(ECO2_FLOW)/5_eco2.odb: $(STAMPS)/eco2
 	IN_DB=$(SPARE_FLOW)/6_final.odb OUT_VERILOG=$(ECO2_FLOW)/start.v \
 	  $(call pnr_run,scripts/write_netlist.tcl,$(ECO2_FLOW)/logs/start_netlist.log)
 	scripts/eco_patch --start $(ECO2_FLOW)/start.v --new $(ECO2_SPARE_SYNTH) --liberty $(LIBS_SS) \
-	  --inserted-ports 'scan_out*' --spare 'spare_*' --prefix eco2 --patch $(ECO2_FLOW)/patch.txt \
+	  --inserted-ports 'scan_out*' --spare 'spare_*' --same-support --prefix eco2 --patch $(ECO2_FLOW)/patch.txt \
 	  --report $(ECO2_FLOW)/patch_report.txt
 	$(ECO2_FLOW_ENV) IN_DB=$(SPARE_FLOW)/6_final.odb OUT_DB=$@ OUT_DEF=$(ECO2_FLOW)/5_eco2.def PATCH=$(ECO2_FLOW)/patch.txt \
 	  $(call pnr_run,$(FLOW_DIR)/eco2.tcl,$(ECO2_FLOW)/logs/5_eco2.log)

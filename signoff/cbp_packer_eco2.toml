@@ -97,12 +97,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The patch's connections touch 188 nets: its 54 new nets, 125 start nets that gain or lose a pin
-# (94 of the 96 counter outputs among them) and the tie nets of the 9 islands whose spares it takes.
-# The router also moved the wires of 8 nets beside them, which the run record "ECO 2" names.
+# The patch's connections touch 195 nets: its 58 new nets, 126 start nets that gain or lose a pin
+# (94 of the 96 counter outputs among them) and the tie nets of the 11 islands whose spares it takes.
+# The router also moved the wires of 11 nets beside them, which the run record "ECO 2" names.
 [[goal]]
 figure = "nets_rerouted"
-max = 196
+max = 206
 
 # POWER
 # The workload run's scan probe comes before the traffic, so the activity window starts with it.
