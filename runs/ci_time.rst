@@ -79,3 +79,32 @@ grade-place-checks          153 s
 On a clean clone of commit 485340a, with nothing else heavy on the machine, ``.ci/run`` passed all 17
 steps in 16 min 11 s (bench, coverage and mutants 417 s, the ECO's and the grade's bench checks 120 s
 and 117 s, early 120 s, the grade's placement checks 122 s).
+
+Release 1.3 adds ECO 2's bench check and the spare plan check with its failing case. On a clean clone
+of commit 36fa0e7 ``.ci/run`` took 21 min 33 s and failed one step: the plan case's expected lines
+held the verdict line, which the make rule leaves out of its comparison (fixed in fe4d671). On a clean
+clone of commit abcfd35 it passed all 20 steps in 21 min 27 s, while the clean-checkout sign-off run
+of release 1.3 used 14 threads beside it, so the figure is an upper bound:
+
+==========================  ======
+step                        abcfd35
+==========================  ======
+bench-ci                    496 s
+eco1-bench                  130 s
+grade-bench                 140 s
+eco2-bench                  159 s
+check-sim-case              1 s
+synth                       9 s
+place and floorplan         21 s
+check-floorplan and case    9 s
+spare plan and case         4 s
+rejection cases             1 s
+equiv                       17 s
+early                       138 s
+grade-place                 23 s
+grade-place-checks          136 s
+==========================  ======
+
+The four bench checks take about 155 s each and bench-ci about 420 s on an idle machine (commit
+485340a), so the idle figure is estimated at 18 to 19 minutes; it was not measured, because the release
+run held the machine for the rest of the session.

@@ -56,3 +56,4 @@ spare_trial_stubs_two,af0b8d9 with the spare stage uncommitted,spare stage with 
 spare,10122cf,spare stage with the flops beside their leaves; sign-off slack check,42.2,0.0,5.3,,0,9161.5,55026,1830
 eco2_first,51188e6,ECO 2 with a patch of 54 cells (the stage's own timing); sign-off equivalence failed on s_axil_rdata[3] and the gate-level errors run failed,31.3,0.0,7.3,,0,,55026,
 eco2,fe4d671,ECO 2 with eco_patch --same-support (58 cells) (the stage's own timing); equivalence and frozen checks pass,31.3,0.0,7.3,,0,,55026,
+ci_release_1.3,abcfd35,CI on a clean clone (.ci/run with make ci THREADS=8; 20 steps; machine shared with the release run),,,,,,,,1287
