@@ -144,3 +144,68 @@ cells_moved      0      at most 0
 cells_resized    0      at most 0
 nets_rerouted    206    at most 206, as derived above
 ===============  =====  ==============================================
+
+Timing before and after
+-----------------------
+
+The new branches load 94 of the counters' outputs, which also feed the counters' own increment. The
+stage's own timing (router extraction, before and after the ECO on the same session's constraints):
+
+==========================================  ==========  ==========
+path group                                  before      after
+==========================================  ==========  ==========
+into the counters, setup at SS              +130.8 ps   +112.8 ps
+into the counters, hold at FF               +29.5 ps    +34.0 ps
+into the read data registers, setup at SS   +119.1 ps   +51.8 ps
+into the read data registers, hold at FF    +12.6 ps    +12.7 ps
+==========================================  ==========  ==========
+
+The worst read data path after the ECO ends at ``s_axil_rdata[9]``. Sign-off's figures, from the
+clean-checkout run of release 1.3 (spare layout before, ECO 2 after):
+
+==================================  ==================  ==================
+figure                              spare layout        ECO 2
+==================================  ==================  ==================
+setup slack, func SS / TT / FF      +42.2 / +153.1 /    +42.2 / +153.1 /
+                                    +210.5 ps           +210.6 ps
+hold slack, func SS / TT / FF       +26.3 / +14.5 /     +25.7 / +14.5 /
+                                    +5.3 ps             +5.3 ps
+setup slack, shift SS / FF          +9,153.4 /          +9,153.4 /
+                                    +9,331.2 ps         +9,331.3 ps
+hold slack, shift SS / FF           +26.3 / +5.3 ps     +25.7 / +5.3 ps
+crossing setup, clk to lite_clk,    +113.0 ps           +51.3 ps
+SS
+crossing tolerance, SS late / early 68.5 / 83.5 ps      69.0 / 51.3 ps
+crossing tolerance, FF late / early 44.0 / 36.3 ps      43.9 / 36.4 ps
+clock skew, sign-off                17.9 ps             18.0 ps
+power, workload at TT               165.9 mW            165.9 mW
+static IR drop                      1.469%              1.469%
+wire                                695,339 um          696,836 um
+vias                                690,950             692,060
+router violations                   0                   0
+==================================  ==================  ==================
+
+The worst setup path at SS is still the one between the two context macros. The worst path from
+clk to lite_clk at SS now runs from ``rst_n`` (an input timed on clk, which gates every answer through
+the core's live signal) through ECO 2's new read data logic to ``s_axil_rdata[9]``, at +51.3 ps. It
+sets the tolerance for lite_clk arriving early at SS, 51.3 ps against the 30 ps that the
+specification asks. The crossing figures are ``make crossing-report`` on each configuration's
+sign-off parasitics.
+Figures through the SRAMs rest on their typical-only views and are estimates.
+
+Checks
+------
+
+In the clean-checkout run of release 1.3, ECO 2's sign-off passed 28 checks, equiv and rtl against
+the resynthesized doubly patched RTL among them (11,958 of 11,958 registers' next states proved equal
+to the synthesised netlist), gatesim on the ECO's netlist, frozen (12 of 12) and goals. The mutant
+check drew over the doubly patched RTL and caught 24 of 30, with release 1.1's survivors (1, 2, 19,
+25, 29 and 34) and none in ECO 2's lines; the draw's one mutant on a patched line (10, on the ID
+line) is caught by the errors run. The configuration had no pending row for that check at commit
+abcfd35, so the run's verdict was SIGNOFF FAIL on it alone; the row was added in commit 83c358e.
+
+The project's own checks of ECO 2's layout, in the same run, passed: the scan shift simulation (16
+chains, 11,958 flops, the 82 spare flops named off the chains), the four-state reset check (ID reads
+0xCB010240), the guard latency on the routed netlist (26 cycles at most), the clock report, the skew
+tolerance and the port credit table (72 rows). The hand-off views, the integration notes, the bus
+plan and the README picture come from this layout (``make eco2-docs``).

@@ -53,3 +53,39 @@ cbp_packer_eco1,setup_slack_ns,0.042232
 cbp_packer_eco1,synth_cells,43891
 cbp_packer_eco1,timed_endpoints,53438
 cbp_packer_eco1,wire_length_um,690092
+cbp_packer_eco2,bench_guard_latency_cycles,25
+cbp_packer_eco2,bench_small_block_throughput_n2_pct,100.4
+cbp_packer_eco2,bench_small_block_throughput_n4_pct,100.3
+cbp_packer_eco2,bench_small_block_throughput_n8_pct,101.4
+cbp_packer_eco2,bench_throughput_pct,107.3
+cbp_packer_eco2,bench_traffic_start_ns,2175
+cbp_packer_eco2,cell_area_um2,9161.49
+cbp_packer_eco2,core_area_um2,49726
+cbp_packer_eco2,die_area_um2,52488
+cbp_packer_eco2,excepted_endpoints,0
+cbp_packer_eco2,exceptions,2
+cbp_packer_eco2,hold_slack_ns,0.005271
+cbp_packer_eco2,period_ns,0.8888
+cbp_packer_eco2,power_mw,165.887
+cbp_packer_eco2,setup_slack_ns,0.042204
+cbp_packer_eco2,synth_cells,44248
+cbp_packer_eco2,timed_endpoints,53438
+cbp_packer_eco2,wire_length_um,696836
+cbp_packer_spare,bench_guard_latency_cycles,25
+cbp_packer_spare,bench_small_block_throughput_n2_pct,100.4
+cbp_packer_spare,bench_small_block_throughput_n4_pct,100.3
+cbp_packer_spare,bench_small_block_throughput_n8_pct,101.4
+cbp_packer_spare,bench_throughput_pct,107.3
+cbp_packer_spare,bench_traffic_start_ns,2175
+cbp_packer_spare,cell_area_um2,9161.49
+cbp_packer_spare,core_area_um2,49726
+cbp_packer_spare,die_area_um2,52488
+cbp_packer_spare,excepted_endpoints,0
+cbp_packer_spare,exceptions,2
+cbp_packer_spare,hold_slack_ns,0.005273
+cbp_packer_spare,period_ns,0.8888
+cbp_packer_spare,power_mw,165.885
+cbp_packer_spare,setup_slack_ns,0.042207
+cbp_packer_spare,synth_cells,43891
+cbp_packer_spare,timed_endpoints,53438
+cbp_packer_spare,wire_length_um,695339

@@ -37,7 +37,7 @@ four-input ANDs, and expects four failures (CI runs it).
   35 AND4x1, 2 OR4x1, 4 INVx1, 4 NAND2x1, 3 NOR2x1, 3 AO22x1, 2 OAI21x1 and 1 AOI21x1
   (``flow/spare_demand.txt``). Six islands stand at the error counters and the read data registers,
   and the demand is shared over them with half as much again for margin. Within 15 um of those
-  registers the placed islands hold 62 AND4x1 against the 35 needed.
+  registers the placed islands hold 64 AND4x1 against the 35 needed.
 - **Flavour.** Each island takes the Vt that most logic cells within 10 um have. Every island came
   out LVT.
 - **Size.** 1,486 cells of 154.1 um2, 1.71% of release 1.1's 9,007.4 um2 of standard cells. At 25 um
