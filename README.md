@@ -11,9 +11,41 @@ and pin order.
 
 <img src="doc/layout.png" alt="Routed layout" width="480">
 
-The picture is the routed layout of release 1.1 (store banks north and south, trailer, egress
-buffer and context macros east, ingress pins west, egress pins east), made by `make eco1-docs`.
+The picture is the routed layout of release 1.3 (store banks north and south, trailer, egress
+buffer and context macros east, ingress pins west, egress pins east), made by `make eco2-docs`.
 That of the 1,200 MHz grade, on the same macros and pins, is `doc/layout_1200.png` (`make grade-docs`).
+
+## Release 1.3
+
+Release 1.3 is commit abcfd35. It lays spare cells into the final layout of release 1.1 and makes
+ECO 2 on them by metal alone. Releases 1.0, 1.1 and 1.2 are unchanged and still rebuild to their
+recorded final DEFs, and the 1,200 MHz grade is not changed.
+
+- Spare cells (`make spare`, run record "Spare cells"): 81 islands and 10 channel pairs, 1,486 cells
+  and 1.71% of the standard cell area, placed on free sites without moving a cell. Every site
+  outside the macro halos and pin channels lies within 25 um of an island, the channels' far ends
+  within 45 and 55 um, and the islands stand closer in the control logic and at the error counters.
+  82 spare flops are sinks of ungated clock leaves and stay off the scan chains. The plan is in
+  `flow/spare_plan.txt`, derived in the integration notes and checked by `make check-spare-plan`.
+- ECO 2 (`make eco2`, run record "ECO 2"): STATUS bit 3 (ERROR) reads 1 while an error counter is
+  not 0, and ID reads 0xCB010240. Its patch of 58 gates takes free spares, and no cell is added,
+  removed, moved or resized. M8, M9 and V7 to V9 are unchanged; M1 to M7 and V1 to V6 change.
+- The hand-off views, the integration notes (with a section on the spare cells), the bus plan and
+  the picture come from ECO 2's layout.
+
+Release 1.3 is **not signed off**. On a clean checkout of abcfd35 with build/ empty, `make signoff
+THREADS=14 SIGNOFF_FLAGS=--record` took 199 min 40 s and gave SIGNOFF OPEN for release 1.0, ECO 1,
+the grade and the spare layout, with mutants open in each, and every project check passed. ECO 2's
+sign-off passed 28 checks, equivalence with the resynthesized RTL among them, and gave SIGNOFF FAIL
+on mutants alone (24 of 30, as in every configuration), because its pending row was added only
+after that commit (83c358e). `signoff run signoff/cbp_packer_eco2.toml --release` then gave SIGNOFF
+FAIL on mutants alone, with 29 checks passing, the record check among them (run record "Release
+1.3").
+
+Open: mutants in every configuration; ECO 2 does not keep M1, which the change asked for, because
+the sign-off command counts the M1 enclosure of every new V1 via on a cell pin as an M1 change; and
+CI took 21 min 27 s on a clean clone while the release run shared the machine, against an aim of
+about 20 minutes.
 
 ## Release 1.2
 
@@ -76,6 +108,38 @@ corner and checked against the project's constraints by `make views`, and the cl
 and the clock-pin skew tolerance in `doc/integration.rst` come from `make crossing-report`. The
 layout and every figure of release 1.0 are unchanged, and the design is still not signed off, with
 the mutant check open (run record "Release 1.0.1").
+
+## Targets and results, 1,125 MHz (release 1.3)
+
+All figures are those of ECO 2's layout, from the whole sign-off and the project's own checks in the
+clean-checkout run of commit abcfd35 (`make signoff THREADS=14 SIGNOFF_FLAGS=--record`), unless the
+Run column names another. The spare layout's figures, from the same run, are in the run record
+"Spare cells". Figures that depend on SRAM timing or power rest on the macros' typical-only views and
+are estimates.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 888.8 ps, slack >= 0 | +42.2 ps (estimate; between the two context macros, as in release 1.1) | sign-off slack check |
+| Hold at FF | slack >= 0 | +5.3 ps (estimate), with the crossings timed at 40 ps of hold uncertainty | sign-off slack check |
+| Shift mode, 10 ns scan clock | setup and hold met | setup +9,153.4 ps at SS, hold +5.3 ps at FF | sign-off slack check |
+| Guard latency, RTL and routed netlist | at most 26 cycles | 25 in the workload run, at most 26 in the twelve runs; at most 26 on the routed netlist | sign-off bench check; make eco2-checks (gate-latency) |
+| Throughput, workload run and 4-byte blocks on 2, 4 and 8 streams | at least 100 each | 107.3; 100.4, 100.3 and 101.4 | sign-off bench and goals checks |
+| ERROR bit and ID (ECO 2) | STATUS bit 3 as the interface notes give it; ID 0xCB010240 | every run of the patched bench passes, on RTL and on the ECO's netlist; ID reads 0xCB010240 | sign-off bench and gatesim checks; make eco2-checks (check-xprop) |
+| Equivalence (ECO 2) | the ECO's netlist equals the resynthesized doubly patched RTL | 11,958 of 11,958 registers and 364 of 364 outputs proved | sign-off equiv and rtl checks |
+| Cells | about 48,000 | synthesis of the doubly patched RTL: 44,248 cells, 44,124 without buffers and ties (synth_cells and logic_cells); 55,026 placed besides fill and taps, 1,486 of them spares | sign-off size check; final DEF |
+| Spare cells | 1 to 2% of the cell area; 25 um reach outside the channels; ECO 2's cells near the counters | 1.71%; worst site 22.5 um from an island (15 um in the control regions: 11.6), channel far ends up to 54.2 um against 45 and 55; 64 AND4x1 within 15 um of the counters and read data registers, against the plan's demand of 35 (ECO 2 took 36) | make spare (the plan check on the placed islands) |
+| Spare frozen table | placement, logic, clock tree, pins, pin order and outline kept; cells_added as planned | pass, the 82 spare flops listed as new registers and sinks; 1,405 cells added (the plan's 1,486 less the 81 TIEHIx1, which connect to nothing); 294 nets rerouted of at most 294 | sign-off frozen and goals checks (spare configuration) |
+| ECO 2 frozen table | base layers, placement, clock tree, pins, pin order and outline kept; no cell added, removed, moved or resized | pass; 0, 0, 0, 0; 206 nets rerouted of at most 206; V0, M8, M9 and V7 to V9 kept; M1 not kept (asked for) | sign-off frozen and goals checks |
+| Routing | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, 696,836 um of wire, 0 router violations; DRC passes | sign-off routing and drc checks |
+| Scan | full scan, 16 chains | 11,958 flops on 16 chains, every chain shifts; the 82 spare flops named off the chains | make eco2-checks (check-scan) |
+| Reset | no control output unknown after the minimum resets | none unknown | make eco2-checks (check-xprop) |
+| Clock tree | skew and slew measured at every corner and mode | clk skew 18.5 ps at SS and 11.5 ps at FF, worst clock-pin slew 57.2 ps, SRAM clock pins 3.1 ps before to 13.1 ps after the register mean | make eco2-checks (clock report) |
+| Clock-pin skew tolerance | at least 30 ps either way at SS and FF | lite_clk late 69.0 / early 51.3 ps at SS, 43.9 / 36.4 ps at FF, on the sign-off run's parasitics | make eco2-checks (crossing report, check-skew-tolerance) |
+| Output slack without the shared clock-path credit | given for the chip top | at least +107.3 ps of setup (egress at SS) and +11.7 ps of hold (egress at FF) | make eco2-checks (output-credit) |
+| Static IR drop | within 3% per rail | 1.40% on VDD, 1.47% on VSS (estimate) | sign-off ir check |
+| Power | measured on the workload run | 165.9 mW at TT (estimate) | sign-off power check |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open), control logic 16 of 20 | sign-off mutants check |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on mutants alone, 28 checks pass (no pending row at abcfd35); its release run: SIGNOFF FAIL on mutants alone, 29 pass | sign-off command |
 
 ## Targets and results, 1,125 MHz (release 1.1)
 
@@ -176,6 +240,10 @@ The design is not signed off. What is closed:
 - the 1,200 MHz grade: every check of its sign-off but mutants, with release 1.1's pins, pin order
   and outline, every project check of its layout, its views, bus plan (`doc/bus_plan_1200.rst`) and
   integration notes (`doc/integration_1200.rst`)
+- release 1.3: the spare layout and ECO 2 pass every check of their sign-offs but mutants, their
+  frozen tables and bounds among them, and every project check; the spare plan and its check with a
+  failing case; ECO 2's review cases, bench checks and equivalence with the resynthesized RTL; the
+  hand-off views and documents from ECO 2's layout
 
 What is open stands in `signoff/pending` with its figure and cause:
 
@@ -184,7 +252,17 @@ What is open stands in `signoff/pending` with its figure and cause:
   specification leaves free, and four change no output in any run or probe tried (run record
   "Mutant survivors"). The ECO configuration draws over the patched RTL and gives the same 24 of 30
   with the same survivors, after a test for the one survivor on the patched line, and so does the
-  1,200 MHz grade, which builds that RTL with the bench at its own periods
+  1,200 MHz grade, which builds that RTL with the bench at its own periods. The spare configuration
+  draws over release 1.1's RTL and ECO 2's over the doubly patched RTL, with the same 24 of 30 and the
+  same survivors, none in ECO 2's lines
+
+Also open, and not in `signoff/pending` because no check of the command fails on them:
+
+- ECO 2 was asked to keep M1 and does not: every new connection lands a V1 via on a cell pin, and the
+  command counts the via's M1 enclosure as an M1 change; the spares' outputs had no via before. It
+  keeps V0, M8, M9 and V7 to V9.
+- CI took 21 min 27 s with the release run beside it, against an aim of about 20 minutes; the idle
+  time was not measured.
 
 ## Building and testing
 
@@ -192,14 +270,16 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-On a clean clone of commit 485340a with an empty HOME it passed all 17 steps in 16 min 11 s (17 min
-52 s on e29d331 while the clean-checkout sign-off run of release 1.2 shared the machine; run record
-"CI time").
+On a clean clone of commit abcfd35 with an empty HOME it passed all 20 steps in 21 min 27 s, while the
+clean-checkout sign-off run of release 1.3 shared the machine. The 17 steps before release 1.3 took
+16 min 11 s on an idle machine (commit 485340a), and the three added steps about 2.7 minutes in the
+shared run, so the idle time is estimated at 19 minutes (run record "CI time").
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench check of the
-ECO 1 configuration and of the 1,200 MHz grade (the bench at the grade's periods), the rejection case of `make sim` (an errors run on
-RTL whose guard error counter never counts), synthesis, the flow through placement and scan
-stitching, the floorplan and scan target check, the rejection cases of the pin-skew check, of a
+ECO 1 configuration, of the 1,200 MHz grade (the bench at the grade's periods) and of ECO 2, the
+rejection case of `make sim` (an errors run on RTL whose guard error counter never counts),
+synthesis, the flow through placement and scan stitching, the floorplan and scan target check, the
+spare plan's check against the floorplan and its rejection case, the rejection cases of the pin-skew check, of a
 sign-off run folder that read another DEF and of the port credit table, the equivalence proof of the
 placed netlist against the RTL and the early sign-off on the placed DEF, and then the grade's flow
 through placement with its floorplan and scan target check and its early sign-off.
@@ -226,7 +306,14 @@ Other targets:
 | `make grade-checks`, `make grade-docs` | the project's own checks of the grade's layout; its integration notes, bus plan and layout picture |
 | `make grade-pin-file` | rewrites `flow/pins_release_1.1.txt`, the grade's pins, from release 1.1's final DEF |
 | `make timing-profile`, `make grade-profile` | the endpoints near failing grouped by the stages at their ends, with the parts of each group's worst path |
-| `make signoff` | the whole sign-off of the release, of ECO 1 and of the 1,200 MHz grade, each followed by the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make spare` | the spare cell stage on release 1.1's final layout, from `flow/spare_plan.txt`, with fill, GDS, the placed islands' check and views in `build/spare/flow` |
+| `make spare-plan`, `make check-spare-plan`, `make check-spare-plan-case` | rewrites the plan from release 1.1's layout and `flow/spare_demand.txt`; checks it against the floorplan; shows the check failing on a bad plan |
+| `make spare-checks`, `make spare-picture` | the project's own checks of the spare layout; the picture of the islands in the run record |
+| `make eco2` | ECO 2 alone: doubly patched copies, their synthesis on the spare types, the patch, the metal-only stage on the spare layout, GDS and views in `build/eco2/flow` |
+| `make eco2-sim TEST=errors`, `make eco2-bench` | one run, or the sign-off's bench check, on the doubly patched RTL and bench |
+| `make eco2-checks`, `make eco2-docs`, `make eco2-picture` | the project's own checks of ECO 2's layout; the integration notes, bus plan and README picture from it; the picture of the spares it used |
+| `make spare-demand` | rewrites `flow/spare_demand.txt`, ECO 2's cells by type against release 1.1 |
+| `make signoff` | the whole sign-off of the release, of ECO 1, of the 1,200 MHz grade, of the spare layout and of ECO 2, each followed by the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 `build/` may be a link to a folder outside the checkout; every stage redoes when the content of its
 inputs changes.
@@ -246,5 +333,7 @@ Synthesis, place and route, simulation and equivalence run on the tools listed i
 - `doc/integration.rst`: outline, pins, power, clocks, budgets and their clock-path credit, scan and
   views for the chip top
 - `doc/integration_1200.rst`, `doc/bus_plan_1200.rst`: the same for the 1,200 MHz grade
+- `flow/spare_plan.txt`: every spare cell island with its place, kind, clocks and mix (generated by
+  `scripts/spare_plan`)
 - `runs/`: the table of runs (`runs/runs.csv`), a record of each run that decided something, and
   `runs/signoff.csv`, the main figures written by the sign-off command's `--record` run
