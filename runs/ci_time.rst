@@ -105,6 +105,10 @@ grade-place                 23 s
 grade-place-checks          136 s
 ==========================  ======
 
-The four bench checks take about 155 s each and bench-ci about 420 s on an idle machine (commit
-485340a), so the idle figure is estimated at 18 to 19 minutes; it was not measured, because the release
-run held the machine for the rest of the session.
+After the release run, with nothing else heavy on the machine, ``.ci/run`` on a clean clone of commit
+6c774c3 passed all 20 steps in 21 min 26 s: bench-ci 450 s, the bench checks of ECO 1, the grade and
+ECO 2 166, 169 and 150 s, early 128 s and the grade's placement checks 136 s. That is about 1.5
+minutes over the aim of 20 minutes. The bench checks of ECO 1 and the grade took 46 and 52 s more than
+on 485340a with the same bench, and ECO 2's bench check adds 150 s. Running the three configurations'
+bench checks side by side, or leaving one out of CI, would bring it under 20 minutes; neither was
+done.

@@ -104,8 +104,8 @@ The project's own checks
 The crossing reports read each configuration's sign-off parasitics. The checks of releases 1.0 and
 1.1 and of the grade gave the figures of their records again.
 
-CI on a clean clone of abcfd35 passed all 20 steps in 21 min 27 s while this run shared the machine
-(run record "CI time").
+CI on a clean clone of abcfd35 passed all 20 steps in 21 min 27 s while this run shared the machine,
+and on a clean clone of 6c774c3 in 21 min 26 s on an idle machine (run record "CI time").
 
 Open
 ----
@@ -113,4 +113,4 @@ Open
 - Mutants in every configuration, 24 of 30 against 26 (``signoff/pending``).
 - ECO 2 keeps M8, M9 and V7 to V9, but not M1, which it was asked to keep: each new connection lands
   a V1 via on a cell pin, and the command counts the via's M1 enclosure as an M1 change.
-- CI took 21.5 minutes beside the release run; its time on an idle machine was not measured.
+- CI takes 21 min 26 s on an idle machine, about 1.5 minutes over the aim of 20.

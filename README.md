@@ -40,12 +40,11 @@ sign-off passed 28 checks, equivalence with the resynthesized RTL among them, an
 on mutants alone (24 of 30, as in every configuration), because its pending row was added only
 after that commit (83c358e). `signoff run signoff/cbp_packer_eco2.toml --release` then gave SIGNOFF
 FAIL on mutants alone, with 29 checks passing, the record check among them (run record "Release
-1.3").
+1.3"). The commits after abcfd35 change only documents, run records and `signoff/pending`.
 
 Open: mutants in every configuration; ECO 2 does not keep M1, which the change asked for, because
 the sign-off command counts the M1 enclosure of every new V1 via on a cell pin as an M1 change; and
-CI took 21 min 27 s on a clean clone while the release run shared the machine, against an aim of
-about 20 minutes.
+CI takes 21 min 26 s on a clean clone of an idle machine, against an aim of about 20 minutes.
 
 ## Release 1.2
 
@@ -261,8 +260,7 @@ Also open, and not in `signoff/pending` because no check of the command fails on
 - ECO 2 was asked to keep M1 and does not: every new connection lands a V1 via on a cell pin, and the
   command counts the via's M1 enclosure as an M1 change; the spares' outputs had no via before. It
   keeps V0, M8, M9 and V7 to V9.
-- CI took 21 min 27 s with the release run beside it, against an aim of about 20 minutes; the idle
-  time was not measured.
+- CI takes 21 min 26 s on an idle machine, against an aim of about 20 minutes (run record "CI time").
 
 ## Building and testing
 
@@ -270,10 +268,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-On a clean clone of commit abcfd35 with an empty HOME it passed all 20 steps in 21 min 27 s, while the
-clean-checkout sign-off run of release 1.3 shared the machine. The 17 steps before release 1.3 took
-16 min 11 s on an idle machine (commit 485340a), and the three added steps about 2.7 minutes in the
-shared run, so the idle time is estimated at 19 minutes (run record "CI time").
+On a clean clone of commit 6c774c3 with an empty HOME and an idle machine it passed all 20 steps in
+21 min 26 s, about 1.5 minutes over the aim of 20 (21 min 27 s on abcfd35 beside the release run;
+run record "CI time").
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench check of the
 ECO 1 configuration, of the 1,200 MHz grade (the bench at the grade's periods) and of ECO 2, the
