@@ -314,6 +314,20 @@ output-credit:
 	scripts/credit_table $(CREDIT_DIR) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) --layout $(FINAL_DB) \
 	  --out $(CREDIT_DIR)/credit.txt
 
+# The full path to one port, with its clock paths expanded, at one corner of the functional mode.
+PATH_PORT ?= m_axis_tdata[186]
+PATH_CHECK ?= min
+PATH_CORNER ?= ff
+PATH_REPORT ?= $(CREDIT_DIR)/path_$(PATH_CHECK)_$(PATH_CORNER).txt
+
+.PHONY: port-path
+port-path:
+	mkdir -p $(CREDIT_DIR)
+	IN_DB=$(FINAL_DB) SPEF=$(CREDIT_SPEF) PATH_SDC="$(CREDIT_FUNC_SDC)" PATH_CORNER=$(PATH_CORNER) \
+	  PATH_CHECK=$(PATH_CHECK) PATH_PORT='$(PATH_PORT)' \
+	  $(call pnr_run,scripts/port_path.tcl,$(PATH_REPORT))
+	grep -q "slack" $(PATH_REPORT) || { echo "no path in $(PATH_REPORT)"; false; }
+
 # Session reports of the release 1.1 layout, edited so that one lacks the scan_out rows, one has a
 # hold path without slack, one an unparsed figure and one a credit that the rerun does not confirm.
 check-output-credit-case:

@@ -216,3 +216,50 @@ The project's own checks (``make spare-checks``) passed:
 - four-state reset check: XPROP PASS.
 - guard latency on the routed netlist: 26 cycles at most in the eleven runs without backpressure.
 - clock report: PASSED, and the skew tolerance of 30 ps passes at both corners.
+
+Egress output hold at FF
+------------------------
+
+Without the clock-path credit, the egress outputs' hold slack at FF fell from +21.5 ps on release
+1.1 to +11.7 ps on the spare layout and on ECO 2. ``make port-path`` (``scripts/port_path.tcl``, the
+functional mode at FF on each layout's view parasitics, with ECO 1's constraints) gives the worst
+path on the three layouts, for example on the spare layout:
+
+::
+
+  make port-path FINAL_DB=build/spare/flow/6_final.odb CREDIT_SPEF=build/spare/flow/views/cbp_packer.spef \
+    CREDIT_FUNC_SDC=build/eco1/func.sdc CREDIT_DIR=build/egress_hold/spare
+
+
+===========================================  ==============  ==============  ==============
+m_axis_tdata[186], hold, func, FF            release 1.1     spare layout    ECO 2
+===========================================  ==============  ==============  ==============
+launch clock at u_egress register            167.0 ps        167.1 ps        167.1 ps
+data arrival at the port                     226.4 ps        226.5 ps        226.5 ps
+reference register                           u_core.u_trailer  u_core.u_lane  u_core.u_lane
+                                             .g_queue[0]     .g_buffer[6]    .g_buffer[6]
+                                             .stored[12]     .data[145]      .data[145]
+reference clock arrival (late)               194.9 ps        204.8 ps        204.8 ps
+clock reconvergence credit                   11.9 ps         9.3 ps          9.3 ps
+slack                                        +33.5 ps        +20.9 ps        +20.9 ps
+slack without the credit                     +21.5 ps        +11.7 ps        +11.7 ps
+===========================================  ==============  ==============  ==============
+
+The path itself did not move: the egress register, its leaf and the output buffer are those of
+release 1.1, and the arrival differs by 0.1 ps. What moved is the reference register that the port
+budgets count from. The constraints take the clk register nearest the mean clock arrival, chosen at
+each corner. At FF release 1.1's mean was 186.04 ps, with the trailer queue register 4.9 ps below it
+by mid arrival. The spare stage added 82 flops on ungated leaves and rerouted two clock nets, and the
+mean rose by 0.11 ps to 186.15 ps. That was enough to flip the choice to a lane buffer register about
+as far above the mean, whose late arrival is 9.9 ps later. Every clk output's hold budget in the FF
+views therefore rose by about 9.9 ps (early 167.4 to 176.5 ps, late 194.9 to 204.8 ps), and the credit
+shrank because the new reference shares less of the tree with the egress leaf (the paths part at
+clkbuf_1_0_0_clk in place of clkbuf_3_1_0_clk). ECO 2 changed neither the mean (186.16 ps) nor the
+choice. At SS the choice also moved (lane buffer 6 to lane buffer 2), by 1.5 ps.
+
+The cause is not a spare flop or a rerouted net on the egress leaves. It is the budgets' reference,
+which any later change that adds clock sinks, reroutes a clock net or resizes a clock buffer can move
+again, by about the same 10 ps at FF in either direction, because two registers sit on either side
+of the mean. The chip team should take the port budgets from the views of each release and not carry
+them over from an earlier one. Where the top adds its own hold margin on these outputs, about 10 ps
+of it should be kept for such a flip.
