@@ -38,6 +38,15 @@ four-input ANDs, and expects four failures (CI runs it).
   (``flow/spare_demand.txt``). Six islands stand at the error counters and the read data registers,
   and the demand is shared over them with half as much again for margin. Within 15 um of those
   registers the placed islands hold 64 AND4x1 against the 35 needed.
+  That demand was taken before the patch script refused start nets of another support. ``make
+  spare-demand`` now passes ``--same-support`` as the ECO stage does, and gives the 58 cells of the
+  patch that ECO 2 used: 36 AND4x1, 2 OR4x1, 4 INVx1, 5 NAND2x1, 4 NOR2x1, 4 AO22x1, 2 OAI21x1 and 1
+  AOI21x1, the same counts by type as ECO 2's own patch. ``flow/spare_demand.txt`` holds these now.
+  The plan was kept: ``scripts/spare_plan`` on the new demand gives one more AND4x1 in island s03
+  (9 in place of 8) and no other change, which would change the spare layout, and the islands
+  already hold ECO 2's 58 cells. The plan's header also gives 8,886.1 um2 of standard cells and
+  1.73%, while the generator today reads 9,007.4 um2 and 1.71% from the same layout with either
+  demand; the islands are the same. We did not find which input the committed header came from.
 - **Flavour.** Each island takes the Vt that most logic cells within 10 um have. Every island came
   out LVT.
 - **Size.** 1,486 cells of 154.1 um2, 1.71% of release 1.1's 9,007.4 um2 of standard cells. At 25 um
