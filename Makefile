@@ -262,6 +262,19 @@ layout-picture: $(FLOW)/6_final.odb $(FLOW_DIR)/image.tcl
 	IN_DEF=$(FLOW)/6_final.def IMAGE=$(LAYOUT_PICTURE) IMAGE_RESOLUTION=0.42 $(IMAGE_RUN) \
 	  > $(FLOW)/logs/layout_picture.log 2>&1 || { tail -20 $(FLOW)/logs/layout_picture.log; false; }
 
+# The overview colours the cells by unit with the viewer's highlight groups, which exist only while
+# the GUI runs, so this picture runs the GUI on the offscreen platform.
+LAYOUT_OVERVIEW ?= doc/layout_overview.png
+OVERVIEW_LOG ?= $(FLOW)/logs/layout_overview.log
+
+.PHONY: layout-overview eco2-layout-overview
+layout-overview: $(FLOW)/6_final.odb $(FLOW_DIR)/overview.tcl
+	mkdir -p $(dir $(OVERVIEW_LOG))
+	IN_DEF=$(FLOW)/6_final.def IMAGE=$(LAYOUT_OVERVIEW) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash -threads 1 -exit $(FLOW_DIR)/overview.tcl > $(OVERVIEW_LOG) 2>&1 \
+	  || { tail -20 $(OVERVIEW_LOG); false; }
+	grep '^overview:' $(OVERVIEW_LOG)
+
 # CLOCK TREES
 clock-report: $(FLOW)/6_final.odb
 	DEF=$(FLOW)/6_final.def REPORT_DIR=$(FLOW)/clock_report \
@@ -1021,4 +1034,7 @@ eco2-picture: $(ECO2_FLOW)/6_final.odb
 
 # The documents of release 1.3 come from ECO 2's layout, its checks and its whole sign-off.
 eco2-docs: $(ECO2_FLOW)/6_final.odb
-	$(ECO2_MAKE) integration-doc bus-plan-doc layout-picture
+	$(ECO2_MAKE) integration-doc bus-plan-doc layout-picture layout-overview
+
+eco2-layout-overview: $(ECO2_FLOW)/6_final.odb
+	$(ECO2_MAKE) layout-overview
