@@ -435,9 +435,40 @@ check-skew-tolerance-case:
 	sed -n 's/^FAIL /rejected as expected: /p' $(BUILD)/check_skew_case.log
 	diff <(grep -o '^FAIL [A-Z]* [a-z]*' $(BUILD)/check_skew_case.log) tests/cases/skew_bad/expected.txt
 
+# DIGESTS
+# The random run with seed 1, seed 2 and seed 1 again on the simulator. The two seeds must print
+# different stimulus digests and the repeated seed its first digest. The three runs go side by side
+# on one thread each.
+DIGEST_DIR := $(BUILD)/digests
+DIGEST_SEEDS := 1 2 1
+DIGEST_CASE := tests/cases/digest_bad
+
+.PHONY: check-digests check-digests-case
+
+check-digests: $(BUILD)/sim/cells_lvt.v
+	rm -rf $(DIGEST_DIR) && mkdir -p $(DIGEST_DIR)
+	run=0; for seed in $(DIGEST_SEEDS); do run=$$((run + 1)); \
+	  { $(MAKE) --no-print-directory sim THREADS=1 TEST=random PLUSARGS=+seed=$$seed \
+	      SIM_LOG=$(DIGEST_DIR)/random_$${run}_seed$$seed.log > $(DIGEST_DIR)/make_$$run.log 2>&1 \
+	    || touch $(DIGEST_DIR)/failed_$$run; } & \
+	done; wait
+	status=0; for flag in $(DIGEST_DIR)/failed_*; do [ -e $$flag ] || continue; status=1; \
+	  tail -n 3 $(DIGEST_DIR)/make_$${flag##*_}.log; done; \
+	scripts/check_digests $(DIGEST_DIR)/random_*.log || status=1; \
+	exit $$status
+
+# Two logs of seeds 1 and 2 that print one digest.
+check-digests-case:
+	mkdir -p $(BUILD)
+	if scripts/check_digests $(DIGEST_CASE)/*.log > $(BUILD)/digest_case.log 2>&1; \
+	then cat $(BUILD)/digest_case.log; echo "the bad logs passed"; false; fi
+	sed -n 's/^FAIL /rejected as expected: /p' $(BUILD)/digest_case.log
+	diff <(grep '^FAIL ' $(BUILD)/digest_case.log) $(DIGEST_CASE)/expected.txt
+
 CI_STEPS := bench-ci eco1-bench grade-bench eco2-bench check-sim-case synth check-cells floorplan place check-floorplan \
   check-floorplan-case check-spare-plan check-spare-plan-case check-skew-tolerance-case check-signoff-run-case \
-  check-output-credit-case equiv early grade-place grade-place-checks
+  check-output-credit-case equiv early grade-place grade-place-checks \
+  check-digests check-digests-case
 
 ci:
 	@passed=0; failed=0; failures=""; \

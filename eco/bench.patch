@@ -26,7 +26,7 @@
    bit b_stall = 0;                   // response shown and not taken at the last edge
    bit r_stall = 0;
    logic [1:0] held_bresp;
-@@ -744,9 +749,9 @@
+@@ -853,9 +858,9 @@
        if (r_stall && (s_axil_rresp !== held_rresp || s_axil_rdata !== held_rdata))
          fail("s_axil_rdata or s_axil_rresp changed while waiting for s_axil_rready");
        if (!r_stall) begin
@@ -38,7 +38,7 @@
            fail($sformatf("read answered %0d, expected OKAY", s_axil_rresp));
        end
        read_deadline = -1;
-@@ -977,7 +982,7 @@
+@@ -1097,7 +1102,7 @@
  
    function automatic logic [31:0] expected_read(logic [11:0] address);
      case (address[11:2])
@@ -47,7 +47,7 @@
        ADDR_STATUS[11:2]: return {31'h0, core_reset_flag};
        ADDR_SETUP_LBA[11:2]: return staged_lba;
        ADDR_SETUP_APPTAG[11:2]: return {16'h0, staged_tag};
-@@ -1026,6 +1031,22 @@
+@@ -1146,6 +1151,22 @@
      check_register(ADDR_ERR_LENGTH, "(length errors)");
    endtask
  
@@ -70,10 +70,10 @@
    // COMMANDS
    // The model takes a command before its write, so that a flush sector is owed
    // before the packer can start it.
-@@ -1157,6 +1178,12 @@
-       s_axis_tlast = (i == beats - 1);
-       s_axis_tkeep = (i == beats - 1) ? block.last_keep : $urandom;
-       s_axis_tuser = (i == 0) ? block.descriptor : {$urandom, $urandom, $urandom, $urandom};
+@@ -1304,6 +1325,12 @@
+       else
+         for (int w = 3; w >= 0; w--)
+           s_axis_tuser[32 * w +: 32] = draw(generator);
 +      if (i > 0 && body_user_reserved)
 +        s_axis_tuser[127:115] = '1;
 +      if (i == 0) begin
@@ -83,7 +83,7 @@
        offer_first = (i == 0);
        offer_append = result.append;
        offer_mark = mark && (i == 0);
-@@ -1283,6 +1310,16 @@
+@@ -1439,6 +1466,16 @@
        fail("a stream is at n = 3 or f >= 416 where none may be");
    endtask
  
@@ -100,8 +100,8 @@
    task automatic wait_quiet(int settle = 200);
      int waited;
      waited = 0;
-@@ -1543,6 +1580,8 @@
-   task automatic run_small_blocks();
+@@ -1706,6 +1743,8 @@
+     int stream;
      real figure;
      int spreads [3] = '{2, 4, 8};
 +    longint a4_taken;
@@ -109,7 +109,7 @@
  
      setup_random(3, 1);
      for (int i = 0; i < 96; i++)
-@@ -1560,9 +1599,31 @@
+@@ -1723,9 +1762,31 @@
      // wait for classification. The figures are judged as project goals, so the
      // run itself does not fail on them. Each window spans whole rounds of
      // sector closes.
@@ -142,7 +142,7 @@
        figure = window_figure($sformatf("4-byte blocks on %0d streams", spreads[k]), 0, 0);
        $display("FIGURE small_block_throughput_n%0d_pct %0.1f", spreads[k], figure);
        wait_quiet(50);
-@@ -1814,11 +1875,118 @@
+@@ -1982,11 +2043,118 @@
      send_block(make_block(2, 1000, 32));
      send(7, 4);
      wait_quiet(20);
@@ -265,8 +265,8 @@
      $display("case: cut-through readout with the closing beat held back 20 cycles");
      beat_wait_limit = 500;
      send(4, 384);
-@@ -2200,6 +2368,266 @@
-       send($urandom_range(7), random_length(1500), 10);
+@@ -2373,6 +2541,266 @@
+       send_drawn(0, 8, 1500, 10);
    endtask
  
 +  // ERRORS RUN, RESERVED DESCRIPTOR BITS
@@ -414,7 +414,7 @@
 +    // block after it. The flushed sector is compared with the model's, which
 +    // never placed the dropped block.
 +    $display("case: dropped block between two blocks of one stream");
-+    setup_stream(4, $urandom, 16'($urandom));
++    setup_drawn(4);
 +    send(4, 64);
 +    previous_tlast = last_taken_cycle;
 +    send_block(make_block(4, 64, -1, 0, 0, 13'h0001));
@@ -500,8 +500,8 @@
 +    // The specification leaves the hold after a dropped block open, so the
 +    // wait of the next first beat is recorded only.
 +    $display("case: one-beat blocks with L = 1000, dropped and good, then a block on another stream");
-+    setup_stream(1, $urandom, 16'($urandom));
-+    setup_stream(6, $urandom, 16'($urandom));
++    setup_drawn(1);
++    setup_drawn(6);
 +    wait_quiet(20);
 +    for (int twin = 0; twin < 2; twin++) begin
 +      send_block(make_block(1, 1000, 32, 0, 0, (twin == 0) ? 13'h0800 : 13'h0000));
@@ -532,7 +532,7 @@
    // RUN: CORE RESET
    task automatic run_reset_core();
      int response;
-@@ -2207,6 +2635,8 @@
+@@ -2380,6 +2808,8 @@
      logic [31:0] data;
      logic [31:0] old_lba;
      bit finished;
@@ -541,7 +541,7 @@
  
      setup_random(0, 8);
      fork
-@@ -2351,6 +2781,84 @@
+@@ -2524,6 +2954,85 @@
      for (int s = 0; s < 8; s++)
        check_stream(s);
  
@@ -570,7 +570,8 @@
 +    tail.data.push_back(block.data[2]);
 +    tail.data.push_back(block.data[3]);
 +    tail.last_keep = block.last_keep;
-+    tail.descriptor = {$urandom, $urandom, $urandom, $urandom};
++    for (int w = 3; w >= 0; w--)
++      tail.descriptor[32 * w +: 32] = draw();
 +    send_block(tail);
 +    wait_cycles(8);
 +    expect_count(ADDR_ERR_DESC, 1, "(tail of a block cut by a core reset)");
@@ -626,7 +627,7 @@
      // Traffic after the resets
      setup_random(0, 8);
      for (int i = 0; i < 40; i++)
-@@ -2444,6 +2952,26 @@
+@@ -2617,6 +3126,26 @@
      stop_traffic();
      wait_quiet(60);
      check_counters();
@@ -653,7 +654,7 @@
      for (int k = 0; k < 6; k++) begin
        send(base + k, 500);
        command(OP_FLUSH, base + k);
-@@ -2494,6 +3022,7 @@
+@@ -2667,6 +3196,7 @@
        check_register(ADDR_SETUP_APPTAG, "(after both resets)");
        check_register(ADDR_STREAM_SEL, "(after both resets)");
        check_register(ADDR_STREAM_STATE, "(stream 0 after both resets)");
@@ -661,15 +662,15 @@
        check_stream(num_streams - 1);
        check_counters();
        write_register(ADDR_STATUS, 32'h1);
-@@ -2553,6 +3082,7 @@
+@@ -2840,6 +3370,7 @@
    endtask
  
    bit setup_done;
 +  int run_part = 0;                  // later parts of a run wait for the earlier ones
  
    initial begin
-     int seed;
-@@ -2572,8 +3102,8 @@
+     logic [31:0] id;
+@@ -2857,8 +3388,8 @@
      power_up(test_name inside {"workload", "small_blocks", "backpressure", "latency", "one_stream", "flush", "errors"});
      read_register(ADDR_ID, id);
      num_streams = int'(id[7:0]);
@@ -680,7 +681,7 @@
        num_streams = 64;
      end
      $display("%0d streams", num_streams);
-@@ -2620,7 +3150,7 @@
+@@ -2905,7 +3436,7 @@
      wait (setup_done);
      if (test_name == "latency") begin
        run_latency();
@@ -689,7 +690,7 @@
      end
    end
  
-@@ -2644,7 +3174,7 @@
+@@ -2929,7 +3460,7 @@
      wait (setup_done);
      if (test_name == "errors") begin
        run_errors();
@@ -698,7 +699,7 @@
      end
    end
  
-@@ -2679,5 +3209,44 @@
+@@ -2964,5 +3495,44 @@
        finish_run();
      end
    end

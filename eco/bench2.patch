@@ -9,7 +9,7 @@
    localparam logic [1:0] OKAY = 2'd0;
    localparam logic [1:0] SLVERR = 2'd2;
  
-@@ -983,7 +983,7 @@
+@@ -1103,7 +1103,7 @@
    function automatic logic [31:0] expected_read(logic [11:0] address);
      case (address[11:2])
        ADDR_ID[11:2]: return {ID_CODE, REVISION, 8'(num_streams)};
@@ -18,7 +18,7 @@
        ADDR_SETUP_LBA[11:2]: return staged_lba;
        ADDR_SETUP_APPTAG[11:2]: return {16'h0, staged_tag};
        ADDR_STREAM_SEL[11:2]: return {26'h0, selected_stream};
-@@ -1047,6 +1047,26 @@
+@@ -1167,6 +1167,26 @@
      write_register(ADDR_ERR_LENGTH, 32'h0);
    endtask
  
@@ -45,7 +45,7 @@
    // COMMANDS
    // The model takes a command before its write, so that a flush sector is owed
    // before the packer can start it.
-@@ -1067,10 +1087,14 @@
+@@ -1187,10 +1207,14 @@
    // A command handed over waits for a block boundary while CMD_BUSY is 1.
    task automatic wait_command_taken();
      logic [31:0] data;
@@ -60,7 +60,7 @@
        polls++;
      end while (data[1] && polls < 1000);
      if (data[1])
-@@ -2236,17 +2260,22 @@
+@@ -2409,17 +2433,22 @@
      send_block(block);
      wait_quiet(100);
      check_counters();
@@ -83,7 +83,7 @@
  
      // Read-only, write-only and unmapped addresses
      check_register(ADDR_ID, "(ID)");
-@@ -2336,7 +2365,7 @@
+@@ -2509,7 +2538,7 @@
          wait (pause_active == 1);
          command(OP_SETUP, 6);
          read_register(ADDR_STATUS, data);
@@ -92,7 +92,7 @@
            fail($sformatf("STATUS with a command waiting for a block boundary: %08h, expected CMD_BUSY", data));
          started = int'(lite_cycle);
          command(3, 6);
-@@ -2506,8 +2535,8 @@
+@@ -2679,8 +2708,8 @@
      check_register(12'h001, "(ID, bit 0 set)");
      check_register(12'h002, "(ID, bit 1 set)");
      read_register(ADDR_ID, data);
@@ -103,7 +103,7 @@
  
      // A dropped block right behind a block of its own stream, and one more
      // block after it. The flushed sector is compared with the model's, which
-@@ -2628,6 +2657,98 @@
+@@ -2801,6 +2830,98 @@
      end
    endtask
  
@@ -116,7 +116,7 @@
 +    $display("case: STATUS error bit with each counter alone");
 +    wait_quiet(20);
 +    clear_counters();
-+    setup_stream(0, $urandom, 16'($urandom));
++    setup_drawn(0);
 +    expect_error_bit(0, "(all counters at 0)");
 +
 +    // Guard alone, and a 1 written to bit 3
@@ -202,7 +202,7 @@
    // RUN: CORE RESET
    task automatic run_reset_core();
      int response;
-@@ -2655,8 +2776,9 @@
+@@ -2828,8 +2949,9 @@
      wait (write_address_done == 1);
      core_reset_pulse();
      lite_read(ADDR_STATUS, data, read_response);
@@ -214,7 +214,7 @@
      wait (finished == 1);
      if (response != int'(SLVERR))
        fail($sformatf("write with its data offered in a core reset answered %0d, expected SLVERR", response));
-@@ -2702,6 +2824,7 @@
+@@ -2875,6 +2997,7 @@
      send_block(make_block(1, 300, 200));
      wait_quiet(60);
      check_counters();
@@ -222,7 +222,7 @@
      for (int round = 0; round < 2; round++) begin
        fork
          traffic(0, 8, 2000, 0);
-@@ -2724,6 +2847,7 @@
+@@ -2897,6 +3020,7 @@
        wait (traffic_running == 0);
        after_reset();
        check_counters();
@@ -230,7 +230,7 @@
        setup_random(0, 8);
      end
  
-@@ -2810,6 +2934,7 @@
+@@ -2984,6 +3108,7 @@
      send_block(tail);
      wait_cycles(8);
      expect_count(ADDR_ERR_DESC, 1, "(tail of a block cut by a core reset)");
@@ -238,7 +238,7 @@
      write_register(ADDR_STATUS, 32'h1);
  
      // The tlast of a dropped block is taken one cycle before the reset is
-@@ -2820,6 +2945,7 @@
+@@ -2994,6 +3119,7 @@
      core_reset_pulse();
      after_reset();
      expect_count(ADDR_ERR_DESC, 0, "(reset right after a dropped block)");
@@ -246,7 +246,7 @@
      write_register(ADDR_STATUS, 32'h1);
  
      // An ID read offered during a core reset waits for it and is answered OKAY.
-@@ -2968,6 +3094,14 @@
+@@ -3142,6 +3268,14 @@
      join
      wait_cycles(8);
      expect_count(ADDR_ERR_DESC, 1, "(dropped block across a lite reset)");
@@ -261,7 +261,7 @@
      check_register(ADDR_ID, "(after a lite reset inside a dropped block)");
      for (int s = 0; s < 8; s++)
        check_stream(s);
-@@ -3014,8 +3148,8 @@
+@@ -3188,8 +3322,8 @@
        lite_read(ADDR_STATUS, data, response);
        if (response != int'(OKAY))
          fail($sformatf("first read after both resets answered %0d", response));
@@ -272,7 +272,7 @@
        wait (traffic_running == 0);
        after_reset();
        check_register(ADDR_SETUP_LBA, "(after both resets)");
-@@ -3245,6 +3379,7 @@
+@@ -3531,6 +3665,7 @@
      if (test_name == "errors") begin
        wait (run_part == 2);
        run_errors_id_neighbours();

@@ -280,6 +280,110 @@ module cbp_packer_tb;
     return $sformatf("%064h", value);
   endfunction
 
+  // RANDOM GENERATORS
+  // The bench draws from generators of its own, each seeded from +seed on its
+  // first draw. $urandom follows each simulator's own seeding of its threads,
+  // which the two simulators do differently and which +seed did not reach.
+  // Every process that draws while another one can has a generator and a
+  // digest part of its own, so that neither depends on which process the
+  // simulator wakes first in a time step.
+  //
+  // Never put two draws in one expression, argument list or concatenation, or
+  // a draw in a branch of ?: or behind && and ||. The simulators evaluate these
+  // in different orders, and one of them drew in an unselected branch of ?:.
+  //
+  // The generators are class objects, whose methods the simulator keeps as
+  // functions of their own, so that the many draws of the runs stay small.
+  localparam int RUN = 0;            // the run thread
+  localparam int TRAFFIC = 1;        // forked traffic driver
+  localparam int READY = 2;          // clk edge monitor: ready pattern, ingress descriptors
+  localparam int RUN_GAPS = 3;       // idle cycles inside the blocks of each driver
+  localparam int TRAFFIC_GAPS = 4;
+  localparam int NOISE = 5;          // idle input values, left out of the digest
+  localparam int GENERATORS = 6;
+
+  class random_source;
+    longint unsigned state;
+    longint unsigned digest;
+    bit noted;
+
+    static function longint unsigned mix64(longint unsigned value);
+      value = (value ^ (value >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      value = (value ^ (value >> 27)) * 64'h94D0_49BB_1331_11EB;
+      return value ^ (value >> 31);
+    endfunction
+
+    function new(int seed, int index, bit noted);
+      state = mix64(64'(seed) * 64'h9E37_79B9_7F4A_7C15 + 64'(index + 1));
+      digest = 64'h6A09_E667_F3BC_C908 + 64'(index);
+      this.noted = noted;
+    endfunction
+
+    function void note(longint unsigned value);
+      digest = mix64((digest ^ value) + 64'h9E37_79B9_7F4A_7C15);
+    endfunction
+
+    function logic [31:0] next();
+      longint unsigned value;
+      state += 64'h9E37_79B9_7F4A_7C15;
+      value = mix64(state);
+      if (noted)
+        note(value);
+      return value[63:32];
+    endfunction
+
+    // The bounds are inclusive, in either order, as with $urandom_range.
+    function logic [31:0] range(logic [31:0] high, logic [31:0] low);
+      logic [31:0] span;
+      if (low > high) begin
+        span = low;
+        low = high;
+        high = span;
+      end
+      span = high - low;
+      return low + 32'(64'(next()) % (64'(span) + 64'd1));
+    endfunction
+  endclass
+
+  int run_seed = 1;
+  bit generators_seeded = 0;
+  random_source generator_bank [GENERATORS];
+
+  function automatic void seed_generators();
+    if (!$value$plusargs("seed=%d", run_seed))
+      run_seed = 1;
+    for (int g = 0; g < GENERATORS; g++)
+      generator_bank[g] = new(run_seed, g, g != NOISE);
+    generators_seeded = 1;
+  endfunction
+
+  function automatic void note(int part, longint unsigned value);
+    if (!generators_seeded)
+      seed_generators();
+    generator_bank[part].note(value);
+  endfunction
+
+  function automatic logic [31:0] draw(int generator = RUN);
+    if (!generators_seeded)
+      seed_generators();
+    return generator_bank[generator].next();
+  endfunction
+
+  function automatic logic [31:0] draw_range(logic [31:0] high, logic [31:0] low = 0, int generator = RUN);
+    if (!generators_seeded)
+      seed_generators();
+    return generator_bank[generator].range(high, low);
+  endfunction
+
+  function automatic logic [31:0] stimulus_digest();
+    longint unsigned value;
+    value = 0;
+    for (int g = 0; g < GENERATORS; g++)
+      if (g != NOISE)
+        value = random_source::mix64(value ^ generator_bank[g].digest);
+    return value[63:32] ^ value[31:0];
+  endfunction
+
   // CLOCK GENERATION
   initial begin
     real period_ns;
@@ -499,6 +603,10 @@ module cbp_packer_tb;
     if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
       if (offer_mark)
         window_mark();
+      if (offer_first) begin
+        note(READY, s_axis_tuser[63:0]);
+        note(READY, s_axis_tuser[127:64]);
+      end
       ingress_beats++;
       if (offer_first && offer_append)
         appends++;
@@ -570,7 +678,8 @@ module cbp_packer_tb;
     else if (ready_percent >= 100)
       ready_next = 1'b1;
     else
-      ready_next = ($urandom_range(99) < 32'(ready_percent));
+      ready_next = (draw_range(99, 0, READY) < 32'(ready_percent));
+    note(READY, 64'(ready_next));
   endfunction
 
   always @(posedge clk) begin
@@ -803,15 +912,26 @@ module cbp_packer_tb;
   end
 
   // IDLE INPUTS CARRY NOISE
+  // A driver ends its block on the same falling edge as this process runs, in
+  // either order. Noise follows only a rising edge at which no block was in
+  // progress, and it is drawn on every edge, so that both orders give it.
+  bit ingress_busy_sampled = 0;
+
+  always @(posedge clk)
+    ingress_busy_sampled = ingress_busy;
+
   always @(negedge clk) begin
-    if (!ingress_busy) begin
-      s_axis_tdata = {8{$urandom}};
-      s_axis_tuser = {4{$urandom}};
-      s_axis_tkeep = $urandom;
-      s_axis_tlast = 1'($urandom_range(1));
+    logic [31:0] noise [5];
+    for (int w = 0; w < 5; w++)
+      noise[w] = draw(NOISE);
+    if (!ingress_busy && !ingress_busy_sampled) begin
+      s_axis_tdata = {8{noise[0]}};
+      s_axis_tuser = {4{noise[1]}};
+      s_axis_tkeep = noise[2];
+      s_axis_tlast = noise[3][0];
     end
     if (!probe_active)
-      scan_in = 16'($urandom);
+      scan_in = noise[4][15:0];
   end
 
   // WATCHDOG
@@ -1062,25 +1182,39 @@ module cbp_packer_tb;
     command(OP_SETUP, stream);
   endtask
 
+  task automatic setup_drawn(int stream);
+    logic [31:0] lba;
+    logic [15:0] tag;
+    lba = draw();
+    tag = 16'(draw());
+    setup_stream(stream, lba, tag);
+  endtask
+
   task automatic setup_random(int first, int count);
     for (int s = first; s < first + count; s++)
-      setup_stream(s, $urandom, 16'($urandom));
+      setup_drawn(s);
   endtask
 
   // BLOCKS
-  function automatic logic [255:0] random_beat();
-    return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+  function automatic logic [255:0] random_beat(int generator = RUN);
+    logic [255:0] beat;
+    for (int w = 7; w >= 0; w--)
+      beat[32 * w +: 32] = draw(generator);
+    return beat;
   endfunction
 
   // delivered < 0 sends exactly the length. An empty last beat follows a full one
   // when empty_last is set.
   function automatic ingress_block make_block(int stream, int length, int delivered = -1, bit bad_guard = 0,
-                                             bit empty_last = 0, logic [12:0] reserved = 0);
+                                             bit empty_last = 0, logic [12:0] reserved = 0, int generator = RUN);
     ingress_block block;
     byte_queue_t placed;
     int beats;
     int last_bytes;
     logic [15:0] guard;
+    logic [31:0] lba;
+    logic [31:0] offset;
+    logic [15:0] tag;
 
     block = new();
     if (delivered < 0)
@@ -1094,18 +1228,22 @@ module cbp_packer_tb;
       last_bytes = 0;
     end
     for (int i = 0; i < beats; i++)
-      block.data.push_back(random_beat());
+      block.data.push_back(random_beat(generator));
     block.last_keep = (last_bytes == 32) ? 32'hFFFF_FFFF : ((32'h1 << last_bytes) - 1);
     placed = cbp_model::placed_bytes(block.data, block.last_keep, length);
     guard = cbp_model::crc_bytes(placed);
     if (bad_guard)
-      guard = guard ^ 16'(1 + $urandom_range(32'hFFFE));
-    block.descriptor = {reserved, 6'(stream), 13'(length), $urandom, $urandom, 16'($urandom), guard};
+      guard = guard ^ 16'(1 + draw_range(32'hFFFE, 0, generator));
+    lba = draw(generator);
+    offset = draw(generator);
+    tag = 16'(draw(generator));
+    block.descriptor = {reserved, 6'(stream), 13'(length), lba, offset, tag, guard};
     return block;
   endfunction
 
-  task automatic send_block(ingress_block block, int idle_percent = 0, bit mark = 0);
+  task automatic send_block(ingress_block block, int idle_percent = 0, bit mark = 0, int generator = RUN);
     cbp_block_result result;
+    int gaps;
     int beats;
     int count_first [$];
     int count_number [$];
@@ -1134,6 +1272,7 @@ module cbp_packer_tb;
       end
     end
 
+    gaps = (generator == TRAFFIC) ? TRAFFIC_GAPS : RUN_GAPS;
     sync();
     ingress_busy = 1;
     for (int i = 0; i < beats; i++) begin
@@ -1144,19 +1283,27 @@ module cbp_packer_tb;
         pause_active = 0;
         pause_beat = -1;
       end
-      while (idle_percent > 0 && $urandom_range(99) < idle_percent) begin
-        s_axis_tvalid = 1'b0;
-        clk_tick();
-        if (ingress_abort) begin
-          ingress_busy = 0;
-          return;
+      if (idle_percent > 0)
+        while (draw_range(99, 0, gaps) < idle_percent) begin
+          s_axis_tvalid = 1'b0;
+          clk_tick();
+          if (ingress_abort) begin
+            ingress_busy = 0;
+            return;
+          end
         end
-      end
       s_axis_tvalid = 1'b1;
       s_axis_tdata = block.data[i];
       s_axis_tlast = (i == beats - 1);
-      s_axis_tkeep = (i == beats - 1) ? block.last_keep : $urandom;
-      s_axis_tuser = (i == 0) ? block.descriptor : {$urandom, $urandom, $urandom, $urandom};
+      if (i == beats - 1)
+        s_axis_tkeep = block.last_keep;
+      else
+        s_axis_tkeep = draw(generator);
+      if (i == 0)
+        s_axis_tuser = block.descriptor;
+      else
+        for (int w = 3; w >= 0; w--)
+          s_axis_tuser[32 * w +: 32] = draw(generator);
       offer_first = (i == 0);
       offer_append = result.append;
       offer_mark = mark && (i == 0);
@@ -1223,31 +1370,40 @@ module cbp_packer_tb;
                      block.descriptor[108:96], block.descriptor[114:109], first_wait));
   endfunction
 
-  task automatic send(int stream, int length, int idle_percent = 0, bit mark = 0);
-    send_block(make_block(stream, length), idle_percent, mark);
+  task automatic send(int stream, int length, int idle_percent = 0, bit mark = 0, int generator = RUN);
+    send_block(make_block(stream, length, -1, 0, 0, 0, generator), idle_percent, mark, generator);
   endtask
 
-  function automatic int random_length(int max_length);
+  function automatic int random_length(int max_length, int generator = RUN);
     int choice;
     int length;
-    choice = $urandom_range(99);
+    choice = draw_range(99, 0, generator);
     if (choice < 30)
-      length = $urandom_range(64, 1);
+      length = draw_range(64, 1, generator);
     else if (choice < 65)
-      length = $urandom_range(512, 65);
+      length = draw_range(512, 65, generator);
     else if (choice < 90)
-      length = $urandom_range(1536, 513);
+      length = draw_range(1536, 513, generator);
     else
-      length = $urandom_range(4096, 1537);
+      length = draw_range(4096, 1537, generator);
     if (length > max_length)
-      length = $urandom_range(max_length, 1);
+      length = draw_range(max_length, 1, generator);
     return length;
   endfunction
+
+  // A block of random length on a random stream of the range
+  task automatic send_drawn(int first, int count, int max_length, int idle_percent = 0, int generator = RUN);
+    int stream;
+    int length;
+    stream = first + int'(draw_range(count - 1, 0, generator));
+    length = random_length(max_length, generator);
+    send(stream, length, idle_percent, 0, generator);
+  endtask
 
   task automatic traffic(int first, int count, int max_length, int idle_percent);
     traffic_running = 1;
     while (!traffic_stop && !ingress_abort)
-      send(first + $urandom_range(count - 1), random_length(max_length), idle_percent);
+      send_drawn(first, count, max_length, idle_percent, TRAFFIC);
     traffic_running = 0;
   endtask
 
@@ -1495,6 +1651,7 @@ module cbp_packer_tb;
         fail("no guard latency was measured");
     end
     $display("%s: %0d sectors checked, %0d latencies measured, %0d errors", test_name, sectors_checked, latency_count, errors);
+    $display("stimulus digest %08h", stimulus_digest());
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1504,6 +1661,8 @@ module cbp_packer_tb;
 
   // RUN: WORKLOAD
   task automatic run_workload();
+    int stream;
+    int length;
     first_wait_checked = 1;
     $display("FIGURE traffic_start_ns %0d", $time);
     setup_random(0, 7);
@@ -1516,7 +1675,7 @@ module cbp_packer_tb;
 
     setup_random(10, 1);
     for (int i = 0; i < 60; i++)
-      send(10, $urandom_range(200, 33), 0, i == 6 || i == 59);
+      send(10, draw_range(200, 33), 0, i == 6 || i == 59);
     void'(window_figure("back-to-back blocks on one stream", 0));
     wait_quiet(50);
 
@@ -1534,13 +1693,17 @@ module cbp_packer_tb;
 
     // One-beat blocks are left out, since their classification may idle both ports.
     setup_random(16, num_streams - 16);
-    for (int i = 0; i < 90; i++)
-      send(16 + $urandom_range(num_streams - 17), 32 + random_length(4064), 0, i == 10 || i == 89);
+    for (int i = 0; i < 90; i++) begin
+      stream = 16 + int'(draw_range(num_streams - 17));
+      length = 32 + random_length(4064);
+      send(stream, length, 0, i == 10 || i == 89);
+    end
     void'(window_figure("mixed blocks of two beats or more on many streams", 0));
   endtask
 
   // RUN: SMALL BLOCKS
   task automatic run_small_blocks();
+    int stream;
     real figure;
     int spreads [3] = '{2, 4, 8};
 
@@ -1570,11 +1733,13 @@ module cbp_packer_tb;
 
     setup_random(8, 2);
     for (int i = 0; i < 96; i++)
-      send(8, $urandom_range(32, 1), 0, i == 16 || i == 88);
+      send(8, draw_range(32, 1), 0, i == 16 || i == 88);
     void'(window_figure("blocks of 1 to 32 bytes on one stream", 1));
     wait_quiet(50);
-    for (int i = 0; i < 96; i++)
-      send(8 + $urandom_range(1), $urandom_range(32, 1));
+    for (int i = 0; i < 96; i++) begin
+      stream = 8 + int'(draw_range(1));
+      send(stream, draw_range(32, 1));
+    end
     wait_quiet(50);
 
     // One-beat blocks on sixteen streams in turn, so that every slot position
@@ -1605,9 +1770,9 @@ module cbp_packer_tb;
 
     // Long holds released at every beat phase
     for (int phase = 0; phase < 16; phase++) begin
-      wait_cycles($urandom_range(150, 60));
+      wait_cycles(draw_range(150, 60));
       hold_phase = phase;
-      hold_length = $urandom_range(300, 40);
+      hold_length = draw_range(300, 40);
       hold_request = 1;
       wait (hold_request == 0);
       wait (hold_remaining == 0);
@@ -1650,6 +1815,7 @@ module cbp_packer_tb;
 
   // RUN: LATENCY
   task automatic run_latency();
+    int stream;
     first_wait_checked = 1;
     setup_random(0, 2);
     send(0, 447);
@@ -1712,8 +1878,10 @@ module cbp_packer_tb;
     wait_quiet(20);
 
     setup_random(12, 16);
-    for (int i = 0; i < 48; i++)
-      send(12 + $urandom_range(15), $urandom_range(600, 300));
+    for (int i = 0; i < 48; i++) begin
+      stream = 12 + int'(draw_range(15));
+      send(stream, draw_range(600, 300));
+    end
     wait_quiet(20);
 
     // A first beat that cannot complete waits for its classification only,
@@ -1837,20 +2005,25 @@ module cbp_packer_tb;
 
   // RUN: ONE STREAM
   task automatic run_one_stream();
+    int stream;
+    int length;
     first_wait_checked = 1;
     setup_random(5, 1);
     for (int i = 0; i < 120; i++)
-      send(5, $urandom_range(64, 1));
+      send(5, draw_range(64, 1));
     for (int i = 0; i < 40; i++)
-      send(5, 32 * $urandom_range(2, 1));
+      send(5, 32 * draw_range(2, 1));
     for (int i = 0; i < 40; i++)
-      send(5, $urandom_range(64, 1), 30);
+      send(5, draw_range(64, 1), 30);
     wait_quiet(20);
     check_stream(5);
 
     setup_random(6, 1);
-    for (int i = 0; i < 120; i++)
-      send(5 + $urandom_range(1), $urandom_range(700, 1), 20 * $urandom_range(1));
+    for (int i = 0; i < 120; i++) begin
+      stream = 5 + int'(draw_range(1));
+      length = draw_range(700, 1);
+      send(stream, length, 20 * draw_range(1));
+    end
     wait_quiet(20);
     check_stream(5);
     check_stream(6);
@@ -1865,10 +2038,10 @@ module cbp_packer_tb;
     for (int round = 0; round < 24; round++) begin
       int spill;
       int length;
-      spill = $urandom_range(31, 1);
+      spill = draw_range(31, 1);
       length = 448 - model.fill[5] + spill;
       send(5, length);
-      send(6 + round % 2, $urandom_range(64, 1));
+      send(6 + round % 2, draw_range(64, 1));
     end
     wait_quiet(20);
 
@@ -1880,16 +2053,16 @@ module cbp_packer_tb;
     send(8, 13);
     for (int round = 0; round < 12; round++) begin
       send(9 + round % 3, 448);
-      send(8, 4096 - $urandom_range(40));
-      send(8, $urandom_range(900, 448));
+      send(8, 4096 - draw_range(40));
+      send(8, draw_range(900, 448));
     end
     wait_quiet(20);
 
     // Two streams near a sector end, each block completing on its first beat
     for (int round = 0; round < 16; round++) begin
       send(9, 448);
-      send(10, 448 + 32 * $urandom_range(3));
-      send(10, 448 - 32 * $urandom_range(3));
+      send(10, 448 + 32 * draw_range(3));
+      send(10, 448 - 32 * draw_range(3));
     end
     wait_quiet(20);
     for (int s = 5; s < 12; s++)
@@ -1976,12 +2149,12 @@ module cbp_packer_tb;
 
     // SETUP and DISABLE discard the open sector
     send(5, 123);
-    setup_stream(5, $urandom, 16'($urandom));
+    setup_drawn(5);
     send(5, 10);
     command(OP_FLUSH, 5);
     send(6, 77);
     command(OP_DISABLE, 6);
-    setup_stream(6, $urandom, 16'($urandom));
+    setup_drawn(6);
     wait_quiet(20);
     check_stream(5);
     check_stream(6);
@@ -1989,9 +2162,9 @@ module cbp_packer_tb;
     // Flushes among blocks of other streams
     for (int i = 0; i < 48; i++) begin
       if (i % 4 == 3)
-        command(OP_FLUSH, $urandom_range(8));
+        command(OP_FLUSH, draw_range(8));
       else
-        send($urandom_range(8), random_length(700));
+        send_drawn(0, 9, 700);
     end
 
     // Every stream holds data while the other streams are set up again
@@ -2002,7 +2175,7 @@ module cbp_packer_tb;
     for (int s = 0; s < num_streams; s++) begin
       if (s % 8 == 5)
         command(OP_DISABLE, s);
-      setup_stream(s, $urandom, 16'($urandom));
+      setup_drawn(s);
       send(s, 64 + s);
     end
     for (int s = 0; s < num_streams; s++)
@@ -2012,7 +2185,7 @@ module cbp_packer_tb;
       check_stream(s);
 
     // LBA wraps
-    setup_stream(9, 32'hFFFF_FFFF, 16'($urandom));
+    setup_stream(9, 32'hFFFF_FFFF, 16'(draw()));
     send(9, 448);
     send(9, 100);
     command(OP_FLUSH, 9);
@@ -2044,7 +2217,7 @@ module cbp_packer_tb;
     send_block(make_block(20, 100));
     send_block(make_block(0, 64, -1, 0, 0, 13'h0001));
     send_block(make_block(1, 64, -1, 0, 0, 13'h1000));
-    send_block(make_block(1, 64, -1, 0, 0, 13'($urandom_range(8191, 1))));
+    send_block(make_block(1, 64, -1, 0, 0, 13'(draw_range(8191, 1))));
     send_block(make_block(0, 0, 40));
     send_block(make_block(1, 4097, 100));
     send_block(make_block(2, 8191, 32));
@@ -2126,7 +2299,7 @@ module cbp_packer_tb;
       logic [31:0] value;
       logic [31:0] previous;
       address = (i == 0) ? ADDR_SETUP_LBA : (i == 1) ? ADDR_SETUP_APPTAG : (i == 2) ? ADDR_STREAM_SEL : ADDR_ERR_GUARD;
-      value = $urandom;
+      value = draw();
       previous = expected_read(address);
       lite_tick();
       fork
@@ -2143,7 +2316,7 @@ module cbp_packer_tb;
 
     // Responses held until the master takes them
     response_delay = 3;
-    write_register(ADDR_SETUP_LBA, $urandom);
+    write_register(ADDR_SETUP_LBA, draw());
     check_register(ADDR_SETUP_LBA, "(response held)");
     write_register(ADDR_ERR_DESC, 32'h0);
     check_counters();
@@ -2197,7 +2370,7 @@ module cbp_packer_tb;
     // Streams carry on after the errors
     setup_random(4, 4);
     for (int i = 0; i < 40; i++)
-      send($urandom_range(7), random_length(1500), 10);
+      send_drawn(0, 8, 1500, 10);
   endtask
 
   // RUN: CORE RESET
@@ -2318,7 +2491,7 @@ module cbp_packer_tb;
     // A write response shown and waiting for bready stands through a core reset
     finished = 0;
     response_delay = 20;
-    old_lba = $urandom;
+    old_lba = draw();
     fork
       begin
         lite_write(ADDR_SETUP_LBA, old_lba, 4'hF, response);
@@ -2354,7 +2527,7 @@ module cbp_packer_tb;
     // Traffic after the resets
     setup_random(0, 8);
     for (int i = 0; i < 40; i++)
-      send($urandom_range(7), random_length(1500));
+      send_drawn(0, 8, 1500);
   endtask
 
   // RUN: LITE RESET
@@ -2397,8 +2570,8 @@ module cbp_packer_tb;
     taken = 0;
     base = num_streams - 8;
     for (int k = 0; k < 6; k++) begin
-      lba[k] = $urandom;
-      tag[k] = 16'($urandom);
+      lba[k] = draw();
+      tag[k] = 16'(draw());
       write_register(ADDR_SETUP_LBA, lba[k]);
       write_register(ADDR_SETUP_APPTAG, {16'h0, tag[k]});
       response = ABORTED;
@@ -2449,7 +2622,7 @@ module cbp_packer_tb;
       command(OP_FLUSH, base + k);
     end
     for (int i = 0; i < 30; i++)
-      send($urandom_range(7), random_length(1500));
+      send_drawn(0, 8, 1500);
   endtask
 
   // RUN: BOTH RESETS
@@ -2462,8 +2635,8 @@ module cbp_packer_tb;
       fork
         traffic(0, 3, 600, 10);
       join_none
-      wait_cycles($urandom_range(60, 10));
-      write_register(ADDR_SETUP_LBA, $urandom);
+      wait_cycles(draw_range(60, 10));
+      write_register(ADDR_SETUP_LBA, draw());
       fork
         lite_write(ADDR_CMD, (32'(num_streams - 1) << 8) | OP_SETUP, 4'hF, response);
       join_none
@@ -2502,67 +2675,179 @@ module cbp_packer_tb;
     setup_random(0, 8);
     for (int i = 0; i < 50; i++) begin
       if (i % 10 == 9)
-        command(OP_FLUSH, $urandom_range(7));
+        command(OP_FLUSH, draw_range(7));
       else
-        send($urandom_range(7), random_length(2000));
+        send_drawn(0, 8, 2000);
     end
   endtask
 
   // RUN: RANDOM
-  task automatic run_random();
-    int choice;
-    int stream;
-    int length;
+  // Each phase draws a profile of its own: the streams in use, the block
+  // lengths, idle gaps, the egress pattern and the share of commands. The guard
+  // latency is judged only while m_axis_tready stays high, and every phase ends
+  // with the egress drained, so that no sector held back is measured.
+  localparam int RANDOM_PHASES = 8;
+  localparam int RANDOM_STEPS = 150;
+  localparam int FREE = 0;           // egress patterns
+  localparam int LIGHT = 1;
+  localparam int HEAVY = 2;
+  localparam int HOLDS = 3;
 
-    setup_random(0, 12);
-    for (int step = 0; step < 300; step++) begin
-      choice = $urandom_range(99);
-      stream = $urandom_range(11);
-      if (choice < 66)
-        send(stream, random_length(2500), 10 * $urandom_range(2));
-      else if (choice < 69)
-        send_block(make_block(stream, random_length(1500), -1, 1));
-      else if (choice < 72) begin
-        length = random_length(1500);
-        send_block(make_block(stream, length, $urandom_range(length + 64), 1'($urandom_range(1))));
-      end else if (choice < 74)
-        send_block(make_block($urandom_range(63), random_length(500), -1, 0, 0, 13'($urandom_range(1) * $urandom_range(8191))));
-      else if (choice < 75)
-        send_block(make_block(stream, 32 * $urandom_range(6, 1), -1, 0, 1));
-      else if (choice < 82)
-        command(OP_FLUSH, stream);
-      else if (choice < 86)
-        setup_stream(stream, $urandom, 16'($urandom));
-      else if (choice < 88)
-        command(OP_DISABLE, stream);
-      else if (choice < 91) begin
-        command(OP_FLUSH, stream);
-        command(OP_FLUSH, $urandom_range(11));
-        command(OP_FLUSH, $urandom_range(11));
-      end else if (choice < 93) begin
-        wait_quiet(60);
-        check_counters();
-        if ($urandom_range(1) == 1)
-          write_register(ADDR_ERR_GUARD + 12'(4 * $urandom_range(2)), 32'h0);
-      end else if (choice < 95) begin
-        wait_quiet(40);
-        check_stream(stream);
-      end else
-        send(stream, $urandom_range(64, 1));
+  int random_first = 0;              // streams of the phase
+  int random_count = 12;
+  int random_lengths = 0;            // 0 mixed, 1 up to 64 bytes, 2 long, 3 each block closes a sector
+  int random_idle = 0;               // percent
+  int random_commands = 10;          // percent of steps
+
+  function automatic int random_stream();
+    return random_first + int'(draw_range(random_count - 1));
+  endfunction
+
+  function automatic int random_block_length(int stream);
+    case (random_lengths)
+      1: return int'(draw_range(64, 1));
+      2: return int'(draw_range(4096, 1025));
+      3: return SECTOR_PAYLOAD - model.fill[stream];
+      default: return random_length(2500);
+    endcase
+  endfunction
+
+  // Blocks that each end a sector, one right behind the other
+  task automatic random_closes();
+    int stream;
+    repeat (draw_range(8, 2)) begin
+      stream = random_stream();
+      send(stream, SECTOR_PAYLOAD - model.fill[stream]);
     end
+  endtask
+
+  task automatic random_block(int stream);
+    int choice;
+    int length;
+    int delivered;
+    int other;                       // a stream the phase may not have set up
+    logic [12:0] reserved;
+    choice = int'(draw_range(99));
+    if (choice < 84)
+      send(stream, random_block_length(stream), random_idle);
+    else if (choice < 88)
+      random_closes();
+    else if (choice < 91)
+      send_block(make_block(stream, random_length(1500), -1, 1));
+    else if (choice < 94) begin
+      length = random_length(1500);
+      delivered = draw_range(length + 64);
+      send_block(make_block(stream, length, delivered, 1'(draw_range(1))));
+    end else if (choice < 96) begin
+      other = draw_range(63);
+      length = random_length(500);
+      reserved = '0;
+      if (draw_range(1) == 1)
+        reserved = 13'(draw_range(8191));
+      send_block(make_block(other, length, -1, 0, 0, reserved));
+    end else if (choice < 97)
+      send_block(make_block(stream, 32 * draw_range(6, 1), -1, 0, 1));
+    else
+      send(stream, draw_range(64, 1));
+  endtask
+
+  task automatic random_command(int stream);
+    int choice;
+    choice = int'(draw_range(99));
+    if (choice < 40)
+      command(OP_FLUSH, stream);
+    else if (choice < 58)
+      setup_drawn(stream);
+    else if (choice < 68)
+      command(OP_DISABLE, stream);
+    else if (choice < 80) begin
+      command(OP_FLUSH, stream);
+      repeat (draw_range(4, 1))
+        command(OP_FLUSH, random_stream());
+    end else if (choice < 86) begin
+      command(OP_DISABLE, stream);
+      setup_drawn(stream);
+    end else if (choice < 93) begin
+      wait_quiet(60);
+      check_counters();
+      if (draw_range(1) == 1)
+        write_register(ADDR_ERR_GUARD + 12'(4 * draw_range(2)), 32'h0);
+    end else begin
+      wait_quiet(40);
+      check_stream(stream);
+    end
+  endtask
+
+  task automatic random_phase(int phase);
+    int sizes [7] = '{1, 2, 4, 8, 12, 24, 64};
+    int egress;
+
+    random_count = sizes[draw_range(6)];
+    if (random_count > num_streams)
+      random_count = num_streams;
+    random_first = int'(draw_range(num_streams - random_count));
+    random_lengths = int'(draw_range(3));
+    random_idle = 0;
+    if (draw_range(3) == 3)
+      random_idle = 10 * int'(draw_range(4, 1));
+    random_commands = 5 * int'(draw_range(8, 1));
+    case (draw_range(4))
+      0, 1: egress = FREE;
+      2: egress = LIGHT;
+      3: egress = HEAVY;
+      default: egress = HOLDS;
+    endcase
+    if (phase == 0)
+      egress = FREE;
+    $display("phase %0d: streams %0d to %0d, lengths %0d, idle %0d%%, commands %0d%%, egress %0d",
+             phase, random_first, random_first + random_count - 1, random_lengths, random_idle, random_commands, egress);
+
+    if (egress != FREE)
+      latency_checked = 0;
+    if (egress == LIGHT)
+      ready_percent = int'(draw_range(95, 70));
+    else if (egress == HEAVY)
+      ready_percent = int'(draw_range(50, 20));
+    setup_random(random_first, random_count);
+
+    for (int step = 0; step < RANDOM_STEPS; step++) begin
+      // A new hold waits for the drain check of the last release.
+      if (egress == HOLDS) begin
+        if (draw_range(99) < 5 && !hold_request && hold_remaining == 0 && drain_until < 0) begin
+          hold_phase = int'(draw_range(15));
+          hold_length = int'(draw_range(300, 40));
+          hold_request = 1;
+        end
+      end
+      if (draw_range(99) < random_commands)
+        random_command(random_stream());
+      else
+        random_block(random_stream());
+    end
+
+    // Drain
+    ready_percent = 100;
+    wait_quiet(40);
+    hold_request = 0;
+    wait (hold_remaining == 0);
+    wait_quiet(40);
+    latency_checked = 1;
+  endtask
+
+  task automatic run_random();
+    for (int phase = 0; phase < RANDOM_PHASES; phase++)
+      random_phase(phase);
   endtask
 
   bit setup_done;
 
   initial begin
-    int seed;
     logic [31:0] id;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "random";
-    seed = 1;
-    if ($value$plusargs("seed=%d", seed))
-      $display("seed %0d", seed);
-    void'($urandom(seed));
+    if (!generators_seeded)
+      seed_generators();
+    $display("seed %0d", run_seed);
 
     if (cbp_model::check_value() !== 16'hD0DB)
       fail($sformatf("CRC-16/T10-DIF of \"123456789\" is %04h, expected D0DB", cbp_model::check_value()));
