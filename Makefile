@@ -494,25 +494,39 @@ SIGNOFF_OWN := check-cells check-floorplan clock-report check-scan check-xprop g
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares against.
 SIGNOFF_FLAGS ?=
 
+# Each configuration's own checks run beside the next configuration's sign-off, on CHECK_THREADS, and
+# their logs are printed at the end in order. The sign-off runs themselves stay one at a time.
+CHECK_THREADS ?= 4
+SIGNOFF_CHECK_LOGS := $(BUILD)/signoff_checks
+
 signoff: final views
-	@status=0; \
+	@status=0; rm -rf $(SIGNOFF_CHECK_LOGS); mkdir -p $(SIGNOFF_CHECK_LOGS); \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
-	for step in $(SIGNOFF_OWN); do \
+	( failed=0; for step in $(SIGNOFF_OWN); do \
 	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "=== $$step failed"; status=1; }; \
-	done; \
+	  $(MAKE) --no-print-directory $$step THREADS=$(CHECK_THREADS) || { echo "=== $$step failed"; failed=1; }; \
+	done; exit $$failed ) > $(SIGNOFF_CHECK_LOGS)/1_release.log 2>&1 & checks=$$!; \
 	echo "=== eco1"; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
-	$(MAKE) --no-print-directory eco1-checks CROSSING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco1 || status=1; \
+	wait $$checks || status=1; \
+	$(MAKE) --no-print-directory eco1-checks CROSSING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco1 THREADS=$(CHECK_THREADS) \
+	  > $(SIGNOFF_CHECK_LOGS)/2_eco1.log 2>&1 & checks=$$!; \
 	echo "=== grade 1200"; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
-	$(MAKE) --no-print-directory grade-checks CROSSING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_1200 || status=1; \
+	wait $$checks || status=1; \
+	$(MAKE) --no-print-directory grade-checks CROSSING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_1200 THREADS=$(CHECK_THREADS) \
+	  > $(SIGNOFF_CHECK_LOGS)/3_grade.log 2>&1 & checks=$$!; \
 	echo "=== spare"; \
 	$(MAKE) --no-print-directory spare-signoff || status=1; \
-	$(MAKE) --no-print-directory spare-checks CROSSING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_spare || status=1; \
+	wait $$checks || status=1; \
+	$(MAKE) --no-print-directory spare-checks CROSSING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_spare THREADS=$(CHECK_THREADS) \
+	  > $(SIGNOFF_CHECK_LOGS)/4_spare.log 2>&1 & checks=$$!; \
 	echo "=== eco2"; \
 	$(MAKE) --no-print-directory eco2-signoff || status=1; \
-	$(MAKE) --no-print-directory eco2-checks CROSSING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco2 || status=1; \
+	wait $$checks || status=1; \
+	$(MAKE) --no-print-directory eco2-checks CROSSING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco2 THREADS=$(CHECK_THREADS) \
+	  > $(SIGNOFF_CHECK_LOGS)/5_eco2.log 2>&1 || status=1; \
+	for log in $(SIGNOFF_CHECK_LOGS)/*.log; do echo "=== own checks: $$(basename $$log .log)"; cat $$log; done; \
 	exit $$status
 
 clean:
