@@ -1983,6 +1983,28 @@ module cbp_packer_tb;
     send(7, 4);
     wait_quiet(20);
 
+    // ROW 0 OF A CLOSING SECTOR BEHIND THREE BANK 0 ACCESSES
+    // Stream 29 at f = 128 and n = 3 closes its sector with a 6-byte block on
+    // slot 3, right behind a 45-byte block that leaves row 4 of stream 21 in the
+    // aligner. That leftover is written at the closing block's start, the closing
+    // row 4 follows, and the first beat of stream 30 reads its partial row 0 in
+    // the next cycle. All three hit bank 0 at 64 streams, which holds the lane's
+    // read of row 0 of the closing sector.
+    $display("case: closing sector whose row 0 waits behind three bank 0 accesses");
+    setup_random(21, 1);
+    setup_random(29, 1);
+    setup_random(30, 1);
+    send(29, 40);
+    send(29, 40);
+    send(29, 48);
+    send(21, 86);
+    send(30, 19);
+    wait_quiet(20);
+    send(21, 45);
+    send(29, 6);
+    send(30, 38);
+    wait_quiet(20);
+
     // READOUT AHEAD OF THE COUNT
     // The lane sends rows 0 to 11 while the closing second beat is held back at
     // the source, so the owed count goes below zero for a while. This case comes
