@@ -142,7 +142,7 @@
        figure = window_figure($sformatf("4-byte blocks on %0d streams", spreads[k]), 0, 0);
        $display("FIGURE small_block_throughput_n%0d_pct %0.1f", spreads[k], figure);
        wait_quiet(50);
-@@ -1982,11 +2043,118 @@
+@@ -1982,6 +2043,111 @@
      send_block(make_block(2, 1000, 32));
      send(7, 4);
      wait_quiet(20);
@@ -188,11 +188,7 @@
 +                     last_taken_cycle - first_taken_cycle));
 +    send(11, 48);
 +    wait_quiet(20);
- 
--    // READOUT AHEAD OF THE COUNT
--    // The lane sends rows 0 to 11 while the closing second beat is held back at
--    // the source, so the owed count goes below zero for a while. This case comes
--    // last and with a short limit, because a hang here ends the run.
++
 +    $display("case: dropped block between two blocks of one stream, while owed");
 +    owe_sector(1, 20);
 +    send(12, 64);
@@ -255,6 +251,17 @@
 +    send(19, 4);
 +    $display("stream at (12, 3): closing block taken %0d cycles after the dropped block's tlast", first_taken_cycle - previous_tlast);
 +    wait_quiet(20);
+ 
+     // ROW 0 OF A CLOSING SECTOR BEHIND THREE BANK 0 ACCESSES
+     // Stream 29 at f = 128 and n = 3 closes its sector with a 6-byte block on
+@@ -2005,10 +2171,13 @@
+     send(30, 38);
+     wait_quiet(20);
+ 
+-    // READOUT AHEAD OF THE COUNT
+-    // The lane sends rows 0 to 11 while the closing second beat is held back at
+-    // the source, so the owed count goes below zero for a while. This case comes
+-    // last and with a short limit, because a hang here ends the run.
 +  endtask
 +
 +  // LATENCY RUN, READOUT AHEAD OF THE COUNT
@@ -265,7 +272,7 @@
      $display("case: cut-through readout with the closing beat held back 20 cycles");
      beat_wait_limit = 500;
      send(4, 384);
-@@ -2373,6 +2541,266 @@
+@@ -2395,6 +2564,266 @@
        send_drawn(0, 8, 1500, 10);
    endtask
  
@@ -532,7 +539,7 @@
    // RUN: CORE RESET
    task automatic run_reset_core();
      int response;
-@@ -2380,6 +2808,8 @@
+@@ -2402,6 +2831,8 @@
      logic [31:0] data;
      logic [31:0] old_lba;
      bit finished;
@@ -541,7 +548,7 @@
  
      setup_random(0, 8);
      fork
-@@ -2524,6 +2954,85 @@
+@@ -2546,6 +2977,85 @@
      for (int s = 0; s < 8; s++)
        check_stream(s);
  
@@ -627,7 +634,7 @@
      // Traffic after the resets
      setup_random(0, 8);
      for (int i = 0; i < 40; i++)
-@@ -2617,6 +3126,26 @@
+@@ -2639,6 +3149,26 @@
      stop_traffic();
      wait_quiet(60);
      check_counters();
@@ -654,7 +661,7 @@
      for (int k = 0; k < 6; k++) begin
        send(base + k, 500);
        command(OP_FLUSH, base + k);
-@@ -2667,6 +3196,7 @@
+@@ -2689,6 +3219,7 @@
        check_register(ADDR_SETUP_APPTAG, "(after both resets)");
        check_register(ADDR_STREAM_SEL, "(after both resets)");
        check_register(ADDR_STREAM_STATE, "(stream 0 after both resets)");
@@ -662,7 +669,7 @@
        check_stream(num_streams - 1);
        check_counters();
        write_register(ADDR_STATUS, 32'h1);
-@@ -2840,6 +3370,7 @@
+@@ -2862,6 +3393,7 @@
    endtask
  
    bit setup_done;
@@ -670,7 +677,7 @@
  
    initial begin
      logic [31:0] id;
-@@ -2857,8 +3388,8 @@
+@@ -2879,8 +3411,8 @@
      power_up(test_name inside {"workload", "small_blocks", "backpressure", "latency", "one_stream", "flush", "errors"});
      read_register(ADDR_ID, id);
      num_streams = int'(id[7:0]);
@@ -681,7 +688,7 @@
        num_streams = 64;
      end
      $display("%0d streams", num_streams);
-@@ -2905,7 +3436,7 @@
+@@ -2927,7 +3459,7 @@
      wait (setup_done);
      if (test_name == "latency") begin
        run_latency();
@@ -690,7 +697,7 @@
      end
    end
  
-@@ -2929,7 +3460,7 @@
+@@ -2951,7 +3483,7 @@
      wait (setup_done);
      if (test_name == "errors") begin
        run_errors();
@@ -699,7 +706,7 @@
      end
    end
  
-@@ -2964,5 +3495,44 @@
+@@ -2986,5 +3518,44 @@
        finish_run();
      end
    end
