@@ -489,7 +489,7 @@ validate:
 
 # The sign-off command first, then the project's own checks of the targets it does not measure, for
 # the release, then for ECO 1, the grade, the spare layout and ECO 2, each on its own database.
-SIGNOFF_OWN := check-cells check-floorplan clock-report check-scan check-xprop gate-latency
+SIGNOFF_OWN := check-cells check-floorplan clock-report check-scan check-xprop gate-latency env-checks formal
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares against.
 SIGNOFF_FLAGS ?=
@@ -1083,3 +1083,150 @@ eco2-docs: $(ECO2_FLOW)/6_final.odb
 
 eco2-layout-overview: $(ECO2_FLOW)/6_final.odb
 	$(ECO2_MAKE) layout-overview
+
+# FORMAL
+# Each target builds its mutated copy from rtl/ and runs its sby tasks one at a time on one thread.
+# A task passes only when its status file names the expected status, so a task that ends UNKNOWN or
+# ERROR, or that the timeout stops, fails the target.
+FORMAL := $(BUILD)/formal
+FORMAL_TIMEOUT ?= 1800
+
+# $(1) work folder, $(2) sby file in $(1)/src, $(3) task:status pairs
+formal_tasks = for pair in $(3); do \
+    task=$${pair%%:*}; want=$${pair\#\#*:}; \
+    rm -rf $(1)/$$task; start=$$(date +%s); \
+    (cd $(1)/src && timeout $(FORMAL_TIMEOUT) sby -j 1 -d ../$$task $(2) $$task) > $(1)/$$task.log 2>&1 || true; \
+    got=$$(cut -d' ' -f1 $(1)/$$task/status 2>/dev/null || true); \
+    echo "$(notdir $(1)) $$task: $${got:-none} (expected $$want) $$(( $$(date +%s) - start )) s"; \
+    [ "$$got" = "$$want" ] || { tail -5 $(1)/$$task.log; exit 1; }; \
+  done
+
+FORMAL_TARGETS := formal-scheduler-1 formal-scheduler-25 formal-scheduler-34 formal-trailer-2 formal-trailer-29 formal-lane-19
+
+.PHONY: formal $(FORMAL_TARGETS)
+formal: $(FORMAL_TARGETS)
+
+# Scheduler
+# The pdr and prove tasks of scheduler.sby compare the whole miter and stay undecided, so they are
+# run by hand only. For 34 the cover shows that the case bounded by gap_bmc is reachable.
+SCHEDULER_TASKS_1 := free:FAIL leftover:PASS leftover_free:FAIL
+SCHEDULER_TASKS_25 := free:FAIL env:FAIL
+SCHEDULER_TASKS_34 := gap_bmc:PASS gap_cover:PASS
+
+formal-scheduler-1 formal-scheduler-25 formal-scheduler-34: formal-scheduler-%:
+	rm -rf $(FORMAL)/scheduler-$* && mkdir -p $(FORMAL)/scheduler-$*/src
+	cp rtl/cbp_pkg.sv formal/scheduler/clock_gate_model.sv formal/scheduler/miter.sv \
+	  formal/scheduler/scheduler_env_check.sv formal/scheduler/scheduler.sby $(FORMAL)/scheduler-$*/src/
+	sed -f formal/scheduler/gates.sed -f formal/scheduler/left_start.sed rtl/cbp_scheduler.sv \
+	  > $(FORMAL)/scheduler-$*/src/cbp_scheduler.sv
+	patch -s -o - rtl/cbp_scheduler.sv formal/scheduler/mutant_$*.patch > $(FORMAL)/scheduler-$*/src/mutated.sv
+	sed -f formal/scheduler/gates.sed -f formal/scheduler/left_start.sed \
+	  -e 's/^module cbp_scheduler #/module cbp_scheduler_mutant #/' \
+	  $(FORMAL)/scheduler-$*/src/mutated.sv > $(FORMAL)/scheduler-$*/src/cbp_scheduler_mutant.sv
+	grep -q '^module cbp_scheduler_mutant #' $(FORMAL)/scheduler-$*/src/cbp_scheduler_mutant.sv
+	$(call formal_tasks,$(FORMAL)/scheduler-$*,scheduler.sby,$(SCHEDULER_TASKS_$*))
+
+# Trailer builder
+# The memories start at zero in both copies, as in the sign-off's start state. The pdr tasks on the
+# outputs (pdr_2_env_few, pdr_29_env_few) and prove_29_env stay undecided and are run by hand only.
+TRAILER_TASKS_2 := bmc_2_few:FAIL pdr_2_queue:PASS
+TRAILER_TASKS_29 := bmc_29:FAIL bmc_29_env_few:PASS
+
+formal-trailer-2 formal-trailer-29: formal-trailer-%:
+	rm -rf $(FORMAL)/trailer-$* && mkdir -p $(FORMAL)/trailer-$*/src/src
+	cp rtl/cbp_clock_gate.sv rtl/cbp_sram_64x256.sv rtl/cbp_sram_64x28.sv rtl/cbp_trailer_builder.sv \
+	  $(FORMAL)/trailer-$*/src/src/
+	for ram in fakeram7_64x256 fakeram7_64x28; do \
+	  sed 's/\$$urandom/32'"'"'d0/' rtl/models/$$ram.sv > $(FORMAL)/trailer-$*/src/src/$$ram.sv; \
+	  ! grep -q urandom $(FORMAL)/trailer-$*/src/src/$$ram.sv; done
+	for number in 2 29; do \
+	  patch -s -o - rtl/cbp_trailer_builder.sv formal/trailer_builder/mutant_$$number.patch \
+	    > $(FORMAL)/trailer-$*/src/src/mutant_$$number.sv; done
+	cp formal/trailer_builder/trailer_builder.sby formal/trailer_builder/icg_model.v \
+	  formal/trailer_builder/trailer_builder_miter.sv $(FORMAL)/trailer-$*/src/
+	$(call formal_tasks,$(FORMAL)/trailer-$*,trailer_builder.sby,$(TRAILER_TASKS_$*))
+
+# Readout lane
+# The three tasks are covers, so PASS means that the outputs were seen to differ. The prove task
+# has never been run.
+LANE_TASKS_19 := free:PASS environment:PASS pacing:PASS
+
+formal-lane-19:
+	rm -rf $(FORMAL)/lane-19 && mkdir -p $(FORMAL)/lane-19/src/mutant/rtl
+	cp rtl/cbp_readout_lane.sv $(FORMAL)/lane-19/src/mutant/rtl/
+	patch -s -p1 -d $(FORMAL)/lane-19/src/mutant < formal/readout_lane/mutant_19.patch
+	sed 's/^module cbp_readout_lane /module cbp_readout_lane_mutant /' $(FORMAL)/lane-19/src/mutant/rtl/cbp_readout_lane.sv \
+	  > $(FORMAL)/lane-19/src/cbp_readout_lane_mutant.sv
+	grep -q '^module cbp_readout_lane_mutant ' $(FORMAL)/lane-19/src/cbp_readout_lane_mutant.sv
+	cp rtl/cbp_pkg.sv rtl/cbp_clock_gate.sv rtl/cbp_readout_lane.sv tb/cells/ICGx1_ASAP7_75t_L.sv \
+	  formal/readout_lane/lane_19.sby formal/readout_lane/lane_miter.sv formal/readout_lane/lane_environment.svh \
+	  formal/readout_lane/icg_stub.sv $(FORMAL)/lane-19/src/
+	$(call formal_tasks,$(FORMAL)/lane-19,lane_19.sby,$(LANE_TASKS_19))
+
+# Environment checks
+# The input rules assumed by the proofs are bound into the release RTL and checked on every run of
+# the bench. Only the checkers decide: the bench verdict is printed but does not count, because the
+# bench can fail a run on its own. A run still fails when it exits nonzero or ends without a verdict.
+ENV_CHECKS := $(BUILD)/env_checks
+ENV_CHECK_FILES := formal/scheduler/scheduler_env_check.sv formal/trailer_builder/trailer_builder_env_check.sv \
+  formal/readout_lane/readout_lane_env_check.sv
+ENV_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+
+# checker lines of a log, warnings left out
+env_check_lines = { grep -E 'env_check' $(1) | grep -vi 'warning' || true; }
+
+.PHONY: env-checks env-checks-case
+env-checks env-checks-case: override THREADS := 1
+
+env-checks: $(BUILD)/sim/cells_lvt.v
+	rm -rf $(ENV_CHECKS) && mkdir -p $(ENV_CHECKS)
+	@failed=0; for run in $(ENV_RUNS); do \
+	  plusargs="$${run//,/ }"; log=$(ENV_CHECKS)/$$(echo $$run | tr -d '+' | tr ',=' '__').log; \
+	  status=0; $(call sim_run,$<,$(MODELS) $(RTL) $(BENCH) $(ENV_CHECK_FILES),$(BENCH_TOP),$$plusargs) > $$log 2>&1 || status=$$?; \
+	  checks=$$($(call env_check_lines,$$log) | grep -c . || true); \
+	  verdict=$$(grep -oE '^BENCH (PASS|FAIL)' $$log | tail -1 || true); \
+	  echo "$$plusargs: $$checks checker lines, exit $$status, $${verdict:-no verdict}"; \
+	  if [ $$checks -ne 0 ] || [ $$status -ne 0 ] || [ -z "$$verdict" ]; then \
+	    $(call env_check_lines,$$log) | head -5; failed=1; fi; \
+	done; exit $$failed
+
+# Each checker's own testbench breaks one rule per case, and each case must print that rule's
+# message. The clean cases must print none.
+ENV_CASES := $(ENV_CHECKS)/cases
+TRAILER_CASES := space:event_space kind:kind.3 pop:pop.without owed:two.trailers.owed slot_order:reads.slot.1 \
+  spacing:right.after.a.slot.event idle:within.two.cycles odd_after_close:odd.slot close_pair:adjacent.cycles \
+  setups:SETUPs.less flush:within.five.cycles setup_flush:right.after.a.SETUP slot_flush:events.just.before
+LANE_CASES := token:without.a.write.token lead:before.the.lane.read.it
+
+# $(1) log, $(2) message pattern, empty for a clean case
+env_case_check = lines=$$($(call env_check_lines,$(1))); \
+  if [ -z "$(2)" ]; then [ -z "$$lines" ] || { echo "$$lines" | head -3; echo "clean case fired: $(1)"; false; }; \
+  else echo "$$lines" | grep -q "$(2)" || { echo "$$lines" | head -3; echo "case did not fire: $(1)"; false; }; fi; \
+  grep -qE '^(BENCH PASS|END OF FAULT RUN)' $(1) || { tail -3 $(1); echo "no end of run: $(1)"; false; }
+
+env-checks-case: $(BUILD)/sim/cells_lvt.v
+	rm -rf $(ENV_CASES) && mkdir -p $(ENV_CASES)
+	$(call sim_run,,formal/scheduler/scheduler_env_check.sv formal/scheduler/env_check_fault_tb.sv,env_check_fault_tb,) \
+	  > $(ENV_CASES)/scheduler.log 2>&1 || true
+	$(call env_case_check,$(ENV_CASES)/scheduler.log,head_stream_hot.does.not.match)
+	test "$$($(call env_check_lines,$(ENV_CASES)/scheduler.log) | grep -c 'head_stream_hot')" = 1
+
+	$(call sim_run,,formal/trailer_builder/trailer_builder_env_check.sv formal/trailer_builder/trailer_builder_env_check_tb.sv,trailer_builder_env_check_tb,+violation=none) \
+	  > $(ENV_CASES)/trailer_none.log 2>&1 || true
+	$(call env_case_check,$(ENV_CASES)/trailer_none.log,)
+	for pair in $(TRAILER_CASES); do \
+	  case=$${pair%%:*}; log=$(ENV_CASES)/trailer_$$case.log; \
+	  $(call sim_run,,formal/trailer_builder/trailer_builder_env_check.sv formal/trailer_builder/trailer_builder_env_check_tb.sv,trailer_builder_env_check_tb,+violation=$$case) \
+	    > $$log 2>&1 || true; \
+	  $(call env_case_check,$$log,$${pair##*:}); echo "trailer case $$case fired"; \
+	done
+
+	$(call sim_run,$<,rtl/cbp_pkg.sv rtl/cbp_clock_gate.sv rtl/cbp_readout_lane.sv formal/readout_lane/readout_lane_env_check.sv formal/readout_lane/check_fires_tb.sv,check_fires_tb,+clean) \
+	  > $(ENV_CASES)/lane_clean.log 2>&1 || true
+	$(call env_case_check,$(ENV_CASES)/lane_clean.log,)
+	for pair in $(LANE_CASES); do \
+	  case=$${pair%%:*}; log=$(ENV_CASES)/lane_$$case.log; \
+	  $(call sim_run,$<,rtl/cbp_pkg.sv rtl/cbp_clock_gate.sv rtl/cbp_readout_lane.sv formal/readout_lane/readout_lane_env_check.sv formal/readout_lane/check_fires_tb.sv,check_fires_tb,+$$case) \
+	    > $$log 2>&1 || true; \
+	  $(call env_case_check,$$log,$${pair##*:}); echo "lane case $$case fired"; \
+	done
