@@ -465,10 +465,34 @@ check-digests-case:
 	sed -n 's/^FAIL /rejected as expected: /p' $(BUILD)/digest_case.log
 	diff <(grep '^FAIL ' $(BUILD)/digest_case.log) $(DIGEST_CASE)/expected.txt
 
-CI_STEPS := bench-ci eco1-bench grade-bench eco2-bench check-sim-case synth check-cells floorplan place check-floorplan \
-  check-floorplan-case check-spare-plan check-spare-plan-case check-skew-tolerance-case check-signoff-run-case \
-  check-output-credit-case equiv early grade-place grade-place-checks \
-  check-digests check-digests-case
+# The release's bench, coverage and mutant check runs on THREADS beside the bench checks of ECO 1,
+# the grade and ECO 2 on CI_SIDE_THREADS each. Their design files are made first, one at a time,
+# because they share the patched sources.
+CI_SIDE_THREADS ?= 2
+CI_BENCH_STEPS := bench-ci eco1-bench grade-bench eco2-bench
+CI_BENCH_LOGS := $(BUILD)/ci_benches
+
+.PHONY: benches-ci
+benches-ci:
+	$(MAKE) --no-print-directory $(ECO1_DESIGN_JSON)
+	$(MAKE) --no-print-directory $(ECO2_DESIGN_JSON)
+	$(MAKE) --no-print-directory grade-design
+	rm -rf $(CI_BENCH_LOGS) && mkdir -p $(CI_BENCH_LOGS)
+	@status=0; pids=""; \
+	for step in $(CI_BENCH_STEPS); do \
+	  threads=$(CI_SIDE_THREADS); [ $$step = bench-ci ] && threads=$(THREADS); \
+	  $(MAKE) --no-print-directory $$step THREADS=$$threads > $(CI_BENCH_LOGS)/$$step.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	set -- $$pids; \
+	for step in $(CI_BENCH_STEPS); do \
+	  if wait $$1; then result=passed; else result=failed; status=1; fi; shift; \
+	  echo "=== $$step $$result"; tail -n 30 $(CI_BENCH_LOGS)/$$step.log; \
+	done; \
+	exit $$status
+
+CI_STEPS := benches-ci check-sim-case check-digests check-digests-case env-checks-case synth check-cells floorplan place \
+  check-floorplan check-floorplan-case check-spare-plan check-spare-plan-case check-skew-tolerance-case \
+  check-signoff-run-case check-output-credit-case equiv early grade-place grade-place-checks
 
 ci:
 	@passed=0; failed=0; failures=""; \
