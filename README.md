@@ -9,11 +9,18 @@ flat ASAP7 design at 1.125 GHz with 22 SRAM macros, controlled over a 32-bit AXI
 clock of half the core rate. A 1,200 MHz grade of the same RTL is laid out on the same outline, pins
 and pin order.
 
-<img src="doc/layout.png" alt="Routed layout" width="480">
+<img src="doc/layout_overview.png" alt="Layout overview" width="720">
 
-The picture is the routed layout of release 1.3 (store banks north and south, trailer, egress
-buffer and context macros east, ingress pins west, egress pins east), made by `make eco2-docs`.
-That of the 1,200 MHz grade, on the same macros and pins, is `doc/layout_1200.png` (`make grade-docs`).
+The picture is the final layout of release 1.3 without its routing, made by `make
+eco2-layout-overview` (also part of `make eco2-docs`). The SRAM macros are grey outlines: the store
+banks north and south, the trailer and egress buffers east, and the trailer's two small context
+macros between them. The standard cells are coloured by unit (ingress green, scheduler yellow,
+aligner cyan, readout lane magenta, trailer red, egress dark green, bus stations and CRC combiners
+dark purple, control blue); gates that synthesis left unnamed take the unit of most of their
+neighbours, so the borders are approximate. Orange diamonds are the 81 spare islands, white dots the
+clock buffers, and the light horizontal lines the payload bus from the lane's output register
+through the west and east bus stations. The routed layout is `doc/layout.png`, and that of the
+1,200 MHz grade, on the same macros and pins, `doc/layout_1200.png` (`make grade-docs`).
 
 ## Release 1.3
 
