@@ -1218,7 +1218,7 @@ env-checks: $(BUILD)/sim/cells_lvt.v
 # message. The clean cases must print none.
 ENV_CASES := $(ENV_CHECKS)/cases
 TRAILER_CASES := space:event_space kind:kind.3 pop:pop.without owed:two.trailers.owed slot_order:reads.slot.1 \
-  spacing:right.after.a.slot.event idle:within.two.cycles odd_after_close:odd.slot close_pair:adjacent.cycles \
+  spacing:right.after.a.slot.event idle:within.two.cycles.of.a.flush setup_beat:in.the.cycle.after.a.SETUP flush_setup:SETUP.right.after.a.flush odd_after_close:odd.slot close_pair:adjacent.cycles \
   setups:SETUPs.less flush:within.five.cycles setup_flush:right.after.a.SETUP slot_flush:events.just.before
 LANE_CASES := token:without.a.write.token lead:before.the.lane.read.it
 

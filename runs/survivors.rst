@@ -35,7 +35,7 @@ mutant  unit              outcome
                           argued by reading
 34      scheduler         bounded only, on a case that the cover shows reachable
 25      scheduler         reachable, one extra cycle of ``s_axis_tready`` low
-2       trailer builder   queue bound proved under E1 to E3 and R1 to R9, with the link to the
+2       trailer builder   queue bound proved under E1 to E3, R1 to R10 (R3 split in two), with the link to the
                           outputs argued by reading
 29      trailer builder   bounded only, 9 clock cycles with four streams
 19      readout lane      open, covers reached only on inputs the write path cannot produce
@@ -173,7 +173,13 @@ cycles 9968 and 10022. The case adds about 100 cycles to the latency run. The ot
 not rerun with the case in, and the case's loop variable was renamed after that build. The
 specification does not state this back-to-back acceptance, so the case is not in the bench.
 
-The specification leaves this timing free, and the bench does not check it.
+The specification leaves this timing free, and the bench does not check it. We do not think a user
+would expect it bounded. The host sees at most one idle cycle at the start of a block that follows a
+sector-closing block of its own stream, and the specification's throughput rules, which the workload
+and small-block windows judge, still hold with it (the mutant passes them). A bound at the ports would
+have to name the lane's read position, which the ports do not show, and the original itself takes a
+cycle more in some of these cases (k = 3 with 256 B). So no bound goes into the specification, and
+the pending row keeps its reason.
 
 ==========  ===========================================================================
 outcome     reachable with the bench's own traffic, tready and egress timing only
@@ -201,7 +207,8 @@ E4   a close that takes slot 1 from memory comes only after a slot-1 event of it
      follows the last slot-0 event and the last reset
 R1   closes issued minus trailer pops is at most 2, counting the close being issued
 R2   no beat event in the cycle after a slot event
-R3   no beat event within two cycles after a SETUP or a flush close
+R3   no beat event within two cycles after a SETUP or a flush close (as first written; replaced by
+     R3a and R3b below)
 R4   a slot event right after a close is even
 R5   no close in the cycle right after a close
 R6   SETUPs at least 4 cycles apart
@@ -210,24 +217,80 @@ R8   no flush close right after a SETUP
 R9   a flush close right after a slot event needs no event in the two cycles before that slot
 ===  ==========================================================================================
 
-R2 to R9 come from reading the scheduler and the specification, not from a proof.
+R2 to R10 come from reading the scheduler and the specification, not from a proof.
 
 Survivor 2 (``g_queue[2].load`` inverted)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutant loads entry 2 exactly when the original does not, and entry 2 is read only at three or
-more entries. Free inputs give a difference at step 15 (cycle 7). Under E1 to E3 and R1 to R9,
-``pdr_2_queue`` proves that the original queue never holds more than 2 entries. That the outputs
-then match is argued by reading: below three entries both copies keep the same entries 0 and 1 and
-the same count.
+more entries. Free inputs give a difference at step 15 (cycle 7). ``pdr_2_queue`` proves that the
+original queue never holds more than 2 entries under E1 to E3, R1, R2, R4 to R9 and the three rules
+below, which replace R3. That the outputs then match is argued by reading: below three entries both
+copies keep the same entries 0 and 1 and the same count.
+
+====  =====================================================================================
+#     rule on the unit's inputs
+====  =====================================================================================
+R3a   no beat event in the cycle right after a SETUP
+R3b   no beat event within two cycles after a flush close
+R10   no SETUP in the cycle right after a flush close
+====  =====================================================================================
+
+R3 first held a SETUP two cycles clear of beat events, and the checker fired on it in reset_both.
+A one-beat block of stream 2 ends with a slot event, the SETUP of stream 63 follows in the next
+cycle, and a one-beat block of stream 1 ends with a slot event two cycles after the SETUP. The
+command register was loaded in the same cycle in which the tready flop, set a cycle earlier while no
+command waited, took the first beat of stream 1. The ingress queue was still empty in that cycle, so
+the scheduler ran the command first, decoded the block in the next cycle and issued its beat in the
+one after. A SETUP and a flush close both leave the scheduler in STATE_IDLE, so the next cycle can
+at most decode a block (R3a). A flush close keeps the two cycles (R3b). First beats are held in the
+cycle before it and in the close cycle itself (``flush_any``, ``internal_wait``), and ``flush_any``
+stays high for one more cycle. By our reading the first beat event comes five cycles after the
+close at the earliest.
+
+R10 is new. ``flush_any`` follows the flush bits a cycle late, so it is still high in the cycle
+after a flush close and holds the command branch off. Without it ``pdr_2_queue`` fails at step 23
+with a flush close, a SETUP in the next cycle, slot events 2 and 4 cycles after the SETUP, a close
+with a closing piece, an even slot and a SETUP in three adjacent cycles. The queue then holds the
+close, the slot and the SETUP. With R3b shortened to one cycle the proof fails at step 27, on a
+slot event two cycles after a flush close. The first failing trace of the relaxed R3 (step 23,
+both halves shortened to one cycle) has the same kind of beat after a flush close. We found the
+SETUP after a flush close and the early beat impossible in the scheduler, so none of these traces
+gives a bench case.
+
+The traces without R10 and with the relaxed R3 start with a flush close right after the first slot
+event after reset. R9 sees no
+history there, while the scheduler needs a block start and two more cycles before a flush. The
+proof holds without a rule for this, so none was added.
+
+==========================================  =======================  =======
+run (make formal-trailer-2 unless named)    result                   time
+==========================================  =======================  =======
+bmc_2_few                                   FAIL at step 15          80 s
+pdr_2_queue, R3 as first written (by hand)  PASS                     4 s
+pdr_2_queue, R3 shortened (by hand)         FAIL at step 23          3 s
+pdr_2_queue, R3a and R3b (by hand)          FAIL at step 23          5 s
+pdr_2_queue, R3b at one cycle (by hand)     FAIL at step 27          3 s
+pdr_2_queue, R3a, R3b and R10               PASS                     4 s
+make env-checks, R3 as first written        reset_both fired R3      9 s
+make env-checks, R3a, R3b and R10           no checker line          9 s
+==========================================  =======================  =======
+
+Two checks confirm that the assumptions leave the queue busy. With the bound lowered to one entry
+``pdr_2_queue`` fails at step 9, and a bound that excludes two entries together with a valid trailer
+and a recent SETUP fails at step 17. In the last env-checks run, latency ended BENCH FAIL on
+``sector 177 (stream 29) guard latency 27 cycles, limit 26``, with no checker line. The checker's
+own cases ``setup_beat`` (R3a) and ``flush_setup`` (R10) were run by hand and each printed its own
+message, and the case ``idle`` now breaks R3b. The two new cases are not in make env-checks-case.
 
 ==========  ===========================================================================
-outcome     queue bound proved under E1 to E3 and R1 to R9, link to the outputs by reading
+outcome     queue bound proved under E1 to E3, R1, R2, R3a, R3b and R4 to R10, link to the
+            outputs by reading
 depth       unbounded (ABC pdr)
 solver      ABC bmc3 (bmc_2_few), ABC pdr (pdr_2_queue)
-time        pdr_2_queue 5 s in the first run. bmc_2_few 70 s and pdr_2_queue 4 s in make
-            formal-trailer-2
-undecided   ``pdr_2_env_few`` (outputs equal, four streams) at frame 8 after about 15 min
+time        bmc_2_few 80 s and pdr_2_queue 4 s in make formal-trailer-2
+undecided   ``pdr_2_env_few`` (outputs equal, four streams) at frame 8 after about 15 min,
+            not rerun with the new rules
 commands    ``make formal-trailer-2``
 ==========  ===========================================================================
 

@@ -58,7 +58,6 @@ module trailer_builder_env_check (
   logic       last_slot;
   logic       last_close;
   logic [2:0] recent_event;
-  logic [1:0] recent_idle_event;
   logic [2:0] recent_setup;
   logic [4:0] recent_flush;
 
@@ -71,14 +70,12 @@ module trailer_builder_env_check (
       last_slot <= 1'b0;
       last_close <= 1'b0;
       recent_event <= '0;
-      recent_idle_event <= '0;
       recent_setup <= '0;
       recent_flush <= '0;
     end else begin
       last_slot <= slot_event;
       last_close <= close_event;
       recent_event <= {recent_event[1:0], event_valid};
-      recent_idle_event <= {recent_idle_event[0], setup_event | flush_event};
       recent_setup <= {recent_setup[1:0], setup_event};
       recent_flush <= {recent_flush[3:0], flush_event};
     end
@@ -97,8 +94,12 @@ module trailer_builder_env_check (
         else $error("close with two trailers owed");
       assert (!(last_slot & beat_event))
         else $error("beat event right after a slot event");
-      assert (!((recent_idle_event != 2'd0) & beat_event))
-        else $error("beat event within two cycles of a SETUP or flush close");
+      // A command can arrive after the tready flop has taken a first beat, so a
+      // SETUP is kept clear of beat events for one cycle only.
+      assert (!(recent_setup[0] & beat_event))
+        else $error("beat event in the cycle after a SETUP");
+      assert (!((recent_flush[1:0] != 2'd0) & beat_event))
+        else $error("beat event within two cycles of a flush close");
       assert (!(last_close & slot_event & event_write_slot[0]))
         else $error("odd slot right after a close");
       assert (!(last_close & close_event))
@@ -111,6 +112,8 @@ module trailer_builder_env_check (
         else $error("flush close right after a SETUP");
       assert (!(last_slot & (recent_event[2:1] != 2'd0) & flush_event))
         else $error("flush close after a slot event with events just before it");
+      assert (!(recent_flush[0] & setup_event))
+        else $error("SETUP right after a flush close");
       assert (!close_reads_slot_one || !slot_one_owed[event_stream])
         else $error("close of stream %0d reads slot 1 before it is written", event_stream);
     end

@@ -77,9 +77,17 @@ module trailer_builder_env_check_tb;
         send_event(2'd1, 6'd2, 3'd1, 1'b1, 2'd0);
       end
       "idle": begin
-        send_event(2'd2, 6'd1, 3'd0, 1'b0, 2'd0);
+        send_event(2'd1, 6'd1, 3'd1, 1'b0, 2'd0);
         @(posedge clk);
         send_event(2'd0, 6'd2, 3'd1, 1'b0, 2'd0);
+      end
+      "setup_beat": begin
+        send_event(2'd2, 6'd1, 3'd0, 1'b0, 2'd0);
+        send_event(2'd0, 6'd2, 3'd1, 1'b0, 2'd0);
+      end
+      "flush_setup": begin
+        send_event(2'd1, 6'd1, 3'd1, 1'b0, 2'd0);
+        send_event(2'd2, 6'd2, 3'd0, 1'b0, 2'd0);
       end
       "odd_after_close": begin
         send_event(2'd1, 6'd1, 3'd1, 1'b1, 2'd0);

@@ -160,6 +160,8 @@ module trailer_builder_miter (
   // - a flush waits two cycles after a block start, so a flush close right after
   //   a slot event follows a block of two beats or more, with no event in the two
   //   cycles before that slot
+  // - flush_any follows the flush bits a cycle late and holds commands off, so
+  //   no SETUP comes in the cycle right after a flush close
   wire      beat_event = event_valid && (event_kind == 2'd0 || (event_kind == 2'd1 && event_close_piece));
   reg       last_slot = 1'b0;
   reg       last_close = 1'b0;
@@ -186,6 +188,7 @@ module trailer_builder_miter (
       assume (!(recent_flush != 5'd0 && event_valid && event_kind == 2'd1));
       assume (!(recent_setup[0] && event_valid && event_kind == 2'd1 && !event_close_piece));
       assume (!(last_slot && recent_event[2:1] != 2'd0 && event_valid && event_kind == 2'd1 && !event_close_piece));
+      assume (!(recent_flush[0] && event_valid && event_kind == 2'd2));
     end
 
   wire [2:0] original_queue_count;
