@@ -69,22 +69,21 @@ judged only in phases with the egress always ready, and every phase ends with th
 
 Cost was the limit: the sign-off's gate simulation repeats every run on two netlists from four
 starts, and the mutant check repeats the runs for every mutant. The figures below are from single
-runs on a shared machine.
+runs on a shared machine, before at commit 51a4b94 and after at 6a72cef; gate level is on release
+1.0's synthesized netlist.
 
-==========================================  =====================  ==========================
-item                                        before (51a4b94)       after
-==========================================  =====================  ==========================
-random runs, phases, steps                  2, one profile, 300    2, 8 x 150
-sectors checked, seed 1 and seed 2          206 and 246            2,250 and 1,506
-Verilator, random seed 1 and seed 2         0.09 and 0.09 s        0.85 and 0.62 s
-all twelve runs (sign-off's                 1.10 s                 1.96 s (release),
-rtl_simulation_s)                                                  2.15 s (grade)
-gate level, random seed 1, release          4.9 s                  6.9 s
-netlist, with compile
-mutant check, release, ``-j 3``, both       669 s                  681 s (6a72cef)
-side by side
-mutant check, release, ``-j 7``             not run                352 s (6a72cef)
-==========================================  =====================  ==========================
+===============================================  ==============  ==========================
+item                                             before          after
+===============================================  ==============  ==========================
+random runs, phases, steps                       2, 1, 300       2, 8, 150 each
+sectors checked, seed 1 and seed 2, Verilator    206 and 246     2,250 and 1,506
+Verilator, random seed 1 and seed 2              0.09, 0.09 s    0.85, 0.62 s
+all twelve runs, sign-off's rtl_simulation_s     1.10 s          1.96 s (release), 2.15 s
+                                                                 (grade)
+gate level, random seed 1, with compile          4.9 s           6.9 s
+mutant check, release, ``-j 3``, side by side    669 s           681 s (6a72cef)
+mutant check, release, ``-j 7``                  not run         352 s (6a72cef)
+===============================================  ==============  ==========================
 
 The mutant check's time hardly moves, because building the mutated models and the analysis that
 replaces proved and set-aside mutants take most of it, not the runs. Both draws catch the same 24 of
