@@ -1,5 +1,5 @@
-Formal runs on the mutant survivors
-===================================
+Mutant survivors, formal
+========================
 
 Six survivors of the sign-off mutant check sit in three units: 1, 25 and 34 in the stream scheduler,
 2 and 29 in the trailer builder and 19 in the readout lane. For each one we placed the unit beside a
