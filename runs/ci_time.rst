@@ -112,3 +112,37 @@ minutes over the aim of 20 minutes. The bench checks of ECO 1 and the grade took
 on 485340a with the same bench, and ECO 2's bench check adds 150 s. Running the three configurations'
 bench checks side by side, or leaving one out of CI, would bring it under 20 minutes; neither was
 done.
+
+Release 1.3.1 runs the release's bench, coverage and mutant check side by side with the bench checks
+of ECO 1, the grade and ECO 2 (``make benches-ci``: the release's on THREADS, the other three on two
+threads each, after their design files are made one at a time), and adds the digest check with its
+rejection case and the environment checkers' rejection cases. The longer random runs are in every
+bench check. With the latency run failing on the guard latency fault, the coverage and mutant checks
+stop at that run, so CI no longer spends the mutant check's full time; both are open in
+``signoff/pending``.
+
+The first clean clone (5f0fab4) failed one step in 12 min 7 s: the coverage check stopped at the
+failing latency run, which had no pending row yet (added in e8ddc58). On a clean clone of commit
+cf17fbe, with an empty HOME and while the clean-checkout sign-off of release 1.3.1 used 16 threads
+beside it, ``.ci/run`` passed all 20 steps in 13 min 34 s:
+
+==========================  ======
+step                        cf17fbe
+==========================  ======
+benches-ci                  430 s
+check-sim-case              2 s
+check-digests and case      6 s
+env-checks-case             1 s
+synth                       9 s
+place and floorplan         24 s
+check-floorplan and case    11 s
+spare plan and case         4 s
+rejection cases             2 s
+equiv                       17 s
+early                       143 s
+grade-place                 28 s
+grade-place-checks          133 s
+==========================  ======
+
+Inside benches-ci the release's bench check took 265 s and its mutant check stopped after 425 s; the
+bench checks of ECO 1, the grade and ECO 2 took 395, 396 and 387 s on two threads each.
