@@ -22,6 +22,46 @@ clock buffers, and the light horizontal lines the payload bus from the lane's ou
 through the west and east bus stations. The routed layout is `doc/layout.png`, and that of the
 1,200 MHz grade, on the same macros and pins, `doc/layout_1200.png` (`make grade-docs`).
 
+## Release 1.3.1
+
+Release 1.3.1 is commit cf17fbe. It changes the testbench and the checks, not the design: no RTL,
+constraint or layout changes, and every final DEF rebuilt to its recorded hash.
+
+- Random runs that follow their seed (run record "Random draw"). The bench draws from generators of
+  its own, one for each process that draws, seeded from `+seed`, with one draw per statement, so one
+  seed repeats a run exactly and both simulators give it the same stimulus. Each run prints its seed
+  and a stimulus digest, and `make check-digests` (with its failing case, both in CI) compares them.
+  Each random run now draws eight phases with their own streams, block lengths, idle gaps, commands
+  and egress pattern, about eight times the sectors of the old run.
+- A design fault that the new draw found: with the egress ready, the guard latency reaches 27 cycles
+  against the specification's 26 when three write-path accesses in a row take store bank 0 from the
+  readout lane while it waits for the closing sector's row 0. The latency run keeps a directed case
+  for it, which fails on the released RTL of every configuration. The RTL is not changed in this
+  release; the bench, gate simulation and coverage rows are in `signoff/pending`, and the mutant
+  check, which needs every run to pass, is judged on the bench one commit before that case (6a72cef).
+- The mutant survivors (run record "Mutant survivors, formal"): `make formal` runs SymbiYosys covers
+  and proofs on the three units that hold them, and `make env-checks` asserts every rule that the
+  proofs assume in all twelve runs. Survivor 1 is proved unreachable and survivor 2 harmless under
+  those rules (each with the last step to the outputs argued by reading), 29 and 34 are bounded only,
+  19 has no trace on inputs the write path can produce, and 25 is reachable but only moves
+  s_axis_tready by a cycle that the specification leaves free. The figure stays at 24 of 30.
+- Findings of release 1.3: the egress hold at FF moved because the spare stage flipped the port
+  budgets' reference register, not because an egress path moved (run record "Spare cells", and the
+  integration notes); `flow/spare_demand.txt` now gives ECO 2's accepted 58-cell patch, and the plan
+  is kept; CI runs the configurations' bench checks side by side; and the README shows an overview
+  picture by unit (`make eco2-layout-overview`).
+
+Release 1.3.1 is **not signed off**. On a clean checkout of cf17fbe with build/ empty, `make signoff
+THREADS=14 CHECK_THREADS=2 SIGNOFF_FLAGS=--record` rebuilt all five layouts to their recorded final
+DEFs and gave SIGNOFF OPEN for every configuration (24 checks passing for release 1.0, 25 for the
+others). The open items are the latency run in the bench and gate simulation, and the coverage and
+mutant checks, which stop at that run. Every project check passed except gate-latency, which fails
+on the same case. `signoff run signoff/cbp_packer_eco2.toml --release` then gave SIGNOFF FAIL on those four checks,
+with 26 passing, the record check among them (run record "Release 1.3.1").
+
+Open: the guard latency fault and the checks that follow from it; mutants at 24 of 30 in every
+configuration; ECO 2 still does not keep M1, as in release 1.3.
+
 ## Release 1.3
 
 Release 1.3 is commit abcfd35. It lays spare cells into the final layout of release 1.1 and makes
@@ -115,11 +155,11 @@ and the clock-pin skew tolerance in `doc/integration.rst` come from `make crossi
 layout and every figure of release 1.0 are unchanged, and the design is still not signed off, with
 the mutant check open (run record "Release 1.0.1").
 
-## Targets and results, 1,125 MHz (release 1.3)
+## Targets and results, 1,125 MHz (release 1.3.1)
 
 All figures are those of ECO 2's layout, from the whole sign-off and the project's own checks in the
-clean-checkout run of commit abcfd35 (`make signoff THREADS=14 SIGNOFF_FLAGS=--record`), unless the
-Run column names another. The spare layout's figures, from the same run, are in the run record
+clean-checkout run of commit cf17fbe (`make signoff THREADS=14 CHECK_THREADS=2
+SIGNOFF_FLAGS=--record`), unless the Run column names another. The layout is that of release 1.3. The spare layout's figures, from the same run, are in the run record
 "Spare cells". Figures that depend on SRAM timing or power rest on the macros' typical-only views and
 are estimates.
 
@@ -128,9 +168,9 @@ are estimates.
 | Core clock, setup at SS 0.63 V 100 C with 5% OCV | 888.8 ps, slack >= 0 | +42.2 ps (estimate; between the two context macros, as in release 1.1) | sign-off slack check |
 | Hold at FF | slack >= 0 | +5.3 ps (estimate), with the crossings timed at 40 ps of hold uncertainty | sign-off slack check |
 | Shift mode, 10 ns scan clock | setup and hold met | setup +9,153.4 ps at SS, hold +5.3 ps at FF | sign-off slack check |
-| Guard latency, RTL and routed netlist | at most 26 cycles | 25 in the workload run, at most 26 in the twelve runs; at most 26 on the routed netlist | sign-off bench check; make eco2-checks (gate-latency) |
-| Throughput, workload run and 4-byte blocks on 2, 4 and 8 streams | at least 100 each | 107.3; 100.4, 100.3 and 101.4 | sign-off bench and goals checks |
-| ERROR bit and ID (ECO 2) | STATUS bit 3 as the interface notes give it; ID 0xCB010240 | every run of the patched bench passes, on RTL and on the ECO's netlist; ID reads 0xCB010240 | sign-off bench and gatesim checks; make eco2-checks (check-xprop) |
+| Guard latency, RTL and routed netlist | at most 26 cycles | **not met**: 27 in the latency run's case of three bank 0 accesses before a closing sector's row 0 (a design fault, open); 25 in the workload run, at most 26 in the other runs | sign-off bench and gatesim checks; make eco2-checks (gate-latency) |
+| Throughput, workload run and 4-byte blocks on 2, 4 and 8 streams | at least 100 each | 107.2; 100.4, 100.3 and 101.4 | sign-off bench and goals checks |
+| ERROR bit and ID (ECO 2) | STATUS bit 3 as the interface notes give it; ID 0xCB010240 | every check of the patched bench passes, on RTL and on the ECO's netlist, but the latency run's guard latency case; ID reads 0xCB010240 | sign-off bench and gatesim checks; make eco2-checks (check-xprop) |
 | Equivalence (ECO 2) | the ECO's netlist equals the resynthesized doubly patched RTL | 11,958 of 11,958 registers and 364 of 364 outputs proved | sign-off equiv and rtl checks |
 | Cells | about 48,000 | synthesis of the doubly patched RTL: 44,248 cells, 44,124 without buffers and ties (synth_cells and logic_cells); 55,026 placed besides fill and taps, 1,486 of them spares | sign-off size check; final DEF |
 | Spare cells | 1 to 2% of the cell area; 25 um reach outside the channels; ECO 2's cells near the counters | 1.71%; worst site 22.5 um from an island (15 um in the control regions: 11.6), channel far ends up to 54.2 um against 45 and 55; 64 AND4x1 within 15 um of the counters and read data registers, against the plan's demand of 35 (ECO 2 took 36) | make spare (the plan check on the placed islands) |
@@ -141,11 +181,12 @@ are estimates.
 | Reset | no control output unknown after the minimum resets | none unknown | make eco2-checks (check-xprop) |
 | Clock tree | skew and slew measured at every corner and mode | clk skew 18.5 ps at SS and 11.5 ps at FF, worst clock-pin slew 57.2 ps, SRAM clock pins 3.1 ps before to 13.1 ps after the register mean | make eco2-checks (clock report) |
 | Clock-pin skew tolerance | at least 30 ps either way at SS and FF | lite_clk late 69.0 / early 51.3 ps at SS, 43.9 / 36.4 ps at FF, on the sign-off run's parasitics | make eco2-checks (crossing report, check-skew-tolerance) |
-| Output slack without the shared clock-path credit | given for the chip top | at least +107.3 ps of setup (egress at SS) and +11.7 ps of hold (egress at FF) | make eco2-checks (output-credit) |
+| Output slack without the shared clock-path credit | given for the chip top | at least +107.3 ps of setup (egress at SS) and +11.7 ps of hold (egress at FF, down from +21.5 ps in release 1.1 because the budgets' reference register changed, not the path) | make eco2-checks (output-credit); make port-path |
 | Static IR drop | within 3% per rail | 1.40% on VDD, 1.47% on VSS (estimate) | sign-off ir check |
-| Power | measured on the workload run | 165.9 mW at TT (estimate) | sign-off power check |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open), control logic 16 of 20 | sign-off mutants check |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on mutants alone, 28 checks pass (no pending row at abcfd35); its release run: SIGNOFF FAIL on mutants alone, 29 pass | sign-off command |
+| Power | measured on the workload run | 165.6 mW at TT (estimate) | sign-off power check |
+| Coverage | 90% of lines and branches | 98.79% of lines, 96.91% of branches with the seeded draw, on the bench without the guard latency case (6a72cef); the check stops at the failing latency run in this run | sign-off coverage check |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open), control logic 16 of 20, on the bench without the guard latency case (6a72cef); the check stops at the failing latency run in this run | sign-off mutants check |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass, bench, coverage, mutants and gatesim open; its release run: SIGNOFF FAIL on the same four, 26 pass | sign-off command |
 
 ## Targets and results, 1,125 MHz (release 1.1)
 
@@ -224,10 +265,11 @@ power are estimates.
 
 The design is not signed off. What is closed:
 
-- the RTL at full size (NUM_STREAMS 64) passes the twelve testbench runs, and the synthesized and
-  final netlists pass all of them in the sign-off command's gate simulation
+- the RTL at full size (NUM_STREAMS 64) passes eleven of the twelve testbench runs and every check
+  of the twelfth but the guard latency case below, and so do the synthesized and final netlists in
+  the sign-off command's gate simulation
 - throughput in the workload run and for 4-byte blocks on 2, 4 and 8 streams by the specification's
-  throughput rule, and the guard latency in every run on the RTL and on the routed netlist
+  throughput rule
 - the review cases of the design review, F19 to F23
 - setup and hold at SS, TT and FF in both modes on the extracted layout, with no router violation
   and DRC passing
@@ -235,7 +277,10 @@ The design is not signed off. What is closed:
   synthesized and final netlists with the RTL, the die area goal
 - scan stitching in clock tree order and shift through every chain, the four-state reset check, and
   the floorplan and scan targets that CI holds the layout to
-- coverage, 98.67% of lines and 96.74% of branches
+- coverage of the seeded draw, 98.79% of lines and 96.91% of branches, on the bench without the
+  guard latency case (commit 6a72cef)
+- random runs that follow their seed, with a stimulus digest that both simulators print alike and a
+  check of it in CI (release 1.3.1)
 - the hand-off views (`make views`, and `make eco1` for release 1.1), with constraint views that
   stand alone and match the project's constraints, the bus plan (`doc/bus_plan.rst`) and the
   integration notes (`doc/integration.rst`)
@@ -250,24 +295,32 @@ The design is not signed off. What is closed:
   frozen tables and bounds among them, and every project check; the spare plan and its check with a
   failing case; ECO 2's review cases, bench checks and equivalence with the resynthesized RTL; the
   hand-off views and documents from ECO 2's layout
+- release 1.3.1: the seeded draw judged in every configuration, the formal runs on the survivors with
+  their input rules asserted in every bench run, the cause of the egress hold change at FF (the port
+  budgets' reference register, run record "Spare cells"), the spare demand of ECO 2's accepted patch,
+  the overview picture, and CI under 20 minutes
 
 What is open stands in `signoff/pending` with its figure and cause:
 
+- a design fault in every configuration: with the egress ready, the guard latency reaches 27 cycles
+  against the specification's 26 when three write-path accesses in a row take store bank 0 while
+  the readout lane waits for a closing sector's row 0 (run record "Random draw"). The latency run
+  holds a directed case for it, so the bench and gate simulation fail on that run, and the coverage
+  and mutant checks, which need every run to pass, cannot judge the bench. The released RTL is not
+  changed in this release.
 - mutants: 24 of 30 drawn mutants are caught against the 26 needed (control logic passes, 16 of
-  20). Of the six survivors, one cannot be reached, one changes only tready timing that the
-  specification leaves free, and four change no output in any run or probe tried (run record
-  "Mutant survivors"). The ECO configuration draws over the patched RTL and gives the same 24 of 30
-  with the same survivors, after a test for the one survivor on the patched line, and so does the
-  1,200 MHz grade, which builds that RTL with the bench at its own periods. The spare configuration
-  draws over release 1.1's RTL and ECO 2's over the doubly patched RTL, with the same 24 of 30 and the
-  same survivors, none in ECO 2's lines
+  20), in every configuration, with the seeded draw on the bench without the guard latency case.
+  Survivor 1 is proved unreachable and survivor 2 harmless under input rules that every bench run
+  asserts, each with the last step to the outputs argued by reading; 29 and 34 are bounded only, 19
+  has no trace on inputs the write path can produce, and 25 only moves s_axis_tready by a cycle
+  that the specification leaves free (run records "Mutant survivors" and "Mutant survivors,
+  formal"). None lies in ECO 2's lines.
 
 Also open, and not in `signoff/pending` because no check of the command fails on them:
 
 - ECO 2 was asked to keep M1 and does not: every new connection lands a V1 via on a cell pin, and the
   command counts the via's M1 enclosure as an M1 change; the spares' outputs had no via before. It
   keeps V0, M8, M9 and V7 to V9.
-- CI takes 21 min 26 s on an idle machine, against an aim of about 20 minutes (run record "CI time").
 
 ## Building and testing
 
@@ -275,23 +328,28 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-On a clean clone of commit 6c774c3 with an empty HOME and an idle machine it passed all 20 steps in
-21 min 26 s, about 1.5 minutes over the aim of 20 (21 min 27 s on abcfd35 beside the release run;
-run record "CI time").
+On a clean clone of commit cf17fbe with an empty HOME it passed all 20 steps in 13 min 34 s, while
+the clean-checkout sign-off of release 1.3.1 shared the machine (run record "CI time").
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench check of the
-ECO 1 configuration, of the 1,200 MHz grade (the bench at the grade's periods) and of ECO 2, the
-rejection case of `make sim` (an errors run on RTL whose guard error counter never counts),
-synthesis, the flow through placement and scan stitching, the floorplan and scan target check, the
-spare plan's check against the floorplan and its rejection case, the rejection cases of the pin-skew check, of a
-sign-off run folder that read another DEF and of the port credit table, the equivalence proof of the
-placed netlist against the RTL and the early sign-off on the placed DEF, and then the grade's flow
-through placement with its floorplan and scan target check and its early sign-off.
+It first runs the sign-off command's lock, design, bench, coverage and mutant checks on the release
+beside the bench checks of ECO 1, of the 1,200 MHz grade (the bench at the grade's periods) and of
+ECO 2. With the latency run failing on the guard latency fault, the coverage and mutant checks stop
+at that run and are open in `signoff/pending`. Then come the rejection case of `make sim` (an errors
+run on RTL whose guard error counter never counts), the digest check of the random run with its
+rejection case, the rejection cases of the environment checkers, synthesis, the flow through
+placement and scan stitching, the floorplan and scan target check, the spare plan's check against
+the floorplan and its rejection case, the rejection cases of the pin-skew check, of a sign-off run
+folder that read another DEF and of the port credit table, the equivalence proof of the placed
+netlist against the RTL and the early sign-off on the placed DEF, and then the grade's flow through
+placement with its floorplan and scan target check and its early sign-off.
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make sim TEST=workload` | one testbench run in the simulator, which fails unless it prints BENCH PASS and no BENCH FAIL, and ends with `sim exit N` |
+| `make check-digests`, `make check-digests-case` | the random run with seeds 1, 2 and 1 again, failing unless the two seeds print different stimulus digests and the repeated seed its first; the check's rejection case |
+| `make env-checks`, `make env-checks-case` | the twelve runs on the release RTL with the input rules of the formal runs bound into their units as assertions, failing on any checker message; each checker's own failing cases |
+| `make formal` | the SymbiYosys covers and proofs on the mutant survivors (`make formal-scheduler-1` and so on), each failing unless every task ends with its expected status |
 | `make synth`, `make place`, `make final` | the flow to synthesis, placement, or GDS |
 | `make views` | the hand-off views of the final layout in `build/flow/views` |
 | `make bus-plan-doc` | the bus plan of the final layout, written into `doc/bus_plan.rst` and its picture |
@@ -300,6 +358,7 @@ Other targets:
 | `make output-credit` | the worst setup and hold slack of every port group at SS and FF in both modes, with and without the timer's credit for the clock path shared with the reference register, in `build/flow/credit` (`FINAL_DB`, `CREDIT_SPEF`, `CREDIT_FUNC_SDC`, `CREDIT_SHIFT_SDC`, `CREDIT_DIR`); `make eco1-output-credit` for the ECO's layout |
 | `make check-skew-tolerance` | fails when lite_clk may come less than `SKEW_TOLERANCE_PS` (30) early or late against clk at either corner |
 | `make check-scan`, `make check-xprop`, `make gate-latency` | the project's own checks on the final netlist |
+| `make port-path` | the full path to one port (`PATH_PORT`) with its clock paths expanded, at one corner of the functional mode, on a layout and its parasitics (`FINAL_DB`, `CREDIT_SPEF`) |
 | `make eco1` | ECO 1 alone: patched copies, their synthesis, the ECO stage on the routed database, fill, GDS and views in `build/eco1/flow` |
 | `make eco1-sim TEST=errors`, `make eco1-bench` | one run, or the sign-off's bench check, on the patched RTL and bench |
 | `make eco1-checks`, `make eco1-docs` | the project's own checks of the ECO's layout; its integration notes, bus plan and README picture |
@@ -315,15 +374,17 @@ Other targets:
 | `make spare-checks`, `make spare-picture` | the project's own checks of the spare layout; the picture of the islands in the run record |
 | `make eco2` | ECO 2 alone: doubly patched copies, their synthesis on the spare types, the patch, the metal-only stage on the spare layout, GDS and views in `build/eco2/flow` |
 | `make eco2-sim TEST=errors`, `make eco2-bench` | one run, or the sign-off's bench check, on the doubly patched RTL and bench |
-| `make eco2-checks`, `make eco2-docs`, `make eco2-picture` | the project's own checks of ECO 2's layout; the integration notes, bus plan and README picture from it; the picture of the spares it used |
+| `make eco2-checks`, `make eco2-docs`, `make eco2-picture` | the project's own checks of ECO 2's layout; the integration notes, bus plan, routed picture and overview picture from it; the picture of the spares it used |
+| `make eco2-layout-overview` | the README's overview picture (`doc/layout_overview.png`) from ECO 2's final layout |
 | `make spare-demand` | rewrites `flow/spare_demand.txt`, ECO 2's cells by type against release 1.1 |
-| `make signoff` | the whole sign-off of the release, of ECO 1, of the 1,200 MHz grade, of the spare layout and of ECO 2, each followed by the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole sign-off of the release, of ECO 1, of the 1,200 MHz grade, of the spare layout and of ECO 2, one at a time; each configuration's own checks (for the release also `env-checks` and `formal`) run beside the next sign-off on `CHECK_THREADS`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 `build/` may be a link to a folder outside the checkout; every stage redoes when the content of its
 inputs changes.
 
 Required tools: the sign-off command `signoff` (only its SIGNOFF PASS signs the design off), the
-ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Verilator and Python 3.
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout, Verilator and Python 3, and
+for `make formal` SymbiYosys with Yosys and Yices.
 Synthesis, place and route, simulation and equivalence run on the tools listed in
 [tools/README.rst](tools/README.rst), which also says which tool runs each step.
 
