@@ -57,7 +57,9 @@ DEFs and gave SIGNOFF OPEN for every configuration (24 checks passing for releas
 others). The open items are the latency run in the bench and gate simulation, and the coverage and
 mutant checks, which stop at that run. Every project check passed except gate-latency, which fails
 on the same case. `signoff run signoff/cbp_packer_eco2.toml --release` then gave SIGNOFF FAIL on those four checks,
-with 26 passing, the record check among them (run record "Release 1.3.1").
+with 26 passing, the record check among them (run record "Release 1.3.1"). The commits after cf17fbe
+change only documents, run records, `runs/signoff.csv` and `signoff/pending`. CI passed all 20 steps
+in 13 min 34 s on a clean clone of cf17fbe.
 
 Open: the guard latency fault and the checks that follow from it; mutants at 24 of 30 in every
 configuration; ECO 2 still does not keep M1, as in release 1.3.
