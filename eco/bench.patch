@@ -712,8 +712,8 @@
    end
 +
 +  // LATER PARTS OF RUNS
-+  // They come last, so that the initial blocks of the runs before them keep
-+  // their random streams.
++  // Each waits for the run_part value that the part before it sets, and the
++  // run finishes after the last one.
 +  initial begin
 +    wait (setup_done);
 +    if (test_name == "latency") begin

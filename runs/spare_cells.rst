@@ -44,9 +44,14 @@ four-input ANDs, and expects four failures (CI runs it).
   AOI21x1, the same counts by type as ECO 2's own patch. ``flow/spare_demand.txt`` holds these now.
   The plan was kept: ``scripts/spare_plan`` on the new demand gives one more AND4x1 in island s03
   (9 in place of 8) and no other change, which would change the spare layout, and the islands
-  already hold ECO 2's 58 cells. The plan's header also gives 8,886.1 um2 of standard cells and
-  1.73%, while the generator today reads 9,007.4 um2 and 1.71% from the same layout with either
-  demand; the islands are the same. We did not find which input the committed header came from.
+  already hold ECO 2's 58 cells. The plan's header gives 8,886.1 um2 of standard cells and 1.73%,
+  while ``make spare-plan`` reads 9,007.4 um2 and 1.71% from the same layout. The generator counts
+  only cells whose width it finds in the LEFs that it is given. Run on release 1.1's final DEF with
+  the LVT cell LEF alone (and the macros'), it writes a plan byte for byte equal to the committed one,
+  header included, so the committed plan was made without the SLVT cell LEF, and the layout's SLVT
+  cells (121.3 um2) were left out of the standard cell area. The area figure only scales the header's
+  share. The islands do not depend on it, and with both LEFs the plan differs in the two header lines
+  alone. The plan is kept as the released input of the spare layout.
 - **Flavour.** Each island takes the Vt that most logic cells within 10 um have. Every island came
   out LVT.
 - **Size.** 1,486 cells of 154.1 um2, 1.71% of release 1.1's 9,007.4 um2 of standard cells. At 25 um

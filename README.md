@@ -207,8 +207,8 @@ estimates.
 | Core clock, setup at SS 0.63 V 100 C with 5% OCV | 888.8 ps, slack >= 0 | +42.2 ps after routing and extraction (estimate; worst path between the two context macros) | sign-off slack check |
 | Hold at FF | slack >= 0 | +5.3 ps (estimate), with the crossings timed at 40 ps of hold uncertainty | sign-off slack check |
 | Shift mode, 10 ns scan clock | setup and hold met | setup +9,153.4 ps at SS, hold +5.3 ps at FF | sign-off slack check |
-| Guard latency, RTL | at most 26 cycles | 25 in the workload run, at most 26 in the twelve runs | sign-off bench check |
-| Guard latency, routed netlist | at most 26 cycles | 26 at most in the eleven runs without backpressure | make eco1-checks (gate-latency) |
+| Guard latency, RTL | at most 26 cycles | 25 in the workload run, at most 26 in the twelve runs (bench of its day; the same RTL gives 27 in the latency run's case of release 1.3.1, a design fault) | sign-off bench check |
+| Guard latency, routed netlist | at most 26 cycles | 26 at most in the eleven runs without backpressure (bench of its day; the same RTL gives 27 in the latency run's case of release 1.3.1, a design fault) | make eco1-checks (gate-latency) |
 | Throughput, workload run | at least 100 | 107.3 | sign-off bench check |
 | Throughput, 4-byte blocks on 2, 4 and 8 streams | at least 100 each | 100.4, 100.3 and 101.4 | sign-off goals check |
 | Cells | about 48,000 | synthesis: 43,891 cells, 43,757 without buffers and ties (sign-off's synth_cells and logic_cells; release 1.0: 44,176 and 44,023); 53,540 standard cells placed besides fill and taps, 4,899 of them hold buffers (release 1.0: 53,501) | sign-off size check; final DEF |
@@ -245,8 +245,8 @@ power are estimates.
 | Core clock, setup at SS 0.63 V 100 C with 5% OCV | 833.3 ps, slack >= 0 | +38.8 ps (estimate; trailer slot read into the sector guard) | sign-off slack check |
 | Hold at SS, TT and FF | slack >= 0 | +6.9, +3.2 and +3.9 ps (estimate; `lite_rst_n` into `s_axil_awready`'s register), with the crossings timed at 40 ps of hold uncertainty | sign-off slack check |
 | Shift mode, 10 ns scan clock | setup and hold met | setup +9,205.5 ps at SS, hold +3.2 ps at TT | sign-off slack check |
-| Guard latency, RTL at 833.3 ps | at most 26 cycles | 25 in the workload run, at most 26 in the twelve runs | sign-off bench check |
-| Guard latency, routed netlist | at most 26 cycles | 26 at most in the eleven runs without backpressure | make grade-checks (gate-latency) |
+| Guard latency, RTL at 833.3 ps | at most 26 cycles | 25 in the workload run, at most 26 in the twelve runs (bench of its day; the same RTL gives 27 in the latency run's case of release 1.3.1, a design fault) | sign-off bench check |
+| Guard latency, routed netlist | at most 26 cycles | 26 at most in the eleven runs without backpressure (bench of its day; the same RTL gives 27 in the latency run's case of release 1.3.1, a design fault) | make grade-checks (gate-latency) |
 | Throughput, workload run and 4-byte blocks on 2, 4 and 8 streams | at least 100 each | 107.3; 100.4, 100.3 and 101.4 | sign-off bench and goals checks |
 | Cells | about 48,000 | synthesis: 44,285 cells, 44,172 without buffers and ties (sign-off's synth_cells and logic_cells; release 1.1: 43,891 and 43,757); 52,353 placed besides fill and taps, 3,672 of them hold buffers (release 1.1: 4,899) | sign-off size check; final DEF |
 | Outline, pins and pin order | those of release 1.1 | 0 changes in each | sign-off frozen check |
