@@ -469,13 +469,14 @@ check-digests-case:
 # the grade and ECO 2 on CI_SIDE_THREADS each. Their design files are made first, one at a time,
 # because they share the patched sources.
 CI_SIDE_THREADS ?= 2
-CI_BENCH_STEPS := bench-ci eco1-bench grade-bench eco2-bench
+CI_BENCH_STEPS := bench-ci eco1-bench grade-bench eco2-bench eco3-bench
 CI_BENCH_LOGS := $(BUILD)/ci_benches
 
 .PHONY: benches-ci
 benches-ci:
 	$(MAKE) --no-print-directory $(ECO1_DESIGN_JSON)
 	$(MAKE) --no-print-directory $(ECO2_DESIGN_JSON)
+	$(MAKE) --no-print-directory $(ECO3_DESIGN_JSON)
 	$(MAKE) --no-print-directory grade-design
 	rm -rf $(CI_BENCH_LOGS) && mkdir -p $(CI_BENCH_LOGS)
 	@status=0; pids=""; \
@@ -549,7 +550,12 @@ signoff: final views
 	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	wait $$checks || status=1; \
 	$(MAKE) --no-print-directory eco2-checks CROSSING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco2 THREADS=$(CHECK_THREADS) \
-	  > $(SIGNOFF_CHECK_LOGS)/5_eco2.log 2>&1 || status=1; \
+	  > $(SIGNOFF_CHECK_LOGS)/5_eco2.log 2>&1 & checks=$$!; \
+	echo "=== eco3"; \
+	$(MAKE) --no-print-directory eco3-signoff || status=1; \
+	wait $$checks || status=1; \
+	$(MAKE) --no-print-directory eco3-checks CROSSING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco3 THREADS=$(CHECK_THREADS) \
+	  > $(SIGNOFF_CHECK_LOGS)/6_eco3.log 2>&1 || status=1; \
 	for log in $(SIGNOFF_CHECK_LOGS)/*.log; do echo "=== own checks: $$(basename $$log .log)"; cat $$log; done; \
 	exit $$status
 
@@ -1107,6 +1113,126 @@ eco2-docs: $(ECO2_FLOW)/6_final.odb
 
 eco2-layout-overview: $(ECO2_FLOW)/6_final.odb
 	$(ECO2_MAKE) layout-overview
+
+# ECO 3
+# ECO 3 applies its patches after ECO 2's and changes ECO 2's layout by metal alone. Its patch
+# lines are written by hand in eco/eco3_lines.txt against ECO 2's routed netlist, since the
+# block start's conditions are rare on random patterns, and scripts/eco_patch builds the new
+# terms of the kept nets from start nets and checks the start nets that the lines name.
+ECO3 := $(BUILD)/eco3
+ECO3_FLOW := $(ECO3)/flow
+ECO3_CONFIG := signoff/$(DESIGN)_eco3.toml
+ECO3_DESIGN_JSON := $(ECO3)/design.json
+ECO3_PATCHES := $(ECO2_PATCHES) eco/rtl3.patch eco/bench3.patch
+ECO3_SYNTH := $(ECO3)/synth/$(DESIGN).v
+ECO3_SPARE_SYNTH := $(ECO3)/spare_types/synth/$(DESIGN).v
+ECO3_LINES := eco/eco3_lines.txt
+ECO3_FLOW_ENV = DESIGN=$(DESIGN) NETLIST=$(ECO3_SYNTH) SDC=$(ECO1_FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) BUILD=$(ECO3_FLOW)
+
+ECO3_MAKE = $(MAKE) --no-print-directory FLOW=$(ECO3_FLOW) STAMPS=$(ECO3)/stamps FUNC_SDC=$(ECO1_FUNC_SDC) \
+  DESIGN_JSON=$(ECO3_DESIGN_JSON) CHECK_DIR=$(ECO3)/own FINAL_DB=$(ECO3_FLOW)/6_final.odb \
+  SCAN_CHAINS=$(FLOW)/scan_chains.txt SCAN_SPARES='spare_*' SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_eco3/report.json \
+  -o $(ECO3_FLOW)/6_final.odb
+
+.PHONY: eco3 eco3-sources eco3-synth eco3-spare-synth eco3-sim eco3-bench eco3-patch eco3-global eco3-views eco3-checks \
+  eco3-signoff eco3-picture eco3-docs eco3-layout-overview
+
+$(STAMPS)/eco3_sources: FORCE
+	@scripts/stamp $@ scripts/eco_sources $(DESIGN_JSON) $(RTL) $(BENCH) $(ECO3_PATCHES)
+
+$(ECO3_DESIGN_JSON): $(STAMPS)/eco3_sources
+	scripts/eco_sources --design $(DESIGN_JSON) --patches $(ECO3_PATCHES) --out $(ECO3)/src --json $@
+
+eco3-sources: $(ECO3_DESIGN_JSON)
+
+eco3-synth: $(ECO3_DESIGN_JSON)
+	$(MAKE) --no-print-directory synth BUILD=$(ECO3) DESIGN_JSON=$(ECO3_DESIGN_JSON)
+
+eco3-spare-synth: $(ECO3_DESIGN_JSON)
+	$(MAKE) --no-print-directory synth BUILD=$(ECO3)/spare_types DESIGN_JSON=$(ECO3_DESIGN_JSON) SYNTH_SPARE_TYPES="$(SPARE_TYPES)"
+
+eco3-sim: $(ECO3_DESIGN_JSON) $(BUILD)/sim/cells_lvt.v
+	$(MAKE) --no-print-directory sim DESIGN_JSON=$(ECO3_DESIGN_JSON)
+
+eco3-bench: $(ECO3_DESIGN_JSON)
+	signoff run $(ECO3_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_eco3_bench
+
+# The patch is taken against ECO 2's routed netlist, with the spares left out.
+ECO3_THREADS := 4
+$(ECO3_FLOW)/5_eco3.odb: override THREADS := $(ECO3_THREADS)
+
+$(STAMPS)/eco3_patch: FORCE eco3-spare-synth $(ECO2_FLOW)/6_final.odb
+	@scripts/stamp $@ scripts/eco_patch scripts/write_netlist.tcl $(ECO3_LINES) $(ECO3_SPARE_SYNTH) $(ECO2_FLOW)/6_final.odb
+
+$(ECO3)/patch/patch.txt: $(STAMPS)/eco3_patch
+	mkdir -p $(@D)
+	IN_DB=$(ECO2_FLOW)/6_final.odb OUT_VERILOG=$(@D)/start.v \
+	  $(call pnr_run,scripts/write_netlist.tcl,$(@D)/start_netlist.log)
+	scripts/eco_patch --start $(@D)/start.v --new $(ECO3_SPARE_SYNTH) --liberty $(LIBS_SS) \
+	  --inserted-ports 'scan_out*' --spare 'spare_*' --same-support --prefix eco3 --lines $(ECO3_LINES) \
+	  --patch $@.new --report $(@D)/patch_report.txt
+	mv $@.new $@
+
+eco3-patch: $(ECO3)/patch/patch.txt
+
+$(STAMPS)/eco3: FORCE $(ECO3)/patch/patch.txt eco3-synth $(ECO1_FUNC_SDC)
+	@scripts/stamp $@ $(FLOW_DIR)/eco3.tcl $(FLOW_FILES) $(TIMED_FILES) $(ECO3)/patch/patch.txt $(ECO1_FUNC_SDC) \
+	  $(ECO2_FLOW)/6_final.odb
+
+$(ECO3_FLOW)/5_eco3.odb: $(STAMPS)/eco3
+	mkdir -p $(ECO3_FLOW)/logs
+	rm -f $@ $(ECO3_FLOW)/5_eco3.def
+	$(ECO3_FLOW_ENV) IN_DB=$(ECO2_FLOW)/6_final.odb OUT_DB=$@ OUT_DEF=$(ECO3_FLOW)/5_eco3.def PATCH=$(ECO3)/patch/patch.txt \
+	  $(call pnr_run,$(FLOW_DIR)/eco3.tcl,$(ECO3_FLOW)/logs/5_eco3.log)
+
+# The stage up to global route alone, with the changed paths' timing in global/eco3_global.txt.
+eco3-global: $(ECO3)/patch/patch.txt eco3-synth $(ECO1_FUNC_SDC)
+	mkdir -p $(ECO3)/global/logs
+	DESIGN=$(DESIGN) NETLIST=$(ECO3_SYNTH) SDC=$(ECO1_FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) BUILD=$(ECO3)/global ECO_STOP=global \
+	  IN_DB=$(ECO2_FLOW)/6_final.odb OUT_DB=$(ECO3)/global/5_eco3.odb OUT_DEF=$(ECO3)/global/5_eco3.def \
+	  PATCH=$(ECO3)/patch/patch.txt THREADS=$(ECO3_THREADS) $(call pnr_run,$(FLOW_DIR)/eco3.tcl,$(ECO3)/global/logs/5_eco3.log)
+	cat $(ECO3)/global/eco3_global.txt
+
+ifneq ($(FLOW),$(ECO3_FLOW))
+$(STAMPS)/eco3_final: FORCE $(ECO3_FLOW)/5_eco3.odb
+	@scripts/stamp $@ $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream_gds.py $(FLOW_DIR)/config.tcl $(ECO3_FLOW)/5_eco3.odb
+
+$(ECO3_FLOW)/6_final.odb: $(STAMPS)/eco3_final
+	rm -f $@ $(ECO3_FLOW)/6_final.def
+	$(ECO3_FLOW_ENV) IN_DB=$(ECO3_FLOW)/5_eco3.odb OUT_DB=$@ OUT_DEF=$(ECO3_FLOW)/6_final.def \
+	  OUT_GDS=$(ECO3_FLOW)/6_final.gds $(call pnr_run,$(FLOW_DIR)/finish.tcl,$(ECO3_FLOW)/logs/6_final.log)
+endif
+
+eco3-views: $(ECO3_FLOW)/6_final.odb
+	$(ECO3_MAKE) views
+
+eco3: eco3-views
+
+eco3-checks: $(ECO3_FLOW)/6_final.odb
+	$(ECO3_MAKE) clock-report
+	$(ECO3_MAKE) crossing-report CROSSING_SDC=$(FUNC_SDC)
+	$(ECO3_MAKE) check-skew-tolerance
+	$(ECO3_MAKE) output-credit
+	@status=0; for step in $(ECO1_OWN); do \
+	  echo "=== eco3 $$step"; \
+	  $(ECO3_MAKE) $$step || { echo "=== eco3 $$step failed"; status=1; }; \
+	done; exit $$status
+
+eco3-signoff: eco3 eco3-synth
+	signoff run $(ECO3_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_eco3
+
+# The picture of the changed region in the ECO's record, with the spares that it used marked.
+eco3-picture: $(ECO3_FLOW)/6_final.odb
+	scripts/eco_picture --def $(ECO3_FLOW)/6_final.def --summary $(ECO3_FLOW)/eco3_summary.txt --keyword used \
+	  --logic-prefix spare_ --logic-label "spares that ECO 3 uses for the lane's term of the block start" \
+	  --out runs/eco3_region.svg --scale 5 --lef $(SPARE_LEFS)
+
+# The documents of release 1.4 come from ECO 3's layout, its checks and its whole sign-off.
+eco3-docs: $(ECO3_FLOW)/6_final.odb
+	$(ECO3_MAKE) integration-doc bus-plan-doc layout-picture layout-overview
+
+eco3-layout-overview: $(ECO3_FLOW)/6_final.odb
+	$(ECO3_MAKE) layout-overview
 
 # FORMAL
 # Each target builds its mutated copy from rtl/ and runs its sby tasks one at a time on one thread.
