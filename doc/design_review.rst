@@ -428,3 +428,89 @@ alone, before its RTL patch was written (K1 to K10, in the order of the review).
 |     | and a guard error.                   |          | 0, and a read between the two counts | errors runs              |
 |     |                                      |          | shows 1.                             |                          |
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+
+Release 1.4: ECO 3, the guard latency fault
+===========================================
+
+Release 1.4 fixes the guard latency fault that the seeded draw of release 1.3.1 found (run record
+"Random draw") by ECO 3, a metal-only change of ECO 2's layout. The plan review of the release
+raised L1 to L5. The first form of the fix (a partial-row read waits while the lane's first unread
+row is in its bank) was then worked through by hand before any RTL, against the requirements, the
+specification's sections on the store, pacing, the ready decision and the latency and throughput
+budgets, and the fault's record (M1 to M5). The directed cases of the ECO bench, written from the
+specification and the fix, found one more fault in the reviewed form (M6), and the layout's timing
+asked for one change of form (M7).
+
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| id  | failing case                         | severity | fix                                  | covered by               |
++=====+======================================+==========+======================================+==========================+
+| L1  | A hold of one cycle: the next block  | high     | The condition is judged in every     | the latency run's cases  |
+|     | reaches the head at cycle 3, where   |          | cycle from the lane's view flops.    | with the next block at   |
+|     | the token's bank 0 write blocks it   |          | The exemption that L1 asks for       | the head in cycles 3 to  |
+|     | anyway, and a one-cycle hold spent   |          | became unneeded (M1): the hold now   | 7 (27 cycles on ECO 2's  |
+|     | there releases the read into bank 0  |          | concerns row 0 alone, and a leftover | RTL in cycles 3 and 4,   |
+|     | at cycle 5, so X = 12 again.         |          | that ends a sector is written first  | at most 26 on ECO 3's)   |
+|     |                                      |          | (M6).                                |                          |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| L2  | A proof at 16 streams has one bank,  | high     | Formal runs at 64 streams with the   | run record "ECO 3",      |
+|     | so the three-use case is reachable   |          | streams in use restricted by         | section "Formal"         |
+|     | there for another reason; without    |          | assumption, and the property names   |                          |
+|     | the ingress port and aligner the     |          | each row's deadline.                 |                          |
+|     | proof fails on traces the port       |          |                                      |                          |
+|     | cannot make.                         |          |                                      |                          |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| L3  | Setup, not hold, limits the          | medium   | The lane's term comes from its view  | the ECO 3 stage's paths  |
+|     | metal-only change: the condition     |          | flops alone (no bank compare, M7),   | at global route and      |
+|     | joins the block start, which drives  |          | no new flop, and enters the block    | after routing (run       |
+|     | the stream gates, the token and the  |          | start's OR on its input with time to | record "ECO 3"), and     |
+|     | queue pop in the tightest stage.     |          | spare, ahead of the buffer tree.     | sign-off's slack check   |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| L4  | Regenerating the spare plan from the | medium   | The plan is kept. The header's area  | run record "Spare        |
+|     | 58-cell demand moves the spare       |          | comes from a run with the LVT cell   | cells"; ECO 2's final    |
+|     | layout and every later DEF.          |          | LEF alone (121.3 um2 of SLVT cells   | DEF rebuilds to its      |
+|     |                                      |          | left out).                           | recorded hash            |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| L5  | Checks that could not fail: the      | medium   | The pending rows of the fault name   | signoff/pending; the ECO |
+|     | coverage glob also matched ECO 3, a  |          | the five configurations that keep    | bench's cases fail on    |
+|     | counter of the hold asserts nothing, |          | it. Every new case is checked at the | ECO 2's RTL and run on   |
+|     | seed 2 no longer reaches the         |          | ports and fails on ECO 2's RTL where | ECO 3's netlists; the    |
+|     | conflict, and a probe does not exist |          | the fault can show, and the formal   | formal cover of the hold |
+|     | in the routed netlist.               |          | set covers the hold firing.          |                          |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| M1  | Two banks (32 streams): an advance   | high     | The read waits only while the lane's | the small_blocks and     |
+|     | of two keeps the lane's view in one  |          | first unread row is row 0 of its     | workload runs (100.4,    |
+|     | bank, so a read behind it would wait |          | sector. Row 0 alone sets X, and a    | 100.3, 101.4 and 107.2,  |
+|     | out a whole sector, and throughput   |          | later row delayed one cycle is       | as on ECO 2's RTL)       |
+|     | falls to about 78.                   |          | absorbed by the lane's read-ahead.   |                          |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| M2  | The bound on the wait was left open, | medium   | The specification gives the bound    | the small_blocks and     |
+|     | and the 2 A allowance is spent.      |          | per closing sector (three cycles)    | workload runs            |
+|     |                                      |          | and shows that it falls in cycles in |                          |
+|     |                                      |          | which the egress is busy.            |                          |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| M3  | The exemption compared row numbers   | low      | No exemption is left (M1, M6).       | the latency run's        |
+|     | only.                                |          |                                      | leftover cases           |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| M4  | The fix note's walkthrough was one   | low      | The specification's case (e) gives   | the latency run's case   |
+|     | cycle out (rows 1 to 3 are read      |          | the cycles, with X = 11 and no       | with the head in cycle 3 |
+|     | ahead at cycles 3 and 4).            |          | margin.                              |                          |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| M5  | A block whose own first or second    | low      | With the hold on row 0 alone, the    | the latency run; the     |
+|     | beat closes a sector could be held   |          | sector before it has long read its   | random runs              |
+|     | by the sector before it.             |          | row 0 when e <= 10 lets the block's  |                          |
+|     |                                      |          | completing beat in.                  |                          |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| M6  | A closing beat that spills its last  | high     | A leftover that ends a closing       | the latency run's cases  |
+|     | bytes into the next row leaves an    |          | sector is written ahead of a block   | "closing sector ending   |
+|     | urgent leftover, which the next      |          | that starts with a partial-row read  | in its leftover row 1"   |
+|     | block writes only after its read.    |          | (one cycle earlier than before), and | (27 and 28 cycles on the |
+|     | Holding that read held the leftover  |          | the read waits meanwhile.            | reviewed form, 27 on ECO |
+|     | too: 27 and 28 cycles.               |          |                                      | 2's RTL behind a second  |
+|     |                                      |          |                                      | leftover)                |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| M7  | The bank compare needs the late      | medium   | The lane's term leaves the bank out. | the ECO 3 stage's        |
+|     | stream select, so the lane's term    |          | A read into another bank then waits  | attempts (run record     |
+|     | arrived as late as the token's       |          | too, within the same three cycles.   | "ECO 3"); the            |
+|     | conflict and cost 12 ps of setup.    |          |                                      | small_blocks and         |
+|     |                                      |          |                                      | workload runs            |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+

@@ -177,8 +177,8 @@ All registers are 32 bits wide. Bits not listed read as 0 and ignore writes.
 address  register      bits   field          access            reset        description
 =======  ============  =====  =============  ================  ===========  ====================================================
 0x000    ID            31:16  id             RO                0xCB01       block identifier
-0x000    ID            15:8   revision       RO                2            layout revision, 2 from ECO 2 on (1 from ECO 1,
-                                                                            0 in release 1.0)
+0x000    ID            15:8   revision       RO                3            layout revision, 3 from ECO 3 on (2 from ECO 2,
+                                                                            1 from ECO 1, 0 in release 1.0)
 0x000    ID            7:0    streams        RO                NUM_STREAMS  number of streams
 0x004    STATUS        0      CORE_RESET     RO, W1C           1            set by every core reset, cleared by writing 1 or by
                                                                             a lite reset alone
@@ -202,7 +202,7 @@ address  register      bits   field          access            reset        desc
 0x028    ERR_LENGTH    31:0   count          RO, write clears  0            blocks shorter or longer than their length
 =======  ============  =====  =============  ================  ===========  ====================================================
 
-The reset column gives the value after both resets together. ID reads 0xCB010240 at 64 streams (0xCB010140 from ECO 1, 0xCB010040 in release 1.0).
+The reset column gives the value after both resets together. ID reads 0xCB010340 at 64 streams (0xCB010240 from ECO 2, 0xCB010140 from ECO 1, 0xCB010040 in release 1.0). Software can tell the part with the guard latency fix of ECO 3 by revision 3.
 
 Write strobes apply as follows. A write that meets none of these conditions, and every write to ID or
 STREAM_STATE, is answered OKAY without effect.

@@ -177,7 +177,9 @@ Ingress aligner
    The aligner rotates each beat onto the sector's 32-byte grid and keeps the leftover bytes of the
    previous beat. The rotation is known in the cycle after acceptance because the fill is in flops.
    A leftover row that ends a closing sector is written to the store in the first cycle in which the
-   scheduler is idle, drops a block or starts the next one, because the readout lane waits for it.
+   scheduler is idle, drops a block or starts the next one, because the readout lane waits for it. A
+   block that starts with a partial-row read has such a leftover written first, and reads in a later
+   cycle.
 
 Open-sector store
    The store has a write path and a readout lane that work in the same cycle on different banks. The
@@ -299,7 +301,19 @@ partial-row reads), which leaves 32 spare at 64 streams.
 
 The write path has priority over the readout lane, and the lane never asks for a bank that the write
 path uses in that cycle. Because the lane may read up to three rows ahead, a bank held by the write path
-delays only its own row.
+delays only its own row. Row 0 gets no such slack, because a closing sector's beat 0 leaves only after
+it (see Latency budget). Writes cannot wait, since their data is in flight, but a partial-row read can.
+A block whose first beat needs a partial-row read starts only in a cycle in which
+
+- the token register holds no write to the read's bank
+- the lane's view shows no unread row 0 with a buffer slot in the sector that it reads
+- no leftover that ends a closing sector is ready to be written, since that leftover is written first
+
+Until then the block stays undecoded at the queue head, and the rule is judged again in every cycle.
+The view comes from the lane's flops and lags its reads by one cycle, so a read may wait one cycle
+longer than row 0 needs. The read's bank is not compared with row 0's, because only the late stream
+select gives it. A read therefore waits at most three cycles after a sector's readout starts: two for
+writes issued before it, whose banks can hold row 0, and one for the view.
 
 A row of a stream's next sector may be written only after the lane has read the same row of the
 sector before it, or while that row lies among the four rows the lane reads next and has a slot in the
@@ -523,7 +537,30 @@ beat 15 leaves at most 26 cycles later. Case (d) is a completing first beat offe
 10. Its stream is risky, so it is classified from the descriptor register, held, and accepted as e
 reaches 10, with the same bound.
 
-The two tables leave 3 and 2 cycles of margin when nothing is owed ahead. A block whose third or later
+Case (e) is the worst case for row 0 at 64 streams, where bank 0 holds row 0 of every stream and
+rows 4, 8 and 12. A one-beat block completes a sector whose closing row is row 4, right behind a block
+of another stream that leaves its leftover in a bank 0 row, and the next block appends into a row 0.
+
+=====  ======================================================  ==================================
+cycle  step                                                    bank 0
+=====  ======================================================  ==================================
+0      completing beat accepted at the port
+1      decoded; the previous block's leftover row issued
+2      completing beat issued; lane pushed with its release
+3      row 0 waits; next block at the queue head, held         leftover row written
+4      row 0 waits; next block held (unread row 0)             closing row 4 written
+5      row 0 read; next block held (the view lags)             row 0 read by the lane
+6      next block's partial-row read issued
+11     beat 0 at the egress port
+26     beat 15 with the PI
+=====  ======================================================  ==================================
+
+Here X = 11, with no margin. Before release 1.4 the next block's read took bank 0 in cycle 5, which
+gave X = 12 and 27 cycles. Only writes issued before the lane starts can hold bank 0 in cycles 3 and 4:
+the leftover issued at the decode and the closing row. The closing block's own leftover lies in the
+row after its closing row, in another bank, and is written before any later read.
+
+The tables of cases (a) and (b) leave 3 and 2 cycles of margin when nothing is owed ahead. A block whose third or later
 beat closes the sector starts the lane when that beat is issued, with the earlier rows already in the
 store, and follows the steps of case (a) from that cycle on. A completing beat has at most one beat ahead
 of it in the ingress queue. A first beat taken through the port classification cannot complete a
@@ -559,6 +596,9 @@ The bound follows from the design:
   E = C.
 - The 2 A term is the allowance for appends. The design spends it on the classification of a first
   beat and on the cycle that writes the previous block's leftover row before a partial-row read.
+- A partial-row read also waits for row 0 of a sector whose readout starts, at most three cycles a
+  closing sector (see Store). Those cycles fall at a sector's close, while the egress sends that
+  sector, so they cost ingress cycles only in windows that the egress does not limit.
 
 For blocks of one beat the design guarantees this much:
 
