@@ -1224,7 +1224,7 @@ eco3-signoff: eco3 eco3-synth
 # The picture of the changed region in the ECO's record, with the spares that it used marked.
 eco3-picture: $(ECO3_FLOW)/6_final.odb
 	scripts/eco_picture --def $(ECO3_FLOW)/6_final.def --summary $(ECO3_FLOW)/eco3_summary.txt --keyword used \
-	  --logic-prefix spare_ --logic-label "spares that ECO 3 uses for the lane's term of the block start" \
+	  --logic-prefix spare_ --logic-label "spares that ECO 3 uses" \
 	  --out runs/eco3_region.svg --scale 5 --lef $(SPARE_LEFS)
 
 # The documents of release 1.4 come from ECO 3's layout, its checks and its whole sign-off.

@@ -21,13 +21,13 @@ near eco3_cell_h4 rebuffer2178
 near eco3_cell_h5 _052683_
 
 # BLOCK START OR, INPUT B
-# Each OR with an AND term is one AO22 with an input held high by its island's tie cell.
+# Each OR with an AND term is one AO22 whose second pair of inputs both take the OR's other net.
 cell eco3_cell_h1 AO22x1_ASAP7_75t_L
 net eco3_net_h1
 connect eco3_cell_h1 A1 {u_core.u_scheduler.read_wait}
 connect eco3_cell_h1 A2 net2174
 connect eco3_cell_h1 B1 _018512_
-connect eco3_cell_h1 B2 1'b1
+connect eco3_cell_h1 B2 _018512_
 connect eco3_cell_h1 Y eco3_net_h1
 connect _051741_ B eco3_net_h1
 
@@ -35,9 +35,9 @@ connect _051741_ B eco3_net_h1
 cell eco3_cell_h2 AO22x1_ASAP7_75t_L
 net eco3_net_h2
 connect eco3_cell_h2 A1 {u_core.u_scheduler.read_wait}
-connect eco3_cell_h2 A2 1'b1
+connect eco3_cell_h2 A2 {u_core.u_scheduler.read_wait}
 connect eco3_cell_h2 B1 _018512_
-connect eco3_cell_h2 B2 1'b1
+connect eco3_cell_h2 B2 _018512_
 connect eco3_cell_h2 Y eco3_net_h2
 connect _052683_ A eco3_net_h2
 
@@ -47,7 +47,7 @@ net eco3_net_h3
 connect eco3_cell_h3 A1 {u_core.u_scheduler.read_wait}
 connect eco3_cell_h3 A2 net2174
 connect eco3_cell_h3 B1 _018455_
-connect eco3_cell_h3 B2 1'b1
+connect eco3_cell_h3 B2 _018455_
 connect eco3_cell_h3 Y eco3_net_h3
 connect _076169_ B2 eco3_net_h3
 
@@ -66,7 +66,7 @@ net eco3_net_h4
 connect eco3_cell_h4 A1 {u_core.u_scheduler.read_left_first}
 connect eco3_cell_h4 A2 eco3_net_h5
 connect eco3_cell_h4 B1 _019470_
-connect eco3_cell_h4 B2 1'b1
+connect eco3_cell_h4 B2 _019470_
 connect eco3_cell_h4 Y eco3_net_h4
 connect _072072_ A1 eco3_net_h4
 connect _072076_ A1 eco3_net_h4

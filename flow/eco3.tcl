@@ -229,21 +229,6 @@ foreach connection $connections {
   } else {
     set inst [$block findInst $cell]
   }
-  # An input held high takes the tie cell of the spare's own island.
-  if {$net_name eq "1'b1"} {
-    if {![regexp {^spare_(s\d+)_} [$inst getName] - island]} {
-      error "patch: $cell ties $pin high but is not a spare"
-    }
-    set tie [$block findInst spare_${island}_TIEHIx1_0]
-    if {$tie eq "NULL"} {
-      error "patch: island $island has no TIEHIx1 for $cell"
-    }
-    set net_name eco3_high_$island
-    if {[$block findNet $net_name] eq "NULL"} {
-      odb::dbNet_create $block $net_name
-      [$tie findITerm H] connect [$block findNet $net_name]
-    }
-  }
   set net [$block findNet $net_name]
   if {$inst eq "NULL" || $net eq "NULL"} {
     error "patch: $connection names a cell or net that is not in the database"
