@@ -22,6 +22,48 @@ clock buffers, and the light horizontal lines the payload bus from the lane's ou
 through the west and east bus stations. The routed layout is `doc/layout.png`, and that of the
 1,200 MHz grade, on the same macros and pins, `doc/layout_1200.png` (`make grade-docs`).
 
+## Release 1.4
+
+Release 1.4 fixes the guard latency fault that release 1.3.1 found, by ECO 3, a
+metal-only change of ECO 2's routed layout with spare cells (run record "ECO 3"). The earlier
+configurations are unchanged and still carry the fault: release 1.0, ECO 1, the 1,200 MHz grade, the
+spare layout and ECO 2. Their pending rows name them alone.
+
+- The fix (specification, sections "Store", "Latency budget" and "Throughput budget"). A block whose
+  first beat needs a partial-row read starts only when the token register holds no write to the
+  read's bank, the readout lane's view shows no unread row 0 with a buffer slot, and no leftover that
+  ends a closing sector is ready to be written, which is then written first. Row 0 of a closing
+  sector is then read by cycle 5, so X <= 11 (case (e), with no margin). A read waits at most three
+  cycles a closing sector, and the throughput figures are unchanged.
+- ID reads 0xCB010340 (revision 3), so that software can tell the fixed part.
+- ECO 3's bench adds directed latency cases checked at the ports: the next block at the queue head
+  in each cycle from 3 to 7, a read into each bank, and closing sectors that end in their own
+  leftover row. Four of them fail on ECO 2's RTL with 27 cycles, and all pass on ECO 3's RTL and
+  routed netlist.
+- The layout change: 11 spares (six for the lane's and the leftover's terms, four AO22 and a NOR2
+  on the block start's OR, the token's read flop and the leftover flush), 0 cells added, removed,
+  moved or resized. The lane's term enters the block start's OR on the input with time to spare, so the
+  tightest block start path keeps its slack. Setup at SS after routing: +25.2 ps on the changed
+  paths (the ECO stage's report); the equivalence proof pairs the netlist with the triply patched
+  RTL.
+- The review before the RTL (design review, section "Release 1.4", L1 to L5 and M1 to M7) and the
+  bench's directed cases changed the fix twice: the wait concerns row 0 alone (M1), and a closing
+  sector's leftover is written ahead of a held read (M6).
+- Findings of release 1.3.1: the README's release 1.1 and 1.2 latency rows say that the same RTL
+  gives 27 in the latency case; the ECO bench's stale comment is gone; the spare plan's header
+  area came from a run with the LVT cell LEF alone (run record "Spare cells").
+
+Status before the release run: the figures of this section come from `make eco3`, `make eco3-signoff`
+and partial sign-off runs on this machine, not from a clean checkout. ECO 3's whole sign-off ran on
+a first draft of the patch (run record "ECO 3") and passed every check but mutants (23 of 30, listed
+in `signoff/pending`, none in ECO 3's lines), equiv (16 CRC registers undecided on a loaded
+machine), goals (three tie cells counted as added, since removed from the patch) and the record,
+which needs the release run. The clean-checkout release run and its record follow (run record
+"Release 1.4").
+
+Open: mutants at 23 to 24 of 30 in every configuration; the five earlier configurations keep the
+guard latency fault; the formal proof of the latency bound at 64 streams (run record "ECO 3").
+
 ## Release 1.3.1
 
 Release 1.3.1 is commit cf17fbe. It changes the testbench and the checks, not the design: no RTL,
