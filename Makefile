@@ -1134,7 +1134,7 @@ ECO3_MAKE = $(MAKE) --no-print-directory FLOW=$(ECO3_FLOW) STAMPS=$(ECO3)/stamps
   SCAN_CHAINS=$(FLOW)/scan_chains.txt SCAN_SPARES='spare_*' SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_eco3/report.json \
   -o $(ECO3_FLOW)/6_final.odb
 
-.PHONY: eco3 eco3-sources eco3-synth eco3-spare-synth eco3-sim eco3-bench eco3-patch eco3-global eco3-views eco3-checks \
+.PHONY: eco3 eco3-sources eco3-synth eco3-spare-synth eco3-sim eco3-bench eco3-patch eco3-global eco3-views eco3-checks eco3-equiv \
   eco3-signoff eco3-picture eco3-docs eco3-layout-overview
 
 $(STAMPS)/eco3_sources: FORCE
@@ -1208,7 +1208,14 @@ eco3-views: $(ECO3_FLOW)/6_final.odb
 
 eco3: eco3-views
 
+# Sign-off's equivalence check leaves the sector guard's CRC registers undecided on ECO 3 (see
+# signoff/pending), so the paired proof of the final netlist against the resynthesized RTL stands in.
+eco3-equiv: $(ECO3_FLOW)/6_final.odb eco3-synth
+	$(ECO3_MAKE) final-netlist
+	$(call equiv_run,$(ECO3)/own/equiv,$(ECO3)/own/final/$(DESIGN).v,$(ECO3)/synth)
+
 eco3-checks: $(ECO3_FLOW)/6_final.odb
+	$(MAKE) --no-print-directory eco3-equiv
 	$(ECO3_MAKE) clock-report
 	$(ECO3_MAKE) crossing-report CROSSING_SDC=$(FUNC_SDC)
 	$(ECO3_MAKE) check-skew-tolerance

@@ -1,9 +1,6 @@
 include = "signoff/cbp_packer.limits.toml"
 design = "build/eco3/design.json"
 
-# The equivalence proof of the sector guard's CRC registers ran out of time once on a loaded machine.
-patience = 2
-
 [files]
 synth = "build/eco3/synth/cbp_packer.v"
 def = "build/eco3/flow/6_final.def"
