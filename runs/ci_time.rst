@@ -146,3 +146,11 @@ grade-place-checks          133 s
 
 Inside benches-ci the release's bench check took 265 s and its mutant check stopped after 425 s; the
 bench checks of ECO 1, the grade and ECO 2 took 395, 396 and 387 s on two threads each.
+
+Release 1.4 adds ECO 3's bench check to the side-by-side bench checks. On a clean clone of commit
+3f2cb07, with an empty HOME and while the clean-checkout sign-off of release 1.4 used 16 threads
+beside it, ``.ci/run`` passed all 20 steps in 16 min 15 s (975 s). During its first ten minutes,
+processes of an earlier CI start that had been stopped by hand were still running in a removed
+folder and took CPU as well. benches-ci took 637 s, of which ECO 3's bench check took 631 s on two
+threads; the other steps took 343 s together (early 117 s, grade-place-checks 121 s).
+
