@@ -1320,13 +1320,45 @@ formal-lane-19:
 	  formal/readout_lane/icg_stub.sv $(FORMAL)/lane-19/src/
 	$(call formal_tasks,$(FORMAL)/lane-19,lane_19.sby,$(LANE_TASKS_19))
 
+# Guard latency
+# A model of the write path and the readout lane at 64 streams (formal/latency). On the release RTL
+# the cover of X = 12 and of a third bank 0 use in a row are reached, a fourth is not, and
+# never_run4_pdr proves that none can occur. On ECO 3's RTL the cover of the new hold is reached and
+# fixed_deadline checks every row's deadline to the model's depth, which is a bounded result. The
+# replays run the solver's three traces that broke a deadline on earlier forms of the fix: all must
+# meet their deadlines on ECO 3's RTL, and the two drop traces must fail on the release RTL.
+FORMAL_LATENCY := $(abspath $(FORMAL)/latency)
+LATENCY_TASKS := x12 run3 run4 never_run4_pdr
+LATENCY_FIXED_TASKS := fixed_hold fixed_deadline
+LATENCY_TRACES := tests/cases/latency_traces
+
+.PHONY: formal-latency formal-latency-fixed formal-latency-replay
+formal-latency:
+	status=0; for task in $(LATENCY_TASKS); do \
+	  FORMAL_LATENCY_WORK=$(FORMAL_LATENCY) FORMAL_TIMEOUT=$(FORMAL_TIMEOUT) formal/latency/run $$task || status=1; \
+	done; exit $$status
+
+formal-latency-fixed:
+	status=0; for task in $(LATENCY_FIXED_TASKS); do \
+	  FORMAL_LATENCY_WORK=$(FORMAL_LATENCY) FORMAL_TIMEOUT=$(FORMAL_TIMEOUT) formal/latency/run $$task || status=1; \
+	done; exit $$status
+
+formal-latency-replay:
+	for trace in gap drop drop_early; do \
+	  FORMAL_LATENCY_WORK=$(FORMAL_LATENCY) formal/latency/replay $(LATENCY_TRACES)/$$trace.yw fixed || exit 1; \
+	done
+	for trace in drop drop_early; do \
+	  if FORMAL_LATENCY_WORK=$(FORMAL_LATENCY) formal/latency/replay $(LATENCY_TRACES)/$$trace.yw release; then \
+	    echo "the release RTL met the deadlines of $$trace"; exit 1; fi; \
+	done
+
 # Environment checks
 # The input rules assumed by the proofs are bound into the release RTL and checked on every run of
 # the bench. Only the checkers decide: the bench verdict is printed but does not count, because the
 # bench can fail a run on its own. A run still fails when it exits nonzero or ends without a verdict.
 ENV_CHECKS := $(BUILD)/env_checks
 ENV_CHECK_FILES := formal/scheduler/scheduler_env_check.sv formal/trailer_builder/trailer_builder_env_check.sv \
-  formal/readout_lane/readout_lane_env_check.sv
+  formal/readout_lane/readout_lane_env_check.sv formal/latency/latency_env_check.sv
 ENV_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
 # checker lines of a log, warnings left out
@@ -1354,6 +1386,7 @@ TRAILER_CASES := space:event_space kind:kind.3 pop:pop.without owed:two.trailers
   spacing:right.after.a.slot.event idle:within.two.cycles.of.a.flush setup_beat:in.the.cycle.after.a.SETUP flush_setup:SETUP.right.after.a.flush odd_after_close:odd.slot close_pair:adjacent.cycles \
   setups:SETUPs.less flush:within.five.cycles setup_flush:right.after.a.SETUP slot_flush:events.just.before
 LANE_CASES := token:without.a.write.token lead:before.the.lane.read.it
+LATENCY_CASES := hold:L1 command:L2 withdraw:L2 space:L3 trailer:L4 sent:L5
 
 # $(1) log, $(2) message pattern, empty for a clean case
 env_case_check = lines=$$($(call env_check_lines,$(1))); \
@@ -1386,4 +1419,14 @@ env-checks-case: $(BUILD)/sim/cells_lvt.v
 	  $(call sim_run,$<,rtl/cbp_pkg.sv rtl/cbp_clock_gate.sv rtl/cbp_readout_lane.sv formal/readout_lane/readout_lane_env_check.sv formal/readout_lane/check_fires_tb.sv,check_fires_tb,+$$case) \
 	    > $$log 2>&1 || true; \
 	  $(call env_case_check,$$log,$${pair##*:}); echo "lane case $$case fired"; \
+	done
+
+	$(call sim_run,,formal/latency/latency_env_check.sv formal/latency/latency_env_check_tb.sv,latency_env_check_tb,+violation=none) \
+	  > $(ENV_CASES)/latency_none.log 2>&1 || true
+	$(call env_case_check,$(ENV_CASES)/latency_none.log,)
+	for pair in $(LATENCY_CASES); do \
+	  case=$${pair%%:*}; log=$(ENV_CASES)/latency_$$case.log; \
+	  $(call sim_run,,formal/latency/latency_env_check.sv formal/latency/latency_env_check_tb.sv,latency_env_check_tb,+violation=$$case) \
+	    > $$log 2>&1 || true; \
+	  $(call env_case_check,$$log,latency.rule.$${pair##*:}); echo "latency case $$case fired"; \
 	done

@@ -438,8 +438,9 @@ raised L1 to L5. The first form of the fix (a partial-row read waits while the l
 row is in its bank) was then worked through by hand before any RTL, against the requirements, the
 specification's sections on the store, pacing, the ready decision and the latency and throughput
 budgets, and the fault's record (M1 to M5). The directed cases of the ECO bench, written from the
-specification and the fix, found one more fault in the reviewed form (M6), and the layout's timing
-asked for one change of form (M7).
+specification and the fix, found one more fault in the reviewed form (M6), the layout's timing
+asked for one change of form (M7), and the formal model of the guard latency at 64 streams found a
+last case that the release RTL shares (M8).
 
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------+
 | id  | failing case                         | severity | fix                                  | covered by               |
@@ -513,4 +514,14 @@ asked for one change of form (M7).
 |     | arrived as late as the token's       |          | too, within the same three cycles.   | "ECO 3"); the            |
 |     | conflict and cost 12 ps of setup.    |          |                                      | small_blocks and         |
 |     |                                      |          |                                      | workload runs            |
++-----+--------------------------------------+----------+--------------------------------------+--------------------------+
+| M8  | Blocks with a descriptor error at    | high     | An idle scheduler with a block at    | make                     |
+|     | the head of an idle scheduler: each  |          | the head writes a closing sector's   | formal-latency-replay    |
+|     | is popped in a cycle that writes     |          | leftover in that cycle whatever the  | (the solver's traces     |
+|     | nothing, so a closing sector's       |          | block is, as the specification's     | fail on the release RTL  |
+|     | leftover waits behind them and its   |          | "drops a block" asks; a descriptor   | and meet the deadlines   |
+|     | row 1 leaves late (27 cycles, on the |          | error is dropped beside the write.   | on ECO 3's); the latency |
+|     | release RTL too).                    |          |                                      | run's dropped-block      |
+|     |                                      |          |                                      | cases, which pass on     |
+|     |                                      |          |                                      | both                     |
 +-----+--------------------------------------+----------+--------------------------------------+--------------------------+

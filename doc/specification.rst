@@ -177,9 +177,10 @@ Ingress aligner
    The aligner rotates each beat onto the sector's 32-byte grid and keeps the leftover bytes of the
    previous beat. The rotation is known in the cycle after acceptance because the fill is in flops.
    A leftover row that ends a closing sector is written to the store in the first cycle in which the
-   scheduler is idle, drops a block or starts the next one, because the readout lane waits for it. A
-   block that starts with a partial-row read has such a leftover written first, and reads in a later
-   cycle.
+   scheduler is idle, drops a block or starts the next one, because the readout lane waits for it. An
+   idle scheduler with a block at the queue head writes it whatever the block is: a block that starts
+   with a partial-row read has the leftover written first and reads in a later cycle, and a block with
+   a descriptor error is dropped beside the write.
 
 Open-sector store
    The store has a write path and a readout lane that work in the same cycle on different banks. The

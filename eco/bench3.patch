@@ -25,7 +25,7 @@
            if (latency > max_latency)
              max_latency = latency;
            if (latency > LATENCY_LIMIT)
-@@ -2197,6 +2199,95 @@
+@@ -2197,6 +2199,124 @@
  
    endtask
  
@@ -116,12 +116,41 @@
 +    end
 +    $display("case: closing sector ending in its leftover row 1 behind a leftover row 4, partial-row read into bank 0");
 +    partial_read_case(28, 86, 19, 0);
++
++    // Stream 29 at f = 16 and n = 3 closes its sector with a 17-byte block that
++    // spills one byte into row 1, which stays in the aligner. One-beat blocks
++    // with a reserved descriptor bit follow at once, and the scheduler drops
++    // each in one idle cycle. The ready rules space them, so the leftover is
++    // also written in an idle cycle without a head, and these cases pass on the
++    // RTL before ECO 3 too. The closer timing that broke a deadline there is
++    // replayed from the solver's traces (make formal-latency-replay).
++    for (int drops = 1; drops <= 3; drops++) begin
++      int closing_sector;
++
++      $display("case: closing sector ending in its leftover row 1, followed by %0d dropped one-beat blocks", drops);
++      setup_random(29, 1);
++      send(29, 4);
++      send(29, 4);
++      send(29, 8);
++      wait_quiet(20);
++      closing_sector = model.next_id;
++      send(29, 17);
++      if (first_offer_owed != 0)
++        fail($sformatf("closing block of stream 29 offered with %0d beats owed, expected 0", first_offer_owed));
++      for (int drop = 0; drop < drops; drop++)
++        send_block(make_block(21, 4, -1, 0, 0, 13'h0002));
++      wait_quiet(20);
++      if (!sector_latency.exists(closing_sector))
++        fail($sformatf("closing sector %0d of stream 29 was not measured", closing_sector));
++      else
++        $display("closing sector of stream 29: guard latency %0d cycles", sector_latency[closing_sector]);
++    end
 +  endtask
 +
    // LATENCY RUN, READOUT AHEAD OF THE COUNT
    // The lane sends rows 0 to 11 while the closing second beat is held back at
    // the source, so the owed count goes below zero for a while. This case comes
-@@ -2731,8 +2822,8 @@
+@@ -2731,8 +2851,8 @@
      check_register(12'h001, "(ID, bit 0 set)");
      check_register(12'h002, "(ID, bit 1 set)");
      read_register(ADDR_ID, data);
@@ -132,7 +161,7 @@
  
      // A dropped block right behind a block of its own stream, and one more
      // block after it. The flushed sector is compared with the model's, which
-@@ -3669,6 +3760,15 @@
+@@ -3669,6 +3789,15 @@
      wait (setup_done);
      if (test_name == "latency") begin
        wait (run_part == 2);

@@ -18,7 +18,6 @@ near eco3_cell_h1 _051741_
 near eco3_cell_h2 _052683_
 near eco3_cell_h3 _076169_
 near eco3_cell_h4 rebuffer2178
-near eco3_cell_h5 _052683_
 
 # BLOCK START OR, INPUT B
 # Each OR with an AND term is one AO22 whose second pair of inputs both take the OR's other net.
@@ -52,19 +51,12 @@ connect eco3_cell_h3 Y eco3_net_h3
 connect _076169_ B2 eco3_net_h3
 
 # LEFTOVER FLUSH
-# The token's read flop loads NOR3(M, A1, c), which is the read's block start without the token's
-# conflict, so NOR2(M, A1) is the read's block start itself. The plan's flush _019470_ takes an OR
-# with it and the leftover's term, so that a closing sector's leftover is written ahead of the read.
-cell eco3_cell_h5 NOR2x1_ASAP7_75t_L
-net eco3_net_h5
-connect eco3_cell_h5 A _018512_
-connect eco3_cell_h5 B _018388_
-connect eco3_cell_h5 Y eco3_net_h5
-
+# A leftover that ends a closing sector is written in every idle cycle with a block at the head, so
+# the plan's flush _019470_ takes an OR with the idle head and the leftover's term.
 cell eco3_cell_h4 AO22x1_ASAP7_75t_L
 net eco3_net_h4
 connect eco3_cell_h4 A1 {u_core.u_scheduler.read_left_first}
-connect eco3_cell_h4 A2 eco3_net_h5
+connect eco3_cell_h4 A2 {u_core.u_scheduler.idle_head}
 connect eco3_cell_h4 B1 _019470_
 connect eco3_cell_h4 B2 _019470_
 connect eco3_cell_h4 Y eco3_net_h4

@@ -26,13 +26,13 @@
 +  // gives. These terms stay nets of their own for a metal-only change of the
 +  // routed layout.
 +  (* keep *) logic read_token_busy;
-+  (* keep *) logic read_decode;        // a block start with a partial-row read
++  (* keep *) logic idle_head;          // a block waits at the head of an idle scheduler
 +  (* keep *) logic read_left_first;    // a closing sector's leftover may be written now
 +  (* keep *) logic read_wait;
 +  logic            read_bank_busy;
 +
 +  assign read_token_busy = token_valid & ~token_read & (token_bank == 2'(decode_fill[8:5] % 4'(BANKS)));
-+  assign read_decode = (state == STATE_IDLE) & head_valid & ~decode_error & decode_read;
++  assign idle_head = (state == STATE_IDLE) & head_valid;
 +  assign read_left_first = left_urgent & ~left_blocked;
 +  assign read_wait = (lane_window_valid & lane_window_space[0] & (lane_window_row == 4'd0)) | read_left_first;
 +  assign read_bank_busy = read_token_busy | read_wait;
@@ -153,16 +153,18 @@
          end
          if (head_valid) begin
            pop = 1'b1;
-@@ -1146,7 +1168,16 @@
+@@ -1146,7 +1168,18 @@
        lane_rows = early_rows;
        lane_tail = early_tail;
      end
 +  end
 +
 +  // LEFTOVER WRITE
-+  // A leftover that ends a closing sector is written ahead of a block that
-+  // starts with a partial-row read, rather than in the cycle after the read.
-+  assign left_flush_wait = read_decode & read_left_first;
++  // A leftover that ends a closing sector is written in any idle cycle with a
++  // block at the head: ahead of a block that starts with a partial-row read,
++  // rather than in the cycle after the read, and beside the drop of a block
++  // with a descriptor error, which writes nothing else.
++  assign left_flush_wait = idle_head & read_left_first;
 +  assign flush_left = left_flush_plan | left_flush_wait;
  
 +  always_comb begin

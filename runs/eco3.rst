@@ -17,9 +17,10 @@ file                           change
 ``eco/rtl3.patch``             after ``eco/rtl2.patch``: a block whose first beat needs a partial-row read
                                starts only when the token register holds no write to the read's bank, the
                                readout lane's view shows no unread row 0 with a buffer slot, and no
-                               leftover that ends a closing sector is ready to be written. Such a leftover
-                               is written first, one cycle earlier than before. ID bits 15:8 read 3, so ID
-                               reads 0xCB010340. No register is added.
+                               leftover that ends a closing sector is ready to be written. An idle
+                               scheduler with a block at the head writes such a leftover in that cycle,
+                               ahead of a read and beside the drop of a block with a descriptor error.
+                               ID bits 15:8 read 3, so ID reads 0xCB010340. No register is added.
 ``eco/bench3.patch``           after ``eco/bench2.patch``: ID 0xCB010340, and a third part of the latency
                                run with directed cases, all checked at the ports (below).
 ``eco/eco3_lines.txt``         the patch lines against ECO 2's routed netlist (below).
@@ -94,7 +95,7 @@ few of ``scripts/eco_patch``'s random patterns to be matched by sampling, so the
 written by hand in ``eco/eco3_lines.txt`` against ECO 2's routed netlist, and the script builds the
 new terms from start nets, checks the start nets that the lines name and verifies the whole patch on
 patterns of another seed. The RTL keeps the terms as nets of their own (``read_token_busy``,
-``read_wait``, ``read_left_first`` and ``left_flush_plan``) for this.
+``read_wait``, ``read_left_first``, ``idle_head`` and ``left_flush_plan``) for this.
 
 ==========================  =================================================================
 start net                   role
@@ -114,9 +115,8 @@ c and N1 lie on the tightest block start path, into ``beat_blocked`` (+53.4 ps a
 change, sign-off parasitics), while M has +92.5 ps, the OR3 +148.3 ps and ``_076169_`` +185.8 ps. So
 c stays as it is, and the lane's term W (``read_wait``) enters on the other side: the OR2x6 takes
 M + W B2, the OR3 takes M + W, and ``_076169_`` takes N1 + W B2. Together they give every load of c
-the function of c + W. The token's read flop loads NOR3(M, A1, c), the read's block start without the
-token's conflict, so NOR2(M, A1) is the read's block start, and the plan's flush takes an OR with it
-and the leftover's term (``read_left_first``). An OR with an AND term is one AO22 spare whose second
+the function of c + W. The plan's flush takes an OR with the idle head and the leftover's term
+(``idle_head`` and ``read_left_first``). An OR with an AND term is one AO22 spare whose second
 pair of inputs both take the OR's other net. A first draft tied that pair high to the islands' TIEHI
 cells instead, which had no connection before, and sign-off's frozen check counted those three cells
 as added.
@@ -154,3 +154,67 @@ and any OR after c costs a gate on the tightest path. Attempt 2 took the bank co
 review, M7) and moved the OR to M, but B2 then passed two NAND2x1 and their wires, 62.5 ps against
 the AO22x2's 30. Attempt 3 gives B2 and M one AO22x1 each. The third attempt met timing with spares
 and metal alone, so ECO 3 is metal-only and no all-layer change was made.
+
+Spares
+------
+
+``flow/eco3.tcl`` gives each new gate the nearest free spare of its type, to the start cell that the
+patch lines name for it (``near``) or else to the mean place of what it connects to. The first five
+rows form the lane's term W and the leftover's term from the lane's view flops and the scheduler's
+leftover flops, which have time to spare. The others sit at the block start's OR2x6, the OR3, the
+state logic and the plan's flush.
+
+==========  =======================  ============================  ========================
+island      spare                    role                          distance from its target
+==========  =======================  ============================  ========================
+s46         2 OR4x1                  W: row 0 unread, the lane     4.0 and 6.2 um
+                                     reads with a slot free
+s42         2 NAND2x1, NOR2x1,       W, the leftover's term and    4.0 to 8.8 um
+            INVx1                    the idle head
+s28         INVx1                    the idle head                 11.3 um
+s42         AO22x1                   OR2x6 input B: M + W B2       6.4 um
+s42         AO22x1                   OR3 input A: M + W            6.7 um
+s64         AO22x1                   ``_076169_`` B2: N1 + W B2    10.8 um
+s28         AO22x1                   the plan's flush              9.2 um
+==========  =======================  ============================  ========================
+
+Three start cells lose their load: ECO 2's three cells of ID bit 8 (``spare_s54_INVx1_2``,
+``spare_s54_AOI21x1_0`` and ``spare_s05_AO22x1_0``), since bit 8 of the revision is now 1 and the
+read data register's input takes an existing net (``eco1_net_1``). They stay in place.
+
+.. image:: eco3_region.svg
+
+Routing and masks
+-----------------
+
+The stage destroys and routes again 32 nets: the 11 new nets, 17 start nets that gain or lose a pin
+and the tie nets of the four islands whose spares it takes. The detailed router ends with no
+violation, and sign-off counts 33 nets rerouted, with one beside them whose wires moved. The
+``[frozen]`` table is ECO 2's: base_layers, placement, clock_tree, pins, pin_order and outline kept,
+V0, M8, M9 and V7 to V9 unchanged, no cell added, removed, moved or resized.
+
+Timing before and after
+-----------------------
+
+The stage's own timing (router extraction, ECO 2's layout before and ECO 3's after, one session):
+
+=====================================================  ==========  ==========
+path group                                             before      after
+=====================================================  ==========  ==========
+design, setup at SS                                    +31.3 ps    +25.3 ps
+design, hold at FF                                     +7.3 ps     +7.3 ps
+into the beat token, setup at SS                       +31.3 ps    +31.3 ps
+into the beat token, hold at FF                        +13.9 ps    +13.9 ps
+into the stream clock-gate enables, setup at SS        +149.0 ps   +132.0 ps
+into the stream clock-gate enables, hold at FF         +65.2 ps    +65.2 ps
+into the block registers, setup at SS                  +64.5 ps    +64.5 ps
+into the scheduler's state, setup at SS                +185.8 ps   +113.9 ps
+into the ingress queue and tready, setup at SS         +51.4 ps    +51.4 ps
+through the new nets, setup at SS (into beat_blocked)  (+53.4 ps)  +25.3 ps
+through the new nets, hold at FF                                   +65.4 ps
+=====================================================  ==========  ==========
+
+The splice point is the OR2x6 ``_051741_`` that heads the block start's buffer tree; the new terms
+enter on its input B, ahead of the tree. The worst path through the new nets runs from the queue
+head's one-hot stream flops through B2 and the AO22 into that OR and on to ``beat_blocked``. The
+figure in brackets is the same start net's worst path before the change, from sign-off's parasitics.

@@ -97,12 +97,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The ECO stage destroys and routes again 31 nets: the 11 new nets, 15 start nets that gain or lose a
-# pin (ID bit 8 among them), and the tie nets of the five islands whose spares the patch takes. Sign-off counts
-# 34, with the wires of three nets beside them that the router moved.
+# The ECO stage destroys and routes again 32 nets: the 11 new nets, 17 start nets that gain or lose a
+# pin (ID bit 8 among them), and the tie nets of the four islands whose spares the patch takes.
+# Sign-off counts 33, with the wires of one net beside them that the router moved.
 [[goal]]
 figure = "nets_rerouted"
-max = 34
+max = 33
 
 # POWER
 # The workload run's scan probe comes before the traffic, so the activity window starts with it.

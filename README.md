@@ -32,7 +32,9 @@ spare layout and ECO 2. Their pending rows name them alone.
 - The fix (specification, sections "Store", "Latency budget" and "Throughput budget"). A block whose
   first beat needs a partial-row read starts only when the token register holds no write to the
   read's bank, the readout lane's view shows no unread row 0 with a buffer slot, and no leftover that
-  ends a closing sector is ready to be written, which is then written first. Row 0 of a closing
+  ends a closing sector is ready to be written. An idle scheduler with a block at the head writes such
+  a leftover in that cycle, ahead of a read and beside the drop of a block with a descriptor error
+  (a case that release 1.3.1's RTL shares, found by the formal model). Row 0 of a closing
   sector is then read by cycle 5, so X <= 11 (case (e), with no margin). A read waits at most three
   cycles a closing sector, and the throughput figures are unchanged.
 - ID reads 0xCB010340 (revision 3), so that software can tell the fixed part.
@@ -40,15 +42,20 @@ spare layout and ECO 2. Their pending rows name them alone.
   in each cycle from 3 to 7, a read into each bank, and closing sectors that end in their own
   leftover row. Four of them fail on ECO 2's RTL with 27 cycles, and all pass on ECO 3's RTL and
   routed netlist.
-- The layout change: 11 spares (six for the lane's and the leftover's terms, four AO22 and a NOR2
-  on the block start's OR, the token's read flop and the leftover flush), 0 cells added, removed,
-  moved or resized. The lane's term enters the block start's OR on the input with time to spare, so the
-  tightest block start path keeps its slack. Setup at SS after routing: +25.2 ps on the changed
+- The layout change: 11 spares (seven for the lane's, the leftover's and the idle head's terms, and
+  four AO22 on the block start's OR, the OR3 before the token's read flop, the state logic and the
+  leftover flush), 0 cells added, removed, moved or resized. The lane's term enters the block start's OR on the input with time to spare, so the
+  tightest block start path keeps its slack. Setup at SS after routing: +25.3 ps on the changed
   paths (the ECO stage's report); the equivalence proof pairs the netlist with the triply patched
   RTL.
 - The review before the RTL (design review, section "Release 1.4", L1 to L5 and M1 to M7) and the
-  bench's directed cases changed the fix twice: the wait concerns row 0 alone (M1), and a closing
-  sector's leftover is written ahead of a held read (M6).
+  bench's directed cases and the formal model changed the fix three times: the wait concerns row 0
+  alone (M1), a closing sector's leftover is written ahead of a held read (M6), and beside dropped
+  blocks (M8).
+- Formal at 64 streams (`make formal-latency`, run record "ECO 3"): on the release RTL the X = 12
+  case is reached and a fourth bank 0 use in a row is proved impossible; on ECO 3's RTL the hold is
+  seen firing, the solver's traces of the earlier forms meet every deadline (`make
+  formal-latency-replay`), and the row deadlines hold to the model's depth only (bounded, no proof).
 - Findings of release 1.3.1: the README's release 1.1 and 1.2 latency rows say that the same RTL
   gives 27 in the latency case; the ECO bench's stale comment is gone; the spare plan's header
   area came from a run with the LVT cell LEF alone (run record "Spare cells").
