@@ -144,8 +144,8 @@ attempt                                                 SS setup, GR    worst pa
 2b. the same, and 26 of the 31 loads of the start       -8.5 ps         the same, through the next
    tree's inverter ``rebuffer3621`` moved to a spare                    branch of the start tree
    INVx2                                                                (``rebuffer4480``)
-3. one AO22 for each OR (a tied input in the first    +8.0 ps at GR,  ``hot[4]`` ... B2, AO22x1,
-   draft), spares placed by the start cell that they    +25.2 ps after  OR2x6, ... ``beat_blocked``
+3. one AO22 for each OR (a tied input in the first      +8.0 ps at GR,  ``hot[4]`` ... B2, AO22x1,
+   draft), spares placed by the start cell that they    +25.3 ps after  OR2x6, ... ``beat_blocked``
    feed, and the leftover flush (accepted)              routing
 ======================================================  ==============  ===============================
 
@@ -218,3 +218,69 @@ The splice point is the OR2x6 ``_051741_`` that heads the block start's buffer t
 enter on its input B, ahead of the tree. The worst path through the new nets runs from the queue
 head's one-hot stream flops through B2 and the AO22 into that OR and on to ``beat_blocked``. The
 figure in brackets is the same start net's worst path before the change, from sign-off's parasitics.
+
+Formal
+------
+
+``formal/latency`` models the core at 64 streams, four store banks, so the banks are those of the
+released design: the ingress port, the scheduler, the aligner, the readout lane, both bus stations
+and the sector combiner are the RTL's own, with the clock gates turned into enables. The store's
+data, the trailer builder and the block combiner are stubs, and the egress is replaced by rule L5.
+Only streams 21, 29, 38 and 46 are used, by assumption on the descriptor and command fields. At reset
+the fill, slots, enabled and parity flops of those streams take free values that are consistent
+(fill at most 447, no slots exactly when no bytes), and the inputs stay quiet for two cycles. The
+solver picks any accepted beat that completes a sector with nothing owed after its handshake, and
+every row k must leave the lane by cycle 6 + k, which gives X = 11 and beat 15 by cycle 26 (the five
+cycles from the lane to the port follow the specification's pipeline and are not modelled).
+
+=====  ===========================================================================  =======================
+rule   input rule of the model (``latency_env_check.sv``)                           bound into
+=====  ===========================================================================  =======================
+L1     an offered ingress beat stays valid and unchanged until its handshake        ``cbp_core``
+L2     a command stays unchanged until taken, and is withdrawn after ``cmd_taken``  ``cbp_core``
+L3     ``event_space`` is always high                                               ``cbp_core``
+L4     ``trailer_valid`` is high whenever the sector combiner's phase is not 0      ``cbp_sector_combiner``
+L5     while m_axis_tready has been high since reset or since an empty egress,      ``cbp_egress``
+       ``beat_sent`` equals ``beat_valid`` three cycles earlier
+=====  ===========================================================================  =======================
+
+``make env-checks`` binds the rules as assertions into all twelve runs beside the earlier checkers,
+and none fires. L5 is compared in every cycle of ten runs and in part of the backpressure and random
+runs. ``make env-checks-case`` breaks each rule once in the checker's own testbench, and each case
+prints its rule.
+
+Results, one thread a task (``make formal-latency`` on the release RTL, ``make formal-latency-fixed``
+on ECO 3's):
+
+===================================  ======  ==============================  ========================
+task                                 RTL     result                          meaning
+===================================  ======  ==============================  ========================
+x12, cover: row 0 leaves the lane    1.3.1   reached at step 16              the fault, X = 12
+at cycle 7 or later
+run3, cover: a third bank 0 use in   1.3.1   reached at step 14              leftover, closing row,
+a row while row 0 waits                                                      read
+run4, cover: a fourth                1.3.1   unreached to depth 24           
+never_run4_pdr                       1.3.1   proved (PDR)                    no fourth use can occur
+x13, cover: X >= 13                  1.3.1   unreached through step 21,      bounded only
+                                             time-out
+never_x13_pdr, never_read7_pdr       1.3.1   undecided, time-out             no result
+fixed_hold, cover: the lane's term   ECO 3   reached at step 9               the hold fires, with the
+refuses a read                                                               token's bank free
+fixed_deadline                       ECO 3   see below                       every row's deadline
+===================================  ======  ==============================  ========================
+
+A read is always followed by a free bank cycle, and no read follows a bank 0 write held in the token
+register, so the longest run of uses is write, write, read, which never_run4_pdr proves. The worst
+case on the release RTL (the x12 trace) is the specification's case (e) with other streams: a
+leftover of stream 38 in row 12, the closing row 12 of stream 46, and stream 29's read of its row 12,
+so row 0 of stream 46 is read in cycle 6 and X = 12.
+
+fixed_deadline found a miss on each earlier form of the fix: on the first, a held read delayed a
+closing sector's leftover row 1 (the design review's M6); on the second and third, blocks with a
+descriptor error at the head of an idle scheduler did the same, and the release RTL fails on those
+inputs too (M8). The three traces are kept in ``tests/cases/latency_traces`` and ``make
+formal-latency-replay`` replays them: all three meet every deadline on ECO 3's RTL, and the two drop
+traces fail on the release RTL. The row deadlines on ECO 3's RTL hold to the model's depth only,
+and the PDR runs on the second and third forms stopped undecided after an hour, so no unbounded
+proof of the latency bound exists; the directed cases of the latency run and the replays stand for
+the worst cases.
