@@ -5,8 +5,10 @@ ECO 3 fixes the guard latency fault of releases 1.0 to 1.3 (run record "Random d
 change of ECO 2's routed layout (``build/eco2/flow/6_final.odb``, run record "ECO 2"). It takes free
 spares for its new logic, rewires them and routes only what changed. No cell is added, removed, moved
 or resized. The earlier configurations' files are unchanged, so make still rebuilds ECO 2's layout,
-and the ECO works on copies. The figures below come from ``make eco3`` and ``make eco3-signoff`` on
-the files of commit 71a6b31 unless a section names another run.
+and the ECO works on copies. The figures below come from ``make eco3`` on the files of commit 06b967d,
+whose final DEF the clean-checkout run of release 1.4 rebuilt to the same hash (run record "Release
+1.4", which gives ECO 3's sign-off, own checks and routed-netlist guard latencies), unless a section
+names another run.
 
 The change
 ----------

@@ -63,3 +63,4 @@ ci_release_1.3.1_first,5f0fab4,CI on a clean clone (.ci/run with make ci THREADS
 ci_release_1.3.1,cf17fbe,CI on a clean clone (.ci/run with make ci THREADS=8; 20 steps; bench checks side by side; machine shared with the release run),,,,,,,,814
 release_1.3.1,cf17fbe,make signoff of releases 1.0 and 1.1 and the grade and the spare layout and ECO 2 from a clean checkout (every final DEF as recorded; guard latency case fails); then ECO 2's release run,42.2,0.0,5.3,,0,9161.5,55026,9245
 ci_release_1.4,3f2cb07,CI on a clean clone (.ci/run with make ci THREADS=8; 20 steps; five bench checks side by side; machine shared with the release run),,,,,,,,975
+release_1.4,06b967d,make signoff of releases 1.0 and 1.1 and the grade and the spare layout and ECO 2 and ECO 3 from a clean checkout (started at 3f2cb07; every earlier final DEF as recorded; ECO 3 SIGNOFF OPEN on mutants and equiv); then ECO 3's release run,38.8,0.0,5.3,,0,9161.5,55026,13193

@@ -11,8 +11,8 @@ and pin order.
 
 <img src="doc/layout_overview.png" alt="Layout overview" width="720">
 
-The picture is the final layout of release 1.3 without its routing, made by `make
-eco2-layout-overview` (also part of `make eco2-docs`). The SRAM macros are grey outlines: the store
+The picture is the final layout of release 1.4 (ECO 3) without its routing, made by `make
+eco3-layout-overview` (also part of `make eco3-docs`). The SRAM macros are grey outlines: the store
 banks north and south, the trailer and egress buffers east, and the trailer's two small context
 macros between them. The standard cells are coloured by unit (ingress green, scheduler yellow,
 aligner cyan, readout lane magenta, trailer red, egress dark green, bus stations and CRC combiners
@@ -24,7 +24,7 @@ through the west and east bus stations. The routed layout is `doc/layout.png`, a
 
 ## Release 1.4
 
-Release 1.4 fixes the guard latency fault that release 1.3.1 found, by ECO 3, a
+Release 1.4 is commit 06b967d. It fixes the guard latency fault that release 1.3.1 found, by ECO 3, a
 metal-only change of ECO 2's routed layout with spare cells (run record "ECO 3"). The earlier
 configurations are unchanged and still carry the fault: release 1.0, ECO 1, the 1,200 MHz grade, the
 spare layout and ECO 2. Their pending rows name them alone.
@@ -60,16 +60,24 @@ spare layout and ECO 2. Their pending rows name them alone.
   gives 27 in the latency case; the ECO bench's stale comment is gone; the spare plan's header
   area came from a run with the LVT cell LEF alone (run record "Spare cells").
 
-Status before the release run: the figures of this section come from `make eco3`, `make eco3-signoff`
-and partial sign-off runs on this machine, not from a clean checkout. ECO 3's whole sign-off ran on
-a first draft of the patch (run record "ECO 3") and passed every check but mutants (23 of 30, listed
-in `signoff/pending`, none in ECO 3's lines), equiv (16 CRC registers undecided on a loaded
-machine), goals (three tie cells counted as added, since removed from the patch) and the record,
-which needs the release run. The clean-checkout release run and its record follow (run record
-"Release 1.4").
+Release 1.4 is **not signed off**. A clean clone with build/ empty ran `make signoff THREADS=14
+CHECK_THREADS=2 SIGNOFF_FLAGS=--record` in 219 min 53 s: it started at commit 3f2cb07, and before it
+reached ECO 3 the clone was moved to 06b967d, whose changes touch only ECO 3's inputs, the formal and
+environment check targets and documents (run record "Release 1.4"). Every earlier final DEF rebuilt to
+its recorded hash, and ECO 3's is 280a1408972b2917. The five earlier configurations gave SIGNOFF
+OPEN on the fault's rows as in release 1.3.1. ECO 3 gave SIGNOFF OPEN with 27 checks passing and two
+open: mutants (23 of 30) and equiv (16 CRC registers undecided by sign-off's solver, a `tool:` row;
+`make eco3-equiv` proves every register). Its bench, gate simulation (latency run included), coverage
+(98.79% of lines, 96.91% of branches), frozen table and goals pass, with setup +38.8 ps at SS and hold
++5.3 ps at FF (estimates through the macros). Its own checks passed, the routed netlist's guard
+latency at most 26 in all eleven runs. `signoff run signoff/cbp_packer_eco3.toml --release` then gave SIGNOFF FAIL on mutants and equiv alone, with 28 checks passing, the record among them. CI passed all 20 steps in 16 min 15 s on a
+clean clone of 3f2cb07. The commits after 06b967d change only documents, run records,
+`runs/signoff.csv` and the integration notes made from ECO 3's layout (`make eco3-docs`).
 
 Open: mutants at 23 to 24 of 30 in every configuration; the five earlier configurations keep the
-guard latency fault; the formal proof of the latency bound at 64 streams (run record "ECO 3").
+guard latency fault; sign-off's equivalence check on ECO 3 (`tool:` row); no unbounded proof of the
+latency bound on ECO 3's RTL, only bounded runs, replays and directed cases (run record "ECO 3");
+ECO 2 and ECO 3 do not keep M1.
 
 ## Release 1.3.1
 
@@ -206,38 +214,36 @@ and the clock-pin skew tolerance in `doc/integration.rst` come from `make crossi
 layout and every figure of release 1.0 are unchanged, and the design is still not signed off, with
 the mutant check open (run record "Release 1.0.1").
 
-## Targets and results, 1,125 MHz (release 1.3.1)
+## Targets and results, 1,125 MHz (release 1.4)
 
-All figures are those of ECO 2's layout, from the whole sign-off and the project's own checks in the
-clean-checkout run of commit cf17fbe (`make signoff THREADS=14 CHECK_THREADS=2
-SIGNOFF_FLAGS=--record`), unless the Run column names another. The layout is that of release 1.3. The spare layout's figures, from the same run, are in the run record
-"Spare cells". Figures that depend on SRAM timing or power rest on the macros' typical-only views and
-are estimates.
+All figures are those of ECO 3's layout, from the whole sign-off and the project's own checks in the
+clean-checkout run of release 1.4 (run record "Release 1.4"; ECO 3 on commit 06b967d), unless the
+Run column names another. ECO 2's and the spare layout's figures from the same run are in
+`runs/signoff.csv` and their run records. Figures that depend on SRAM timing or power rest on the
+macros' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 888.8 ps, slack >= 0 | +42.2 ps (estimate; between the two context macros, as in release 1.1) | sign-off slack check |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 888.8 ps, slack >= 0 | +38.8 ps (estimate; ECO 3's block start path into beat_blocked; ECO 2: +42.2 ps) | sign-off slack check |
 | Hold at FF | slack >= 0 | +5.3 ps (estimate), with the crossings timed at 40 ps of hold uncertainty | sign-off slack check |
-| Shift mode, 10 ns scan clock | setup and hold met | setup +9,153.4 ps at SS, hold +5.3 ps at FF | sign-off slack check |
-| Guard latency, RTL and routed netlist | at most 26 cycles | **not met**: 27 in the latency run's case of three bank 0 accesses before a closing sector's row 0 (a design fault, open); 25 in the workload run, at most 26 in the other runs | sign-off bench and gatesim checks; make eco2-checks (gate-latency) |
+| Shift mode, 10 ns scan clock | setup and hold met | setup +9,150.0 ps at SS, hold +5.3 ps at FF | sign-off slack check |
+| Guard latency, RTL and routed netlist | at most 26 cycles | 26 at most in every run, the latency run's directed cases of the fault included (27 on ECO 2's RTL); 25 in the workload run | sign-off bench and gatesim checks; make eco3-checks (gate-latency) |
 | Throughput, workload run and 4-byte blocks on 2, 4 and 8 streams | at least 100 each | 107.2; 100.4, 100.3 and 101.4 | sign-off bench and goals checks |
-| ERROR bit and ID (ECO 2) | STATUS bit 3 as the interface notes give it; ID 0xCB010240 | every check of the patched bench passes, on RTL and on the ECO's netlist, but the latency run's guard latency case; ID reads 0xCB010240 | sign-off bench and gatesim checks; make eco2-checks (check-xprop) |
-| Equivalence (ECO 2) | the ECO's netlist equals the resynthesized doubly patched RTL | 11,958 of 11,958 registers and 364 of 364 outputs proved | sign-off equiv and rtl checks |
-| Cells | about 48,000 | synthesis of the doubly patched RTL: 44,248 cells, 44,124 without buffers and ties (synth_cells and logic_cells); 55,026 placed besides fill and taps, 1,486 of them spares | sign-off size check; final DEF |
-| Spare cells | 1 to 2% of the cell area; 25 um reach outside the channels; ECO 2's cells near the counters | 1.71%; worst site 22.5 um from an island (15 um in the control regions: 11.6), channel far ends up to 54.2 um against 45 and 55; 64 AND4x1 within 15 um of the counters and read data registers, against the plan's demand of 35 (ECO 2 took 36) | make spare (the plan check on the placed islands) |
-| Spare frozen table | placement, logic, clock tree, pins, pin order and outline kept; cells_added as planned | pass, the 82 spare flops listed as new registers and sinks; 1,405 cells added (the plan's 1,486 less the 81 TIEHIx1, which connect to nothing); 294 nets rerouted of at most 294 | sign-off frozen and goals checks (spare configuration) |
-| ECO 2 frozen table | base layers, placement, clock tree, pins, pin order and outline kept; no cell added, removed, moved or resized | pass; 0, 0, 0, 0; 206 nets rerouted of at most 206; V0, M8, M9 and V7 to V9 kept; M1 not kept (asked for) | sign-off frozen and goals checks |
-| Routing | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, 696,836 um of wire, 0 router violations; DRC passes | sign-off routing and drc checks |
-| Scan | full scan, 16 chains | 11,958 flops on 16 chains, every chain shifts; the 82 spare flops named off the chains | make eco2-checks (check-scan) |
-| Reset | no control output unknown after the minimum resets | none unknown | make eco2-checks (check-xprop) |
-| Clock tree | skew and slew measured at every corner and mode | clk skew 18.5 ps at SS and 11.5 ps at FF, worst clock-pin slew 57.2 ps, SRAM clock pins 3.1 ps before to 13.1 ps after the register mean | make eco2-checks (clock report) |
-| Clock-pin skew tolerance | at least 30 ps either way at SS and FF | lite_clk late 69.0 / early 51.3 ps at SS, 43.9 / 36.4 ps at FF, on the sign-off run's parasitics | make eco2-checks (crossing report, check-skew-tolerance) |
-| Output slack without the shared clock-path credit | given for the chip top | at least +107.3 ps of setup (egress at SS) and +11.7 ps of hold (egress at FF, down from +21.5 ps in release 1.1 because the budgets' reference register changed, not the path) | make eco2-checks (output-credit); make port-path |
+| ID (ECO 3) | revision 3, ID 0xCB010340 | 0xCB010340 on RTL and on the ECO's netlist | sign-off bench and gatesim checks; make eco3-checks (check-xprop) |
+| Equivalence (ECO 3) | the ECO's netlist equals the resynthesized triply patched RTL | sign-off: 11,942 of 11,958 registers and 364 of 364 outputs proved, the sector guard's 16 CRC registers undecided (open, `tool:` row); paired proof: every register | sign-off equiv and rtl checks; make eco3-equiv |
+| Cells | about 48,000 | synthesis of the triply patched RTL: 44,330 cells, 44,188 without buffers and ties; 55,026 placed besides fill and taps, 1,486 of them spares | sign-off size check; final DEF |
+| ECO 3 frozen table | base layers, placement, clock tree, pins, pin order and outline kept; no cell added, removed, moved or resized | pass; 0, 0, 0, 0; 33 nets rerouted of at most 33; V0, M8, M9 and V7 to V9 kept; M1 not kept | sign-off frozen and goals checks |
+| Routing | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, 697,028 um of wire, 0 router violations; DRC passes | sign-off routing and drc checks |
+| Scan | full scan, 16 chains | 11,958 flops on 16 chains, every chain shifts; the 82 spare flops named off the chains | make eco3-checks (check-scan) |
+| Reset | no control output unknown after the minimum resets | none unknown | make eco3-checks (check-xprop) |
+| Clock tree | skew and slew measured at every corner and mode | clk skew 18.5 ps at SS and 11.5 ps at FF, worst clock-pin slew 57.2 ps, SRAM clock pins 3.1 ps before to 13.1 ps after the register mean | make eco3-checks (clock report) |
+| Clock-pin skew tolerance | at least 30 ps either way at SS and FF | lite_clk late 69.0 / early 51.3 ps at SS, 43.9 / 36.4 ps at FF, on the sign-off run's parasitics | make eco3-checks (crossing report, check-skew-tolerance) |
+| Output slack without the shared clock-path credit | given for the chip top | at least +107.3 ps of setup (egress at SS) and +11.7 ps of hold (egress at FF) | make eco3-checks (output-credit) |
 | Static IR drop | within 3% per rail | 1.40% on VDD, 1.47% on VSS (estimate) | sign-off ir check |
 | Power | measured on the workload run | 165.6 mW at TT (estimate) | sign-off power check |
-| Coverage | 90% of lines and branches | 98.79% of lines, 96.91% of branches with the seeded draw, on the bench without the guard latency case (6a72cef); the check stops at the failing latency run in this run | sign-off coverage check |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open), control logic 16 of 20, on the bench without the guard latency case (6a72cef); the check stops at the failing latency run in this run | sign-off mutants check |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass, bench, coverage, mutants and gatesim open; its release run: SIGNOFF FAIL on the same four, 26 pass | sign-off command |
+| Coverage | 90% of lines and branches | 98.79% of lines, 96.91% of branches | sign-off coverage check |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open; none in ECO 3's lines), control logic 16 of 20 | sign-off mutants check |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass, mutants and equiv open; its release run: SIGNOFF FAIL on mutants and equiv, 28 pass | sign-off command |
 
 ## Targets and results, 1,125 MHz (release 1.1)
 
