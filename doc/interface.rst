@@ -155,18 +155,21 @@ The control port is an AXI4-Lite slave on lite_clk.
 - Every response is OKAY, except the SLVERR answers of a core reset.
 - An address that decodes to no register reads as 0 and ignores writes, with OKAY.
 - The address and data channels of a write may arrive in either order or together.
-- One transaction, read or write, is carried out at a time. A read address is accepted whenever no
-  read is held. The first channel of a write is accepted only while no read is held, and its second
-  channel at any time. A new write is accepted after the previous response has been taken, and a new
-  read after the previous read response has been taken.
+- One transaction, read or write, is carried out at a time. A read is held from its address handshake
+  until its response is presented, and s_axil_arready is 1 whenever no read is held, outside the
+  resets. The first channel of a write is accepted only while no read is held and the previous write
+  has been answered, and its second channel at any time. A read or write accepted while the previous
+  response of its kind waits is carried out once that response has been taken, and a complete write
+  also waits for a held read.
 - When a read and a complete write wait together, the read goes first.
 - s_axil_rdata changes only when a read response is presented, and holds while s_axil_rvalid is low,
-  through either reset.
+  through a core reset. A lite reset that cuts a read may load it once while s_axil_rvalid is low.
 - From the first lite reset on, s_axil_bresp is 0 while s_axil_bvalid is low, and s_axil_rresp is 0
   while s_axil_rvalid is low.
-- A read is answered within 8 lite_clk cycles of its address handshake. A write is answered within
-  8 lite_clk cycles of its later channel handshake, except a CMD write that waits for an earlier
-  command.
+- A read is answered within 8 lite_clk cycles of its address handshake, or of the previous read
+  response's handshake where that is later. A write is answered within 8 lite_clk cycles of the latest
+  of its later channel handshake, the previous write response's handshake and the answer of a read
+  that goes first, except a CMD write that waits for an earlier command.
 
 Registers
 =========
@@ -239,14 +242,15 @@ and both outcomes are correct.
 Commands and blocks
 -------------------
 
-A command is handed to the core after its CMD write is accepted and before its response. A block's
+A command is handed to the core after its CMD write is accepted and before its response is presented.
+A block's
 first beat is accepted at an s_axis handshake.
 
 ==================================================================  ====================================================
 case                                                                outcome
 ==================================================================  ====================================================
 first beat accepted before the CMD write's first channel handshake  the block comes before the command
-first beat accepted after the CMD write's response                  the block comes after the command
+first beat accepted after the CMD write's response is presented     the block comes after the command
 first beat accepted between those two points                        the order is free
 SETUP or DISABLE of stream s while a block on s is in flight        the block finishes first and is placed in the old
                                                                     open sector, and the sectors it closes are sent. The
@@ -257,9 +261,10 @@ FLUSH of stream s while a block on s is in flight                   the pending 
                                                                     sector that holds the block's tail, or nothing when
                                                                     the block left n = 0.
 FLUSH of a stream with n = 0                                        nothing is sent and the LBA does not change.
-                                                                    STREAM_STATE shows flush_pending until the next
-                                                                    block boundary, which is immediate when the ingress
-                                                                    is idle.
+                                                                    STREAM_STATE shows flush_pending until the flush is
+                                                                    served in its turn, lowest stream first, which is
+                                                                    immediate when the ingress is idle and no lower
+                                                                    stream's flush waits.
 FLUSH of a stream just closed on its fourth slot                    the same as a stream with n = 0, since the close
                                                                     leaves n = 0
 FLUSH of a disabled stream                                          the same as a stream with n = 0, with no error
@@ -371,10 +376,15 @@ lite   any phase                                            no response is given
                                                             completes there. One that it had not captured has no
                                                             effect. The core captures a request in a cycle
                                                             between the later channel handshake and the
-                                                            response, so in that window the order is free.
+                                                            response, so in that window the order is free. For
+                                                            a lite reset, which gives no response, the window
+                                                            ends 4 lite_clk cycles after the reset's first edge.
 both   any phase                                            no response, no effect, every register at its reset
                                                             value
 =====  ===================================================  ====================================================
+
+A response presented at the first lite_clk edge that samples rst_n low is SLVERR, with rdata 0 and no
+effect.
 
 A write to a lite-domain register (SETUP_LBA, SETUP_APPTAG, STREAM_SEL, STATUS) involves no transfer
 to clk. A core reset answers it as in the table, so it takes effect exactly when its response is OKAY.

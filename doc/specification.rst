@@ -348,11 +348,13 @@ Pacing
 
 The owed count is e = 16 x (sectors counted) - (beats transferred at m_axis). A sector is counted when
 the beat that completes it is accepted at the port (or, for a short block, generated as zero fill), or
-when its flush starts.
+when its flush starts. A tlast beat whose own zero fill completes the sector counts as the completing
+beat accepted at the port.
 
 The pacing rule:
 
-- a beat that completes a sector is accepted only while e <= 10
+- a beat that completes a sector is accepted only while e <= 10, with e as it stands before the edge
+  of the handshake
 - a flush starts only while e <= 10, and adds 16 to e
 
 With e at most 10 when a sector is counted, e never exceeds 26. The egress holds at most those 26
@@ -474,9 +476,10 @@ cycle until that beat's classification lands.
 Latency budget
 ==============
 
-With m_axis_tready held high, the time from the handshake of the ingress beat that completes a sector
-to the handshake of that sector's beat 15, counted as the difference of the two cycle numbers, must be
-at most 26 cycles. The bound applies to sectors completed by an accepted beat. Sectors closed by a
+With m_axis_tready high at every edge from the handshake of the completing beat to that of beat 15,
+the time from the handshake of the ingress beat that completes a sector to the handshake of that
+sector's beat 15, counted as the difference of the two cycle numbers, must be at most 26 cycles. The
+bound applies to sectors completed by an accepted beat, such a tlast beat included. Sectors closed by a
 flush or by the zero fill of a short block go through the same pipeline but are not measured.
 
 If the sector's beat 0 could leave in cycle X with nothing owed, and e beats are owed when its
@@ -496,19 +499,20 @@ cycle  step
 0      completing beat accepted at the port
 1      beat at the queue head, descriptor decoded against the stream flops,
        readout lane started with row 13 held back
-2      completing beat issued to the store, which releases row 13, lane reads
-       rows 0 and 1
-3      row 0 at the store outputs, taken by the lane
-4      row 0 in the lane register
-5      west bus station
-6      east bus station, beat 0 offered to the egress
-7      egress read-ahead, reached through the bypass
-8      beat 0 at the egress port
-23     beat 15 with the PI
+2      completing beat issued to the store, which releases row 13
+3      lane reads rows 0 and 1
+4      row 0 at the store outputs, taken by the lane
+5      row 0 in the lane register
+6      west bus station
+7      east bus station, beat 0 offered to the egress
+8      egress read-ahead, reached through the bypass
+9      beat 0 at the egress port
+24     beat 15 with the PI
 =====  ===========================================================================
 
-The completing byte is merged into row 13 and written back in cycle 4, long before the lane needs the
-row in cycle 16. Here X = 8.
+The early lane push is registered, so the lane reads its first rows one cycle after the release. The
+completing byte is merged into row 13 and written back in cycle 4, long before the lane needs the row
+in cycle 17. Here X = 9.
 
 Case (b) is a fourth 4-byte block closing a sector whose three earlier slots lie in row 0, so the only
 payload row must first be merged.
@@ -561,7 +565,7 @@ gave X = 12 and 27 cycles. Only writes issued before the lane starts can hold ba
 the leftover issued at the decode and the closing row. The closing block's own leftover lies in the
 row after its closing row, in another bank, and is written before any later read.
 
-The tables of cases (a) and (b) leave 3 and 2 cycles of margin when nothing is owed ahead. A block whose third or later
+The tables of cases (a) and (b) leave two cycles of margin each when nothing is owed ahead. A block whose third or later
 beat closes the sector starts the lane when that beat is issued, with the earlier rows already in the
 store, and follows the steps of case (a) from that cycle on. A completing beat has at most one beat ahead
 of it in the ingress queue. A first beat taken through the port classification cannot complete a
@@ -685,8 +689,8 @@ Clocks and modes
 - The chip top may leave up to 30 ps of skew either way between the clk and lite_clk pins, and two
   blocks share the divider. From ECO 1 on, the transfers between the two domains therefore keep at
   least 30 ps of hold slack beyond the 10 ps hold uncertainty of every path, at SS and FF, the path
-  from the error counters to STATUS bit 3 of ECO 2 among them. Their setup
-  slack is over 100 ps, so hold sets the tolerance. The integration notes give the measured figures.
+  from the error counters to STATUS bit 3 of ECO 2 among them. The tolerance in each direction is the
+  smaller of a hold slack and a setup slack, as the integration notes give them.
 
 The block has two modes. In func both clocks run as above. In shift scan_en is 1, both clock pins carry
 the 10 ns scan clock, and every clock gate is forced on through its test enable. There is no
