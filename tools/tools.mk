@@ -22,6 +22,9 @@ pnr_run = HOLD_REPAIR_HOOK=tools/hooks/hold_repair.tcl SETUP_REPAIR_HOOK=$(SETUP
 # $(1) cell models, $(2) sources, $(3) top, $(4) plusargs
 sim_run = $(SIM_TOOL) sim --threads $(THREADS) --top $(3) $(addprefix -v ,$(1)) $(2) $(4)
 
+# $(1) NAME=VALUE, a parameter of the top
+sim_top_parameter = -G$(1)
+
 # NETLIST SIMULATION
 # $(1) top, $(2) cell and macro models, $(3) sources, $(4) plusargs
 # Cells run without their delays, in four states from X.
