@@ -81,8 +81,6 @@ check-sim-case:
 bench:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_bench
 
-bench-ci:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 # SYNTHESIS
 $(STAMPS)/synth: FORCE
@@ -465,11 +463,16 @@ check-digests-case:
 	sed -n 's/^FAIL /rejected as expected: /p' $(BUILD)/digest_case.log
 	diff <(grep '^FAIL ' $(BUILD)/digest_case.log) $(DIGEST_CASE)/expected.txt
 
-# The release's bench, coverage and mutant check runs on THREADS beside the bench checks of ECO 1,
-# the grade and ECO 2 on CI_SIDE_THREADS each. Their design files are made first, one at a time,
-# because they share the patched sources.
+# CI judges coverage and mutants on the configuration that ships, ECO 4, on THREADS. The release,
+# ECO 1, the grade, ECO 2 and ECO 3 run their bench alone beside it, on CI_SIDE_THREADS each, since
+# their latency run fails on the guard latency fault and their coverage and mutant checks could not
+# fail. The design files are made first, one at a time, because they share the patched sources.
 CI_SIDE_THREADS ?= 2
-CI_BENCH_STEPS := bench-ci eco1-bench grade-bench eco2-bench eco3-bench
+CI_BENCH_STEPS := bench-ci bench eco1-bench grade-bench eco2-bench eco3-bench
+
+bench-ci:
+	$(MAKE) --no-print-directory $(ECO4_DESIGN_JSON)
+	signoff run $(ECO4_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 CI_BENCH_LOGS := $(BUILD)/ci_benches
 
 .PHONY: benches-ci
@@ -477,6 +480,7 @@ benches-ci:
 	$(MAKE) --no-print-directory $(ECO1_DESIGN_JSON)
 	$(MAKE) --no-print-directory $(ECO2_DESIGN_JSON)
 	$(MAKE) --no-print-directory $(ECO3_DESIGN_JSON)
+	$(MAKE) --no-print-directory $(ECO4_DESIGN_JSON)
 	$(MAKE) --no-print-directory grade-design
 	rm -rf $(CI_BENCH_LOGS) && mkdir -p $(CI_BENCH_LOGS)
 	@status=0; pids=""; \
@@ -491,7 +495,7 @@ benches-ci:
 	done; \
 	exit $$status
 
-CI_STEPS := benches-ci check-sim-case check-digests check-digests-case env-checks-case synth check-cells floorplan place \
+CI_STEPS := benches-ci eco4-sizes check-sim-case check-digests check-digests-case env-checks-case synth check-cells floorplan place \
   check-floorplan check-floorplan-case check-spare-plan check-spare-plan-case check-skew-tolerance-case \
   check-signoff-run-case check-output-credit-case equiv early grade-place grade-place-checks
 
@@ -555,7 +559,12 @@ signoff: final views
 	$(MAKE) --no-print-directory eco3-signoff || status=1; \
 	wait $$checks || status=1; \
 	$(MAKE) --no-print-directory eco3-checks CROSSING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco3 THREADS=$(CHECK_THREADS) \
-	  > $(SIGNOFF_CHECK_LOGS)/6_eco3.log 2>&1 || status=1; \
+	  > $(SIGNOFF_CHECK_LOGS)/6_eco3.log 2>&1 & checks=$$!; \
+	echo "=== eco4"; \
+	$(MAKE) --no-print-directory eco4-signoff || status=1; \
+	wait $$checks || status=1; \
+	$(MAKE) --no-print-directory eco4-checks CROSSING_SIGNOFF=$(BUILD)/signoff/$(DESIGN)_eco4 THREADS=$(CHECK_THREADS) \
+	  > $(SIGNOFF_CHECK_LOGS)/7_eco4.log 2>&1 || status=1; \
 	for log in $(SIGNOFF_CHECK_LOGS)/*.log; do echo "=== own checks: $$(basename $$log .log)"; cat $$log; done; \
 	exit $$status
 
@@ -1240,6 +1249,157 @@ eco3-docs: $(ECO3_FLOW)/6_final.odb
 
 eco3-layout-overview: $(ECO3_FLOW)/6_final.odb
 	$(ECO3_MAKE) layout-overview
+
+# ECO 4
+# ECO 4 applies its patches after ECO 3's and changes ECO 3's layout by metal alone. Its patch
+# lines are written by hand in eco/eco4_lines.txt against ECO 3's routed netlist, since the
+# new terms of the CORE_RESET bit rewire start cells to nets that already exist, and
+# scripts/eco_patch checks the result against the new synthesis.
+ECO4 := $(BUILD)/eco4
+ECO4_FLOW := $(ECO4)/flow
+ECO4_CONFIG := signoff/$(DESIGN)_eco4.toml
+ECO4_DESIGN_JSON := $(ECO4)/design.json
+ECO4_PATCHES := $(ECO3_PATCHES) eco/rtl4.patch eco/bench4.patch
+ECO4_SYNTH := $(ECO4)/synth/$(DESIGN).v
+ECO4_SPARE_SYNTH := $(ECO4)/spare_types/synth/$(DESIGN).v
+ECO4_LINES := eco/eco4_lines.txt
+ECO4_FLOW_ENV = DESIGN=$(DESIGN) NETLIST=$(ECO4_SYNTH) SDC=$(ECO1_FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) BUILD=$(ECO4_FLOW)
+
+ECO4_MAKE = $(MAKE) --no-print-directory FLOW=$(ECO4_FLOW) STAMPS=$(ECO4)/stamps FUNC_SDC=$(ECO1_FUNC_SDC) \
+  DESIGN_JSON=$(ECO4_DESIGN_JSON) CHECK_DIR=$(ECO4)/own FINAL_DB=$(ECO4_FLOW)/6_final.odb \
+  SCAN_CHAINS=$(FLOW)/scan_chains.txt SCAN_SPARES='spare_*' SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN)_eco4/report.json \
+  -o $(ECO4_FLOW)/6_final.odb
+
+.PHONY: eco4 eco4-sources eco4-synth eco4-spare-synth eco4-sim eco4-bench eco4-patch eco4-global eco4-views eco4-checks eco4-equiv \
+  eco4-signoff eco4-picture eco4-docs eco4-layout-overview
+
+$(STAMPS)/eco4_sources: FORCE
+	@scripts/stamp $@ scripts/eco_sources $(DESIGN_JSON) $(RTL) $(BENCH) $(ECO4_PATCHES)
+
+$(ECO4_DESIGN_JSON): $(STAMPS)/eco4_sources
+	scripts/eco_sources --design $(DESIGN_JSON) --patches $(ECO4_PATCHES) --out $(ECO4)/src --json $@
+
+eco4-sources: $(ECO4_DESIGN_JSON)
+
+eco4-synth: $(ECO4_DESIGN_JSON)
+	$(MAKE) --no-print-directory synth BUILD=$(ECO4) DESIGN_JSON=$(ECO4_DESIGN_JSON)
+
+eco4-spare-synth: $(ECO4_DESIGN_JSON)
+	$(MAKE) --no-print-directory synth BUILD=$(ECO4)/spare_types DESIGN_JSON=$(ECO4_DESIGN_JSON) SYNTH_SPARE_TYPES="$(SPARE_TYPES)"
+
+eco4-sim: $(ECO4_DESIGN_JSON) $(BUILD)/sim/cells_lvt.v
+	$(MAKE) --no-print-directory sim DESIGN_JSON=$(ECO4_DESIGN_JSON)
+
+eco4-bench: $(ECO4_DESIGN_JSON)
+	signoff run $(ECO4_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_eco4_bench
+
+# Runs at the other legal sizes. The sized bench top gives the packer the bench's NUM_STREAMS
+# through a configuration, which the sign-off's simulator cannot elaborate, so these runs stand
+# beside the sign-off bench. Each size runs the appends behind a close, the latency run and the two
+# throughput runs; the throughput limits hold at every size.
+ECO4_SIZES := 32 48
+ECO4_SIZE_TESTS := latency_banks latency workload small_blocks
+ECO4_SIZE_LOGS := $(ECO4)/sizes
+
+.PHONY: eco4-sizes
+eco4-sizes: $(ECO4_DESIGN_JSON) $(BUILD)/sim/cells_lvt.v
+	@mkdir -p $(ECO4_SIZE_LOGS); pids=""; \
+	for streams in $(ECO4_SIZES); do for test in $(ECO4_SIZE_TESTS); do \
+	  $(MAKE) --no-print-directory sim DESIGN_JSON=$(ECO4_DESIGN_JSON) TEST=$$test THREADS=1 BENCH_TOP=cbp_packer_tb_sized \
+	    PLUSARGS="$(ECO4)/src/tb/cbp_packer_tb_sized.sv $(call sim_top_parameter,NUM_STREAMS=$$streams)" \
+	    SIM_LOG=$(ECO4_SIZE_LOGS)/$${test}_$$streams.log > $(ECO4_SIZE_LOGS)/$${test}_$$streams.make.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; done; \
+	status=0; set -- $$pids; \
+	for streams in $(ECO4_SIZES); do for test in $(ECO4_SIZE_TESTS); do \
+	  if wait $$1; then result=passed; else result=failed; status=1; fi; shift; \
+	  printf '%s streams %-14s %-6s %s\n' $$streams $$test $$result \
+	    "$$(grep -E '^FIGURE|^ERROR|worst guard' $(ECO4_SIZE_LOGS)/$${test}_$$streams.log | head -5 | tr '\n' ' ')"; \
+	done; done; exit $$status
+
+# The patch is taken against ECO 3's routed netlist, with the spares left out.
+ECO4_THREADS := 4
+$(ECO4_FLOW)/5_eco4.odb: override THREADS := $(ECO4_THREADS)
+
+$(STAMPS)/eco4_patch: FORCE eco4-spare-synth $(ECO3_FLOW)/6_final.odb
+	@scripts/stamp $@ scripts/eco_patch scripts/write_netlist.tcl $(ECO4_LINES) $(ECO4_SPARE_SYNTH) $(ECO3_FLOW)/6_final.odb
+
+$(ECO4)/patch/patch.txt: $(STAMPS)/eco4_patch
+	mkdir -p $(@D)
+	IN_DB=$(ECO3_FLOW)/6_final.odb OUT_VERILOG=$(@D)/start.v \
+	  $(call pnr_run,scripts/write_netlist.tcl,$(@D)/start_netlist.log)
+	scripts/eco_patch --start $(@D)/start.v --new $(ECO4_SPARE_SYNTH) --liberty $(LIBS_SS) \
+	  --inserted-ports 'scan_out*' --spare 'spare_*' --same-support --prefix eco4 --lines $(ECO4_LINES) \
+	  --patch $@.new --report $(@D)/patch_report.txt
+	mv $@.new $@
+
+eco4-patch: $(ECO4)/patch/patch.txt
+
+$(STAMPS)/eco4: FORCE $(ECO4)/patch/patch.txt eco4-synth $(ECO1_FUNC_SDC)
+	@scripts/stamp $@ $(FLOW_DIR)/eco4.tcl $(FLOW_FILES) $(TIMED_FILES) $(ECO4)/patch/patch.txt $(ECO1_FUNC_SDC) \
+	  $(ECO3_FLOW)/6_final.odb
+
+$(ECO4_FLOW)/5_eco4.odb: $(STAMPS)/eco4
+	mkdir -p $(ECO4_FLOW)/logs
+	rm -f $@ $(ECO4_FLOW)/5_eco4.def
+	$(ECO4_FLOW_ENV) IN_DB=$(ECO3_FLOW)/6_final.odb OUT_DB=$@ OUT_DEF=$(ECO4_FLOW)/5_eco4.def PATCH=$(ECO4)/patch/patch.txt \
+	  $(call pnr_run,$(FLOW_DIR)/eco4.tcl,$(ECO4_FLOW)/logs/5_eco4.log)
+
+# The stage up to global route alone, with the changed paths' timing in global/eco4_global.txt.
+eco4-global: $(ECO4)/patch/patch.txt eco4-synth $(ECO1_FUNC_SDC)
+	mkdir -p $(ECO4)/global/logs
+	DESIGN=$(DESIGN) NETLIST=$(ECO4_SYNTH) SDC=$(ECO1_FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) BUILD=$(ECO4)/global ECO_STOP=global \
+	  IN_DB=$(ECO3_FLOW)/6_final.odb OUT_DB=$(ECO4)/global/5_eco4.odb OUT_DEF=$(ECO4)/global/5_eco4.def \
+	  PATCH=$(ECO4)/patch/patch.txt THREADS=$(ECO4_THREADS) $(call pnr_run,$(FLOW_DIR)/eco4.tcl,$(ECO4)/global/logs/5_eco4.log)
+	cat $(ECO4)/global/eco4_global.txt
+
+ifneq ($(FLOW),$(ECO4_FLOW))
+$(STAMPS)/eco4_final: FORCE $(ECO4_FLOW)/5_eco4.odb
+	@scripts/stamp $@ $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/stream_gds.py $(FLOW_DIR)/config.tcl $(ECO4_FLOW)/5_eco4.odb
+
+$(ECO4_FLOW)/6_final.odb: $(STAMPS)/eco4_final
+	rm -f $@ $(ECO4_FLOW)/6_final.def
+	$(ECO4_FLOW_ENV) IN_DB=$(ECO4_FLOW)/5_eco4.odb OUT_DB=$@ OUT_DEF=$(ECO4_FLOW)/6_final.def \
+	  OUT_GDS=$(ECO4_FLOW)/6_final.gds $(call pnr_run,$(FLOW_DIR)/finish.tcl,$(ECO4_FLOW)/logs/6_final.log)
+endif
+
+eco4-views: $(ECO4_FLOW)/6_final.odb
+	$(ECO4_MAKE) views
+
+eco4: eco4-views
+
+# Sign-off's equivalence check leaves the sector guard's CRC registers undecided on ECO 4 (see
+# signoff/pending), so the paired proof of the final netlist against the resynthesized RTL stands in.
+eco4-equiv: $(ECO4_FLOW)/6_final.odb eco4-synth
+	$(ECO4_MAKE) final-netlist
+	$(call equiv_run,$(ECO4)/own/equiv,$(ECO4)/own/final/$(DESIGN).v,$(ECO4)/synth)
+
+eco4-checks: $(ECO4_FLOW)/6_final.odb
+	$(MAKE) --no-print-directory eco4-equiv
+	$(ECO4_MAKE) clock-report
+	$(ECO4_MAKE) crossing-report CROSSING_SDC=$(FUNC_SDC)
+	$(ECO4_MAKE) check-skew-tolerance
+	$(ECO4_MAKE) output-credit
+	@status=0; for step in $(ECO1_OWN); do \
+	  echo "=== eco4 $$step"; \
+	  $(ECO4_MAKE) $$step || { echo "=== eco4 $$step failed"; status=1; }; \
+	done; exit $$status
+
+eco4-signoff: eco4 eco4-synth
+	signoff run $(ECO4_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_eco4
+
+# The picture of the changed region in the ECO's record, with the spares that it used marked.
+eco4-picture: $(ECO4_FLOW)/6_final.odb
+	scripts/eco_picture --def $(ECO4_FLOW)/6_final.def --summary $(ECO4_FLOW)/eco4_summary.txt --keyword used \
+	  --logic-prefix spare_ --logic-label "spares that ECO 4 uses" \
+	  --out runs/eco4_region.svg --scale 5 --lef $(SPARE_LEFS)
+
+# The documents of release 1.5 come from ECO 4's layout, its checks and its whole sign-off.
+eco4-docs: $(ECO4_FLOW)/6_final.odb
+	$(ECO4_MAKE) integration-doc bus-plan-doc layout-picture layout-overview
+
+eco4-layout-overview: $(ECO4_FLOW)/6_final.odb
+	$(ECO4_MAKE) layout-overview
 
 # FORMAL
 # Each target builds its mutated copy from rtl/ and runs its sby tasks one at a time on one thread.

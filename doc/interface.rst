@@ -180,11 +180,11 @@ All registers are 32 bits wide. Bits not listed read as 0 and ignore writes.
 address  register      bits   field          access            reset        description
 =======  ============  =====  =============  ================  ===========  ====================================================
 0x000    ID            31:16  id             RO                0xCB01       block identifier
-0x000    ID            15:8   revision       RO                3            layout revision, 3 from ECO 3 on (2 from ECO 2,
-                                                                            1 from ECO 1, 0 in release 1.0)
+0x000    ID            15:8   revision       RO                4            layout revision, 4 from ECO 4 on (3 from ECO 3,
+                                                                            2 from ECO 2, 1 from ECO 1, 0 in release 1.0)
 0x000    ID            7:0    streams        RO                NUM_STREAMS  number of streams
 0x004    STATUS        0      CORE_RESET     RO, W1C           1            set by every core reset, cleared by writing 1 or by
-                                                                            a lite reset alone
+                                                                            a lite reset that no core reset overlaps
 0x004    STATUS        1      CMD_BUSY       RO                0            a command has been handed to the core and not yet
                                                                             taken
 0x004    STATUS        2      CORE_IN_RESET  RO                0            the core is in reset. No read is accepted while it
@@ -205,7 +205,7 @@ address  register      bits   field          access            reset        desc
 0x028    ERR_LENGTH    31:0   count          RO, write clears  0            blocks shorter or longer than their length
 =======  ============  =====  =============  ================  ===========  ====================================================
 
-The reset column gives the value after both resets together. ID reads 0xCB010340 at 64 streams (0xCB010240 from ECO 2, 0xCB010140 from ECO 1, 0xCB010040 in release 1.0). Software can tell the part with the guard latency fix of ECO 3 by revision 3.
+The reset column gives the value after both resets together. ID reads 0xCB010440 at 64 streams (0xCB010340 from ECO 3, 0xCB010240 from ECO 2, 0xCB010140 from ECO 1, 0xCB010040 in release 1.0). Software can tell the part with the guard latency fix of ECO 3 by revision 3 or more, and the part whose CORE_RESET bit follows a core reset that overlaps a lite reset by revision 4.
 
 Write strobes apply as follows. A write that meets none of these conditions, and every write to ID or
 STREAM_STATE, is answered OKAY without effect.

@@ -301,20 +301,27 @@ A sector needs at most 32 store accesses in its 16 egress cycles (14 writes, 14 
 partial-row reads), which leaves 32 spare at 64 streams.
 
 The write path has priority over the readout lane, and the lane never asks for a bank that the write
-path uses in that cycle. Because the lane may read up to three rows ahead, a bank held by the write path
-delays only its own row. Row 0 gets no such slack, because a closing sector's beat 0 leaves only after
-it (see Latency budget). Writes cannot wait, since their data is in flight, but a partial-row read can.
-A block whose first beat needs a partial-row read starts only in a cycle in which
+path uses in that cycle. The lane may read up to three rows ahead. From three banks on, a sector needs a
+given bank for at most every third row, so a bank held by the write path delays only its own row and
+the read-ahead absorbs it. At two banks every second row lies in one bank, and appends into that bank
+every second or third cycle, each a partial-row read and a write, leave the lane too few cycles in it,
+so there a read also waits for the lane. Row 0 gets no slack at any size, because a closing sector's
+beat 0 leaves only after it (see Latency budget). Writes cannot wait, since their data is in flight,
+but a partial-row read can. A block whose first beat needs a partial-row read starts only in a cycle in
+which
 
 - the token register holds no write to the read's bank
 - the lane's view shows no unread row 0 with a buffer slot in the sector that it reads
+- at two banks, the lane's view does not show its first unread row in the read's bank while the buffer
+  slot of the row two after it is free, which means that the lane has fallen behind
 - no leftover that ends a closing sector is ready to be written, since that leftover is written first
 
 Until then the block stays undecoded at the queue head, and the rule is judged again in every cycle.
 The view comes from the lane's flops and lags its reads by one cycle, so a read may wait one cycle
 longer than row 0 needs. The read's bank is not compared with row 0's, because only the late stream
-select gives it. A read therefore waits at most three cycles after a sector's readout starts: two for
-writes issued before it, whose banks can hold row 0, and one for the view.
+select gives it. A read therefore waits at most three cycles for row 0 after a sector's readout
+starts: two for writes issued before it, whose banks can hold row 0, and one for the view. The wait at
+two banks falls only while the lane reads a sector.
 
 A row of a stream's next sector may be written only after the lane has read the same row of the
 sector before it, or while that row lies among the four rows the lane reads next and has a slot in the
@@ -565,6 +572,11 @@ gave X = 12 and 27 cycles. Only writes issued before the lane starts can hold ba
 the leftover issued at the decode and the closing row. The closing block's own leftover lies in the
 row after its closing row, in another bank, and is written before any later read.
 
+Beats 1 to 15 must then leave one a cycle, so the lane must read each row before the egress needs it.
+From three banks on, the read-ahead covers the cycles in which the write path holds a row's bank. At
+two banks, appends into the bank of the lane's next rows could starve it, so a partial-row read also
+waits while the lane has fallen behind in its bank (see Store). The same steps hold at every size.
+
 The tables of cases (a) and (b) leave two cycles of margin each when nothing is owed ahead. A block whose third or later
 beat closes the sector starts the lane when that beat is issued, with the earlier rows already in the
 store, and follows the steps of case (a) from that cycle on. A completing beat has at most one beat ahead
@@ -602,8 +614,9 @@ The bound follows from the design:
 - The 2 A term is the allowance for appends. The design spends it on the classification of a first
   beat and on the cycle that writes the previous block's leftover row before a partial-row read.
 - A partial-row read also waits for row 0 of a sector whose readout starts, at most three cycles a
-  closing sector (see Store). Those cycles fall at a sector's close, while the egress sends that
-  sector, so they cost ingress cycles only in windows that the egress does not limit.
+  closing sector, and at two banks while the lane has fallen behind in the read's bank (see Store).
+  Those cycles fall while the egress sends that sector, so they cost ingress cycles only in windows
+  that the egress does not limit.
 
 For blocks of one beat the design guarantees this much:
 
@@ -758,8 +771,11 @@ A lite reset alone (lite_rst_n) leaves the data path untouched and drops only th
 state and the lite-domain registers (SETUP_LBA, SETUP_APPTAG, STREAM_SEL and the CORE_RESET bit). A
 command already handed to the core completes there and its response is discarded.
 
-After both resets together every register is at its reset value and CORE_RESET is 1. The lite reset
-clears the bit only in its first cycle, so a core reset that overlaps or outlasts it leaves the bit set.
+After both resets together every register is at its reset value and CORE_RESET is 1. Every lite_clk
+edge that samples rst_n low sets the bit, and the lite reset clears it only at its first edge, where
+the set wins. A core reset whose pin is still sampled low at that edge, or that starts later, therefore
+leaves the bit set, and one that ended before that edge leaves it cleared. Both pins are sampled
+directly, since the two reset pipelines lag their pins by different times.
 
 Ready rule
 ----------
