@@ -154,3 +154,12 @@ processes of an earlier CI start that had been stopped by hand were still runnin
 folder and took CPU as well. benches-ci took 637 s, of which ECO 3's bench check took 631 s on two
 threads; the other steps took 343 s together (early 117 s, grade-place-checks 121 s).
 
+
+Release 1.5 judges coverage and mutants on ECO 4, the configuration that ships, on eight threads,
+and runs the release's bench check alone beside those of ECO 1, the grade, ECO 2 and ECO 3 on two
+threads each. It also adds ``eco4-sizes``. On a clean clone of commit 4bf0be5, with an empty HOME and
+the machine otherwise idle, ``make ci THREADS=8`` passed all 21 steps in 15 min 4 s (904 s); the
+apt step of ``.ci/run`` was not part of the run. benches-ci took 628 s. In it ECO 4's bench and
+coverage took 291 s and its mutant check ended at 623 s, OPEN on the figure alone under its pending
+row (23 of 30, control logic 16 of 20 passing). The five bench checks on two threads took 321 to 355
+s. eco4-sizes took 4 s, and the other steps 272 s together (early 96 s, grade-place-checks 106 s).

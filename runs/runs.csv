@@ -64,3 +64,8 @@ ci_release_1.3.1,cf17fbe,CI on a clean clone (.ci/run with make ci THREADS=8; 20
 release_1.3.1,cf17fbe,make signoff of releases 1.0 and 1.1 and the grade and the spare layout and ECO 2 from a clean checkout (every final DEF as recorded; guard latency case fails); then ECO 2's release run,42.2,0.0,5.3,,0,9161.5,55026,9245
 ci_release_1.4,3f2cb07,CI on a clean clone (.ci/run with make ci THREADS=8; 20 steps; five bench checks side by side; machine shared with the release run),,,,,,,,975
 release_1.4,06b967d,make signoff of releases 1.0 and 1.1 and the grade and the spare layout and ECO 2 and ECO 3 from a clean checkout (started at 3f2cb07; every earlier final DEF as recorded; ECO 3 SIGNOFF OPEN on mutants and equiv); then ECO 3's release run,38.8,0.0,5.3,,0,9161.5,55026,13193
+eco4_global,before 4bf0be5 (patch lines without the set inverter),ECO 4 stage to global route (router estimate; hold into CORE_RESET -27.9 ps at FF with the buffered rst_n pin),7.3,0.0,-38.6,0,,,,
+eco4,4bf0be5,ECO 4 stage and finish (router extraction; 7 spares; 32 nets rerouted; 0 route violations),25.3,0.0,7.3,0,0,,,
+eco4_signoff,4bf0be5,whole sign-off of ECO 4 with --record (extracted; setup at SS and hold at FF; SIGNOFF OPEN on mutants and equiv),38.8,0.0,5.3,,0,9161.5,55026,2017
+rebuild_1.5,4bf0be5,make build/eco4/flow/6_final.odb from a clean clone with an empty HOME (THREADS=4; final DEFs of ECO 3 and ECO 4 as on this machine; sign-off shared the machine),,,,,,,,612
+ci_release_1.5,4bf0be5,CI on a clean clone (make ci THREADS=8; 21 steps; ECO 4's coverage and mutants beside five bench checks; machine otherwise idle),,,,,,,,904

@@ -89,6 +89,24 @@ cbp_packer_eco3,setup_slack_ns,0.038811
 cbp_packer_eco3,synth_cells,44330
 cbp_packer_eco3,timed_endpoints,53438
 cbp_packer_eco3,wire_length_um,697028
+cbp_packer_eco4,bench_guard_latency_cycles,25
+cbp_packer_eco4,bench_small_block_throughput_n2_pct,100.4
+cbp_packer_eco4,bench_small_block_throughput_n4_pct,100.3
+cbp_packer_eco4,bench_small_block_throughput_n8_pct,101.4
+cbp_packer_eco4,bench_throughput_pct,107.2
+cbp_packer_eco4,bench_traffic_start_ns,2175
+cbp_packer_eco4,cell_area_um2,9161.49
+cbp_packer_eco4,core_area_um2,49726
+cbp_packer_eco4,die_area_um2,52488
+cbp_packer_eco4,excepted_endpoints,0
+cbp_packer_eco4,exceptions,2
+cbp_packer_eco4,hold_slack_ns,0.005271
+cbp_packer_eco4,period_ns,0.8888
+cbp_packer_eco4,power_mw,165.59
+cbp_packer_eco4,setup_slack_ns,0.03881
+cbp_packer_eco4,synth_cells,44249
+cbp_packer_eco4,timed_endpoints,53438
+cbp_packer_eco4,wire_length_um,697186
 cbp_packer_spare,bench_guard_latency_cycles,25
 cbp_packer_spare,bench_small_block_throughput_n2_pct,100.4
 cbp_packer_spare,bench_small_block_throughput_n4_pct,100.3

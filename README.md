@@ -11,8 +11,8 @@ and pin order.
 
 <img src="doc/layout_overview.png" alt="Layout overview" width="720">
 
-The picture is the final layout of release 1.4 (ECO 3) without its routing, made by `make
-eco3-layout-overview` (also part of `make eco3-docs`). The SRAM macros are grey outlines: the store
+The picture is the final layout of release 1.5 (ECO 4) without its routing, made by `make
+eco4-layout-overview` (also part of `make eco4-docs`). The SRAM macros are grey outlines: the store
 banks north and south, the trailer and egress buffers east, and the trailer's two small context
 macros between them. The standard cells are coloured by unit (ingress green, scheduler yellow,
 aligner cyan, readout lane magenta, trailer red, egress dark green, bus stations and CRC combiners
@@ -21,6 +21,60 @@ neighbours, so the borders are approximate. Orange diamonds are the 81 spare isl
 clock buffers, and the light horizontal lines the payload bus from the lane's output register
 through the west and east bus stations. The routed layout is `doc/layout.png`, and that of the
 1,200 MHz grade, on the same macros and pins, `doc/layout_1200.png` (`make grade-docs`).
+
+## Release 1.5
+
+Release 1.5 mends two faults of release 1.4's RTL by ECO 4, a metal-only change of ECO 3's routed
+layout (run record "ECO 4"), and makes CI judge coverage and mutants on the configuration that ships.
+The earlier configurations are unchanged and keep both faults.
+
+- CORE_RESET (specification, section "Resets"). Every lite_clk edge that samples rst_n low sets the
+  bit, and the lite reset clears it only at the edge that first samples lite_rst_n low, where the set
+  wins. A core reset still sampled low at that edge, or starting later, leaves the bit set. Before,
+  the clear came from the lite reset pipeline and the set from the core's, which lag their pins by
+  different times, so a core reset whose last low sample fell in the first three clk cycles of the
+  lite reset left the bit cleared.
+- Guard latency at 32 streams (specification, sections "Store" and "Latency budget"). At two banks
+  every second row of a sector lies in one bank, and appends into that bank behind a close starved
+  the readout lane (up to 37 cycles). A partial-row read now also waits there while the lane's first
+  unread row lies in the read's bank and the lane has fallen behind. At 48 and 64 streams the term is
+  not built, so the layout at 64 streams changes only in the control port.
+- ID reads 0xCB010440 (revision 4).
+- ECO 4's bench adds the latency_banks run (a close followed by appends into other streams, 619
+  cases, at any NUM_STREAMS through a sized bench top) and a sweep of the core reset's start around
+  the lite reset's first edge in reset_both. Both fail on release 1.4's RTL (27 cycles at 32 streams;
+  CORE_RESET 0 for starts -7 to -5 at the minimum lengths) and pass on ECO 4's. `make eco4-sizes`
+  runs latency_banks, latency, workload and small_blocks at 32 and 48 streams: at most 24 cycles in
+  latency_banks, 26 in the latency run, workload 101.2 at 32 streams and 107.2 at 48, and 100.4,
+  100.3 and 101.4 for small blocks at both.
+- The layout change: three pin moves and one spare inverter for CORE_RESET, six spares for ID bits 8
+  to 10, 0 cells added, removed, moved or resized.
+- CI runs the sign-off command's lock, design, bench, coverage and mutant checks on ECO 4, and the
+  bench alone on the release and the earlier ECOs, whose latency run fails on the earlier fault.
+
+Release 1.5 is **not signed off**. Its figures come from commit 4bf0be5 on this machine: the layout
+chain from release 1.0 to ECO 3 rebuilt from an empty build/ to every recorded final DEF, and ECO 4's
+final DEF is ec4a21b69e0772fa, which a clean clone with an empty HOME rebuilt to the same hash. The
+whole sign-off of ECO 4 (`make eco4-signoff SIGNOFF_FLAGS=--record`, 33 min 37 s) gave SIGNOFF OPEN
+with 27 checks passing and two open, the same as ECO 3: mutants (23 of 30, control logic 16 of 20)
+and equiv (16 CRC registers undecided by sign-off's solver, a `tool:` row; `make eco4-equiv` proves
+every register). Bench, gate simulation, coverage (98.79% of lines, 96.91% of branches), frozen table
+(34 nets rerouted) and goals pass, with setup +38.8 ps at SS and hold +5.3 ps at FF (estimates through
+the macros), as on ECO 3. `make eco4-checks` passed: scan, the four-state reset check (ID
+0xCB010440), the routed netlist's guard latency at most 26 in every run, the clock report and the
+skew tolerance (lite_clk late 69.4 / early 55.6 ps at SS, 43.9 / 36.1 ps at FF).
+`signoff run signoff/cbp_packer_eco4.toml --release` then gave SIGNOFF FAIL on mutants and equiv
+alone, with 28 checks passing, the record among them (32 min 17 s).
+CI passed all 21 steps in 15 min 4 s on a clean clone of 4bf0be5 (run record "CI time"). The earlier
+configurations were not signed off again in this release, and `make signoff`, which now runs ECO 4
+after ECO 3, was not run from a clean checkout; the earlier results stand as in release 1.4. The
+design files of release 1.5 are those of commit 4bf0be5, and the commits after it change only
+documents, run records and `runs/signoff.csv`.
+
+Open: mutants at 23 to 24 of 30 in every configuration; sign-off's equivalence check on ECO 3 and
+ECO 4 (`tool:` rows); every configuration before ECO 4 keeps the CORE_RESET fault and the five before
+ECO 3 the guard latency fault; no formal model at 32 or 48 streams, so the bound there rests on the
+bench's runs; ECO 2, ECO 3 and ECO 4 do not keep M1.
 
 ## Release 1.4
 
@@ -214,35 +268,37 @@ and the clock-pin skew tolerance in `doc/integration.rst` come from `make crossi
 layout and every figure of release 1.0 are unchanged, and the design is still not signed off, with
 the mutant check open (run record "Release 1.0.1").
 
-## Targets and results, 1,125 MHz (release 1.4)
+## Targets and results, 1,125 MHz (release 1.5)
 
-All figures are those of ECO 3's layout, from the whole sign-off and the project's own checks in the
-clean-checkout run of release 1.4 (run record "Release 1.4"; ECO 3 on commit 06b967d), unless the
-Run column names another. ECO 2's and the spare layout's figures from the same run are in
-`runs/signoff.csv` and their run records. Figures that depend on SRAM timing or power rest on the
-macros' typical-only views and are estimates.
+All figures are those of ECO 4's layout, from its whole sign-off (`make eco4-signoff
+SIGNOFF_FLAGS=--record`) and the project's own checks (`make eco4-checks`, `make eco4-sizes`) on
+commit 4bf0be5 (run record "ECO 4"), unless the Run column names another. ECO 3's and the earlier
+layouts' figures are in `runs/signoff.csv` and their run records. Figures that depend on SRAM timing
+or power rest on the macros' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 888.8 ps, slack >= 0 | +38.8 ps (estimate; ECO 3's block start path into beat_blocked; ECO 2: +42.2 ps) | sign-off slack check |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 888.8 ps, slack >= 0 | +38.8 ps (estimate; ECO 3's block start path into beat_blocked) | sign-off slack check |
 | Hold at FF | slack >= 0 | +5.3 ps (estimate), with the crossings timed at 40 ps of hold uncertainty | sign-off slack check |
 | Shift mode, 10 ns scan clock | setup and hold met | setup +9,150.0 ps at SS, hold +5.3 ps at FF | sign-off slack check |
-| Guard latency, RTL and routed netlist | at most 26 cycles | 26 at most in every run, the latency run's directed cases of the fault included (27 on ECO 2's RTL); 25 in the workload run | sign-off bench and gatesim checks; make eco3-checks (gate-latency) |
-| Throughput, workload run and 4-byte blocks on 2, 4 and 8 streams | at least 100 each | 107.2; 100.4, 100.3 and 101.4 | sign-off bench and goals checks |
-| ID (ECO 3) | revision 3, ID 0xCB010340 | 0xCB010340 on RTL and on the ECO's netlist | sign-off bench and gatesim checks; make eco3-checks (check-xprop) |
-| Equivalence (ECO 3) | the ECO's netlist equals the resynthesized triply patched RTL | sign-off: 11,942 of 11,958 registers and 364 of 364 outputs proved, the sector guard's 16 CRC registers undecided (open, `tool:` row); paired proof: every register | sign-off equiv and rtl checks; make eco3-equiv |
-| Cells | about 48,000 | synthesis of the triply patched RTL: 44,330 cells, 44,188 without buffers and ties; 55,026 placed besides fill and taps, 1,486 of them spares | sign-off size check; final DEF |
-| ECO 3 frozen table | base layers, placement, clock tree, pins, pin order and outline kept; no cell added, removed, moved or resized | pass; 0, 0, 0, 0; 33 nets rerouted of at most 33; V0, M8, M9 and V7 to V9 kept; M1 not kept | sign-off frozen and goals checks |
-| Routing | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, 697,028 um of wire, 0 router violations; DRC passes | sign-off routing and drc checks |
-| Scan | full scan, 16 chains | 11,958 flops on 16 chains, every chain shifts; the 82 spare flops named off the chains | make eco3-checks (check-scan) |
-| Reset | no control output unknown after the minimum resets | none unknown | make eco3-checks (check-xprop) |
-| Clock tree | skew and slew measured at every corner and mode | clk skew 18.5 ps at SS and 11.5 ps at FF, worst clock-pin slew 57.2 ps, SRAM clock pins 3.1 ps before to 13.1 ps after the register mean | make eco3-checks (clock report) |
-| Clock-pin skew tolerance | at least 30 ps either way at SS and FF | lite_clk late 69.0 / early 51.3 ps at SS, 43.9 / 36.4 ps at FF, on the sign-off run's parasitics | make eco3-checks (crossing report, check-skew-tolerance) |
-| Output slack without the shared clock-path credit | given for the chip top | at least +107.3 ps of setup (egress at SS) and +11.7 ps of hold (egress at FF) | make eco3-checks (output-credit) |
+| Guard latency, RTL and routed netlist, 64 streams | at most 26 cycles | 26 at most in every run; 25 in the workload run | sign-off bench and gatesim checks; make eco4-checks (gate-latency) |
+| Guard latency, RTL, 32 and 48 streams | at most 26 cycles | latency_banks 24 at both (37 at 32 streams on release 1.4's RTL), latency run 26 | make eco4-sizes |
+| Throughput, workload run and 4-byte blocks on 2, 4 and 8 streams | at least 100 each | 107.2; 100.4, 100.3 and 101.4 at 64 and 48 streams; 101.2; 100.4, 100.3 and 101.4 at 32 | sign-off bench and goals checks; make eco4-sizes |
+| CORE_RESET after overlapping resets | 1 unless the core reset ended before the lite reset's first edge | as the rule at all 92 points of the sweep, on RTL and on both netlists | sign-off bench and gatesim checks (reset_both) |
+| ID (ECO 4) | revision 4, ID 0xCB010440 | 0xCB010440 on RTL and on the ECO's netlist | sign-off bench and gatesim checks; make eco4-checks (check-xprop) |
+| Equivalence (ECO 4) | the ECO's netlist equals the resynthesized RTL of ECO 4 | sign-off: 11,942 of 11,958 registers proved, the sector guard's 16 CRC registers undecided (open, `tool:` row); paired proof: every register | sign-off equiv and rtl checks; make eco4-equiv |
+| Cells | about 48,000 | synthesis of ECO 4's RTL: 44,249 cells, 44,104 without buffers and ties; 55,026 placed besides fill and taps, 1,486 of them spares | sign-off size check; final DEF |
+| ECO 4 frozen table | base layers, placement, clock tree, pins, pin order and outline kept; no cell added, removed, moved or resized | pass; 0, 0, 0, 0; 34 nets rerouted of at most 34; V0, M8, M9 and V7 to V9 kept; M1 not kept | sign-off frozen and goals checks |
+| Routing | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7, 697,186 um of wire, 0 router violations; DRC passes | sign-off routing and drc checks |
+| Scan | full scan, 16 chains | 11,958 flops on 16 chains, every chain shifts; the 82 spare flops named off the chains | make eco4-checks (check-scan) |
+| Reset | no control output unknown after the minimum resets | none unknown | make eco4-checks (check-xprop) |
+| Clock tree | skew and slew measured at every corner and mode | clk skew 18.5 ps at SS and 11.5 ps at FF, worst clock-pin slew 57.2 ps, SRAM clock pins 3.1 ps before to 13.1 ps after the register mean | make eco4-checks (clock report) |
+| Clock-pin skew tolerance | at least 30 ps either way at SS and FF | lite_clk late 69.4 / early 55.6 ps at SS, 43.9 / 36.1 ps at FF, on the sign-off run's parasitics | make eco4-checks (crossing report, check-skew-tolerance) |
+| Output slack without the shared clock-path credit | given for the chip top | at least +107.3 ps of setup (egress at SS) and +11.7 ps of hold (egress at FF) | make eco4-checks (output-credit) |
 | Static IR drop | within 3% per rail | 1.40% on VDD, 1.47% on VSS (estimate) | sign-off ir check |
 | Power | measured on the workload run | 165.6 mW at TT (estimate) | sign-off power check |
-| Coverage | 90% of lines and branches | 98.79% of lines, 96.91% of branches | sign-off coverage check |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open; none in ECO 3's lines), control logic 16 of 20 | sign-off mutants check |
+| Coverage | 90% of lines and branches | 98.79% of lines, 96.91% of branches | sign-off coverage check, also in CI |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 23 of 30 (open; none in ECO 3's or ECO 4's lines), control logic 16 of 20 | sign-off mutants check, also in CI |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass, mutants and equiv open; its release run: SIGNOFF FAIL on mutants and equiv, 28 pass | sign-off command |
 
 ## Targets and results, 1,125 MHz (release 1.1)
@@ -320,64 +376,45 @@ power are estimates.
 
 ## Status
 
-The design is not signed off. What is closed:
+The design is not signed off. The configuration that ships is ECO 4 (release 1.5). What is closed
+on it:
 
-- the RTL at full size (NUM_STREAMS 64) passes eleven of the twelve testbench runs and every check
-  of the twelfth but the guard latency case below, and so do the synthesized and final netlists in
-  the sign-off command's gate simulation
-- throughput in the workload run and for 4-byte blocks on 2, 4 and 8 streams by the specification's
-  throughput rule
-- the review cases of the design review, F19 to F23
+- the RTL at 64 streams and its synthesized and final netlists pass all twelve testbench runs, the
+  guard latency cases and the reset sweep among them, and the RTL passes latency_banks, latency,
+  workload and small_blocks at 32 and 48 streams (`make eco4-sizes`)
+- throughput in the workload run and for 4-byte blocks on 2, 4 and 8 streams at 32, 48 and 64 streams
 - setup and hold at SS, TT and FF in both modes on the extracted layout, with no router violation
-  and DRC passing
-- static IR drop, power, LVS, clock trees, port budgets and slew, crossings, equivalence of the
-  synthesized and final netlists with the RTL, the die area goal
-- scan stitching in clock tree order and shift through every chain, the four-state reset check, and
-  the floorplan and scan targets that CI holds the layout to
-- coverage of the seeded draw, 98.79% of lines and 96.91% of branches, on the bench without the
-  guard latency case (commit 6a72cef)
-- random runs that follow their seed, with a stimulus digest that both simulators print alike and a
-  check of it in CI (release 1.3.1)
-- the hand-off views (`make views`, and `make eco1` for release 1.1), with constraint views that
-  stand alone and match the project's constraints, the bus plan (`doc/bus_plan.rst`) and the
-  integration notes (`doc/integration.rst`)
-- ECO 1: the revision field, the reserved-bit cases of its review, the clock-pin skew tolerance of at
-  least 30 ps, equivalence of its netlist with the patched synthesis and RTL, and its frozen table
-- release 1.1.1: `make sim` fails on a failing run, the output slacks without the shared clock-path
-  credit, and crossing figures from the sign-off run's parasitics
-- the 1,200 MHz grade: every check of its sign-off but mutants, with release 1.1's pins, pin order
-  and outline, every project check of its layout, its views, bus plan (`doc/bus_plan_1200.rst`) and
-  integration notes (`doc/integration_1200.rst`)
-- release 1.3: the spare layout and ECO 2 pass every check of their sign-offs but mutants, their
-  frozen tables and bounds among them, and every project check; the spare plan and its check with a
-  failing case; ECO 2's review cases, bench checks and equivalence with the resynthesized RTL; the
-  hand-off views and documents from ECO 2's layout
-- release 1.3.1: the seeded draw judged in every configuration, the formal runs on the survivors with
-  their input rules asserted in every bench run, the cause of the egress hold change at FF (the port
-  budgets' reference register, run record "Spare cells"), the spare demand of ECO 2's accepted patch,
-  the overview picture, and CI under 20 minutes
+  and DRC passing; static IR drop, power, LVS, clock trees, port budgets and slew, crossings, the die
+  area goal, the frozen table and the ECO's bounds
+- coverage of the bench, judged in CI
+- sign-off's rtl check of the final netlist, and the project's paired proof of every register
+- scan shift through every chain, the four-state reset check, the clock report and the clock-pin
+  skew tolerance of at least 30 ps
+- the hand-off views and the integration notes, bus plan and pictures from ECO 4's layout
 
 What is open stands in `signoff/pending` with its figure and cause:
 
-- a design fault in every configuration: with the egress ready, the guard latency reaches 27 cycles
-  against the specification's 26 when three write-path accesses in a row take store bank 0 while
-  the readout lane waits for a closing sector's row 0 (run record "Random draw"). The latency run
-  holds a directed case for it, so the bench and gate simulation fail on that run, and the coverage
-  and mutant checks, which need every run to pass, cannot judge the bench. The released RTL is not
-  changed in this release.
-- mutants: 24 of 30 drawn mutants are caught against the 26 needed (control logic passes, 16 of
-  20), in every configuration, with the seeded draw on the bench without the guard latency case.
-  Survivor 1 is proved unreachable and survivor 2 harmless under input rules that every bench run
-  asserts, each with the last step to the outputs argued by reading; 29 and 34 are bounded only, 19
-  has no trace on inputs the write path can produce, and 25 only moves s_axis_tready by a cycle
-  that the specification leaves free (run records "Mutant survivors" and "Mutant survivors,
-  formal"). None lies in ECO 2's lines.
+- mutants: 23 of 30 drawn mutants are caught on ECO 4 against the 26 needed (control logic passes,
+  16 of 20). Survivor 1 is proved unreachable and survivor 2 harmless under input rules that every
+  bench run asserts, each with the last step to the outputs argued by reading; 29 and 34 are bounded
+  only, 19 has no trace on inputs the write path can produce, 25 only moves s_axis_tready by a cycle
+  that the specification leaves free, and 20 changes only an op that the control port never hands to
+  the core (run records "Mutant survivors" and "Mutant survivors, formal"). None lies in ECO 3's or
+  ECO 4's lines.
+- sign-off's equivalence check leaves the sector guard's 16 CRC registers undecided on ECO 3 and
+  ECO 4 (a `tool:` row); `make eco3-equiv` and `make eco4-equiv` prove every register.
+- the earlier configurations (release 1.0, ECO 1, the 1,200 MHz grade, the spare layout and ECO 2)
+  keep the guard latency fault of release 1.3.1, and their bench, gate simulation, coverage and
+  mutant checks are open on it.
 
 Also open, and not in `signoff/pending` because no check of the command fails on them:
 
-- ECO 2 was asked to keep M1 and does not: every new connection lands a V1 via on a cell pin, and the
-  command counts the via's M1 enclosure as an M1 change; the spares' outputs had no via before. It
-  keeps V0, M8, M9 and V7 to V9.
+- every configuration before ECO 4 keeps the CORE_RESET fault, and every RTL before ECO 4's the
+  guard latency fault at 32 streams; neither is exercised by those configurations' benches.
+- the latency bound rests on bounded formal runs at 64 streams and on the bench's runs; there is no
+  formal model at 32 or 48 streams, and the runs at those sizes use the simulator alone.
+- ECO 2, ECO 3 and ECO 4 do not keep M1: every new connection lands a V1 via on a cell pin, and the
+  command counts the via's M1 enclosure as an M1 change. They keep V0, M8, M9 and V7 to V9.
 
 ## Building and testing
 
@@ -385,15 +422,17 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-On a clean clone of commit cf17fbe with an empty HOME it passed all 20 steps in 13 min 34 s, while
-the clean-checkout sign-off of release 1.3.1 shared the machine (run record "CI time").
+On a clean clone of commit 4bf0be5 with an empty HOME it passed all 21 steps in 15 min 4 s on an
+otherwise idle machine (run record "CI time").
 
-It first runs the sign-off command's lock, design, bench, coverage and mutant checks on the release
-beside the bench checks of ECO 1, of the 1,200 MHz grade (the bench at the grade's periods) and of
-ECO 2. With the latency run failing on the guard latency fault, the coverage and mutant checks stop
-at that run and are open in `signoff/pending`. Then come the rejection case of `make sim` (an errors
-run on RTL whose guard error counter never counts), the digest check of the random run with its
-rejection case, the rejection cases of the environment checkers, synthesis, the flow through
+It first runs the sign-off command's lock, design, bench, coverage and mutant checks on ECO 4, the
+configuration that ships, beside the bench checks of the release, ECO 1, the 1,200 MHz grade (the
+bench at the grade's periods), ECO 2 and ECO 3. Coverage must pass; the mutant figure is open under
+its pending row, and the check's control logic item must pass. The earlier configurations' latency
+run fails on the guard latency fault, so their bench checks end open and CI judges no coverage or
+mutants on them. Then come ECO 4's runs at 32 and 48 streams, the rejection case of `make sim` (an
+errors run on RTL whose guard error counter never counts), the digest check of the random run with
+its rejection case, the rejection cases of the environment checkers, synthesis, the flow through
 placement and scan stitching, the floorplan and scan target check, the spare plan's check against
 the floorplan and its rejection case, the rejection cases of the pin-skew check, of a sign-off run
 folder that read another DEF and of the port credit table, the equivalence proof of the placed
@@ -434,7 +473,10 @@ Other targets:
 | `make eco2-checks`, `make eco2-docs`, `make eco2-picture` | the project's own checks of ECO 2's layout; the integration notes, bus plan, routed picture and overview picture from it; the picture of the spares it used |
 | `make eco2-layout-overview` | the README's overview picture (`doc/layout_overview.png`) from ECO 2's final layout |
 | `make spare-demand` | rewrites `flow/spare_demand.txt`, ECO 2's cells by type against release 1.1 |
-| `make signoff` | the whole sign-off of the release, of ECO 1, of the 1,200 MHz grade, of the spare layout and of ECO 2, one at a time; each configuration's own checks (for the release also `env-checks` and `formal`) run beside the next sign-off on `CHECK_THREADS`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make eco3`, `make eco4` | ECO 3 or ECO 4 alone: patched copies, their synthesis, the patch from the hand-written lines, the metal-only stage, GDS and views in `build/eco3/flow` or `build/eco4/flow` |
+| `make eco4-bench`, `make eco4-sim TEST=latency_banks`, `make eco4-sizes` | the sign-off's bench check or one run on ECO 4's RTL and bench; the runs at 32 and 48 streams |
+| `make eco4-checks`, `make eco4-docs`, `make eco4-picture` | the project's own checks of ECO 4's layout; the integration notes, bus plan and pictures from it; the picture of the spares it used |
+| `make signoff` | the whole sign-off of the release, of ECO 1, of the 1,200 MHz grade, of the spare layout and of ECO 2, 3 and 4, one at a time; each configuration's own checks (for the release also `env-checks` and `formal`) run beside the next sign-off on `CHECK_THREADS`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 `build/` may be a link to a folder outside the checkout; every stage redoes when the content of its
 inputs changes.
